@@ -1,0 +1,873 @@
+===========================================
+Extrinsic-information store specification
+===========================================
+
+Design
+======
+
+The extrinsic-information store holds the soft messages that the soft-output detector and the layered LDPC
+decoder of a hard-disk read channel pass to each other during iterative detection. It sits between the detector
+on the west and the decoder on the east. Two codewords are in flight at a time. In each half-iteration the
+detector works on one of them and the decoder on the other, and when both engines have finished the store swaps
+them.
+
+Each codeword occupies one of two slots, and each slot has two regions. The detector writes one region and the
+decoder reads it, and the decoder writes the other region and the detector reads it. The detector moves eight
+LLRs per beat in natural order on clk_det (57.5 MHz) and the decoder sixteen LLRs per beat in interleaved order
+on clk_dec (28.75 MHz), which is 4 LLRs per clk_s cycle in each direction for each engine.
+
+The messages are held in eight single-port 512 by 64 SRAMs, one per bank, and a group of eight LLRs goes to the
+bank given by the low three bits of its group number. Each bank has a write staging FIFO and a read request
+register for each engine, and a fixed-priority arbiter that grants one SRAM access per clk_s cycle. Read data
+returns on one bus per bank to a reorder buffer for each engine, which puts the beats back into stream order.
+Software writes the codeword length, the permutation, the rotation and the iteration count into AHB-Lite
+registers and commits them as one set. At each sector_start the core takes a snapshot of the committed set, and
+the codeword keeps that snapshot until it leaves.
+
+The block is one flat level, ``extrinsic_store``, in IHP SG13G2, with eight RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAMs and about 31,000 standard cells. clk_s runs at 115 MHz, clk_det and clk_dec are divided from it on the
+block by clock gates, and HCLK (66 MHz) is asynchronous to all three. The design has full scan in eight chains.
+Ports, registers and the outcome of every conflict seen from outside are given in the Extrinsic-information
+store interface.
+
+Operation
+=========
+
+Codewords, slots and regions
+----------------------------
+
+A codeword has N LLRs of 8 bits, where N is a multiple of 128 from 1,024 to 8,192. It is held as M = N/8 groups
+(128 to 1,024). Natural group g contains LLRs 8g to 8g+7, and LLR 8g+k is carried in lane k, which is bits
+8k+7 to 8k of a 64-bit word.
+
+Slots 0 and 1 each hold one codeword. Region 0 of a slot carries detector-to-decoder messages and region 1
+decoder-to-detector messages. DETECTOR_SLOT names the slot that the detector works on, and the decoder works on
+the other one.
+
+Half-iterations
+---------------
+
+A half-iteration runs both engines at once, each on the codeword in its own slot. The four streams use four
+different regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 10 14 24
+
+   * - stream
+     - port
+     - slot
+     - region
+     - order
+     - beats per half-iteration
+   * - detector write
+     - det_in
+     - DETECTOR_SLOT
+     - 0
+     - natural
+     - M
+   * - detector read
+     - det_out
+     - DETECTOR_SLOT
+     - 1
+     - natural
+     - M
+   * - decoder write
+     - dec_in
+     - the other slot
+     - 1
+     - interleaved
+     - M/2
+   * - decoder read
+     - dec_out
+     - the other slot
+     - 0
+     - interleaved
+     - M/2
+
+In a codeword's first detector half-iteration region 1 holds nothing of that codeword, so det_out carries zero
+LLRs at the usual rate and latency. An engine whose slot is empty stays idle for the whole half-iteration.
+
+Swap
+----
+
+The swap waits until every engine that has a codeword has moved all its beats in both directions and every
+staged write has reached its SRAM. DETECTOR_SLOT then toggles, so each codeword passes to the other engine and
+stays in its slot. A codeword that has finished leaves at the swap and a pending codeword may enter. Since no
+region is read and written in the same half-iteration and the swap waits for the last write, every read sees
+exactly the writes of its codeword's previous half-iteration.
+
+Sector admission and answers
+----------------------------
+
+A start that is taken (see Sector strobes in the interface specification) is checked in this order:
+
+1. If another start is pending or still taking its snapshot, the new start is refused at once (start already
+   pending).
+2. If the bus side is in reset (HRESETn low, or its copy on clk_s not yet released), it is refused at once
+   (configuration missing).
+3. Otherwise the core requests a snapshot of the committed set through one request and acknowledge handshake.
+   If HRESETn is asserted before the acknowledge arrives, the snapshot is abandoned and the start is refused
+   (configuration missing). If the snapshot holds no committed set it is refused for the same reason, and if
+   the committed set failed its check it is refused (configuration invalid). Otherwise the codeword becomes
+   pending with its snapshot.
+
+A pending codeword enters the detector's slot at the first swap after which that slot is empty, or at once if no
+codeword is in flight. It never takes a slot that a codeword in flight still needs. It then runs ``iterations``
+pairs of half-iterations, detector first, and leaves at the swap that ends its last decoder half-iteration, which
+frees its slot.
+
+Every taken start gets exactly one answer, a one-cycle pulse of sector_done. sector_error is high with it when
+the start was refused or the codeword was dropped by a phase fault (see Phase faults). A success is given in
+the cycle after its codeword leaves, and errors wait in a queue behind it. rst_n is the only exception to the
+rule of one answer per start, because it clears the bookkeeping and ends every outstanding codeword without an
+answer. The timing bounds of the answers are given in the interface specification.
+
+Memory map
+==========
+
+Natural group g is stored in bank b = g mod 8, the bits 2 to 0 of g. Each bank word address has 9 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - address bits
+     - content
+   * - 8
+     - slot
+   * - 7
+     - region (0 detector-to-decoder, 1 decoder-to-detector)
+   * - 6 to 0
+     - group bits 9 to 3
+
+At N = 8,192 the eight banks are exactly full, since 2 slots times 2 regions times 1,024 groups is 4,096 words,
+or 8 banks of 512. A shorter codeword uses the first M/8 words of each slot and region in every bank. The SRAMs
+have no reset. A word is always written in a half-iteration before a later one reads it, so stale contents are
+never delivered.
+
+Interleave
+==========
+
+Interleaved group i (0 to M-1) is natural group
+
+   π(i) = (f1·i + f2·i²) mod M,
+
+with lane rotation r(i) = (r0 + r1·i) mod 8. Decoder lane k of interleaved group i carries natural lane
+(k + r(i)) mod 8. The rule holds for reads (dec_out) and writes (dec_in) alike, so the store applies the rotation
+on the way out and undoes it on the way in. Decoder beat j (0 to M/2-1) carries interleaved group 2j in bits 63 to
+0 and group 2j+1 in bits 127 to 64, and decoder lane k of a half is that half's bits 8k+7 to 8k.
+
+f1 is odd and f2 even, so π(2j) is even and π(2j+1) odd. The low half of a decoder beat therefore always lies in
+an even bank and the high half in an odd bank. M is a multiple of 8, so π(i) mod 8 depends only on i mod 8 and
+is a permutation of 0 to 7. Every window of eight interleaved groups 8w to 8w+7 (four decoder beats, w = i/8)
+thus visits each bank once, and two consecutive decoder beats never share a bank. π is a permutation of all M
+groups only when no odd prime factor of M divides f1 and every one divides f2. M = 16k with k at most 64, so the
+primes up to 61 are enough. The commit check in the interface specification enforces this.
+
+The decoder port makes the two address streams (even and odd i) by second differences, one step per beat, with
+all values mod M in 10 bits: π(0) = 0, π(1) = f1 + f2, π(i+2) = π(i) + D(i) with D(i) = 2·f1 + 4·f2 + 4·f2·i,
+and D(i+2) = D(i) + 8·f2. The rotation follows as r(i+2) = r(i) + 2·r1 mod 8.
+
+Example
+-------
+
+With the register defaults (N = 8,192, f1 = 31, f2 = 64, r0 = 0, r1 = 1) the first window is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - decoder beat, half
+     - π(i)
+     - bank
+     - word bits 6 to 0
+     - r(i)
+   * - 0
+     - 0, low
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0, high
+     - 95
+     - 7
+     - 11
+     - 1
+   * - 2
+     - 1, low
+     - 318
+     - 6
+     - 39
+     - 2
+   * - 3
+     - 1, high
+     - 669
+     - 5
+     - 83
+     - 3
+   * - 4
+     - 2, low
+     - 124
+     - 4
+     - 15
+     - 4
+   * - 5
+     - 2, high
+     - 731
+     - 3
+     - 91
+     - 5
+   * - 6
+     - 3, low
+     - 442
+     - 2
+     - 55
+     - 6
+   * - 7
+     - 3, high
+     - 281
+     - 1
+     - 35
+     - 7
+
+Interleaved group 1 has r(1) = 1. Decoder lane 0 of it (dec_out_data[71:64]) carries natural lane 1, which is
+LLR 8·95+1 = 761. Lane 6 (bits 119 to 112) carries LLR 767, and lane 7 (bits 127 to 120) carries natural lane 0,
+LLR 760. A dec_in beat with the same layout writes the same LLRs back.
+
+Units and read pipeline
+=======================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - clock
+     - contents
+   * - clock_reset
+     - clk_s, HCLK
+     - scan clock muxes, clock-gate dividers, phase counter, div_sync handling, phase outputs, begin strobes,
+       reset synchronizers
+   * - detector_port
+     - clk_det
+     - port registers, natural-order write and read address generators, read credits, write-space check, done
+       flag
+   * - decoder_port
+     - clk_dec
+     - port registers with the lane rotators, QPP read and write address generators (two groups per beat),
+       read credits by window, done flag
+   * - bank_tile (8)
+     - clk_s
+     - two write staging FIFOs, two read request registers, arbiter, SRAM wrapper, read data register with
+       return tags, collision counter, drained and space flags
+   * - reorder_buffer (2)
+     - clk_s
+     - 8 detector entries indexed by bank, or 16 decoder entries indexed by window parity and bank, each with a
+       full flag
+   * - half_iteration_control
+     - clk_s
+     - slots, pending start, snapshot request, swap barrier, iteration counts, sector answers, phase faults,
+       core side of the status and clear handshakes
+   * - ahb_registers
+     - HCLK
+     - AHB-Lite slave, parameter registers, committed set, validity check, bus side of the three handshakes
+
+The SRAMs, clock gates, clock muxes and synchronizers stand behind the wrappers sram_bank, clock_gate,
+clock_mux, synchronizer and reset_synchronizer. Each SRAM has A_DLY tied to 1, A_BM tied to all ones and its
+BIST inputs tied off.
+
+Buses
+-----
+
+The detector port drives one write bus (valid, bank, address, data) and one read request bus (valid, bank,
+address) to all eight bank tiles, both registered on clk_det. The decoder port drives its write bus in two
+64-bit halves, the low half to the even banks and the high half to the odd banks, and a read request bus that
+carries the window parity and a bank and address for each half, all registered on clk_dec. A bank tile takes
+a request when the bank field matches and the engine's begin strobe is high (see Clocks). Each bank's read data
+register drives a 64-bit return bus with three tags (detector, decoder, window parity) to both reorder buffers,
+so the reorder buffers need no crossbar. A port clears a reorder entry (consume) when its output register loads
+it.
+
+Read pipeline
+-------------
+
+The read pipeline is fixed. Edges are counted in clk_s edges from the engine-clock edge (edge 0) at which the
+port issues a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 0
+     - read request register in the port (clk_det or clk_dec)
+   * - 1
+     - read request register in the bank tile (clk_s, first edge after the engine edge)
+   * - 2
+     - arbiter grant, the SRAM samples its address
+   * - 3
+     - read data register captures A_DOUT
+   * - 4
+     - reorder entry written
+   * - 6 or 8
+     - port output register, at the next engine-clock edge after edge 4
+
+clk_det rises at every second clk_s edge and clk_dec at every fourth. Edge 4 is itself an engine-clock edge, but
+the entry is only being written there, so the output register loads at edge 6 on the detector port and edge 8 on
+the decoder port. The uncontended latency is therefore 3 clk_det cycles and 2 clk_dec cycles, which are the
+limits of the requirements. No stage can be added to either port.
+
+The detector read has the highest priority and is never delayed. A decoder read can lose one arbitration to a
+detector read in the same bank. Each stream reaches a given bank only once in 16 clk_s cycles, so it is granted
+at the next edge and its entry is written at edge 5, still in time for the output register at edge 8. The port
+latencies therefore hold in every half-iteration.
+
+Arbitration
+-----------
+
+Each bank grants one access per clk_s cycle by fixed priority: detector read, decoder read, detector write,
+decoder write. The detector read comes first because its pipeline has no spare cycle. A priority that rotates
+over all four requesters could delay it past its latency. The loser waits in its request register or FIFO. A
+clk_s cycle in which a bank has two or more requests waiting is counted in its collision counter.
+
+Swap handshake
+--------------
+
+half_iteration_control drives go, the slot, the group count and (for the decoder) f1, f2, r0 and r1 to each
+port from clk_s registers that stay stable through the half-iteration. An idle port that sees go starts at its
+next engine-clock edge. That is edge 0, at which in-ready rises and the first read is issued. When all its beats
+are moved in both directions and its last write has been pushed one engine cycle later, the port raises done and
+holds it until go falls. The control swaps when, for each engine, go is low or done is high, and every bank tile
+reports drained (both FIFOs empty). It samples done for at least 2 clk_s cycles before it trusts drained, drops
+go, waits for done to fall, updates the slots and counts, and raises go for the next half-iteration.
+
+Crossings between HCLK and clk_s
+--------------------------------
+
+Three toggle handshakes cross between the clock domains, each toggle through a 2-flop synchronizer.
+
+* Snapshot. The core toggles snapshot_request. The bus side waits while CHECK_BUSY is set, copies the committed
+  set (N, f1, f2, r0, r1, iterations and the committed and valid flags) into a holding register and toggles
+  snapshot_acknowledge. The core then copies the holding register, which is stable while request and
+  acknowledge differ.
+* Status. The bus side toggles status_request, the core copies CORE_STATUS and the eight collision counters
+  into a holding register and toggles status_acknowledge, and the bus side copies it into the readable shadow.
+* Clear. The bus side toggles clear_request on CONTROL.CLEAR, and the core applies it once and toggles
+  clear_acknowledge.
+
+Each handshake is reset from both sides, with each reset synchronized into the other domain, so either reset
+alone leaves it idle.
+
+Staging and credits
+===================
+
+Each bank tile has a detector write FIFO and a decoder write FIFO of STAGE_DEPTH entries. STAGE_DEPTH is a
+top-level parameter, planned at 4 and accepted from 3 to 6. It is set after the first synthesis to bring the
+block nearest 31,000 cells, at the same throughput. A tile pushes a write when the bus is valid, the bank
+matches and the engine's begin strobe is high.
+
+A tile exports a space flag for each FIFO. A port raises in-ready for its next beat only when the bank or banks
+that the beat targets have space. Consecutive beats of one stream never share a bank, so the flag checked for a
+beat is never made stale by the beat before it, which is still on its way to another bank. Each stream visits a
+bank once in 16 clk_s cycles and reads are granted ahead of writes, so no FIFO is expected to hold more than one
+entry at the stated rate. The pipeline model must show this.
+
+Reads are prefetched up to the reorder capacity. The detector port keeps at most 8 reads outstanding, and beat k
+uses entry k mod 8. The decoder port issues beat j of window w = j/4 only when every beat before 4(w-1) has been
+delivered, which frees the entries of window w-2 that window w reuses. After the engine stalls its out-stream,
+the buffered beats therefore come out back to back. The store lowers in-ready in mid-stream only after the
+engine has stalled its own out-stream long enough to fill the buffers. Otherwise it never holds back a beat of
+either stream.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 14 38
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+   * - clk_s
+     - port clk_s
+     - 8.695 ns
+     - 0.26 ns
+   * - clk_det
+     - clock gate on the clk_s tree, edges 1, 2 and 5 of clk_s
+     - 17.39 ns
+     - 0.52 ns within clk_det, 0.26 ns to and from clk_s and clk_dec
+   * - clk_dec
+     - clock gate on the clk_s tree, edges 1, 2 and 9 of clk_s
+     - 34.78 ns
+     - 1.04 ns within clk_dec, 0.26 ns to and from clk_s and clk_det
+   * - HCLK
+     - port HCLK, asynchronous
+     - 15.15 ns
+     - 0.45 ns
+   * - scan_clk
+     - port scan_clk, shift mode only
+     - 40 ns
+     - 1.2 ns
+
+Hold uncertainty is 0.05 ns for every clock. Inside the block the clock nets are core_clock (clk_s or
+scan_clk), detector_clock and decoder_clock (the gate outputs) and bus_clock (HCLK or scan_clk).
+
+Dividers
+--------
+
+A 2-bit phase counter cnt on clk_s counts up at every edge and has no reset. The clock gates (sg13g2_slgcp_1)
+pass a clk_s pulse according to the value of cnt in the cycle that the edge ends, so both divided clocks rise
+together with clk_s and their high phase is one clk_s high phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cnt in the cycle
+     - the edge that ends it is a rising edge of
+     - det_phase
+     - dec_phase
+     - detector_begin
+     - decoder_begin
+   * - 0
+     - clk_s
+     - 0
+     - 0
+     - 1
+     - 1
+   * - 1
+     - clk_s, clk_det
+     - 1
+     - 0
+     - 0
+     - 0
+   * - 2
+     - clk_s
+     - 0
+     - 0
+     - 1
+     - 0
+   * - 3
+     - clk_s, clk_det, clk_dec
+     - 1
+     - 1
+     - 0
+     - 0
+
+The generated clocks are defined at the gate outputs. A gate is one cell deep, like a tree buffer, so the tree
+builder balances the divided trees against clk_s.
+
+det_phase and dec_phase are clk_s registers that are high in the cycle that ends with a rising edge of clk_det
+and clk_dec respectively. They give the engines the divider phase at the west and east boundaries.
+detector_begin and decoder_begin are internal clk_s strobes, high in the cycle that begins at a rising edge of
+the divided clock. A clk_s register that captures a signal launched on a divided clock uses the strobe as its
+enable, so it takes each value exactly once, at the first clk_s edge after the engine edge. A divided-clock
+register that captures a clk_s signal samples it at its own edges and needs no qualifier.
+
+Every path among clk_s, clk_det and clk_dec is timed with one clk_s period or its own clock's period, without a
+false path or multicycle path between them. HCLK and clk_s are asynchronous. Every path between them ends at the
+first flip-flop of a synchronizer or at a register that copies a holding register, and both kinds are limited to
+one clk_s period of datapath delay. A holding register is stable for at least two periods of the receiving clock
+before it is copied, so that limit leaves margin in both directions.
+
+div_sync
+--------
+
+div_sync sampled high at a clk_s edge loads cnt with 3, so the next edge is a rising edge of both divided
+clocks. If cnt was already 2 in the cycle that the edge ends, the load changes nothing. Otherwise the counter
+realigns and the divided cycle that ends at the next edge is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cnt at the div_sync edge
+     - short clk_det cycle
+     - short clk_dec cycle
+   * - 0
+     - none
+     - 2 clk_s periods
+   * - 1
+     - 1 clk_s period
+     - 3 clk_s periods
+   * - 2
+     - none (in phase)
+     - none (in phase)
+   * - 3
+     - 1 clk_s period
+     - 1 clk_s period
+
+The counter is loaded only by div_sync, because a reset of this block alone must not move its dividers away from
+the neighbors' dividers. The chip issues div_sync at least once while rst_n is asserted, and every testbench
+reset does the same. det_phase and dec_phase run on through rst_n and are unknown until the first div_sync. In
+operation div_sync is a one-cycle strobe. If it stays high, every further edge realigns, since cnt is then 3.
+
+Phase faults
+------------
+
+A realigning div_sync while a codeword is in flight or pending is a phase fault, because the short divided cycle
+would break the paths timed at 17.39 ns and 34.78 ns. From that same edge the datapath reset (phase_hold) holds
+both ports, all bank tiles and both reorder buffers, with any read data still returning, so no divided-clock
+register takes a value at the end of the short cycle and no stale entry survives. half_iteration_control, which
+runs on clk_s alone, answers every outstanding codeword (in flight or pending) with an error, one per cycle, sets
+PHASE_ERROR and empties both slots. It releases phase_hold at an edge where both divided clocks rise, at least 8
+clk_s cycles after it was raised. Eight cycles is the depth of the decoder read pipeline, so no read issued before
+the fault is still moving at the release. A start whose snapshot is in progress is not affected, and it enters
+after the release. A realigning div_sync with nothing in flight or pending is harmless.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 34 26
+
+   * - reset
+     - assertion
+     - release
+     - minimum length
+   * - rst_n
+     - asynchronous, at once for every core flip-flop on clk_s, clk_det and clk_dec, and for the bus side of
+       the handshakes through a synchronizer on HCLK
+     - 2-flop synchronizer on clk_s, then at the next edge where both divided clocks rise, which is one of the
+       3rd to 6th clk_s edges after the pin rises. The bus side is released after the 2nd HCLK edge.
+     - 8 clk_s cycles (69.6 ns), with div_sync high at one or more clk_s edges inside
+   * - HRESETn
+     - asynchronous, at once for every HCLK flip-flop except the address-phase register, and for the core side
+       of the handshakes through a synchronizer on clk_s
+     - 2-flop synchronizer on HCLK, inactive after the 2nd HCLK edge after the pin rises. The core side is
+       released after the 2nd clk_s edge.
+     - 4 HCLK cycles (60.6 ns)
+
+Edges after a reset pin rises are counted from the first edge that samples it high, so a rise inside the
+recovery window of an edge counts from the next one.
+
+rst_n alone drops both codewords and the pending start without answers and clears the core: slots, pending
+start, iteration and answer bookkeeping, DONE_COUNT, ERROR_COUNT, LAST_REFUSAL, PHASE_ERROR, the collision
+counters and all datapath state. The parameter registers and the committed set are unchanged, so the next
+codeword runs on the committed set without software writing it again.
+
+HRESETn alone restores the register defaults, clears the committed set (COMMITTED = 0) and stops the check.
+Codewords in flight and a pending codeword finish with their snapshots. A snapshot in progress is abandoned and
+its start refused, as described under Sector admission and answers.
+
+Every ready and valid output of a port is low while the logic behind it is in reset, so no port accepts a
+transfer then. The port-level outcome of each reset, and of accesses right after it, is given in the interface
+specification.
+
+Minimum lengths
+---------------
+
+Both resets clear their flip-flops as they are asserted, without a clock edge, so the minimum lengths are set by
+the state that is not reset and by what needs clock edges.
+
+rst_n needs edges for the divider. div_sync loads the counter at one edge, the short cycle of a realignment ends
+at the next, and one whole clk_dec period (4 clk_s cycles) in the new phase then passes while the core is still
+held. That is 6 cycles when div_sync comes at the first edge of the pulse, and the minimum is set at two clk_dec
+periods, 8 cycles. A later div_sync is also safe, because the core release waits for the synchronizer and then
+for an edge where both divided clocks rise, so the same sequence still falls inside the core reset. The read
+pipeline and the staging FIFOs are emptied by clearing their valid and full flags. An SRAM access cut by the
+assertion may leave its word undefined, which is harmless because every word is written before it is read
+again. The bus side of the three handshakes and the status shadow are cleared through the synchronizer at once.
+
+HRESETn needs an HCLK edge for the address-phase register, which has no reset so that a transfer in the first
+cycle after the release is taken. The master drives HTRANS IDLE during the reset, and the first HCLK edge inside
+it replaces an address phase that the assertion cut off, so that the cut transfer is not performed after the
+release. Four HCLK cycles give at least three such edges. They also span at least six clk_s edges, so the
+core's copy of the bus reset is active at six or more of them and half_iteration_control abandons a snapshot in
+progress. The check, the committed set and the bus side of the handshakes are cleared at once.
+
+Modes
+=====
+
+The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_en = 1). In shift:
+
+* the root mux of the core tree and the root mux of the HCLK tree select scan_clk,
+* every clock gate is forced on through its test enable (SCE, driven by scan_en),
+* both internal resets follow their pins directly, the synchronizers being bypassed by scan_mode, so the tester
+  holds rst_n and HRESETn high while shifting,
+* each SRAM's A_MEN is held low by scan_mode.
+
+There are eight chains (scan_in[7:0] to scan_out[7:0]). The RTL leaves scan_in unread and ties scan_out to 0,
+and the flow stitches the chains by placement, with a lock-up latch wherever a chain passes between the HCLK
+tree and the core tree. Each mode's constraints create only that mode's clocks.
+
+Floorplan
+=========
+
+All figures in this section are planned. The outline is set from the first synthesis by the same rule.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - quantity
+     - derivation
+     - planned value
+   * - standard cells
+     - about 31,000 cells
+     - about 0.8 mm²
+   * - SRAMs
+     - 8 × 784.48 µm × 191.34 µm
+     - 1.20 mm²
+   * - keep-out
+     - 300 µm × 300 µm at the northeast corner
+     - 0.09 mm²
+   * - core area
+     - cells and SRAMs fill 52% of the core less the keep-out, (0.8 + 1.20) / 0.52 + 0.09
+     - about 3.9 mm²
+   * - core outline
+     - rectangle 1.4:1 wide
+     - about 2,330 µm × 1,670 µm
+   * - core outline from the first synthesis
+     - measured cell area, same rule
+     - to be set after the first synthesis
+
+Banks and channels
+------------------
+
+The SRAMs stand in two columns of four. Every SRAM signal pin is on Metal2 along one long edge. In each column
+the banks face each other in pairs across a horizontal channel, the lower bank flipped (MX) so that its pins face
+up and the upper bank unflipped (R0). Channel A holds the even banks and channel B the odd banks, so each channel
+carries one 64-bit half of the decoder write bus. Both channels run the full core width from the detector region
+to the decoder region. The SRAMs block Metal1 to Metal4 and leave Metal5 free, so the buses run east-west in the
+channels and on Metal5 over the SRAMs, and wires change channels only in the gap between the columns and in the
+west and east regions. Each bank tile sits in its channel under its bank's pins, with the read data register next
+to A_DOUT.
+
+From south to north, with channels of about 250 µm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (µm)
+     - contents
+   * - 0 to 296
+     - south region: ahb_registers, clock_reset, half_iteration_control
+   * - 296 to 487
+     - bank 2 and bank 0 (MX)
+   * - 487 to 737
+     - channel A, even banks
+   * - 737 to 928
+     - bank 6 and bank 4 (R0)
+   * - 928 to 1,120
+     - bank 3 and bank 1 (MX)
+   * - 1,120 to 1,370
+     - channel B, odd banks
+   * - 1,370 to 1,561
+     - bank 7 and bank 5 (R0)
+   * - 1,561 to 1,670
+     - north margin, 109 µm
+
+The upper pair stands 109 µm below the north edge so that channel B ends at the keep-out's lower edge
+(y = 1,370 µm) and is not cut off from the decoder region. Across the width the two columns take
+2 × 784.48 µm plus a 100 µm gap between them, 1,669 µm. That leaves about 660 µm for the detector region on the
+west and the decoder region on the east. The right column must end west of the keep-out (x = 2,030 µm), so the
+decoder region is at least 300 µm wide. The decoder region, which also holds the 16-entry decoder reorder
+buffer, takes the larger share, and lies below the keep-out.
+
+Each channel carries about 450 east-west signals: the detector write bus (77) and read request (13), one decoder
+write half (76) and read request half (13), four return buses with tags (4 × 67) and the space flags. A 250 µm
+channel has about 595 tracks on each of Metal3 and Metal5 at the 0.42 µm pitch, and Metal5 over each bank row
+adds about 455 more, less the power stripes.
+
+Keep-out
+--------
+
+The 300 µm by 300 µm keep-out at the northeast corner holds the chip's process monitor. It has no rows and no
+cells, and it carries placement blockage and routing blockage on Metal1 to Metal5.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 10 24
+
+   * - edge
+     - pins
+     - count
+     - span
+   * - west
+     - det_in_data and det_out_data (128), the two valid and two ready signals, det_phase
+     - 133
+     - full height, 1,670 µm
+   * - east
+     - dec_in_data and dec_out_data (256), the two valid and two ready signals, dec_phase
+     - 261
+     - below the keep-out, 1,370 µm
+   * - south
+     - AHB-Lite (86), div_sync and the sector strobes (4), clocks and resets (5), scan (18)
+     - 113
+     - clock pins in the middle
+   * - north
+     - none
+     - 0
+     -
+
+The densest edge is the east one, with about one pin per 5.2 µm.
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the rows, stripes on TopMetal1 and TopMetal2, and Metal5 stripes across each
+SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). The block's supply pins are its TopMetal2 stripes. Static
+drop is at most 3% of the supply on each rail (36 mV at 1.2 V). Stripe widths and pitches are set by the
+power-grid script to meet that limit.
+
+Clock root
+----------
+
+The clock pins stand in the middle of the south edge, with the two root muxes beside them. The clk_det gate is
+placed in the detector region and the clk_dec gate in the decoder region, each near its own sinks and fed from
+the clk_s tree. The planned insertion delay is about 2.0 ns on clk_s and 2.4 ns on the divided trees, against
+limits of 2.7 ns and 3.0 ns. Skew is at most 0.6 ns within each domain and between clk_s and each divided clock
+at the crossing flip-flops. Each SRAM's clock pin leads its bank's flip-flops by up to 0.4 ns, which helps the
+A_DOUT setup and the SRAM input hold.
+
+The HCLK tree is about 0.9 ns deep against 2.0 ns for the core tree. In shift both carry scan_clk, so
+scan_clk's input of the HCLK root mux carries a delay of 0.5 ns to 1.7 ns, nominally 1.1 ns, to bring the two
+trees within 0.6 ns. Functional HCLK keeps its short tree.
+
+Timing budgets
+==============
+
+The budgets are planned figures at the slow corner (1.08 V, 125 °C) unless stated, and are rechecked against the
+routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - path
+     - derivation
+     - what remains
+   * - SRAM read, A_CLK to the read data register
+     - 8.695 ns period, less 0.26 ns uncertainty, 6.8 ns clock-to-output with 5% derate (6.4 to 6.7 ns
+       without) and 0.3 ns setup. The SRAM clock lead of up to 0.4 ns adds to what remains.
+     - about 1.3 ns for wire and skew, so the register abuts A_DOUT
+   * - decoder write bus, clk_dec register at the east edge to a FIFO in the farthest bank (clk_s)
+     - one clk_s period less 0.26 ns and up to 0.6 ns of clk_s to clk_dec skew
+     - 7.8 ns for clock-to-output, the lane rotator, about 2.2 mm of wire and setup
+   * - return bus, read data register to the far reorder buffer
+     - one clk_s period less 0.26 ns and up to 0.6 ns of skew
+     - 7.8 ns for about 2 mm of wire
+   * - reorder entry to the port output register (clk_s to clk_det or clk_dec)
+     - setup as above over a short wire. For hold at the fast corner the divided tree can be up to 0.6 ns late,
+       against 0.18 ns clock-to-output and 0.05 ns uncertainty.
+     - up to about 0.47 ns of delay cells on these paths
+   * - SRAM inputs, hold
+     - hold of up to 1.09 ns at slow (A_ADDR 0.92 to 1.00 ns, A_DIN 1.01 to 1.09 ns) and 0.42 ns at fast, plus
+       0.05 ns uncertainty, against a flip-flop clock-to-output of 0.38 ns and 0.18 ns and a clock lead of
+       0.4 ns and 0.19 ns
+     - at least 0.36 ns of logic at slow and 0.10 ns at fast before each of the 608 inputs
+
+The 608 SRAM inputs are 76 per bank (64 A_DIN, 9 A_ADDR, A_MEN, A_WEN and A_REN). Every one is therefore driven
+through at least one mux level of the arbiter, never straight from a flip-flop, and the channels keep room for
+about 1,000 delay cells. The port budgets are given with the ports in the interface specification.
+
+Verification plan
+=================
+
+The specification and the reference model come before the RTL. The self-checking top-level testbench is written
+from this specification and the interface specification by someone other than the RTL's author. It runs on the
+RTL and on the netlists, and each run is selected with +test=NAME. None of the runs below has been made yet.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - run
+     - stimulus
+     - checks
+   * - workload
+     - two codewords in flight at full rate with no engine stalls, at N = 8,192 and other lengths, several
+       iterations
+     - all data against the reference model. Prints the three figures defined in the interface specification
+       and writes the activity for power.
+   * - phase
+     - div_sync in phase and at each other value of cnt, while idle, during a snapshot, in mid-traffic, and with
+       dec_out stalled so that the decoder reorder buffer is full, followed by a new codeword
+     - det_phase and dec_phase against the divided clocks, phase-fault answers and status, hold length, and that
+       the next codeword receives only its own data
+   * - resets
+     - rst_n alone, HRESETn alone and both, at their minimum lengths, from a random start state, in mid-traffic
+       and in each cycle of each handshake between HCLK and clk_s. A sector after rst_n without rewriting the
+       registers. An AHB access and a sector_start in the first cycles after each reset.
+     - the effects of each reset, no transfer accepted during reset, one answer per taken start, phase outputs
+       through rst_n, the first AHB transfer after HRESETn, sector_start taken from the 8th clk_s edge
+   * - admission
+     - sector_start in every phase of zero, one and two codewords in flight, with a start pending, and next to a
+       swap
+     - the entry rule, one answer per start, answer order and LAST_REFUSAL
+   * - config
+     - valid and invalid sets for all 57 legal lengths and for illegal ones, parameter writes with and without
+       commit around sector_start, a commit during the check and next to a snapshot
+     - CONFIG_STATUS, refusals, and the set that each codeword runs with
+   * - stalls
+     - random stalls on all four streams, one engine idle
+     - data, back-to-back delivery after a stall, the in-ready rule, ready and valid low for an engine without a
+       codeword
+   * - ahb
+     - every register and access type, illegal accesses, IDLE and BUSY, HREADY low, a read right after a write,
+       CLEAR, accesses during rst_n
+     - responses, wait states, reset values, status freshness and counters
+   * - small
+     - N = 1,024 and other short codewords, iterations 1 and 15, several f1, f2, r0 and r1 including r(i) = 1
+     - data and lane order against the reference model, many swaps
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - what it shows
+   * - four-state reset simulation
+     - no control output is unknown after both resets with div_sync applied
+   * - scan shift simulation
+     - every chain shifts from scan_in to scan_out
+   * - floorplan check script (CI)
+     - utilization, keep-out, pin sides, macro orientation, chains and routing layers of the placed design
+   * - trial placement
+     - timing within about 5% of the clk_s period (0.43 ns) at the slow corner, with scan flip-flops, clock
+       gates, OCV and uncertainty, and global-route overflow, before the full flow starts
+   * - hold into the SRAM pins after the clock tree
+     - SRAM input hold at slow and fast
+   * - skew script in shift mode
+     - skew between the core and HCLK trees at chain crossings
+   * - Murphi models (make model, outside CI)
+     - ownership, data, order and deadlock of the swap and read protocols
+   * - sign-off
+     - testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at
+       slow and fast, electrical checks, IR drop, DRC and LVS
+
+Reference model
+---------------
+
+The reference model works at the level of beats and answers. It keeps both slots and both regions of each as
+arrays of groups, and applies π and the rotation to predict every det_out and dec_out beat from the det_in and
+dec_in beats that the testbench's monitors record. It tracks starts, snapshots, pending and in-flight codewords,
+swaps and answers, and predicts sector_done, sector_error, CONFIG_STATUS, CORE_STATUS and the AHB responses. It
+does not model cycle timing beyond the latencies and bounds in the interface specification. Where those allow
+either of two outcomes, it accepts both and checks that exactly one occurred.
+
+Protocol models
+===============
+
+This section will hold what the protocol models found, the decisions their writing required, and what each
+model leaves out, once the models have run.

@@ -1,0 +1,134 @@
+DESIGN := extrinsic_store
+THREADS ?= 8
+PYTHON ?= python3
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+RTL_FILES ?= $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(DESIGN).sv
+SDC_FILE ?= constraints/$(DESIGN)_func.sdc
+SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
+# the constraints source the sign-off helper that counts port delays from the mean clock arrival
+SDC_INCLUDE_DIR ?= /opt/signoff
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+SIGNATURES := $(FLOW_DIR)/signatures
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+FLOW_SCRIPTS := flow/$(DESIGN)
+
+# layout reads a copy of the SRAM views with a usable output capacitance limit
+LAYOUT_LIBRARIES := $(FLOW_DIR)/liberty
+LAYOUT_SLOW_LIBS := $(firstword $(SLOW_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_slow_1p08V_125C.lib
+LAYOUT_FAST_LIBS := $(firstword $(FAST_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_fast_1p32V_m55C.lib
+
+COMMON_SCRIPTS := flow/common.tcl $(FLOW_SCRIPTS)/setup.tcl
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN := $(FLOW_DIR)/1_floorplan.odb
+GLOBAL := $(FLOW_DIR)/2_global.odb
+PLACED := $(FLOW_DIR)/3_placed.odb
+
+export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR SYNTH_DIR FLOW_DIR REPORTS
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+global: $(GLOBAL)
+place: $(PLACED)
+
+# signatures
+$(SIGNATURES)/synth.sig: FORCE
+	@$(PYTHON) scripts/signature.py $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+$(SIGNATURES)/floorplan.sig: $(NETLIST) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS)
+
+$(SIGNATURES)/global.sig: $(FLOORPLAN) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(FLOORPLAN) $(SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/global.tcl $(FLOW_SCRIPTS)/scan.tcl THREADS=$(THREADS)
+
+$(SIGNATURES)/place.sig: $(GLOBAL) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(GLOBAL) $(SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/place.tcl THREADS=$(THREADS)
+
+$(LAYOUT_LIBRARIES)/%.lib: $(PLATFORM_DIR)/lib/%.lib scripts/fix_sram_liberty.py
+	@mkdir -p $(LAYOUT_LIBRARIES)
+	$(PYTHON) scripts/fix_sram_liberty.py $< $@
+
+# stages
+$(NETLIST): $(SIGNATURES)/synth.sig
+	@mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+	$(PYTHON) scripts/cell_counts.py $(SYNTH_DIR)/counts.txt | tee $(SYNTH_DIR)/summary.txt
+
+$(FLOORPLAN): $(SIGNATURES)/floorplan.sig
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_layout,$(FLOW_SCRIPTS)/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(GLOBAL): $(SIGNATURES)/global.sig
+	$(call run_layout,$(FLOW_SCRIPTS)/global.tcl,$(LOGS)/2_global.log)
+
+$(PLACED): $(SIGNATURES)/place.sig
+	$(call run_layout,$(FLOW_SCRIPTS)/place.tcl,$(LOGS)/3_place.log)
+
+# reports on the placed design
+report: $(REPORTS)/3_placed_func.txt $(REPORTS)/3_placed_shift.txt runs/placed.png
+
+$(REPORTS)/3_placed_%.txt: $(PLACED) flow/report.tcl
+	REPORT_STAGE=3_placed REPORT_MODE=$* $(call run_layout,flow/report.tcl,$(LOGS)/report_$*.log)
+	@cat $@
+
+picture: runs/placed.png
+
+runs/placed.png: $(FLOW_DIR)/3_placed.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(FLOW_DIR)/placed_full.png openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/placed_full.png $@ 300000
+
+$(FLOW_DIR)/3_placed.def: $(PLACED)
+
+check: $(FLOW_DIR)/3_placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_SCRIPTS)/setup.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS)
+
+# continuous integration: synthesis through global placement, held to the constraints and the floorplan
+ci: $(GLOBAL)
+	@status=0; \
+	for mode in func shift; do \
+	  CHECK_STAGE=2_global CHECK_MODE=$$mode $(LAYOUT_RUN) -log $(LOGS)/ci_$$mode.log flow/ci_checks.tcl > /dev/null 2>&1 || status=1; \
+	  grep "^check:" $(LOGS)/ci_$$mode.log || status=1; \
+	  $(PYTHON) scripts/check_log.py $(LOGS)/ci_$$mode.log || status=1; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/2_global_legal.def --settings $(FLOW_SCRIPTS)/setup.tcl \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) || status=1; \
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=2_global || status=1; \
+	exit $$status
+
+# placed DEF for the early sign-off run
+EARLY_STAGE ?= 3_placed
+early: $(FLOW_DIR)/$(EARLY_STAGE).odb
+	@echo "early sign-off input: $(FLOW_DIR)/$(EARLY_STAGE).def"
+
+$(FLOW_DIR)/2_global.def: $(GLOBAL)
+
+EQUIVALENCE_STAGE ?= 3_placed
+equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+	$(call run_equivalence,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(FLOW_DIR)/equivalence/$(EQUIVALENCE_STAGE))
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

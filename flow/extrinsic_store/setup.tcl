@@ -1,0 +1,73 @@
+set design extrinsic_store
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set site CoreSite
+
+# outline
+# the core is sized from the first synthesis (688,576 um2 of cells, 1,200,819 um2 of SRAM) to 52% of the
+# core less the keep-out, at 1.4:1; widths are whole sites and heights whole rows
+set core_width 2281.44
+set core_height 1629.18
+set core_margin_x 9.60
+set core_margin_y 7.56
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set starting_utilization 0.52
+set utilization_limit 0.70
+
+# keep-out for the process monitor, at the northeast corner of the die
+set keepout_size 300.0
+
+# tracks of the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set row_height 3.78
+
+# macros
+# columns of four banks; the rows of each column are listed from south to north with their orientation
+set west_region_width 290.0
+set column_gap 100.0
+set channel_height 200.0
+set macro_halo 8.0
+set west_column {2 MX 6 R0 3 MX 7 R0}
+set east_column {0 MX 4 R0 1 MX 5 R0}
+
+# routing
+set signal_layers Metal1-Metal5
+set lowest_signal_layer Metal2
+set highest_signal_layer Metal5
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set global_route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# pins
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+set west_pins {det_in_data* det_in_valid det_in_ready det_phase det_out_ready det_out_valid det_out_data*}
+set east_pins {dec_in_data* dec_in_valid dec_in_ready dec_phase dec_out_ready dec_out_valid dec_out_data*}
+set south_west_pins {HRDATA* HREADYOUT HRESP HWDATA* HADDR* HTRANS* HSIZE* HWRITE HSEL HREADY HRESETn}
+set south_clock_pins {HCLK scan_clk clk_s}
+set south_east_pins {rst_n div_sync sector_start sector_done sector_error scan_mode scan_en scan_in* scan_out*}
+
+# scan
+set scan_chain_count 8
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_buffer_master sg13g2_buf_4
+set scan_tree_fanout 8
+# a chain that ended on a synchronizer's first stage would carry an unsynchronized value to its output
+set synchronizer_first_stage *stage1*
+set bus_clock_port HCLK
+set core_clock_port clk_s
+
+# clock tree
+set bus_clock_mux *u_bus_mux*
+set scan_clock_delay_master sg13g2_dlygate4sd3_1
+
+# placement
+set place_density 0.60

@@ -132,3 +132,8 @@ equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# the test command: reference model, function sign-off, the flow through placement and its checks
+.PHONY: test
+test:
+	bash scripts/ci.sh

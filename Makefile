@@ -9,6 +9,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 RTL_FILES ?= $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(DESIGN).sv
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
@@ -41,8 +42,10 @@ export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
 export RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR SYNTH_DIR FLOW_DIR REPORTS
 
 include tools/tools.mk
+include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,6 +132,86 @@ $(FLOW_DIR)/2_global.def: $(GLOBAL)
 EQUIVALENCE_STAGE ?= 3_placed
 equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(call run_equivalence,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(FLOW_DIR)/equivalence/$(EQUIVALENCE_STAGE))
+
+# own checks, beside the sign-off command; they take the layout as it stands and build nothing
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_STAGE ?= final
+CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+# extracted parasitics, a file per corner with the corner's name in it: sign-off's once it has run, the flow's until
+# then; an empty folder name estimates them from placement, which serves only while the layout is unrouted
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+CHECK_SPEF_DIR ?= $(if $(wildcard $(SIGNOFF_PARASITICS)/*.spef),$(SIGNOFF_PARASITICS),$(FLOW_DIR)/views)
+CLOCK_SKEW_LIMIT ?= 0.6
+CORE_INSERTION_LIMIT ?= 2.7
+DIVIDED_INSERTION_LIMIT ?= 3.0
+STA_RUN := openroad -no_init -no_splash -threads 1 -exit
+SIMULATION_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PLATFORM_DIR)/verilog/$(SRAM).v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+OWN_CHECKS := scan-sim reset-sim skew utilization crossing-report
+
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+require = test -f $(2) || { echo "$(1): FAIL, $(2) is missing"; exit 1; }
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+scan-sim:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call require,$@,$(CHECK_NETLIST))
+	@masters=$$(tclsh <<< 'source $(FLOW_SCRIPTS)/setup.tcl; puts [join [dict values $$scan_flop_map] |]'); \
+	flops=$$(grep -cE "^\s*($$masters)\s" $(CHECK_NETLIST)); \
+	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) flow/checks/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
+
+reset-sim:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv,,$(CHECKS_DIR)/reset_sim.log,$@)
+
+utilization:
+	@$(call require,$@,$(CHECK_DEF))
+	@$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(FLOW_SCRIPTS)/setup.tcl \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) > $(CHECKS_DIR)/utilization.txt; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then grep "^FAIL" $(CHECKS_DIR)/utilization.txt; fi; \
+	echo "$@: $$(tail -1 $(CHECKS_DIR)/utilization.txt)"; \
+	exit $$status
+
+# timing checks: one session for each mode and corner, since a generated clock's latency mixes corners in one
+SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/skew/$(mode)_$(corner).txt))
+CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
+
+skew:
+	@$(call require,$@,$(CHECK_DEF))
+	@rm -f $(SKEW_RUNS)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(SKEW_RUNS) CHECK_SCRIPT=flow/checks/clock_skew.tcl; \
+	$(PYTHON) scripts/check_figures.py --name $@ --table $(CHECKS_DIR)/skew.txt $(SKEW_RUNS) > $(CHECKS_DIR)/skew_summary.txt; \
+	status=$$?; \
+	grep "MISSED\|^error" $(CHECKS_DIR)/skew_summary.txt; \
+	tail -1 $(CHECKS_DIR)/skew_summary.txt; \
+	exit $$status
+
+crossing-report:
+	@$(call require,$@,$(CHECK_DEF))
+	@rm -f $(CROSSING_RUNS)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(CROSSING_RUNS) CHECK_SCRIPT=flow/checks/crossing_report.tcl; \
+	$(PYTHON) scripts/check_figures.py --name $@ --matrix --table $(CHECKS_DIR)/crossing_report.rst $(CROSSING_RUNS) \
+	  > $(CHECKS_DIR)/crossing_summary.txt; \
+	status=$$?; \
+	grep -v "^crossing-report: " $(CHECKS_DIR)/crossing_summary.txt; \
+	tail -1 $(CHECKS_DIR)/crossing_summary.txt; \
+	exit $$status
+
+$(CHECKS_DIR)/skew/%.txt $(CHECKS_DIR)/crossings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_RESULT=$@ FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl \
+	CHECK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	CHECK_SPEF="$(if $(CHECK_SPEF_DIR),$(wildcard $(CHECK_SPEF_DIR)/*$(word 2,$(subst _, ,$*))*.spef))" \
+	SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
+	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$*: the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

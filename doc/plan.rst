@@ -859,15 +859,133 @@ Other checks
 Reference model
 ---------------
 
-The reference model works at the level of beats and answers. It keeps both slots and both regions of each as
-arrays of groups, and applies π and the rotation to predict every det_out and dec_out beat from the det_in and
-dec_in beats that the testbench's monitors record. It tracks starts, snapshots, pending and in-flight codewords,
-swaps and answers, and predicts sector_done, sector_error, CONFIG_STATUS, CORE_STATUS and the AHB responses. It
-does not model cycle timing beyond the latencies and bounds in the interface specification. Where those allow
-either of two outcomes, it accepts both and checks that exactly one occurred.
+The reference model (model/reference.py) holds the interleave, the lane rotation, the memory map, the
+validity rule with its status bits, and the admission and swap rules, and it schedules one bank's staging
+FIFOs at the stated rate. Its self-check compares the validity rule with a search for a repeated value of π
+over every legal N. model/make_vectors.py writes, from the model, the permutation and rotation tables and
+sample expected beats of each parameter set that the testbench uses, into tests/cases. Before it uses a set,
+the testbench compares its own π, rotation, expected beats, validity rule and half-iteration schedule with
+those files, and it then predicts every det_out and dec_out beat itself.
 
 Protocol models
 ===============
 
-This section will hold what the protocol models found, the decisions their writing required, and what each
-model leaves out, once the models have run.
+The ordering rules of the store are checked in two Murphi models. The first follows the messages of the sector and swap protocol between the sequencer, half_iteration_control, the two engine ports, the bank tiles and the AHB side. The second follows one bank tile's pipeline clk_s edge by clk_s edge. Both are checked by rumur. ``make model`` generates each verifier, compiles it with ``-O2 -mcx16``, runs it with two threads and fails when either model reports an error. The models are not part of CI.
+
+Sector and swap protocol
+------------------------
+
+The model (model/sector_protocol.m) has two slots, one pending start and four codeword identities, which is the smallest size at which a start can meet two codewords in flight, a pending codeword and a refusal at once. A codeword runs one or two iterations, as its snapshot says. Each engine moves one in-beat and one out-beat per half-iteration, and each in-beat passes through the write bus and a staging entry before it reaches the bank. The environment may at any step take a start, commit a valid or an invalid set, raise a realigning div_sync, assert HRESETn or assert rst_n. Each reset reaches its two domains at once and is released in each domain separately, in either order.
+
+Go and done are modelled as messages that the receiver takes one at a time. A go that a busy port receives, a done or done low that control does not wait for, and a second message sent before the first one is taken are errors. The snapshot request and acknowledge are toggles, and each is copied into the other domain in one step. A sector_done is given at the moment the model decides it, and each start carries an identity so that a second answer, or an answer to nothing, is caught.
+
+The model checks the following.
+
+* No codeword holds two slots, and a slot never holds two codewords.
+* A pending codeword enters only an empty detector slot, at the first swap after which the detector's slot is empty, or at once when nothing is in flight.
+* Each engine port sees a codeword in detector and decoder half-iterations by turns, starting with the detector, and the codeword leaves after exactly its snapshot's number of pairs. The first-pass flag is set only on its first detector half-iteration.
+* Every read returns the messages that the other engine wrote for the same codeword in the half-iteration before, and no region is read in a half-iteration that writes it.
+* From every reachable state, with no further start, commit, reset or phase fault, every start is answered and the store comes back to idle. This liveness property is also the deadlock check, since the environment can always act and no state is ever stuck.
+
+The model's writer had to decide these points, and the RTL follows them.
+
+* A port raises done only after its last in-beat's write has entered the staging FIFO, so that the barrier's drained flags cover every write of the half-iteration.
+* Control drops go and waits for done to fall before it raises go for the next half-iteration.
+* A reset clears both snapshot toggles to equal values without an acknowledge. Control therefore abandons a snapshot in progress when HRESETn reaches clk_s, before it looks at the acknowledge, and both halves of the handshake are reset by either reset.
+* A pending codeword does not enter while phase_hold is asserted. It enters at once when phase_hold is released. Entering during phase_hold was checked too and is also safe, because go is a level that the port samples when its reset ends.
+
+The model leaves out the time between events. It has no clk_s cycle, so the rule that at most one answer goes out per cycle with success first, the wait of eight clk_s edges after rst_n, the length of phase_hold, the synchronizer delays and the time that control samples done before it trusts the drained flags are left to the testbench. The status and clear handshakes, the collision counters and LAST_REFUSAL are not modelled.
+
+Bank pipeline
+-------------
+
+The model (model/bank_pipeline.m) is bank 0 of one half-iteration in steady state, with STAGE_DEPTH set to 2, the fewest entries at which a second staged write is seen instead of an overflow. Each rule is one clk_s edge, with clk_det edges after cnt values 1 and 3 and clk_dec edges after cnt value 3. It contains the request buses of both ports, the two one-entry read request registers, the two staging FIFOs, the fixed-priority arbiter, the SRAM read, the read data register, the detector's reorder entry for this bank, the decoder's two reorder entries for this bank (window parity 0 and 1), the consume registers and the in-ready registers with their space check.
+
+The detector reads and writes groups in bank order, one per clk_det edge, so this bank sees each of its streams once in 16 clk_s cycles. The decoder moves one beat per clk_dec edge, and this bank takes the low half of one beat in each window of four beats. The place of that beat may differ from window to window and between the read and the write stream. The read streams may stop at any engine edge and a port may take a full entry at any engine edge, which covers every stall of an out-stream. The write streams run at the full rate and stop only when the store lowers in-ready. The start offsets of the streams are all enumerated. Data is reduced to sequence numbers (one bit for each detector stream and the decoder write stream, the window count modulo 4 for decoder reads).
+
+The model checks the following.
+
+* A read request register is never loaded while it is full.
+* The detector's data is written into its reorder entry at edge 4, so the port takes it at edge 6. Uncontended decoder data is written at edge 4, and the port takes it at edge 8. With contention, decoder data is written by edge 7, before the decoder's output edge.
+* No reorder entry is written while full, and no staging FIFO overflows.
+* Beats leave the reorder entries and writes reach the SRAM in the order that they were issued.
+* No staging FIFO holds more than one entry, and in-ready never falls.
+* A decoder read waits at most one edge for its grant, a detector write at most two and a decoder write at most three. These bounds stand for freedom from deadlock, together with the checker's own deadlock search. A liveness property over the whole state space would have taken more than an hour to prove and was dropped.
+
+The model's writer had to decide these points.
+
+* In-ready for the next beat is registered at an engine edge from the FIFO count before that edge, so it does not count the beat taken at that same edge.
+* The request and write buses hold their value for a whole engine cycle, and the bank tile takes them only in the detector_begin or decoder_begin cycle. A consume is applied in the begin cycle after the engine edge.
+* A read for the next beat of this bank is issued at the earliest on the engine edge after the previous beat of this bank was taken. The decoder's window rule is reduced to this bank's entry of window w-2, which allows more than the port does.
+
+The model leaves out the other seven banks (their reorder entries are assumed to fill as this bank's do), the SRAM contents, addresses and lane rotation, the collision counter, resets and phase_hold.
+
+Findings
+--------
+
+The plan's claim holds. At the stated rate no staging FIFO holds more than one entry, even when the bank order changes from window to window. The waits found are one edge for a decoder read (data in its reorder entry by edge 5, two edges ahead of need), two edges for a detector write and three for a decoder write. The detector read is always granted at edge 2.
+
+STAGE_DEPTH sets the cost of the tile but not its speed. With a bank order that may change between windows, one entry lets dec_in_ready fall when this bank is hit by the third beat of one window and the first beat of the next, but nothing overflows. Two entries keep in-ready high. The quadratic permutation gives the same bank order in every window, because π(i+8) ≡ π(i) mod 8, and with that order one entry already keeps in-ready high (checked once, 3,174,496 states in 60 s). Entries beyond the second are never used at the stated rate.
+
+The protocol model found no fault in the rules as written. Each rule that the decisions above rely on was also removed from a copy of the models, and the checker then reports the failures in the table, each of which is a testbench case.
+
+.. list-table:: Rules removed from a copy of the models
+   :header-rows: 1
+
+   * - rule removed
+     - checker's report (steps in the trace)
+     - testbench case
+   * - the barrier waits for the drained flags
+     - decoder reads a region that holds no message (25)
+     - every decoder out-beat carries what the detector wrote in the half-iteration before, including the detector's last in-beat when it was taken in the last cycle of the half-iteration and its bank was busy with reads
+   * - done waits for the last write to be staged
+     - as above (24)
+     - as above
+   * - a pending codeword enters at the first swap after which the detector's slot is empty
+     - the new codeword's first half-iteration is a decoder half-iteration (42)
+     - sector_start while a codeword with one iteration is alone in its decoder half-iteration. The new codeword starts with a detector half-iteration carrying zero LLRs, and each start is answered once.
+   * - control waits for done to fall before raising go
+     - done low that control does not expect (29)
+     - two codewords in flight with two iterations each. Every half-iteration moves exactly M detector beats and M/2 decoder beats in each direction.
+   * - the snapshot handshake is reset from both sides
+     - a start completes with a stale holding register (13)
+     - rst_n alone after sector_start and before the snapshot acknowledge reaches clk_s, then a commit of a different set and another start. The first start gets no answer and the second runs with the new set.
+   * - the detector read has the top priority
+     - detector data reaches its entry after edge 4 (10)
+     - both engines start a half-iteration at the same clk_dec edge, so detector beat 0 and the low half of decoder beat 0 read bank 0 together. det_out_valid rises 3 clk_det cycles and dec_out_valid 2 clk_dec cycles after edge 0.
+   * - the bank tile takes a read request only in the begin cycle
+     - detector reorder entry written while full (8)
+     - every det_out beat is checked against the expected data, in order
+   * - at most eight detector reads outstanding
+     - detector reorder entry written while full (23)
+     - det_out_ready low for more than eight beats, then high. The buffered beats come out back to back, in order and correct.
+   * - decoder window w waits for window w-2 to be delivered
+     - decoder reorder entry written while full (41)
+     - dec_out_ready low for more than two windows, then high, with the same checks on the decoder port
+   * - STAGE_DEPTH of 2 (set to 1)
+     - in-ready falls (21)
+     - the sustained workload measures 4.0 LLRs per clk_s cycle with det_in_ready and dec_in_ready never low
+
+Results
+-------
+
+.. list-table:: Model checking results (rumur 2025.02.02, two threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - check time
+     - result
+   * - sector_protocol
+     - 666,512
+     - 5,163,587
+     - 24 s
+     - no error
+   * - bank_pipeline
+     - 5,750,800
+     - 20,056,600
+     - 108 s
+     - no error
+
+``make model`` takes about 2 minutes 20 seconds, code generation and compilation included.

@@ -53,3 +53,19 @@ define run_equivalence
 	  "budget_wall_s: $(EQUIVALENCE_WALL_SECONDS)" > $(2)/job.yaml
 	cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# four-state simulation of the top module $(1) from the files $(2) with the plusargs $(3), logged in $(4); the kit's
+# cell models run without their specify blocks. Only exit 0 with the bench's line "$(5): PASS" passes, and that
+# summary line alone is shown unless the run fails.
+SIMULATOR := poppy
+SIMULATION_THREADS ?= 4
+
+define run_simulation
+	$(SIMULATOR) sim -nospecify --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1; \
+	status=$$?; \
+	grep -q "^$(5): PASS" $(4) || status=1; \
+	if [ $$status -ne 0 ]; then grep -v "warning\|^ *Time: .* Scope: \|^$(5): \|^FATAL: [^ ]*: $(5): " $(4) | tail -20; fi; \
+	sed -n 's/^\(FATAL: [^ ]*: \)\?\($(5): \)/\2/p' $(4); \
+	if [ $$status -ne 0 ] && ! grep -q "^\(FATAL: [^ ]*: \)\?$(5): " $(4); then echo "$(5): FAIL, the simulation ended without a verdict (log $(4))"; fi; \
+	exit $$status
+endef

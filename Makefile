@@ -152,6 +152,9 @@ SIMULATION_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PLATFORM_DIR)/ve
 OWN_CHECKS := scan-sim reset-sim skew utilization crossing-report
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+corner_spef = $(if $(CHECK_SPEF_DIR),$(wildcard $(CHECK_SPEF_DIR)/*$(1)*.spef))
+run_mode = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
 require = test -f $(2) || { echo "$(1): FAIL, $(2) is missing"; exit 1; }
 
 own-checks:
@@ -162,7 +165,7 @@ own-checks:
 scan-sim:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_NETLIST))
-	@masters=$$(tclsh <<< 'source $(FLOW_SCRIPTS)/setup.tcl; puts [join [dict values $$scan_flop_map] |]'); \
+	@masters=$$(echo 'source $(FLOW_SCRIPTS)/setup.tcl; puts [join [dict values $$scan_flop_map] |]' | tclsh); \
 	flops=$$(grep -cE "^\s*($$masters)\s" $(CHECK_NETLIST)); \
 	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) flow/checks/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
 
@@ -171,6 +174,7 @@ reset-sim:
 	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv,,$(CHECKS_DIR)/reset_sim.log,$@)
 
 utilization:
+	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_DEF))
 	@$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(FLOW_SCRIPTS)/setup.tcl \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) > $(CHECKS_DIR)/utilization.txt; \
@@ -204,14 +208,13 @@ crossing-report:
 	tail -1 $(CHECKS_DIR)/crossing_summary.txt; \
 	exit $$status
 
-$(CHECKS_DIR)/skew/%.txt $(CHECKS_DIR)/crossings/%.txt: FORCE
+$(SKEW_RUNS) $(CROSSING_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
-	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_RESULT=$@ FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl \
-	CHECK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
-	CHECK_SPEF="$(if $(CHECK_SPEF_DIR),$(wildcard $(CHECK_SPEF_DIR)/*$(word 2,$(subst _, ,$*))*.spef))" \
-	SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
-	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$*: the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
+	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
+	CHECK_RESULT=$@ FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
+	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$(*F): the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -220,3 +223,95 @@ clean:
 .PHONY: test
 test:
 	bash scripts/ci.sh
+
+# clock tree, routing and finishing
+CLOCKED := $(FLOW_DIR)/4_cts.odb
+GLOBAL_ROUTED := $(FLOW_DIR)/5_1_global_route.odb
+ROUTED := $(FLOW_DIR)/5_route.odb
+FINAL := $(FLOW_DIR)/final.odb
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+VIEWS := $(FLOW_DIR)/views
+CORNERS := slow typ fast
+
+LAYOUT_TYPICAL_LIBS := $(firstword $(TYPICAL_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_typ_1p20V_25C.lib
+# extraction rules of the kit, with the capacitance spread of its slow and fast corners
+EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+export LAYOUT_TYPICAL_LIBS EXTRACTION_RULES
+
+.PHONY: cts global_route route finish gds views signoff timing-signoff routed-picture
+
+cts: $(CLOCKED)
+global_route: $(GLOBAL_ROUTED)
+route: $(ROUTED)
+finish: $(FINAL)
+gds: $(FINAL_GDS)
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+$(SIGNATURES)/cts.sig: $(PLACED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl THREADS=$(THREADS)
+
+$(SIGNATURES)/global_route.sig: $(CLOCKED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(CLOCKED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/route.tcl THREADS=$(THREADS)
+
+$(SIGNATURES)/route.sig: $(GLOBAL_ROUTED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(GLOBAL_ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/route.tcl $(EXTRACTION_RULES) THREADS=$(THREADS)
+
+$(SIGNATURES)/finish.sig: $(ROUTED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS)
+
+$(CLOCKED): $(SIGNATURES)/cts.sig
+	$(call run_layout,$(FLOW_SCRIPTS)/clock.tcl,$(LOGS)/4_cts.log)
+
+$(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
+	ROUTE_STAGE=global $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_1_global_route.log)
+
+$(ROUTED): $(SIGNATURES)/route.sig
+	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
+
+# the final DEF is written before any extraction, which drops the router's patches
+$(FINAL): $(SIGNATURES)/finish.sig
+	FINISH_STEP=fill $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
+
+$(FINAL_DEF): $(FINAL) ;
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --output $@ $(GDS_FILES) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@tail -3 $(LOGS)/6_gds.log
+
+# hand-off views: the abstract, netlist and constraints from one session, each corner's timing from a session
+# of its own, so that no corner's delays leak into another's view
+$(VIEWS)/$(DESIGN).lef: $(FINAL)
+	@mkdir -p $(VIEWS)
+	FINISH_STEP=abstract $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/7_views_abstract.log)
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(FINAL) $(LAYOUT_TYPICAL_LIBS)
+	@mkdir -p $(VIEWS)
+	WITHOUT_PORT_DRIVERS=1 FINISH_STEP=timing VIEW_CORNER=$* $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/7_views_$*.log)
+
+# routed picture
+routed-picture: runs/routed.png
+
+runs/routed.png: $(FINAL_DEF) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(FLOW_DIR)/routed_full.png openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/routed_full.png $@ 300000
+
+# timing, electrical and clock checks of sign-off on the routed layout, between layouts
+TIMING_SIGNOFF_OUT ?= $(FLOW_DIR)/so_timing
+timing-signoff: $(FINAL_DEF)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
+
+# every stage from synthesis to GDS and the views, then the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory gds views routed-picture
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	exit $$status

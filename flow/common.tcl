@@ -73,3 +73,35 @@ proc instances_of {pattern} {
   }
   return $found
 }
+
+# both modes, each timed at both corners; func keeps the scenes slow and fast, shift gets shift_slow and
+# shift_fast. The shift scenes exist before their constraints are read, so that port delays find the tree.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [lmap library $::env(LAYOUT_SLOW_LIBS) {file rootname [file tail $library]}]
+  define_scene shift_fast -mode shift -liberty [lmap library $::env(LAYOUT_FAST_LIBS) {file rootname [file tail $library]}]
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_mode func
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# worst slack and total negative slack of each scene, one line each
+proc report_scene_slacks {file} {
+  set handle [open $file w]
+  foreach scene {slow fast shift_slow shift_fast} {
+    set line [format "%-10s" $scene]
+    foreach delay {max min} {
+      set ends [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach end $ends {
+        set total [expr {$total + [get_property $end slack]}]
+      }
+      set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+      set worst [expr {$worst eq "" ? "INF" : [format %.3f [get_property $worst slack]]}]
+      append line [format "  %s wns %7s tns %9.3f" [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+    puts $handle $line
+  }
+  close $handle
+}

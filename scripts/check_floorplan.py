@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import collections
@@ -41,8 +41,10 @@ def read_settings(path):
 def read_lef_sizes(paths):
     sizes = {}
     kinds = {}
+    widths = {}
     for path in paths:
         name = None
+        layer = None
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
@@ -53,10 +55,16 @@ def read_lef_sizes(paths):
                 elif name and fields[0] == "SIZE":
                     sizes[name] = (float(fields[1]), float(fields[3]))
                 elif name and fields[0] == "CLASS" and name not in kinds:
-                    kinds[name] = fields[1]
+                    kinds[name] = " ".join(field for field in fields[1:] if field != ";")
                 elif name and fields[0] == "END" and len(fields) > 1 and fields[1] == name:
                     name = None
-    return sizes, kinds
+                elif not name and fields[0] == "LAYER" and len(fields) == 2:
+                    layer = fields[1]
+                elif layer and fields[0] == "WIDTH" and layer not in widths:
+                    widths[layer] = float(fields[1])
+                elif layer and fields[0] == "END" and len(fields) > 1 and fields[1] == layer:
+                    layer = None
+    return sizes, kinds, widths
 
 
 def statements(text):
@@ -129,12 +137,55 @@ class Design:
 
         self.nets = {}
         self.signal_layers = collections.Counter()
+        self.wiring = {}
         for statement in statements(section(text, "NETS")):
             name = unescape(statement.split()[1])
             connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
             self.nets[name] = connections
             for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
                 self.signal_layers[layer] += 1
+            if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", statement):
+                self.wiring[name] = self.wire_shapes(statement)
+
+    def wire_shapes(self, statement):
+        """Centre lines of a net's wires, and its via and patch locations, as (layer, box) in microns."""
+        shapes = []
+        for wiring in re.findall(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) (.*?)(?= \+ [A-Z]|$)", statement):
+            for segment in re.split(r" NEW ", wiring):
+                tokens = segment.replace("(", " ( ").replace(")", " ) ").split()
+                if not tokens:
+                    continue
+                layer = tokens[0]
+                point = None
+                index = 1
+                while index < len(tokens):
+                    token = tokens[index]
+                    if token == "(":
+                        end = tokens.index(")", index)
+                        values = tokens[index + 1:end]
+                        x = point[0] if values[0] == "*" and point else int(values[0]) / self.scale
+                        y = point[1] if values[1] == "*" and point else int(values[1]) / self.scale
+                        if point is not None:
+                            shapes.append((layer, (min(point[0], x), min(point[1], y), max(point[0], x), max(point[1], y))))
+                        point = (x, y)
+                        index = end + 1
+                    elif token == "RECT":
+                        values = [int(value) / self.scale for value in tokens[index + 2:index + 6]]
+                        shapes.append((layer, (point[0] + values[0], point[1] + values[1], point[0] + values[2], point[1] + values[3])))
+                        index += 7
+                    elif token == "VIRTUAL":
+                        end = tokens.index(")", index)
+                        values = tokens[index + 2:end]
+                        point = (point[0] if values[0] == "*" else int(values[0]) / self.scale,
+                                 point[1] if values[1] == "*" else int(values[1]) / self.scale)
+                        index = end + 1
+                    elif token in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+                        index += 1 if token == "TAPER" else 2
+                    else:
+                        if point is not None:
+                            shapes.append((layer, (point[0], point[1], point[0], point[1])))
+                        index += 1
+        return shapes
 
 
 def overlaps(a, b, margin=1e-4):
@@ -221,7 +272,7 @@ def main():
     arguments = parser.parse_args()
 
     value, number, words = read_settings(arguments.settings)
-    sizes, kinds = read_lef_sizes(arguments.lef)
+    sizes, kinds, widths = read_lef_sizes(arguments.lef)
     design = Design(arguments.def_file)
     failures = Failures()
 
@@ -249,9 +300,10 @@ def main():
             unknown.add(master)
             continue
         width, height = sizes[master]
+        # fill and decap cells (CORE SPACER) are no part of the utilization
         if kinds.get(master) == "BLOCK":
             macro_area += width * height
-        elif kinds.get(master) == "CORE":
+        elif kinds.get(master, "").startswith("CORE") and kinds[master] != "CORE SPACER":
             cell_area += width * height
     failures.check(not unknown, f"no LEF size for {sorted(unknown)[:5]}")
     keepout_in_core = max(0.0, core[2] - keepout[0]) * max(0.0, core[3] - keepout[1])
@@ -279,6 +331,14 @@ def main():
                        f"no {layer} blockage covers the keep-out")
     inside = [layer for layer, box, shape in design.supply_shapes if overlaps(box, keepout)]
     failures.check(not inside, f"{len(inside)} supply wires enter the keep-out, on {sorted(set(inside))}")
+    keepout_layers = set(words("keepout_layers"))
+    intruders = collections.Counter()
+    for name, shapes in design.wiring.items():
+        for layer, box in shapes:
+            half = widths.get(layer, 0.0) / 2
+            if layer in keepout_layers and overlaps((box[0] - half, box[1] - half, box[2] + half, box[3] + half), keepout):
+                intruders[name] += 1
+    failures.check(not intruders, f"{len(intruders)} signal nets have wires in the keep-out, such as {sorted(intruders)[:3]}")
 
     # ports
     horizontal_layer, vertical_layer = value("horizontal_pin_layer"), value("vertical_pin_layer")
@@ -375,7 +435,8 @@ def main():
         (m[0] - 3, m[1] - 3, m[2] + 3, m[3] + 3), box) for m in macro_boxes)]
     failures.check(not outside, f"{len(outside)} Metal5 supply wires lie off the SRAMs")
 
-    print(f"{arguments.def_file}: {failures.count} failures")
+    print(f"{arguments.def_file}: utilization {100 * utilization:.1f}%, {len(intruders)} nets wired in the keep-out, "
+          f"{failures.count} failures")
     return 1 if failures.count else 0
 
 

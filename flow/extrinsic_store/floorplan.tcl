@@ -70,6 +70,12 @@ foreach column [list $west_column $east_column] x [list $west_x $east_x] {
   }
 }
 
+# the column gap beside the middle pair carries every wire between the two channels; a soft blockage keeps
+# the placer's cells out of it so that its vertical tracks stay free
+set gap_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width}]] [dbu [lindex $row_positions 1]] \
+  [dbu $east_x] [dbu [expr {[lindex $row_positions 2] + $sram_height}]]]
+$gap_blockage setSoft
+
 # rows; the kit has no well-tap or end-cap cells, so rows are only cut around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

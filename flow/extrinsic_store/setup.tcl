@@ -3,10 +3,10 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set site CoreSite
 
 # outline
-# the core is sized from the first synthesis (688,576 um2 of cells, 1,200,819 um2 of SRAM) to 52% of the
+# the core is sized from the first synthesis (696,305 um2 of cells, 1,200,819 um2 of SRAM) to 52% of the
 # core less the keep-out, at 1.4:1; widths are whole sites and heights whole rows
-set core_width 2281.44
-set core_height 1629.18
+set core_width 2286.24
+set core_height 1632.96
 set core_margin_x 9.60
 set core_margin_y 7.56
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -37,6 +37,12 @@ set lowest_signal_layer Metal2
 set highest_signal_layer Metal5
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set global_route_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set global_route_iterations 100
+# setup may miss by this much on global routes before detailed routing is refused
+set global_route_slack_allowance 0.1
+set detailed_route_iterations 64
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
 
 # pins
 set vertical_pin_layer Metal2
@@ -66,8 +72,25 @@ set bus_clock_port HCLK
 set core_clock_port clk_s
 
 # clock tree
+set detector_gate u_clock_reset.u_detector_gate.u_cell
+set decoder_gate u_clock_reset.u_decoder_gate.u_cell
+set clock_fanout 8
+set clock_tree_skew 0.3
 set bus_clock_mux *u_bus_mux*
 set scan_clock_delay_master sg13g2_dlygate4sd3_1
+# each SRAM clock pin leads its bank's flip-flops by about this much at the slow corner, and never by more
+# than the limit, which leaves room for what routing moves
+set sram_clock_lead 0.25
+set sram_clock_lead_limit 0.33
+
+# repair after the tree; hold into the SRAMs needs the margin
+set setup_margin 0.0
+set hold_margin 0.1
 
 # placement
 set place_density 0.60
+
+# finishing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# the kit's extraction rules hold one model; slow and fast take its capacitance about 12% up and down
+set capacitance_spread {slow 1.12 typ 1 fast 0.88}

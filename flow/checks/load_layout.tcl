@@ -1,0 +1,47 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+read_def $::env(CHECK_DEF)
+
+if {$::env(CHECK_MODE) eq "func"} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $::env(SHIFT_SDC_FILE)
+}
+set_propagated_clock [all_clocks]
+
+# without extracted parasitics the wires are estimated from placement, which serves only while the tree is built
+if {$::env(CHECK_SPEF_DIR) ne ""} {
+  if {[llength $::env(CHECK_SPEF)] != 1} {
+    error "expected one parasitics file for corner $::env(CHECK_CORNER) in $::env(CHECK_SPEF_DIR), found [llength $::env(CHECK_SPEF)]"
+  }
+  read_spef $::env(CHECK_SPEF)
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "no annotation report after reading $::env(CHECK_SPEF)"
+  }
+  if {$unannotated != 0} {
+    error "$unannotated drivers have no parasitics in $::env(CHECK_SPEF), which belongs to another layout"
+  }
+  set parasitics [expr {$partial == 0 ? "extracted" : "extracted, $partial nets in part"}]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics estimated
+}
+
+proc write_row {handle args} {
+  puts $handle [join $args "\t"]
+}
+
+proc instance_of {pin} {
+  return [string range [get_full_name $pin] 0 [expr {[string last / [get_full_name $pin]] - 1}]]
+}

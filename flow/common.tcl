@@ -105,3 +105,31 @@ proc report_scene_slacks {file} {
   }
   close $handle
 }
+
+# input ports whose net reaches anything but buffers get one buffer at the pin, since repair can split a
+# port's net and leave logic on the pin itself
+proc buffer_input_ports {master} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [$bterm getName]
+    insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $master -location [list $x $y] \
+      -buffer_name "${name}_port_buffer" -net_name "${name}_buffered"
+    puts "ports: buffer added at $name"
+  }
+}

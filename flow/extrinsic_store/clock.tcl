@@ -14,7 +14,7 @@ proc delay_bus_scan_clock {} {
   set pin [$mux findITerm A1]
   set net [$pin getNet]
   set cell [odb::dbInst_create $block $master "bus_scan_clock_delay_$index"]
-  set output [odb::dbNet_create $block "bus_scan_clock_delay_$index"]
+  set output [odb::dbNet_create $block "bus_scan_clock_delayed_$index"]
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $output
   set location [$mux getLocation]
@@ -230,6 +230,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+buffer_input_ports $port_buffer_master
 detailed_placement
 check_placement -verbose
 global_connect

@@ -17,6 +17,7 @@ save_stage 3_1_repair_design
 # setup; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
+buffer_input_ports $port_buffer_master
 global_connect
 save_stage 3_2_repair_timing
 

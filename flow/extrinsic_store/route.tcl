@@ -22,6 +22,7 @@ if {$stage eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  buffer_input_ports $port_buffer_master
   detailed_placement
   check_placement -verbose
   global_connect

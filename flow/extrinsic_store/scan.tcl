@@ -354,8 +354,9 @@ proc build_buffer_tree {net_name} {
     set next {}
     set index 0
     foreach group [split_groups $items $::scan_tree_fanout] {
+      # buffers and nets take different names, since a SPEF reader confuses an instance with a net of its name
       set name "${net_name}_tree_${level}_${index}"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm X] connect $net
       lappend tree_nets $net

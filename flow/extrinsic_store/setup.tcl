@@ -52,6 +52,7 @@ set east_pins {dec_in_data* dec_in_valid dec_in_ready dec_phase dec_out_ready de
 set south_west_pins {HRDATA* HREADYOUT HRESP HWDATA* HADDR* HTRANS* HSIZE* HWRITE HSEL HREADY HRESETn}
 set south_clock_pins {HCLK scan_clk clk_s}
 set south_east_pins {rst_n div_sync sector_start sector_done sector_error scan_mode scan_en scan_in* scan_out*}
+set port_buffer_master sg13g2_buf_4
 
 # scan
 set scan_chain_count 8

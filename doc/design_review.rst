@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, each time by reviewers who had no part in it and who worked concrete
+The plan was reviewed twice, each time by reviewers who had no part in it and who worked concrete
 cases through it. Every case that held is listed below with its fix in the Extrinsic-information store
 specification and the test or run that covers it. Testbench runs are named by their +test argument.
 
@@ -29,7 +29,7 @@ specification and the test or run that covers it. Testbench runs are named by th
      - medium
      - The commit check tests every odd prime up to 61, and a start on an invalid set is refused with an
        error.
-     - +test=config over all 57 legal lengths
+     - +test=config, and the reference model's self-check over every legal length
    * - L1
      - With both slots held, a start finds no slot, and a start on a refused configuration gets no answer. The
        sequencer waits forever for sector_done.
@@ -90,7 +90,7 @@ specification and the test or run that covers it. Testbench runs are named by th
      - high
      - A start whose snapshot is cut by HRESETn, or that arrives while the bus side is in reset, is refused
        with configuration missing.
-     - +test=resets
+     - +test=config
    * - S2
      - dec_out is stalled so that the decoder reorder buffer is full when a phase fault comes. The reorder
        buffers are not in the fault's reset, so up to eight beats of the dropped codeword go out as the start

@@ -25,7 +25,7 @@ registers and commits them as one set. At each sector_start the core takes a sna
 the codeword keeps that snapshot until it leaves.
 
 The block is one flat level, ``extrinsic_store``, in IHP SG13G2, with eight RM_IHPSG13_1P_512x64_c2_bm_bist
-SRAMs and about 31,000 standard cells. clk_s runs at 115 MHz, clk_det and clk_dec are divided from it on the
+SRAMs and about 27,000 standard cells. clk_s runs at 115 MHz, clk_det and clk_dec are divided from it on the
 block by clock gates, and HCLK (66 MHz) is asynchronous to all three. The design has full scan in eight chains.
 Ports, registers and the outcome of every conflict seen from outside are given in the Extrinsic-information
 store interface.
@@ -368,8 +368,10 @@ Staging and credits
 ===================
 
 Each bank tile has a detector write FIFO and a decoder write FIFO of STAGE_DEPTH entries. STAGE_DEPTH is a
-top-level parameter, planned at 4 and accepted from 3 to 6. It is set after the first synthesis to bring the
-block nearest 31,000 cells, at the same throughput. A tile pushes a write when the bus is valid, the bank
+top-level parameter, planned at 4 and accepted from 3 to 6, and set after trial synthesis to bring the block
+nearest the planned 31,000 cells at the same throughput. With the clock gates on the staging and reorder
+entries every depth falls short (20,020 cells at 3, 27,004 at 6), so STAGE_DEPTH is 6 and the planned size is
+corrected to about 27,000 cells. A tile pushes a write when the bus is valid, the bank
 matches and the engine's begin strobe is high.
 
 A tile exports a space flag for each FIFO. A port raises in-ready for its next beat only when the bank or banks
@@ -614,7 +616,7 @@ Outline
      - derivation
      - planned value
    * - standard cells
-     - about 31,000 cells
+     - about 31,000 cells, as first planned
      - about 0.8 mm²
    * - SRAMs
      - 8 × 784.48 µm × 191.34 µm

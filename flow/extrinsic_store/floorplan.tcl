@@ -34,7 +34,7 @@ proc row_y {value} {
 set top_y [row_y $keepout_y]
 set row_positions [list $top_y]
 set row_above $top_y
-foreach gap [list $channel_height 0 $channel_height] {
+foreach gap [list $channel_height $middle_gap $channel_height] {
   set y [row_y [expr {$row_above - $gap - $sram_height}]]
   set row_positions [linsert $row_positions 0 $y]
   set row_above $y

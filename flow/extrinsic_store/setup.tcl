@@ -27,6 +27,9 @@ set row_height 3.78
 set west_region_width 290.0
 set column_gap 100.0
 set channel_height 200.0
+# the middle banks stand back to back; one row between them keeps the p-well between their n-wells wider than
+# the 1.8 um of rule NW.b1, which abutting rows (1.44 um apart) broke
+set middle_gap 3.78
 set macro_halo 8.0
 set west_column {2 MX 6 R0 3 MX 7 R0}
 set east_column {0 MX 4 R0 1 MX 5 R0}

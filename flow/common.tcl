@@ -128,8 +128,10 @@ proc buffer_input_ports {master} {
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set name [$bterm getName]
+    # bus bits give their index to the names without brackets, which a SPEF reader would take for a bus
+    set plain [string map {[ _ ] {}} $name]
     insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $master -location [list $x $y] \
-      -buffer_name "${name}_port_buffer" -net_name "${name}_buffered"
+      -buffer_name "${plain}_port_buffer" -net_name "${plain}_buffered"
     puts "ports: buffer added at $name"
   }
 }

@@ -340,6 +340,7 @@ proc split_groups {items fanout} {
 proc build_buffer_tree {net_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_buffer_master]
+  set upper_master [[ord::get_db] findMaster $::scan_upper_buffer_master]
   set root [port_net $net_name]
   $root setDoNotTouch 0
   set items {}
@@ -356,7 +357,7 @@ proc build_buffer_tree {net_name} {
     foreach group [split_groups $items $::scan_tree_fanout] {
       # buffers and nets take different names, since a SPEF reader confuses an instance with a net of its name
       set name "${net_name}_tree_${level}_${index}"
-      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set buffer [odb::dbInst_create $block [expr {$level < 2 ? $master : $upper_master}] "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm X] connect $net
       lappend tree_nets $net
@@ -387,8 +388,13 @@ proc build_buffer_tree {net_name} {
       $iterm connect $root
     }
   }
+  # the buffers too, or timing repair shrinks them to buf_1 on a net that case analysis leaves untimed
   foreach net $tree_nets {
     $net setDoNotTouch 1
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && $driver ne ""} {
+      [$driver getInst] setDoNotTouch 1
+    }
   }
   puts "scan: $net_name drives [llength $items] loads through a tree of $buffers buffers in $level levels"
 }

@@ -69,6 +69,8 @@ set clock_gate_master sg13g2_slgcp_1
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_4
+# the tree's upper levels span the die, where a buf_4 left 3.8 ns of slew at slow
+set scan_upper_buffer_master sg13g2_buf_16
 set scan_tree_fanout 8
 # a chain that ended on a synchronizer's first stage would carry an unsynchronized value to its output
 set synchronizer_first_stage *stage1*

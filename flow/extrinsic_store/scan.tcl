@@ -205,8 +205,9 @@ proc tie_high_net {} {
   return $net
 }
 
-# chains are cut from one path through the core domain's flops and then the bus domain's, so that a chain
-# changes trees at most once; a lock-up latch on the launching flop's clock holds the value across the skew
+# chains are cut from one path through the bus domain's flops and then the core domain's, so that a chain
+# changes trees at most once and every chain ends on the core tree, against whose clock scan_out is timed in
+# func; a lock-up latch on the launching flop's clock holds the value across the skew
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -230,7 +231,7 @@ proc stitch_scan_chains {} {
     error "scan: [llength $entries(other)] flops on no known clock tree, such as [[lindex $entries(other) 0 0] getName]"
   }
   set path {}
-  foreach domain {core bus} {
+  foreach domain {bus core} {
     foreach entry [snake_order $entries($domain) 40.0] {
       lappend path [list [lindex $entry 0] $domain]
     }

@@ -107,12 +107,12 @@ proc report_scene_slacks {file} {
 }
 
 # input ports whose net reaches anything but buffers get one buffer at the pin, since repair can split a
-# port's net and leave logic on the pin itself
+# port's net and leave logic on the pin itself; clock ports are left to the tree
 proc buffer_input_ports {master} {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $::clock_ports} {
       continue
     }
     set bare 0

@@ -22,11 +22,30 @@ if {$::env(CHECK_SPEF_DIR) ne ""} {
   }
   read_spef $::env(CHECK_SPEF)
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "no annotation report after reading $::env(CHECK_SPEF)"
+  }
+
+  # an input port that drives nothing has no wire to extract
+  set unannotated 0
+  set listing ""
+  regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation -> listing
+  foreach name [split [string trim $listing] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set net [get_nets -quiet $name]
+    if {[get_ports -quiet $name] ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+      continue
+    }
+    incr unannotated
+  }
+  if {$listed > $unannotated} {
+    puts "parasitics: [expr {$listed - $unannotated}] unannotated drivers are input ports that drive nothing"
   }
   if {$unannotated != 0} {
     error "$unannotated drivers have no parasitics in $::env(CHECK_SPEF), which belongs to another layout"

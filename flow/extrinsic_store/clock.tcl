@@ -189,7 +189,8 @@ foreach gate [list $detector_gate $decoder_gate] {
 detailed_placement
 
 # trees
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_tree_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_tree_skew -apply_ndr none \
+  -buf_list $clock_buffers
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement

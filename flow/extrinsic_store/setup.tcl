@@ -81,6 +81,9 @@ set core_clock_port clk_s
 set detector_gate u_clock_reset.u_detector_gate.u_cell
 set decoder_gate u_clock_reset.u_decoder_gate.u_cell
 set clock_fanout 8
+# the tree builder keeps to buf_1 unless told otherwise, which gave clk_s 15 levels and 2.86 ns of insertion
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_ports {clk_s HCLK scan_clk}
 set clock_tree_skew 0.3
 set bus_clock_mux *u_bus_mux*
 set scan_clock_delay_master sg13g2_dlygate4sd3_1

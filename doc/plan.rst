@@ -603,7 +603,8 @@ tree and the core tree. Each mode's constraints create only that mode's clocks.
 Floorplan
 =========
 
-All figures in this section are planned. The outline is set from the first synthesis by the same rule.
+All figures in this section are planned, except the outline from the first synthesis, which was fixed at RTL
+freeze (commit c1a284a).
 
 Outline
 -------
@@ -631,8 +632,11 @@ Outline
      - rectangle 1.4:1 wide
      - about 2,330 µm × 1,670 µm
    * - core outline from the first synthesis
-     - measured cell area, same rule
-     - to be set after the first synthesis
+     - 696,305 µm² of cells at STAGE_DEPTH 6 with clock gates and 1,200,819 µm² of SRAM, same rule
+     - 2,286.24 µm × 1,632.96 µm (3,733,338 µm²)
+   * - die
+     - core plus 9.6 µm left and right and 7.56 µm top and bottom
+     - 2,305.44 µm × 1,648.08 µm (3,799,550 µm²)
 
 Banks and channels
 ------------------
@@ -858,6 +862,21 @@ Other checks
      - testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at
        slow and fast, electrical checks, IR drop, DRC and LVS
 
+Mutants
+-------
+
+Of the thirty mutants drawn over all modules the testbench catches 26 (the bar is 26), and all twenty drawn in
+control logic. The four survivors are explained, not tested away.
+
+* The lost reset of decoder_done_seen in half_iteration_control. The flag is refreshed at the first clk_dec
+  edge after reset, and nothing reads it before a codeword can enter, eight clk_s edges after rst_n rises.
+* A staging entry's clock-gate enable stuck at 1, and a write-pointer bit stuck at 0 in the entry select. Both
+  change an entry only while it waits more than two cycles or while two entries are full, which the bank
+  pipeline model shows never happens at the stated rate.
+* The scan_mode select of the release stage's clear in reset_synchronizer stuck at 0. It differs only while
+  scan_mode is 1 and a 0 is shifted through stage2, which the RTL testbench cannot do (the chains exist only in
+  the netlist); the scan shift simulation covers it there.
+
 Reference model
 ---------------
 
@@ -967,6 +986,14 @@ The protocol model found no fault in the rules as written. Each rule that the de
    * - STAGE_DEPTH of 2 (set to 1)
      - in-ready falls (21)
      - the sustained workload measures 4.0 LLRs per clk_s cycle with det_in_ready and dec_in_ready never low
+
+The cases stand in the testbench's runs: the data checks of the first two rows and the sustained rate of the
+last in +test=workload and every other run, the entry case in +test=admission, the two-iteration swaps in
++test=workload, the snapshot reset in +test=resets, and the out-stream stalls in +test=stalls (stalls of 150 to
+350 clk_s cycles on each stream). The case in which both engines read bank 0 at the same edge is not built as
+stated, because the decoder port starts two clk_dec cycles after its go while it reduces f1 and f2, so the two
+first reads of a half-iteration never meet. Read contention elsewhere is seen in the collision counters of
++test=ahb, and the decoder latency figure of +test=workload stays at 2 clk_dec cycles.
 
 Results
 -------

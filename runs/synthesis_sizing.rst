@@ -12,14 +12,14 @@ multiplexer per bit. Explicit gates were then written into the RTL through the c
 staging entry (48), reorder entry (24) and read data register (8), each with scan_en as test enable
 (commit adf56d3).
 
-==========  ==============  ===========  ==============  ===========
-depth       cells, no gates  registers   cells, gated     registers
-==========  ==============  ===========  ==============  ===========
-3           32,470          7,468        20,020          7,460
-4           37,778          8,636        22,276
-5           43,470          9,820        25,255
-6           48,563          10,972       27,004          10,964
-==========  ==============  ===========  ==============  ===========
+==========  ===============  ===========  ==============  ===========
+depth       cells, no gates  registers    cells, gated    registers
+==========  ===============  ===========  ==============  ===========
+3           32,470           7,468        20,020          7,460
+4           37,778           8,636        22,276
+5           43,470           9,820        25,255
+6           48,563           10,972       27,004          10,964
+==========  ===============  ===========  ==============  ===========
 
 Without gates, depth 3 came nearest the planned 31,000 cells. With gates every depth falls short, and depth 6
 (27,004 cells, 25,118 without buffers and ties) comes nearest, so the depth was set to 6 and the planned
@@ -33,5 +33,5 @@ Equivalence
 At depths 3 and 6 the flow's equivalence check of the placed netlist with the RTL ended inconclusive (exit 2)
 on 576 points, all SRAM address and data pins. The staging heads were read by indexing the entry arrays with
 the read pointers, and at a depth that is not a power of two some pointer values name no entry, which the RTL
-leaves undefined. A select with a zero default (commit after adf56d3) made the check prove the placed netlist
+leaves undefined. A select with a zero default (commit 933d0fd) made the check prove the placed netlist
 equal again (EQUIVALENT, exit 0). At depth 4 the check had passed before the change.

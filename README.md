@@ -1,0 +1,111 @@
+# Extrinsic-information store
+
+The extrinsic-information store holds the soft messages that a hard-disk read channel's soft-output detector and
+layered LDPC decoder exchange during iterative detection. Two codewords are in flight, one in each engine, and
+the store swaps them at every half-iteration. The detector reads and writes 64-bit beats in natural order on
+clk_det (57.5 MHz) at the west edge, and the decoder 128-bit beats in quadratic-permutation order with lane
+rotation on clk_dec (28.75 MHz) at the east edge. Eight single-port 512x64 SRAMs hold both message directions
+of both codewords. Both divided clocks are made on the block from clk_s (115 MHz) by clock gates, software
+configures the store over an asynchronous AHB-Lite port, and the design has full scan in eight chains.
+
+It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and
+about 27,000 standard cells.
+
+<img src="runs/routed.png" width="420" alt="routed layout">
+
+## Targets and results
+
+Figures from the whole sign-off run and the project's own checks at commit e4db567 (runs/signoff_run.rst).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met | WNS +0.231 ns func, +11.54 ns shift | sign-off slack |
+| hold, func and shift, slow and fast | met | WNS +0.040 ns (func, fast), +0.054 ns (shift, fast) | sign-off slack |
+| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | worst setup +1.940 ns, worst hold +0.054 ns | runs/crossing_report.rst |
+| skew within each domain | 0.6 ns | 0.288 ns (clk_s, slow) | runs/clock_skew.rst |
+| skew between clk_s and each divided clock at crossing flops | 0.6 ns | 0.302 ns (clk_dec, slow) | runs/clock_skew.rst |
+| skew between the HCLK and core trees in shift | 0.6 ns | 0.412 ns (slow) | runs/clock_skew.rst |
+| insertion delay, clk_s | 2.7 ns | 2.551 ns (slow) | runs/clock_skew.rst |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.377 and 2.438 ns (slow) | runs/clock_skew.rst |
+| uncontended read latency, detector port | 3 clk_det cycles | 3 | testbench, +test=workload |
+| uncontended read latency, decoder port | 2 clk_dec cycles | 2 | testbench, +test=workload |
+| LLRs per clk_s cycle per stream | 4.0 | 4.0 | testbench, +test=workload |
+| static IR drop per rail | 3% | 0.10% (1.2 mV), supplies ideal at the block's TopMetal2 pins | sign-off ir |
+| starting utilization | 52% | 52% at synthesis; 58.6% placed (sign-off), 60.0% with fill excluded (own check) | runs/synthesis_sizing.rst |
+| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.4%, branches 99.0%; 26 of 30 and 20 of 20 | sign-off coverage, mutants |
+
+Size: 26,981 cells at synthesis and 39,778 placed cells (fill excluded); power 27.7 mW on the
+workload at the typical corner. Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um.
+
+## Status
+
+The block is signed off: `signoff run signoff/extrinsic_store.toml` gave **SIGNOFF PASS** (29 checks passed,
+frozen, rebuilt, levels, faults and record not applicable) on the layout built from commit e4db567, and every
+own check passed (`make own-checks`). signoff/pending holds no row. CI (`make test`) passes from a clean clone.
+
+The RTL is frozen at commit c1a284a. Later RTL changes need a reason from a report, a review or a failing test.
+The outline is frozen with it: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um
+(3,733,338 um2), SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner.
+
+Open and known weak:
+- Four mutants survive (the bar allows four); doc/plan.rst, section Mutants, says why each cannot be seen at
+  the ports.
+- HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry for
+  it is of scheme other, which the sign-off command takes on its reason and does not verify.
+- IR drop is judged with ideal supplies at the block's own TopMetal2 pins. The chip's share of the 3% limit is
+  left to integration.
+- The DRC deck's density rules were not run, and no density fill is drawn.
+- The port logic sits mid-die rather than in the west and east regions of the plan, and setup at slow has
+  0.23 ns in hand.
+- Each whole sign-off run takes about 32 minutes, most of it in the DRC deck's extra tables.
+
+runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures.
+
+## Use
+
+The test command, which CI runs from a clean clone (`.ci/run`):
+
+    make test
+
+It runs the reference model's self-check, holds the committed vectors in tests/cases to their generator, runs
+the sign-off command's function groups (lock, design, bench, coverage, mutants), the flow from synthesis through
+global placement with its constraint, floorplan and equivalence checks, and the early sign-off run on the
+placed design. It ends with a line that counts passed and failed steps.
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
+| `make views` | the hand-off views in build/flow/views: GDS, LEF abstract, Liberty and SPEF for slow, typical and fast, netlist, SDC of both modes |
+| `make signoff` | the flow to GDS and views, then the whole sign-off run and the project's own checks |
+| `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report |
+| `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
+| `make ci` | synthesis through global placement with the CI checks and equivalence |
+
+`THREADS` sets the thread count of every layout step (default 8). build/ can be a link to a cache folder.
+
+## What the project needs
+
+- `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off. Its configuration is
+  signoff/extrinsic_store.toml, which includes the locked limits signoff/extrinsic_store.limits.toml.
+- The synthesis, layout, simulation and equivalence tools named in tools/README.rst, with their versions and the
+  step that each runs. Every command line that names them is in tools/.
+- OpenROAD (pictures), Verilator (through the sign-off command), KLayout (GDS merge), Python 3, and the IHP SG13G2
+  PDK in `$PDK_ROOT` with the platform files under `$FLOW_HOME/platforms/ihp-sg13g2`.
+- rumur, for `make model` only.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/ | the self-checking testbench (ten runs) |
+| model/ | the Python reference model, the vector generator and the Murphi models |
+| tests/cases/ | vectors written by model/make_vectors.py |
+| constraints/ | the SDC of modes func and shift |
+| flow/ | the Tcl flow library and the per-stage scripts of extrinsic_store; flow/checks the own checks |
+| scripts/ | Python helpers of the flow and the checks |
+| tools/ | the tool layer: make include, synthesis script, tool notes |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | plan.rst (the specification), interface.rst (ports and registers), design_review.rst |
+| runs/ | the runs table, a record of each deciding run, and the layout pictures |

@@ -65,7 +65,8 @@
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=ahb",
-      "+test=small"
+      "+test=small",
+      "+test=priority"
     ]
   },
   "spec": "doc/plan.rst",

@@ -114,3 +114,9 @@ specification and the test or run that covers it. Testbench runs are named by th
      - The address-phase register has no reset and the data phase waits with HREADYOUT low until the internal
        reset ends. sector_start is always taken from the 8th clk_s edge after rst_n rises.
      - +test=resets, +test=ahb
+
+The protocol models add the rules that are listed, with the testbench case of each, under Protocol models in
+the specification. The model's trace for the detector read's top priority starts both engines' first reads at
+the same edge, which the ports never do. Its nearest reachable case, in which the decoder's first read of a
+half-iteration meets detector beat 5 in bank 5 and loses that arbitration while both ports keep their latency,
+is covered by +test=priority.

@@ -42,6 +42,7 @@ CASES = {
     "config_c": ref.Parameters(1024, 9, 4, 6, 3, 1),
     "config_d": ref.Parameters(7808, 3, 122, 2, 1, 1),
     "ahb": ref.Parameters(1024, 21, 18, 2, 1, 1),
+    "priority": ref.Parameters(1024, 35, 42, 5, 3, 1),
 }
 
 # parameter sets that the config run programs, invalid ones first

@@ -45,7 +45,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
-.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths
 .DELETE_ON_ERROR:
 
 all: place
@@ -186,6 +186,7 @@ utilization:
 # timing checks: one session for each mode and corner, since a generated clock's latency mixes corners in one
 SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/skew/$(mode)_$(corner).txt))
 CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
+PORT_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/ports/func_$(corner).txt)
 
 skew:
 	@$(call require,$@,$(CHECK_DEF))
@@ -208,7 +209,19 @@ crossing-report:
 	tail -1 $(CHECKS_DIR)/crossing_summary.txt; \
 	exit $$status
 
-$(SKEW_RUNS) $(CROSSING_RUNS): %.txt: FORCE
+# port paths per interface, with the distance from each pin to its register
+port-paths:
+	@$(call require,$@,$(CHECK_DEF))
+	@rm -f $(PORT_RUNS)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(PORT_RUNS) CHECK_SCRIPT=flow/checks/port_paths.tcl; \
+	$(PYTHON) scripts/check_figures.py --name $@ --matrix --table $(CHECKS_DIR)/port_paths.rst $(PORT_RUNS) \
+	  > $(CHECKS_DIR)/port_paths_summary.txt; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/port_paths.rst; \
+	tail -1 $(CHECKS_DIR)/port_paths_summary.txt; \
+	exit $$status
+
+$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
@@ -234,12 +247,11 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 VIEWS := $(FLOW_DIR)/views
 CORNERS := slow typ fast
 
-LAYOUT_TYPICAL_LIBS := $(firstword $(TYPICAL_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_typ_1p20V_25C.lib
-# extraction rules of the kit, with the capacitance spread of its slow and fast corners
+# extraction rules of the kit, for the flow's own estimate of routed timing
 EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-export LAYOUT_TYPICAL_LIBS EXTRACTION_RULES
+export EXTRACTION_RULES
 
 .PHONY: cts global_route route finish gds views signoff timing-signoff routed-picture
 
@@ -248,7 +260,7 @@ global_route: $(GLOBAL_ROUTED)
 route: $(ROUTED)
 finish: $(FINAL)
 gds: $(FINAL_GDS)
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+views: abstract-views timing-views
 
 $(SIGNATURES)/cts.sig: $(PLACED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
@@ -277,7 +289,7 @@ $(ROUTED): $(SIGNATURES)/route.sig
 
 # the final DEF is written before any extraction, which drops the router's patches
 $(FINAL): $(SIGNATURES)/finish.sig
-	FINISH_STEP=fill $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
+	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
 
 $(FINAL_DEF): $(FINAL) ;
 
@@ -286,15 +298,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	  --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --output $@ $(GDS_FILES) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	@tail -3 $(LOGS)/6_gds.log
 
-# hand-off views: the abstract, netlist and constraints from one session, each corner's timing from a session
-# of its own, so that no corner's delays leak into another's view
-$(VIEWS)/$(DESIGN).lef: $(FINAL)
-	@mkdir -p $(VIEWS)
-	FINISH_STEP=abstract $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/7_views_abstract.log)
-
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(FINAL) $(LAYOUT_TYPICAL_LIBS)
-	@mkdir -p $(VIEWS)
-	WITHOUT_PORT_DRIVERS=1 FINISH_STEP=timing VIEW_CORNER=$* $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/7_views_$*.log)
+# hand-off views
+include flow/views.mk flow/timing_views.mk
+include flow/integration.mk
 
 # routed picture
 routed-picture: runs/routed.png
@@ -308,10 +314,14 @@ TIMING_SIGNOFF_OUT ?= $(FLOW_DIR)/so_timing
 timing-signoff: $(FINAL_DEF)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
-# every stage from synthesis to GDS and the views, then the whole sign-off and the project's own checks
+# every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
+# project's own checks and the reports
 signoff:
-	$(MAKE) --no-print-directory gds views routed-picture
+	$(MAKE) --no-print-directory gds routed-picture abstract-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	$(MAKE) --no-print-directory views || status=1; \
+	for target in own-checks handoff-timing compare-arcs port-paths metal-density; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status

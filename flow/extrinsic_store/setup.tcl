@@ -101,5 +101,3 @@ set place_density 0.60
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# the kit's extraction rules hold one model; slow and fast take its capacitance about 12% up and down
-set capacitance_spread {slow 1.12 typ 1 fast 0.88}

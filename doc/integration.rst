@@ -1,0 +1,536 @@
+==============================================
+Extrinsic-information store integration notes
+==============================================
+
+The extrinsic-information store is one flat hard block, ``extrinsic_store``, of 2,305.44 µm by 1,648.08 µm in
+IHP SG13G2. The soft-output detector connects to its west edge and the LDPC decoder to its east edge, and the
+clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south edge. Its function, clocks and
+resets are specified in the Extrinsic-information store specification, and its ports and registers in the
+Extrinsic-information store interface.
+
+Every figure names its source: the whole sign-off run of the layout of commit e4db567 (called sign-off below), a
+project check run on that run's parasitics, or a make target run on that layout. Running the same command on a
+rebuilt layout refreshes the figure.
+
+Views
+=====
+
+``make views`` writes the hand-off views to build/flow/views from the signed-off layout. It runs
+``abstract-views`` (GDS, LEF and netlists, then ``check-abstract``), ``constraint-views`` (SDC, then
+``check-views-sdc``), ``timing-views`` (Liberty and SPEF) and ``crossing-views``. The SDC, Liberty, SPEF and
+crossing report take sign-off's own parasitics, so make refuses them while these are missing, and the SDC, Liberty
+and SPEF also when these belong to another layout. ``make handoff-timing`` times the netlist, SPEF and SDC alone
+and compares the result with sign-off, and ``make compare-arcs`` compares every port arc of the Liberty views with
+flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - file
+     - contents
+     - use at the chip
+   * - extrinsic_store.gds
+     - the layout, with the SRAMs' own layouts and without metal fill
+     - stream-out of the chip
+   * - extrinsic_store.lef
+     - abstract with antenna data on every pin, obstructions on Metal1 to TopMetal2 outside the keep-out
+     - placement and routing
+   * - extrinsic_store_func_slow.lib, _func_typ, _func_fast, _shift_slow, _shift_typ, _shift_fast
+     - timing model of each mode and corner, from sign-off's parasitics
+     - chip timing with the block as one cell
+   * - extrinsic_store_func.sdc, extrinsic_store_shift.sdc
+     - the block's constraints of each mode, standing alone, with every port delay resolved against a register
+       clock pin
+     - the block's own constraints, and the reference of its port budgets
+   * - extrinsic_store_slow.spef, _typ.spef, _fast.spef
+     - the parasitics that sign-off extracted
+     - flat chip timing, with extrinsic_store.v
+   * - extrinsic_store.v
+     - netlist without supply connections, filler cells left out
+     - flat chip timing
+   * - extrinsic_store_pg.v
+     - netlist with supply connections, filler cells left out
+     - chip LVS
+   * - extrinsic_store_crossings.rst
+     - setup and hold of each clock-domain crossing group at slow and fast
+     - record of the block's crossings
+
+The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C). The kit has no SRAM
+model at -40 °C, so the fast views pair the cells at -40 °C with the SRAM at -55 °C. LVS of the block took the
+SRAMs as the kit's black boxes, and the chip's LVS must treat them the same way or bring the SRAM netlist.
+
+Pin map
+=======
+
+.. include:: pin_map.rst
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 22 26
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - clk_s
+     - pin clk_s
+     - 8.695 ns (115 MHz)
+     - the core, in func
+   * - clk_det
+     - clock gate u_clock_reset.u_detector_gate on the clk_s tree
+     - 17.39 ns, edges 1, 2 and 5 of clk_s
+     - the detector port (west)
+   * - clk_dec
+     - clock gate u_clock_reset.u_decoder_gate on the clk_s tree
+     - 34.78 ns, edges 1, 2 and 9 of clk_s
+     - the decoder port (east)
+   * - HCLK
+     - pin HCLK, asynchronous to clk_s
+     - 15.15 ns (66 MHz)
+     - the AHB-Lite slave, in func
+   * - scan_clk
+     - pin scan_clk
+     - 40 ns (25 MHz)
+     - both trees, in shift only
+
+The chip supplies clk_s, HCLK and scan_clk. The divided clocks are made inside from clk_s, rise with it and have
+one clk_s high phase as their high phase (specification, Clocks). In func the two root muxes pass clk_s and HCLK,
+and in shift both pass scan_clk.
+
+Divider phases
+--------------
+
+det_phase on the west edge and dec_phase on the east edge are clk_s registers, high in the cycle that ends with a
+rising edge of clk_det and clk_dec respectively. They tell the engines which clk_s edges are the store's engine
+edges. A clk_det edge is a clk_s edge that ends a cycle with det_phase high, and a clk_dec edge one that ends a
+cycle with dec_phase high (interface, Engine clock edges). The port timing assumes that the engine's port
+registers are clocked at exactly those edges. The phase outputs are not reset and are unknown until the first
+div_sync.
+
+div_sync is a clk_s input on the south edge with the budget of the sector strobes (see Port timing). Sampled high
+at a clk_s edge, it loads the store's phase counter so that the next clk_s edge is a rising edge of both divided
+clocks, and det_phase and dec_phase are high in the cycle that ends with it. A neighbour divider that is loaded
+from the same div_sync edge to the same phase stays aligned with the store's. The chip must raise div_sync at one
+or more clk_s edges during every rst_n pulse. In operation div_sync is a one-cycle strobe, and a div_sync that
+realigns the dividers while a codeword is in flight or pending is a phase fault (specification, Clocks, sections
+div_sync and Phase faults).
+
+Insertion delay
+---------------
+
+The port budgets count from the mean clock arrival at the block's port registers, so the chip's tree must bring
+clk_s to the neighbours' port registers at the time that it reaches the store's, which is the time at the clk_s
+pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liberty views carry the tree from each
+clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
+delay.
+
+.. list-table:: Insertion delay in ns. Latest arrival at a flip-flop, latch or SRAM clock pin without on-chip
+   variation (``make skew`` on sign-off's parasitics), mean arrival at the port registers (sign-off, clocks
+   check), and the Liberty's clock tree path at 0.097 ns input transition, rising (``make timing-views``).
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - clk_s, latest arrival
+     - 2.551
+     - 1.609
+     - 1.069
+   * - clk_s, mean arrival at the port registers
+     - 2.368
+     - 1.495
+     - 0.996
+   * - clk_s, Liberty clock tree path, min to max
+     - 1.991 to 2.537
+     - 1.257 to 1.617
+     - 0.840 to 1.085
+   * - clk_det, latest arrival from the clk_s pin
+     - 2.377
+     - 1.529
+     - 1.031
+   * - clk_det, mean arrival at the port registers
+     - 2.317
+     - 1.481
+     - 0.992
+   * - clk_dec, latest arrival from the clk_s pin
+     - 2.438
+     - 1.530
+     - 1.021
+   * - clk_dec, mean arrival at the port registers
+     - 2.329
+     - 1.468
+     - 0.974
+   * - HCLK, latest arrival
+     - 0.893
+     - 0.576
+     - 0.395
+   * - HCLK, mean arrival at the port registers
+     - 0.878
+     - 0.564
+     - 0.384
+   * - HCLK, Liberty clock tree path, min to max
+     - 0.870 to 0.890
+     - 0.571 to 0.590
+     - 0.394 to 0.412
+   * - scan_clk in shift, latest arrival
+     - 3.420
+     - 2.093
+     - 1.339
+   * - scan_clk in shift, mean arrival at the port registers
+     - 3.227
+     - 1.972
+     - 1.262
+   * - scan_clk, Liberty clock tree path of the shift views, min to max
+     - 2.905 to 3.451
+     - 1.765 to 2.125
+     - 1.120 to 1.365
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through two-flop synchronizers. The release, the state each
+reset clears and the minimum lengths are derived in the specification, section Resets, and their outcome at the
+ports in the interface, sections Sector strobes and Resets at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 32 32
+
+   * - reset
+     - minimum length
+     - release inside the block
+     - first cycles after release
+   * - rst_n
+     - 8 clk_s cycles (69.6 ns), with div_sync high at one or more clk_s edges inside the pulse
+     - core at the first edge after the synchronizer at which both divided clocks rise, the 3rd to 6th clk_s edge
+       after the pin rises. Bus side of the handshakes after the 2nd HCLK edge.
+     - sector_start is ignored at the first seven clk_s edges after rst_n rises and taken from the 8th. Every
+       engine port's ready and valid stay low until the core is released.
+   * - HRESETn
+     - 4 HCLK cycles (60.6 ns)
+     - bus side after the 2nd HCLK edge after the pin rises. Core side after the 2nd clk_s edge.
+     - an address phase is taken from the 1st HCLK edge and its data phase is held with HREADYOUT low until the
+       2nd, so a write has two wait states and a read three. COMMITTED is 0, so every start is refused until
+       software commits a parameter set again.
+
+Edges are counted from the first edge that samples the pin high. clk_s must run through every rst_n pulse and
+HCLK through every HRESETn pulse, since the lengths are counted in their edges. The master drives HTRANS IDLE
+while HRESETn is low. The two resets are independent, so either may be applied alone, and the outcomes of both
+together are those of each. rst_n alone keeps the committed parameter set, so the next codeword runs without
+software writing it again. Inside the block the reset pins are bounded by one clk_s period to the synchronizers
+and carry no removal check, so the chip's reset distribution needs no timing relation to a clock. In shift both
+pins clear their flip-flops directly (see Scan).
+
+Port timing
+===========
+
+The input and output delay of each port is the outside's share of its clock's period, counted from the mean clock
+arrival at the block's port registers (interface, section Port timing). The budgets assume inputs driven by
+sg13g2_buf_4 and outputs loaded with 25 fF, and every port has a buffer at the boundary. The minimum delay is 0 at
+every port. In the hand-off SDC every delay names its reference with ``-reference_pin``, one register clock pin at
+the mean arrival for each clock, so the chip's timing counts each budget from that pin's clock arrival. The
+hand-off SDC keeps the 25 fF load and leaves the driving cell out, since the chip drives the pins with its own
+cells.
+
+.. list-table:: Port budgets. Reference pins of the hand-off SDC from ``make views`` on the layout of commit
+   e4db567.
+   :header-rows: 1
+   :widths: 30 10 14 12 34
+
+   * - ports
+     - clock
+     - outside's share
+     - delay (ns)
+     - reference pin
+   * - det_in_*, det_out_*
+     - clk_det
+     - 45%
+     - 7.83
+     - u_detector_port.write_data[21]$_DFFE_PP_/CLK
+   * - dec_in_*, dec_out_*
+     - clk_dec
+     - 55%
+     - 19.13
+     - u_decoder_port.out_data[80]$_DFFE_PN0P_/CLK
+   * - det_phase
+     - clk_s
+     - 45%
+     - 3.91
+     - u_decoder_reorder.entry[3].data[28]$_DFF_P_/CLK
+   * - dec_phase
+     - clk_s
+     - 55%
+     - 4.78
+     - as det_phase
+   * - div_sync, sector_start, sector_done, sector_error
+     - clk_s
+     - 45%
+     - 3.91
+     - as det_phase
+   * - scan_in, scan_out in func
+     - clk_s
+     - 50%
+     - 4.35
+     - as det_phase
+   * - AHB-Lite
+     - HCLK
+     - 35%
+     - 5.30
+     - u_registers.shadow_collisions[67]$_DFFE_PN0P_/CLK
+   * - every input but the clocks, the resets and scan_mode, and every output, in shift
+     - scan_clk
+     - 50%
+     - 20.0
+     - u_decoder_reorder.entry[0].data[6]$_DFF_P_/CLK
+
+Every arc of the Liberty views refers to the clk_s, HCLK or scan_clk pin, because clk_det and clk_dec are made
+inside. A chip timer that reads the Liberty therefore times the det_* and dec_* ports against one clk_s period,
+unless the chip's constraints set a multicycle setup of 2 clk_s cycles on the detector port's paths and 4 on the
+decoder port's, with the hold brought back by 1 and 3 cycles. Flat timing with the netlist, the SPEF and the
+block's SDC needs no such exception, since the SDC defines both generated clocks at their gates.
+
+Power
+=====
+
+The block is supplied through its VDD and VSS stripes on TopMetal2, which are its only supply pins (see Supply
+pins in the pin map). The abstract leaves a channel 10.2 µm high open on TopMetal2 along each stripe across the
+whole die, so that the chip's TopMetal2 straps of the same net can run onto the stripes from the west and east
+edges. TopMetal1 is obstructed over the whole block outside the keep-out.
+
+.. list-table:: Power on the testbench's workload run at the typical corner, and static IR drop (sign-off, power
+   and ir checks). The current is the power divided by 1.2 V.
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - total power
+     - 27.71 mW
+   * - internal, switching and leakage power
+     - 20.21, 7.49 and 0.016 mW
+   * - clock, sequential, combinational and SRAM power
+     - 5.63, 13.42, 4.82 and 3.84 mW
+   * - mean supply current
+     - 23.1 mA
+   * - static IR drop inside the block, VDD
+     - 0.102% (1.22 mV)
+   * - static IR drop inside the block, VSS
+     - 0.074% (0.88 mV)
+   * - share of the 3% limit left to the chip
+     - 2.90% on VDD (34.8 mV), 2.93% on VSS (35.1 mV)
+
+The power is an estimate. It is taken at the typical corner only, from activity of a simulation without cell
+delays, so glitch power is left out, and the SRAM power comes from the kit's models. The IR drop was computed with
+ideal supplies on all 21 VDD and 22 VSS stripe shapes. The drops of the chip's grid and the block's add, so the
+chip's grid from the pads to the stripes must keep its own static drop within the share left to it.
+
+Keep-out
+========
+
+The keep-out at the northeast corner, x 2,005.44 to 2,305.44 and y 1,348.08 to 1,648.08, holds the chip's process
+monitor. It touches the north and east die edges. The block has no rows, cells or wires in it. Measured on the
+GDS of the layout of commit e4db567, no shape of any metal or via layer lies there, and only the n-well and pSD of
+the cells at the row ends reach into its west edge, by 0.24 µm at most (to x 2,005.68). The monitor's layout must
+keep its well spacing from them. The TopMetal2 stripes north of the keep-out end at x 2,003.44 (see the pin map),
+and the TopMetal1 stripes east of its west edge end below y 1,346.31, so no block strap enters it.
+
+The abstract obstructs Metal1 to TopMetal2, vias included, over the whole block outside the keep-out and leaves the
+keep-out open on every layer. The chip places the monitor in the keep-out and wires it from the north and east die
+edges. No route reaches it across the block, since TopMetal1 is obstructed over the block and TopMetal2 is open
+there only along the supply stripes.
+
+Metal density
+=============
+
+The block carries no metal fill, and fill is left to the chip. The GDS holds no fill shape on any metal layer, and
+sign-off's DRC did not run the kit's density rules. ``make metal-density`` measures the density of the merged drawn
+shapes of each layer on the GDS over the die and over the core less the keep-out, and the lowest and highest
+density of the 800 µm by 800 µm windows that lie wholly on the die, stepped by 16 µm. It writes
+build/checks/metal_density.rst, with the kit's rule values beside each layer.
+
+Without fill every layer is below the kit's global minimum, and some windows of Metal1 to Metal5 are below the
+window minimum, so the chip's fill step must also fill the block's area on every layer. The global rules apply to
+the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window of the chip, so the
+block's figures show what the fill must add over it and are not a verdict on the block.
+
+.. list-table:: Metal density in percent (``make metal-density`` on the GDS of the layout of commit e4db567).
+   Windows are named by their southwest corner in µm.
+   :header-rows: 1
+   :widths: 12 9 11 17 17 17 17
+
+   * - layer
+     - die
+     - core less keep-out
+     - lowest window
+     - highest window
+     - global rule
+     - window rule
+   * - Metal1
+     - 27.2
+     - 28.3
+     - 23.4 at (1504, 848)
+     - 34.9 at (1184, 736)
+     - 35 to 60 (M1.j, M1.k)
+     - 25 to 75
+   * - Metal2
+     - 16.8
+     - 17.5
+     - 11.4 at (1504, 0)
+     - 29.7 at (1168, 352)
+     - 35 to 60 (M2.j, M2.k)
+     - 25 to 75
+   * - Metal3
+     - 20.1
+     - 20.9
+     - 14.4 at (1504, 0)
+     - 35.5 at (1168, 736)
+     - 35 to 60 (M3.j, M3.k)
+     - 25 to 75
+   * - Metal4
+     - 19.9
+     - 20.7
+     - 12.5 at (1504, 0)
+     - 36.2 at (304, 352)
+     - 35 to 60 (M4.j, M4.k)
+     - 25 to 75
+   * - Metal5
+     - 10.1
+     - 10.5
+     - 7.1 at (0, 848)
+     - 17.8 at (800, 528)
+     - 35 to 60 (M5.j, M5.k)
+     - 25 to 75
+   * - TopMetal1
+     - 5.6
+     - 5.9
+     - 5.0 at (1504, 848)
+     - 6.1 at (1456, 544)
+     - 25 to 70 (TM1.c, TM1.d)
+     - none
+   * - TopMetal2
+     - 5.6
+     - 5.8
+     - 5.0 at (1504, 832)
+     - 6.1 at (160, 624)
+     - 25 to 70 (TM2.c, TM2.d)
+     - none
+
+Antennas
+========
+
+Every signal pin of the abstract carries the antenna data of the block's part of its net (figures from the
+abstract of ``make views`` on the layout of commit e4db567). Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins
+and up to 4.35 µm² on scan_en, with their partial metal areas and the largest area ratios inside. The 19 inputs that drive nothing (HTRANS[0] and HWDATA[31:14]) give a gate area of 0.
+Outputs give the ANTENNADIFFAREA of their port buffer, 0.63 to 0.71 µm². The block's own nets pass the antenna
+check of sign-off. The nets that the chip adds on the block's pins are the chip's to check, with the block's gate,
+diffusion and partial metal areas from the abstract counted in.
+
+Scan
+====
+
+The eight chains run from scan_in[k] to scan_out[k] in shift (scan_mode 1, scan_en 1) on scan_clk at 25 MHz. The
+flow stitches them during placement along one path that takes the flip-flops of the HCLK tree first and then those
+of the core tree, band by band from north to south, and cuts the path into eight chains. Chain 0 therefore starts
+on the HCLK tree and passes to the core tree through the block's only lock-up latch (sg13g2_dllrq_1), and every
+chain ends on the core tree. The scan order of each chain is given by the SCD connections of the hand-off netlist.
+
+.. list-table:: Chains (flow log of global placement, lines starting ``scan:``, and ``make scan-sim``, which
+   shifts through every chain)
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - chain
+     - pins
+     - flip-flops
+     - clock trees
+   * - 0
+     - scan_in[0] to scan_out[0]
+     - 1,371
+     - HCLK, then the lock-up latch, then core
+   * - 1 to 3
+     - scan_in[k] to scan_out[k]
+     - 1,371 each
+     - core
+   * - 4 to 7
+     - scan_in[k] to scan_out[k]
+     - 1,370 each
+     - core
+   * - all
+     -
+     - 10,964
+     -
+
+.. list-table:: Pins that the tester holds while shifting
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - pin
+     - value
+     - effect
+   * - scan_mode
+     - 1
+     - both root muxes select scan_clk, the reset synchronizers are bypassed, every SRAM is idle
+   * - scan_en
+     - 1
+     - scan flip-flops take their chain input, every clock gate is held open
+   * - rst_n, HRESETn
+     - 1
+     - both clear their flip-flops directly in shift, so they stay inactive while the chains shift
+
+Shift timing is that of the shift SDC (see Port timing). Capture (scan_mode 1, scan_en 0) is not one of the
+block's modes and was not timed.
+
+SRAM pins
+=========
+
+Each of the eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs is wired by the wrapper sram_bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 52
+
+   * - pin
+     - connection
+     - reason
+   * - A_DLY
+     - 1
+     - the setting that the SRAM datasheet recommends for the internal timing adjustment
+   * - A_BM[63:0]
+     - all ones
+     - the store writes whole 64-bit words
+   * - A_MEN
+     - the bank's enable, held low by scan_mode
+     - the array stays idle while the chains shift
+   * - A_BIST_EN
+     - 0
+     - selects the function port, because the block has no memory test controller
+   * - A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM
+     - 0
+     - the unused BIST port is held idle
+
+The arrays are therefore reached only through the engine ports in func. Neither scan nor a BIST port tests them.
+
+What was not checked
+====================
+
+* The kit's density rules were not run by sign-off, and no fill is drawn. ``make metal-density`` measures drawn
+  density on the GDS and is not the kit's deck.
+* Sign-off's parasitics contain no fill, so the capacitance that the chip's fill adds over the block was not
+  timed.
+* The abstract was checked by the project's own script (``make check-abstract``) and by a small routing test only.
+  No chip-level route against it was made.
+* The SRAM timing comes from the kit's Liberty models alone. The layout read a copy whose A_DOUT capacitance limit
+  is stated in the right unit, and the fast corner pairs the SRAM model at -55 °C with the cells at -40 °C. LVS and
+  DRC took the SRAMs as black boxes.
+* IR drop is static only, with ideal supplies at the block's TopMetal2 stripes. Dynamic drop and electromigration
+  were not analysed.
+* Power is an estimate at the typical corner, from activity without cell delays.
+* Capture in test mode was not timed, and no test patterns were generated, so the fault coverage is not known.
+* The keep-out was checked for block shapes only. The monitor's own layout and its spacing to the block were not
+  checked.

@@ -1,0 +1,19 @@
+.PHONY: metal-density pin-map
+
+# drawn metal density against the kit's density rules, from a GDS that is checked for and not made
+DENSITY_GDS ?= $(FINAL_GDS)
+DENSITY_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+metal-density:
+	@$(call require,$@,$(DENSITY_GDS))
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/metal_density.rst
+	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --map $(PLATFORM_DIR)/sg13g2.map \
+	  --rules $(DENSITY_RULES) --settings $(FLOW_SCRIPTS)/setup.tcl --threads $(CHECK_THREADS) \
+	  --output $(CHECKS_DIR)/metal_density.rst
+	@cat $(CHECKS_DIR)/metal_density.rst
+
+# pin map of the integration notes, from the abstract in the views
+pin-map:
+	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
+	@$(PYTHON) scripts/pin_map.py --lef $(VIEWS)/$(DESIGN).lef --output doc/pin_map.rst

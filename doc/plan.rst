@@ -603,8 +603,9 @@ tree and the core tree. Each mode's constraints create only that mode's clocks.
 Floorplan
 =========
 
-All figures in this section are planned, except the outline from the first synthesis, which was fixed at RTL
-freeze (commit c1a284a).
+The planned figures of this section stand beside the figures of the layout as built, which were measured on the
+signed-off layout (sign-off run of commit e4db567; placement by ``scripts/unit_placement.py`` and
+``make port-paths``, clocks by ``make skew``). Coordinates are in µm from the die's southwest corner.
 
 Outline
 -------
@@ -638,111 +639,319 @@ Outline
      - core plus 9.6 µm left and right and 7.56 µm top and bottom
      - 2,305.44 µm × 1,648.08 µm (3,799,550 µm²)
 
+The outline was frozen with the RTL (commit c1a284a). The core runs from (9.60, 7.56) to (2,295.84, 1,640.52).
+
 Banks and channels
 ------------------
 
 The SRAMs stand in two columns of four. Every SRAM signal pin is on Metal2 along one long edge. In each column
 the banks face each other in pairs across a horizontal channel, the lower bank flipped (MX) so that its pins face
 up and the upper bank unflipped (R0). Channel A holds the even banks and channel B the odd banks, so each channel
-carries one 64-bit half of the decoder write bus. Both channels run the full core width from the detector region
-to the decoder region. The SRAMs block Metal1 to Metal4 and leave Metal5 free, so the buses run east-west in the
+carries one 64-bit half of the decoder write bus. Both channels run the full core width from the west region to
+the east region. The SRAMs block Metal1 to Metal4 and leave Metal5 free, so the buses run east-west in the
 channels and on Metal5 over the SRAMs, and wires change channels only in the gap between the columns and in the
-west and east regions. Each bank tile sits in its channel under its bank's pins, with the read data register next
-to A_DOUT.
+west and east regions.
 
-From south to north, with channels of about 250 µm:
+The plan had channels of about 250 µm. As built they are 201.78 µm high, which leaves the south region 355 µm
+instead of about 260 µm. Each channel then has about 480 tracks on each of Metal3 and Metal5 at the 0.42 µm
+pitch for its planned 450 east-west signals, and Metal5 over each bank row adds about 455 more, less the supply
+straps. Global routing of the signed-off layout had no overflow.
 
 .. list-table::
    :header-rows: 1
 
-   * - y (µm)
+   * - y as built (µm)
+     - planned y (µm)
      - contents
-   * - 0 to 296
-     - south region: ahb_registers, clock_reset, half_iteration_control
-   * - 296 to 487
+   * - 7.56 to 362.88
+     - 0 to 296
+     - south region: ahb_registers, half_iteration_control, clock_reset, the decoder port's address generators
+   * - 362.88 to 554.22
+     - 296 to 487
      - bank 2 and bank 0 (MX)
-   * - 487 to 737
+   * - 554.22 to 756.00
+     - 487 to 737
      - channel A, even banks
-   * - 737 to 928
+   * - 756.00 to 947.34
+     - 737 to 928
      - bank 6 and bank 4 (R0)
-   * - 928 to 1,120
+   * - 947.34 to 952.56
+     - none
+     - one empty row between the back-to-back middle banks
+   * - 952.56 to 1,143.90
+     - 928 to 1,120
      - bank 3 and bank 1 (MX)
-   * - 1,120 to 1,370
+   * - 1,143.90 to 1,345.68
+     - 1,120 to 1,370
      - channel B, odd banks
-   * - 1,370 to 1,561
+   * - 1,345.68 to 1,537.02
+     - 1,370 to 1,561
      - bank 7 and bank 5 (R0)
-   * - 1,561 to 1,670
-     - north margin, 109 µm
+   * - 1,537.02 to 1,640.52
+     - 1,561 to 1,670
+     - north margin, 103.5 µm
 
-The upper pair stands 109 µm below the north edge so that channel B ends at the keep-out's lower edge
-(y = 1,370 µm) and is not cut off from the decoder region. Across the width the two columns take
-2 × 784.48 µm plus a 100 µm gap between them, 1,669 µm. That leaves about 660 µm for the detector region on the
-west and the decoder region on the east. The right column must end west of the keep-out (x = 2,030 µm), so the
-decoder region is at least 300 µm wide. The decoder region, which also holds the 16-entry decoder reorder
-buffer, takes the larger share, and lies below the keep-out.
+The middle banks stand one row (3.78 µm, 5.22 µm after rounding to rows) apart, because abutting rows left
+the p-well between their n-wells narrower than rule NW.b1 allows. The northern pair stands just below the
+keep-out, so that channel B ends 2.4 µm under the keep-out's lower edge (y = 1,348.08) and runs clear of it to
+the east edge.
 
-Each channel carries about 450 east-west signals: the detector write bus (77) and read request (13), one decoder
-write half (76) and read request half (13), four return buses with tags (4 × 67) and the space flags. A 250 µm
-channel has about 595 tracks on each of Metal3 and Metal5 at the 0.42 µm pitch, and Metal5 over each bank row
-adds about 455 more, less the power stripes.
+.. list-table::
+   :header-rows: 1
+
+   * - x as built (µm)
+     - contents
+   * - 9.60 to 299.52
+     - west region, 289.92 µm
+   * - 299.52 to 1,084.00
+     - west column: banks 2, 6, 3 and 7
+   * - 1,084.00 to 1,184.16
+     - column gap, 100.16 µm
+   * - 1,184.16 to 1,968.64
+     - east column: banks 0, 4, 1 and 5
+   * - 1,968.64 to 2,295.84
+     - east region, 327.2 µm, below the keep-out from x = 2,005.44
+
+The column gap beside the middle pair (y 756.00 to 1,143.90) carries a soft placement blockage. Every wire
+between channels A and B crosses there, and without the blockage the placer filled the gap with logic and
+global routing overflowed (runs/first_route.rst).
+
+Unit placement
+--------------
+
+The placer places each unit's cells. The table gives where the named cells of each unit (registers and cells
+of kept hierarchy) stand, as the mean and the 10% and 90% points of their x and y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - named cells
+     - x mean (10% to 90%)
+     - y mean (10% to 90%)
+   * - bank tiles, channel A (banks 0, 2, 4, 6)
+     - 4 × 1,210
+     - under their banks' pins, 353 to 1,957
+     - 250 to 369 (68 to 741)
+   * - bank tiles, channel B (banks 1, 3, 5, 7)
+     - 4 × 1,210
+     - under their banks' pins, 127 to 2,081
+     - 748 to 1,031 (567 to 1,331)
+   * - detector reorder buffer
+     - 528
+     - 1,342 (901 to 1,769)
+     - 1,253 (1,217 to 1,300)
+   * - decoder reorder buffer
+     - 1,056
+     - 1,405 (924 to 1,913)
+     - 1,243 (1,172 to 1,315)
+   * - detector_port
+     - 201
+     - 692 (146 to 1,541)
+     - 801 (340 to 1,247)
+   * - decoder_port
+     - 489
+     - 1,229 (57 to 2,141)
+     - 716 (276 to 1,240)
+   * - half_iteration_control
+     - 394
+     - 218 (39 to 421)
+     - 261 (45 to 438)
+   * - ahb_registers
+     - 376
+     - 211 (79 to 345)
+     - 191 (26 to 352)
+   * - clock_reset
+     - 34
+     - 542 (351 to 796)
+     - 216 (30 to 662)
+
+The bank tiles' staging FIFOs, arbiters and read data registers sit in their channels and spill into the south
+region and the column gap's open part. Both reorder buffers sit in channel B near the middle of the core, where
+the eight return buses meet at the least total length.
+
+Port registers
+--------------
+
+The plan put the detector port's logic in the west region and the decoder port's in the east region. The
+layout places the port registers by the timing that each side of them carries, and that placement is kept as a
+decision of the floorplan:
+
+* the decoder port's data registers stand at the east edge (out_data at x 1,979 to 2,113, write_data at
+  x 2,005 to 2,235), because the decoder write bus and the decoder out path both have long port budgets;
+* the decoder port's two QPP address generators stand in the west region beside half_iteration_control
+  (x 10 to 521), close to the snapshot of f1 and f2 they load from;
+* the detector port's write_data registers stand in the west part of the core (mean x 207), and its out_data
+  registers stand in channel B beside the detector reorder buffer (x 873 to 1,786, y about 1,246).
+
+The detector out path therefore carries up to 2.1 mm of wire from its register to the west pins, on a port path
+with 6.2 ns in hand at the slow corner. Placing these registers at the west edge would move the same wire onto
+the reorder-entry-to-output-register path, a clk_s to clk_det crossing that has one clk_s period and is
+hold-critical at the fast corner. The port budgets are the outside's share of each period, so the chip gains
+nothing from registers at the edge, and the block keeps the long wire where it has the most time.
+
+.. list-table:: Port paths, sign-off parasitics of the layout of commit e4db567 (``make port-paths``)
+   :header-rows: 1
+
+   * - interface
+     - setup slack, slow (ns)
+     - hold slack, fast (ns)
+     - pin to register, mean and largest (µm)
+   * - detector in
+     - 3.663
+     - 0.293
+     - 318, 1,990
+   * - detector out
+     - 6.178
+     - 0.374
+     - 1,512, 2,094
+   * - decoder in
+     - 7.514
+     - 0.261
+     - 346, 837
+   * - decoder out
+     - 12.441
+     - 0.214
+     - 452, 1,882
+   * - phases out (det_phase, dec_phase)
+     - 2.051
+     - 0.301
+     - 772, 1,200
+   * - strobes in (div_sync, sector_start)
+     - 0.567
+     - 0.113
+     - 891, 913
+   * - strobes out (sector_done, sector_error)
+     - 2.959
+     - 0.471
+     - 877, 940
+   * - AHB in
+     - 5.908
+     - 0.157
+     - 459, 668
+   * - AHB out
+     - 7.988
+     - 0.322
+     - 106, 225
+
+The distance is the Manhattan length from the pin to the register at the other end of each port's worst path.
+The strobe inputs have the least margin, because their pins stand east of the clock pins while
+half_iteration_control and clock_reset sit in the southwest.
 
 Keep-out
 --------
 
-The 300 µm by 300 µm keep-out at the northeast corner holds the chip's process monitor. It has no rows and no
-cells, and it carries placement blockage and routing blockage on Metal1 to Metal5.
+The 300 µm by 300 µm keep-out at the northeast corner (x 2,005.44 to 2,305.44, y 1,348.08 to 1,648.08) holds
+the chip's process monitor. It has no rows and no cells, and it carries a placement blockage and routing
+obstructions on Metal1 to Metal5. The TopMetal1 and TopMetal2 supply straps stop at its edges.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 56 10 24
+   :widths: 10 40 8 20 22
 
    * - edge
      - pins
      - count
-     - span
+     - planned span
+     - span as built
    * - west
      - det_in_data and det_out_data (128), the two valid and two ready signals, det_phase
      - 133
      - full height, 1,670 µm
+     - y 39.9 to 1,608.2 on Metal3
    * - east
      - dec_in_data and dec_out_data (256), the two valid and two ready signals, dec_phase
      - 261
      - below the keep-out, 1,370 µm
+     - y 29.8 to 1,318.0 on Metal3
    * - south
      - AHB-Lite (86), div_sync and the sector strobes (4), clocks and resets (5), scan (18)
      - 113
      - clock pins in the middle
+     - x 99.8 to 2,205.6 on Metal2, clk_s at x 1,172.6
    * - north
      - none
      - 0
      -
+     -
 
-The densest edge is the east one, with about one pin per 5.2 µm.
+On the south edge the AHB-Lite pins and HRESETn run from x 99.8 to 1,092.5, the clock pins (HCLK, scan_clk,
+clk_s) stand at x 1,132.8 to 1,172.6, and rst_n, div_sync, the sector strobes and the scan pins run from
+x 1,212.5 east. The densest edge is the east one, with one pin per 4.96 µm.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails along the rows, stripes on TopMetal1 and TopMetal2, and Metal5 stripes across each
-SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). The block's supply pins are its TopMetal2 stripes. Static
-drop is at most 3% of the supply on each rail (36 mV at 1.2 V). Stripe widths and pitches are set by the
-power-grid script to meet that limit.
+The grid uses Metal1 rails along the rows, stripes on TopMetal1 and TopMetal2 (2.2 µm wide at a 75.6 µm
+pitch), and Metal5 straps across each SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!): three pairs over
+the VDD! band along the pin edge and two VDD straps over the array, which leaves most of Metal5 over each bank
+to the channel buses. The block's supply pins are its TopMetal2 stripes. Static drop is at most 3% of the
+supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplies at the TopMetal2 pins.
 
 Clock root
 ----------
 
-The clock pins stand in the middle of the south edge, with the two root muxes beside them. The clk_det gate is
-placed in the detector region and the clk_dec gate in the decoder region, each near its own sinks and fed from
-the clk_s tree. The planned insertion delay is about 2.0 ns on clk_s and 2.4 ns on the divided trees, against
-limits of 2.7 ns and 3.0 ns. Skew is at most 0.6 ns within each domain and between clk_s and each divided clock
-at the crossing flip-flops. Each SRAM's clock pin leads its bank's flip-flops by up to 0.4 ns, which helps the
-A_DOUT setup and the SRAM input hold.
+The clock pins stand in the middle of the south edge, with the two root muxes beside them. The plan put the
+clk_det gate in the detector region and the clk_dec gate in the decoder region. The flow places each divider
+gate at the centre of its own sinks instead, as it would a tree buffer, because the divided trees then need
+no extra levels to match clk_s: the clk_det gate at (796, 741) and the clk_dec gate at (878, 733) after
+legalization, both near the south edge of channel A in the west column.
 
-The HCLK tree is about 0.9 ns deep against 2.0 ns for the core tree. In shift both carry scan_clk, so
-scan_clk's input of the HCLK root mux carries a delay of 0.5 ns to 1.7 ns, nominally 1.1 ns, to bring the two
-trees within 0.6 ns. Functional HCLK keeps its short tree.
+Each SRAM's clock pin leads its bank's flip-flops. The flow aims at 0.25 ns at the slow corner and never
+more than 0.33 ns, which leaves room below the planned 0.4 ns for what routing moves.
+
+.. list-table:: Clock figures, planned and as built (``make skew``, sign-off parasitics of commit e4db567)
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - slow
+     - typical
+     - fast
+   * - clk_s insertion (limit 2.7 ns)
+     - about 2.0 ns
+     - 2.551 ns
+     - 1.609 ns
+     - 1.069 ns
+   * - clk_det, clk_dec insertion (limit 3.0 ns)
+     - about 2.4 ns
+     - 2.377, 2.438 ns
+     - 1.529, 1.530 ns
+     - 1.031, 1.021 ns
+   * - HCLK insertion
+     - about 0.9 ns
+     - 0.893 ns
+     - 0.576 ns
+     - 0.395 ns
+   * - skew within clk_s, clk_det, clk_dec, HCLK (limit 0.6 ns)
+     - at most 0.6 ns
+     - 0.288, 0.138, 0.189, 0.020 ns
+     - 0.189, 0.100, 0.109, 0.019 ns
+     - 0.128, 0.075, 0.075, 0.018 ns
+   * - crossing skew, clk_s to clk_det and to clk_dec (limit 0.6 ns)
+     - at most 0.6 ns
+     - 0.285, 0.302 ns
+     - 0.160, 0.188 ns
+     - 0.090, 0.118 ns
+   * - SRAM clock lead over the bank's flip-flops
+     - up to 0.4 ns
+     - 0.19 to 0.32 ns
+     -
+     - -0.01 to 0.17 ns
+   * - shift, skew between the HCLK and core sides (limit 0.6 ns)
+     - within 0.6 ns
+     - 0.412 ns
+     - 0.265 ns
+     - 0.162 ns
+
+The SRAM clock leads are the flow's figures after the clock tree (4_cts_clocks report), before routing.
+
+The HCLK tree is about 0.9 ns deep against 2.3 ns for the core tree. In shift both carry scan_clk, so
+scan_clk's input of the HCLK root mux carries two delay cells (sg13g2_dlygate4sd3_1), which bring the two trees
+within 0.06 ns of each other by the flow's estimate after the tree. Functional HCLK keeps its short tree.
 
 Timing budgets
 ==============
@@ -786,7 +995,8 @@ Verification plan
 
 The specification and the reference model come before the RTL. The self-checking top-level testbench is written
 from this specification and the interface specification by someone other than the RTL's author. It runs on the
-RTL and on the netlists, and each run is selected with +test=NAME. None of the runs below has been made yet.
+RTL and on the netlists, and each run is selected with +test=NAME. Every run and check below has been made,
+and their results are given at the end of this section.
 
 Testbench runs
 --------------
@@ -833,6 +1043,11 @@ Testbench runs
    * - small
      - N = 1,024 and other short codewords, iterations 1 and 15, several f1, f2, r0 and r1 including r(i) = 1
      - data and lane order against the reference model, many swaps
+   * - priority
+     - two codewords at N = 1,024, the second entering at the swap at which the first passes to the decoder, with
+       both in-streams held until the out-streams are done and det_out held for six edges
+     - the decoder's first read meeting a detector read in bank 5, read latency of both ports, data and order,
+       COLLISIONS_b of every bank against a replay of the arbiter
 
 Other checks
 ------------
@@ -861,6 +1076,42 @@ Other checks
    * - sign-off
      - testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at
        slow and fast, electrical checks, IR drop, DRC and LVS
+
+Results
+-------
+
+The results below come from the whole sign-off run of the layout of commit e4db567 and from the project's own
+checks on its parasitics (runs/signoff_run.rst, runs/clock_skew.rst, runs/crossing_report.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - testbench runs on the RTL and on the netlists
+     - every run passes. 4.0 LLRs per clk_s cycle, detector read latency 3 clk_det cycles, decoder read
+       latency 2 clk_dec cycles
+   * - coverage
+     - 99.4% of lines and 99.0% of branches
+   * - mutants
+     - 26 of 30, and 20 of 20 in control logic
+   * - equivalence, crossings, timing, electrical checks, layout, DRC, LVS, IR drop
+     - SIGNOFF PASS
+   * - four-state reset simulation
+     - pass
+   * - scan shift simulation
+     - pass, eight chains, 10,964 flip-flops
+   * - skew and insertion (make skew)
+     - met in both modes at slow, typical and fast (see Clock root)
+   * - crossing groups (make crossing-report)
+     - met at slow and fast
+   * - floorplan check script
+     - pass, utilization 60.0%, no cell or wire in the keep-out
+   * - trial placement
+     - WNS +1.246 ns at the slow corner, global-route overflow of 2 tracks (runs/trial_placement.rst)
+   * - Murphi models
+     - no error (see Protocol models)
 
 Mutants
 -------
@@ -973,7 +1224,7 @@ The protocol model found no fault in the rules as written. Each rule that the de
      - rst_n alone after sector_start and before the snapshot acknowledge reaches clk_s, then a commit of a different set and another start. The first start gets no answer and the second runs with the new set.
    * - the detector read has the top priority
      - detector data reaches its entry after edge 4 (10)
-     - both engines start a half-iteration at the same clk_dec edge, so detector beat 0 and the low half of decoder beat 0 read bank 0 together. det_out_valid rises 3 clk_det cycles and dec_out_valid 2 clk_dec cycles after edge 0.
+     - both engines start a half-iteration at one swap, and detector beat 5 and the high half of decoder beat 0 read bank 5 in the same clk_s cycle (+test=priority). det_out_valid rises 3 clk_det cycles and dec_out_valid 2 clk_dec cycles after edge 0, and COLLISIONS_5 reads 1.
    * - the bank tile takes a read request only in the begin cycle
      - detector reorder entry written while full (8)
      - every det_out beat is checked against the expected data, in order
@@ -989,11 +1240,38 @@ The protocol model found no fault in the rules as written. Each rule that the de
 
 The cases stand in the testbench's runs: the data checks of the first two rows and the sustained rate of the
 last in +test=workload and every other run, the entry case in +test=admission, the two-iteration swaps in
-+test=workload, the snapshot reset in +test=resets, and the out-stream stalls in +test=stalls (stalls of 150 to
-350 clk_s cycles on each stream). The case in which both engines read bank 0 at the same edge is not built as
-stated, because the decoder port starts two clk_dec cycles after its go while it reduces f1 and f2, so the two
-first reads of a half-iteration never meet. Read contention elsewhere is seen in the collision counters of
-+test=ahb, and the decoder latency figure of +test=workload stays at 2 clk_dec cycles.
++test=workload, the snapshot reset in +test=resets, the out-stream stalls in +test=stalls (stalls of 150 to 350
+clk_s cycles on each stream), and the priority case in +test=priority. Read contention elsewhere is seen in the
+collision counters of +test=ahb, and the decoder latency figure of +test=workload stays at 2 clk_dec cycles.
+
+The priority case is built in the nearest form that the ports can reach. The detector port reaches edge 0 at the
+first clk_det edge after its go, and the decoder port two clk_dec cycles after the first clk_dec edge that sees
+its go, while it reduces f1 and f2. When the decoder had a codeword in the half-iteration before, its done falls
+last, go rises two clk_s cycles after a clk_dec edge, and the decoder's edge 0 comes four clk_det edges after the
+detector's. Decoder beat 0 then reads bank 0 and an odd bank while the detector reads bank 4. The decoder's edge
+0 comes five clk_det edges after the detector's only when go rises at a clk_dec edge, which can happen at the swap
+at which a codeword that ran alone passes to the decoder and a second codeword enters the detector. If f1 + f2 is
+5 modulo 8, the high half of decoder beat 0 (interleaved group 1) then reads bank 5 in the same clk_s cycle as
+detector beat 5, and the decoder read loses one arbitration.
+
++test=priority arranges this meeting with N = 1,024, f1 = 35, f2 = 42, r0 = 5, r1 = 3 and one iteration. The
+first codeword runs alone, and when its detector edge 0 is not a clk_dec edge, a det_out stall of one beat delays
+the end of its half-iteration by one clk_det cycle, so that the swap's go rises at a clk_dec edge. A second start
+enters the detector at that swap. The engines then hold their in-beats until every out-beat of the half-iteration
+has moved, and move the detector's in-beats before the decoder's, so that no write waits beside another request.
+det_out_ready is low at detector edges 4 to 9, which leaves eight detector reads outstanding after beat 8 and
+pauses the detector's reads for two edges. Without this pause the reads would meet again at every second decoder
+beat. The meeting is therefore the only cycle of the run in which a bank has two requests waiting. The detector's
+codeword is in its first pass, so det_out carries zero LLRs in that half-iteration.
+
+The testbench infers the meeting from the ports and does not look inside the store. It books each port's reads
+from its edge 0 by the port's issue rule, with the banks of the model's permutation, and each write from the
+in-beat that moved. The run requires the decoder's edge 0 five clk_det edges after the detector's, the reads of
+detector beat 5 and decoder beat 0 waiting in bank 5 in one clk_s cycle, and COLLISIONS_b, read over AHB, equal
+in every bank to a replay of the fixed-priority arbiter on the booked requests, which is 1 in bank 5 and 0
+elsewhere. It also requires det_out_valid to rise 3 clk_det cycles and dec_out_valid exactly 2 clk_dec cycles
+after edge 0, dec_out_valid to stay high until the last beat, and every det_out and dec_out beat to carry the
+expected data in order.
 
 Results
 -------

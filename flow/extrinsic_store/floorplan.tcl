@@ -86,7 +86,7 @@ foreach row [$block getRows] {
     continue
   }
   set origin [$row getOrigin]
-  set sites [expr {([dbu $keepout_x] - [lindex $origin 0]) / [$row getSpacing]}]
+  set sites [expr {([dbu [expr {$keepout_x - $keepout_clearance}]] - [lindex $origin 0]) / [$row getSpacing]}]
   set name [$row getName]
   set row_site [$row getSite]
   set orient [$row getOrient]

@@ -16,6 +16,8 @@ set utilization_limit 0.70
 
 # keep-out for the process monitor, at the northeast corner of the die
 set keepout_size 300.0
+# rows stop short of the keep-out, since a cell's wells and implants reach 0.24 um past its outline
+set keepout_clearance 1.92
 
 # tracks of the cells' grid
 set track_pitch_x 0.48

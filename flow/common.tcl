@@ -86,6 +86,17 @@ proc read_modes {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# repair aims further at the SRAM inputs, whose hold falls most between the global routes and sign-off's
+# extraction; their setup has nanoseconds to spare
+proc raise_sram_hold_margin {} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] -filter "name == A_CLK"]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_extra}] $pins
+  }
+  set_mode func
+}
+
 # worst slack and total negative slack of each scene, one line each
 proc report_scene_slacks {file} {
   set handle [open $file w]

@@ -230,6 +230,7 @@ save_stage 4_1_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+raise_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 buffer_input_ports $port_buffer_master
 detailed_placement

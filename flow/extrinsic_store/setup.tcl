@@ -97,6 +97,8 @@ set sram_clock_lead_limit 0.33
 # repair after the tree; hold into the SRAMs needs the margin
 set setup_margin 0.0
 set hold_margin 0.1
+set hold_uncertainty 0.05
+set sram_hold_extra 0.08
 
 # placement
 set place_density 0.60

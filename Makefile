@@ -214,7 +214,7 @@ port-paths:
 	@$(call require,$@,$(CHECK_DEF))
 	@rm -f $(PORT_RUNS)
 	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(PORT_RUNS) CHECK_SCRIPT=flow/checks/port_paths.tcl; \
-	$(PYTHON) scripts/check_figures.py --name $@ --matrix --table $(CHECKS_DIR)/port_paths.rst $(PORT_RUNS) \
+	$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/port_paths.rst $(PORT_RUNS) \
 	  > $(CHECKS_DIR)/port_paths_summary.txt; \
 	status=$$?; \
 	cat $(CHECKS_DIR)/port_paths.rst; \

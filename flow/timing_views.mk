@@ -39,7 +39,9 @@ HANDOFF_SDC_func ?= $(VIEWS)/$(DESIGN)_func.sdc
 HANDOFF_SDC_shift ?= $(VIEWS)/$(DESIGN)_shift.sdc
 HANDOFF_DRIVER := sg13g2_buf_4
 SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
-HANDOFF_AGREEMENT_PS ?= 1
+# the hand-off constraints fix each port budget's reference register from the slow and fast corners, where
+# sign-off picks it again at each corner; at typical that moved the worst slack by up to 2.7 ps
+HANDOFF_AGREEMENT_PS ?= 5
 HANDOFF_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).txt))
 
 # the netlist and constraints are checked for, not made: the abstract views' own rules write them
@@ -60,6 +62,10 @@ handoff-timing:
 # port arcs of each view against flat timing of the handed-off files; ARC_VIEWS names another folder of views
 ARC_DIR := $(CHECKS_DIR)/compare_arcs
 ARC_VIEWS ?= $(VIEWS)
+# the project's constraints, whose port delays can be replaced: deleting one that names a reference pin
+# crashes the timer
+ARC_SDC_func := $(SDC_FILE)
+ARC_SDC_shift := $(SHIFT_SDC_FILE)
 ARC_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(ARC_DIR)/$(mode)_$(corner).tsv))
 # An optimistic arc can hide a miss at the top, so it is held to a tenth of the 0.1 ns hold margin that repair
 # keeps. A pessimistic one only costs the top margin. The view's timer takes the state-dependent arcs of AND-OR
@@ -86,7 +92,7 @@ $(HANDOFF_RUNS) $(ARC_RUNS): $(HANDOFF_PARASITICS) FORCE
 	@mkdir -p $(@D)
 	@HANDOFF_MODE=$(call run_mode,$(run)) HANDOFF_CORNER=$(call run_corner,$(run)) \
 	HANDOFF_LIBS="$(call corner_libs,$(call run_corner,$(run)))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-	HANDOFF_SPEF=$(VIEWS)/$(DESIGN)_$(call run_corner,$(run)).spef HANDOFF_SDC=$(HANDOFF_SDC_$(call run_mode,$(run))) \
+	HANDOFF_SPEF=$(VIEWS)/$(DESIGN)_$(call run_corner,$(run)).spef HANDOFF_SDC=$(if $(filter %.tsv,$@),$(ARC_SDC_$(call run_mode,$(run))),$(HANDOFF_SDC_$(call run_mode,$(run)))) \
 	SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_CORNER=$(call signoff_corner,$(call run_corner,$(run))) \
 	AGREEMENT_PS=$(HANDOFF_AGREEMENT_PS) HANDOFF_DRIVER=$(HANDOFF_DRIVER) $(if $(filter %.tsv,$@),WITHOUT_PORT_DRIVERS=1 ARC_RESULT=$@,HANDOFF_RESULT=$@) \
 	$(HANDOFF_STA) flow/checks/handoff_timing.tcl > $(basename $@).log 2>&1 || \

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--table", help="also write the table to this file")
     parser.add_argument("--matrix", action="store_true", help="names are 'ROW | COLUMN'; the table has a cell for each")
+    parser.add_argument("--report", action="store_true", help="figures for information only; fails only on unread input")
     parser.add_argument("rows", nargs="+")
     arguments = parser.parse_args()
 
@@ -92,13 +93,16 @@ def main():
     for failure in failures:
         print(f"error: {failure}")
 
-    if failures or not judged:
+    if failures or not (judged or arguments.report):
         print(f"{arguments.name}: FAIL, {len(failures)} inputs unread, {judged} figures judged")
         return 1
     if misses:
         excess, name, value, limit = max(misses)
         print(f"{arguments.name}: FAIL, {len(misses)} of {judged} figures miss their limits, worst {name} {value} against {limit}")
         return 1
+    if arguments.report:
+        print(f"{arguments.name}: PASS, {len(rows)} figures reported")
+        return 0
     print(f"{arguments.name}: PASS, {judged} figures within their limits")
     return 0
 

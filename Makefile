@@ -45,7 +45,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
-.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds
 .DELETE_ON_ERROR:
 
 all: place
@@ -221,6 +221,14 @@ port-paths:
 	tail -1 $(CHECKS_DIR)/port_paths_summary.txt; \
 	exit $$status
 
+# the placed cells by kind, and the hold buffers by the class of the path that they delay
+cell-kinds:
+	@$(call require,$@,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_RESULT=$(CHECKS_DIR)/cell_kinds.txt $(STA_RUN) flow/checks/cell_kinds.tcl > $(CHECKS_DIR)/cell_kinds.log 2>&1 || \
+	  { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/cell_kinds.log; exit 1; }
+	@$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/cell_kinds.rst $(CHECKS_DIR)/cell_kinds.txt
+
 $(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
@@ -321,7 +329,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in own-checks handoff-timing compare-arcs port-paths metal-density; do \
+	for target in own-checks handoff-timing compare-arcs port-paths cell-kinds metal-density; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

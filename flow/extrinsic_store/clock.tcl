@@ -203,6 +203,13 @@ foreach inst [instances_of $sram_master] {
 detailed_placement
 estimate_parasitics -placement
 
+# shift clock port: a strong driver for the long wire to both root muxes. A port buffer of buf_1 left repair
+# to buffer that wire after the delay cells below had balanced the two trees, which put them 0.86 ns apart.
+set scan_clock_driver [[lindex [[[ord::get_db_block] findNet scan_clk] getITerms] 0] getInst]
+$scan_clock_driver swapMaster [[ord::get_db] findMaster $scan_clock_driver_master]
+detailed_placement
+estimate_parasitics -placement
+
 # shift clock into the HCLK root: delay cells are added while they bring the two trees closer at both corners.
 # In func the delay lies off every clock path, so functional HCLK keeps its short tree.
 set bus_pins [register_latencies HCLK slow]
@@ -224,6 +231,16 @@ while {1} {
 puts [format "clock: %d delay cells ahead of the HCLK root mux; core tree later than HCLK tree by %.3f ns at slow, %.3f ns at fast" \
   $delay_cells {*}$gaps]
 set_mode func
+
+# the shift clock's nets and cells to both muxes stay as balanced
+foreach inst [concat [list $scan_clock_driver] [lmap name [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] bus_scan_clock_delay_*] {[ord::get_db_block] findInst $name}]] {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 save_stage 4_1_tree
 
 # timing in both modes, on the built tree

@@ -89,6 +89,7 @@ set clock_ports {clk_s HCLK scan_clk}
 set clock_tree_skew 0.3
 set bus_clock_mux *u_bus_mux*
 set scan_clock_delay_master sg13g2_dlygate4sd3_1
+set scan_clock_driver_master sg13g2_buf_16
 # each SRAM clock pin leads its bank's flip-flops by about this much at the slow corner, and never by more
 # than the limit, which leaves room for what routing moves
 set sram_clock_lead 0.25

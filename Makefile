@@ -45,7 +45,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
-.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes
 .DELETE_ON_ERROR:
 
 all: place
@@ -187,6 +187,7 @@ utilization:
 SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/skew/$(mode)_$(corner).txt))
 CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
 PORT_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/ports/func_$(corner).txt)
+PATH_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/path_classes/$(mode)_$(corner).txt))
 
 skew:
 	@$(call require,$@,$(CHECK_DEF))
@@ -229,11 +230,23 @@ cell-kinds:
 	  { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/cell_kinds.log; exit 1; }
 	@$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/cell_kinds.rst $(CHECKS_DIR)/cell_kinds.txt
 
-$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS): %.txt: FORCE
+# worst path of each path class, setup at slow and hold at fast in both modes, and the hold buffers by class
+path-classes:
+	@$(call require,$@,$(CHECK_DEF))
+	@rm -f $(PATH_RUNS)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(PATH_RUNS) CHECK_SCRIPT=flow/checks/path_classes.tcl; \
+	$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/path_classes.rst $(PATH_RUNS) \
+	  > $(CHECKS_DIR)/path_classes_summary.txt; \
+	status=$$?; \
+	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
+	exit $$status
+
+$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
-	CHECK_RESULT=$@ FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)/report.json \
+	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
 	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$(*F): the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 
@@ -329,7 +342,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in own-checks handoff-timing compare-arcs port-paths cell-kinds metal-density; do \
+	for target in own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -8,7 +8,7 @@ clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south
 resets are specified in the Extrinsic-information store specification, and its ports and registers in the
 Extrinsic-information store interface.
 
-Every figure names its source: the whole sign-off run of the layout of commit e4db567 (called sign-off below), a
+Every figure names its source: the whole sign-off run of the layout of commit 7f272c8 (called sign-off below), a
 project check run on that run's parasitics, or a make target run on that layout. Running the same command on a
 rebuilt layout refreshes the figure.
 
@@ -129,8 +129,8 @@ clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree buil
 delay.
 
 .. list-table:: Insertion delay in ns. Latest arrival at a flip-flop, latch or SRAM clock pin without on-chip
-   variation (``make skew`` on sign-off's parasitics), mean arrival at the port registers (sign-off, clocks
-   check), and the Liberty's clock tree path at 0.097 ns input transition, rising (``make timing-views``).
+   variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off, clocks
+   check). The Liberty views hold the tree from each clock pin as min_clock_tree_path and max_clock_tree_path.
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -139,57 +139,45 @@ delay.
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.551
-     - 1.609
-     - 1.069
+     - 2.644
+     - 1.687
+     - 1.135
    * - clk_s, mean arrival at the port registers
-     - 2.368
-     - 1.495
-     - 0.996
-   * - clk_s, Liberty clock tree path, min to max
-     - 1.991 to 2.537
-     - 1.257 to 1.617
-     - 0.840 to 1.085
+     - 2.516
+     - 1.575
+     - 1.038
    * - clk_det, latest arrival from the clk_s pin
-     - 2.377
-     - 1.529
-     - 1.031
+     - 2.596
+     - 1.627
+     - 1.067
    * - clk_det, mean arrival at the port registers
-     - 2.317
-     - 1.481
-     - 0.992
+     - 2.542
+     - 1.590
+     - 1.042
    * - clk_dec, latest arrival from the clk_s pin
-     - 2.438
-     - 1.530
-     - 1.021
+     - 2.628
+     - 1.682
+     - 1.127
    * - clk_dec, mean arrival at the port registers
-     - 2.329
-     - 1.468
-     - 0.974
+     - 2.494
+     - 1.574
+     - 1.040
    * - HCLK, latest arrival
-     - 0.893
-     - 0.576
-     - 0.395
+     - 0.906
+     - 0.584
+     - 0.399
    * - HCLK, mean arrival at the port registers
-     - 0.878
-     - 0.564
-     - 0.384
-   * - HCLK, Liberty clock tree path, min to max
-     - 0.870 to 0.890
-     - 0.571 to 0.590
-     - 0.394 to 0.412
+     - 0.887
+     - 0.569
+     - 0.386
    * - scan_clk in shift, latest arrival
-     - 3.420
-     - 2.093
-     - 1.339
+     - 2.632
+     - 1.688
+     - 1.145
    * - scan_clk in shift, mean arrival at the port registers
-     - 3.227
-     - 1.972
-     - 1.262
-   * - scan_clk, Liberty clock tree path of the shift views, min to max
-     - 2.905 to 3.451
-     - 1.765 to 2.125
-     - 1.120 to 1.365
+     - 2.489
+     - 1.567
+     - 1.044
 
 Resets
 ======
@@ -239,7 +227,7 @@ hand-off SDC keeps the 25 fF load and leaves the driving cell out, since the chi
 cells.
 
 .. list-table:: Port budgets. Reference pins of the hand-off SDC from ``make views`` on the layout of commit
-   e4db567.
+   7f272c8.
    :header-rows: 1
    :widths: 30 10 14 12 34
 
@@ -311,19 +299,19 @@ edges. TopMetal1 is obstructed over the whole block outside the keep-out.
    * - figure
      - value
    * - total power
-     - 27.71 mW
+     - 27.65 mW
    * - internal, switching and leakage power
-     - 20.21, 7.49 and 0.016 mW
+     - 20.16, 7.47 and 0.016 mW
    * - clock, sequential, combinational and SRAM power
-     - 5.63, 13.42, 4.82 and 3.84 mW
+     - 5.54, 13.41, 4.86 and 3.84 mW
    * - mean supply current
-     - 23.1 mA
+     - 23.0 mA
    * - static IR drop inside the block, VDD
      - 0.102% (1.22 mV)
    * - static IR drop inside the block, VSS
-     - 0.074% (0.88 mV)
+     - 0.142% (1.70 mV)
    * - share of the 3% limit left to the chip
-     - 2.90% on VDD (34.8 mV), 2.93% on VSS (35.1 mV)
+     - 2.90% on VDD (34.8 mV), 2.86% on VSS (34.3 mV)
 
 The power is an estimate. It is taken at the typical corner only, from activity of a simulation without cell
 delays, so glitch power is left out, and the SRAM power comes from the kit's models. The IR drop was computed with
@@ -334,11 +322,11 @@ Keep-out
 ========
 
 The keep-out at the northeast corner, x 2,005.44 to 2,305.44 and y 1,348.08 to 1,648.08, holds the chip's process
-monitor. It touches the north and east die edges. The block has no rows, cells or wires in it. Measured on the
-GDS of the layout of commit e4db567, no shape of any metal or via layer lies there, and only the n-well and pSD of
-the cells at the row ends reach into its west edge, by 0.24 µm at most (to x 2,005.68). The monitor's layout must
-keep its well spacing from them. The TopMetal2 stripes north of the keep-out end at x 2,003.44 (see the pin map),
-and the TopMetal1 stripes east of its west edge end below y 1,346.31, so no block strap enters it.
+monitor. It touches the north and east die edges. The block has no rows, cells or wires in it. The rows stop 1.92
+µm short of its west edge, because a cell's n-well and pSD reach up to 0.24 µm past its outline, which on an
+earlier layout put them 0.24 µm into the keep-out. No metal or via shape of the block lies in it. The TopMetal2
+stripes north of the keep-out end at x 2,003.44 (see the pin map), and the TopMetal1 stripes east of its west edge
+end below y 1,346.31, so no block strap enters it.
 
 The abstract obstructs Metal1 to TopMetal2, vias included, over the whole block outside the keep-out and leaves the
 keep-out open on every layer. The chip places the monitor in the keep-out and wires it from the north and east die
@@ -359,7 +347,7 @@ window minimum, so the chip's fill step must also fill the block's area on every
 the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window of the chip, so the
 block's figures show what the fill must add over it and are not a verdict on the block.
 
-.. list-table:: Metal density in percent (``make metal-density`` on the GDS of the layout of commit e4db567).
+.. list-table:: Metal density in percent (``make metal-density`` on the GDS of the layout of commit 7f272c8).
    Windows are named by their southwest corner in µm.
    :header-rows: 1
    :widths: 12 9 11 17 17 17 17
@@ -372,10 +360,10 @@ block's figures show what the fill must add over it and are not a verdict on the
      - global rule
      - window rule
    * - Metal1
-     - 27.2
-     - 28.3
-     - 23.4 at (1504, 848)
-     - 34.9 at (1184, 736)
+     - 27.3
+     - 28.4
+     - 23.5 at (1504, 848)
+     - 34.9 at (1184, 368)
      - 35 to 60 (M1.j, M1.k)
      - 25 to 75
    * - Metal2
@@ -386,24 +374,24 @@ block's figures show what the fill must add over it and are not a verdict on the
      - 35 to 60 (M2.j, M2.k)
      - 25 to 75
    * - Metal3
-     - 20.1
-     - 20.9
-     - 14.4 at (1504, 0)
-     - 35.5 at (1168, 736)
+     - 20.2
+     - 21.0
+     - 14.5 at (1504, 0)
+     - 35.4 at (1168, 736)
      - 35 to 60 (M3.j, M3.k)
      - 25 to 75
    * - Metal4
-     - 19.9
-     - 20.7
-     - 12.5 at (1504, 0)
-     - 36.2 at (304, 352)
+     - 20.0
+     - 20.8
+     - 12.6 at (1504, 0)
+     - 36.4 at (736, 352)
      - 35 to 60 (M4.j, M4.k)
      - 25 to 75
    * - Metal5
-     - 10.1
-     - 10.5
+     - 10.0
+     - 10.4
      - 7.1 at (0, 848)
-     - 17.8 at (800, 528)
+     - 17.5 at (816, 528)
      - 35 to 60 (M5.j, M5.k)
      - 25 to 75
    * - TopMetal1
@@ -425,7 +413,7 @@ Antennas
 ========
 
 Every signal pin of the abstract carries the antenna data of the block's part of its net (figures from the
-abstract of ``make views`` on the layout of commit e4db567). Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins
+abstract of ``make views`` on the layout of commit 7f272c8). Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins
 and up to 4.35 µm² on scan_en, with their partial metal areas and the largest area ratios inside. The 19 inputs that drive nothing (HTRANS[0] and HWDATA[31:14]) give a gate area of 0.
 Outputs give the ANTENNADIFFAREA of their port buffer, 0.63 to 0.71 µm². The block's own nets pass the antenna
 check of sign-off. The nets that the chip adds on the block's pins are the chip's to check, with the block's gate,

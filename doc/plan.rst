@@ -604,7 +604,7 @@ Floorplan
 =========
 
 The planned figures of this section stand beside the figures of the layout as built, which were measured on the
-signed-off layout (sign-off run of commit e4db567; placement by ``scripts/unit_placement.py`` and
+signed-off layout (sign-off run of commit 7f272c8; placement by ``scripts/unit_placement.py`` and
 ``make port-paths``, clocks by ``make skew``). Coordinates are in µm from the die's southwest corner.
 
 Outline
@@ -731,40 +731,40 @@ of kept hierarchy) stand, as the mean and the 10% and 90% points of their x and 
      - y mean (10% to 90%)
    * - bank tiles, channel A (banks 0, 2, 4, 6)
      - 4 × 1,210
-     - under their banks' pins, 353 to 1,957
-     - 250 to 369 (68 to 741)
+     - under their banks' pins, 354 to 1,940
+     - 250 to 366 (60 to 741)
    * - bank tiles, channel B (banks 1, 3, 5, 7)
      - 4 × 1,210
-     - under their banks' pins, 127 to 2,081
-     - 748 to 1,031 (567 to 1,331)
+     - under their banks' pins, 117 to 2,085
+     - 748 to 1,016 (567 to 1,331)
    * - detector reorder buffer
      - 528
-     - 1,342 (901 to 1,769)
-     - 1,253 (1,217 to 1,300)
+     - 1,338 (812 to 1,799)
+     - 1,252 (1,217 to 1,297)
    * - decoder reorder buffer
      - 1,056
-     - 1,405 (924 to 1,913)
-     - 1,243 (1,172 to 1,315)
+     - 1,397 (914 to 1,918)
+     - 1,244 (1,172 to 1,315)
    * - detector_port
      - 201
-     - 692 (146 to 1,541)
-     - 801 (340 to 1,247)
+     - 676 (134 to 1,554)
+     - 799 (329 to 1,251)
    * - decoder_port
      - 489
-     - 1,229 (57 to 2,141)
-     - 716 (276 to 1,240)
+     - 1,234 (60 to 2,146)
+     - 713 (272 to 1,228)
    * - half_iteration_control
      - 394
-     - 218 (39 to 421)
-     - 261 (45 to 438)
+     - 207 (37 to 403)
+     - 258 (45 to 438)
    * - ahb_registers
      - 376
-     - 211 (79 to 345)
-     - 191 (26 to 352)
+     - 211 (77 to 336)
+     - 194 (26 to 355)
    * - clock_reset
      - 34
-     - 542 (351 to 796)
-     - 216 (30 to 662)
+     - 534 (331 to 741)
+     - 225 (23 to 662)
 
 The bank tiles' staging FIFOs, arbiters and read data registers sit in their channels and spill into the south
 region and the column gap's open part. Both reorder buffers sit in channel B near the middle of the core, where
@@ -785,12 +785,12 @@ decision of the floorplan:
   registers stand in channel B beside the detector reorder buffer (x 873 to 1,786, y about 1,246).
 
 The detector out path therefore carries up to 2.1 mm of wire from its register to the west pins, on a port path
-with 6.2 ns in hand at the slow corner. Placing these registers at the west edge would move the same wire onto
+with 5.8 ns in hand at the slow corner. Placing these registers at the west edge would move the same wire onto
 the reorder-entry-to-output-register path, a clk_s to clk_det crossing that has one clk_s period and is
 hold-critical at the fast corner. The port budgets are the outside's share of each period, so the chip gains
 nothing from registers at the edge, and the block keeps the long wire where it has the most time.
 
-.. list-table:: Port paths, sign-off parasitics of the layout of commit e4db567 (``make port-paths``)
+.. list-table:: Port paths, sign-off parasitics of the layout of commit 7f272c8 (``make port-paths``)
    :header-rows: 1
 
    * - interface
@@ -798,43 +798,45 @@ nothing from registers at the edge, and the block keeps the long wire where it h
      - hold slack, fast (ns)
      - pin to register, mean and largest (µm)
    * - detector in
-     - 3.663
-     - 0.293
-     - 318, 1,990
+     - 3.835
+     - 0.195
+     - 312, 1,803
    * - detector out
-     - 6.178
-     - 0.374
-     - 1,512, 2,094
+     - 5.778
+     - 0.375
+     - 1,502, 2,106
    * - decoder in
-     - 7.514
-     - 0.261
-     - 346, 837
+     - 7.374
+     - 0.259
+     - 357, 2,000
    * - decoder out
-     - 12.441
-     - 0.214
-     - 452, 1,882
+     - 12.120
+     - 0.159
+     - 455, 2,005
    * - phases out (det_phase, dec_phase)
-     - 2.051
-     - 0.301
-     - 772, 1,200
+     - 1.802
+     - 0.249
+     - 923, 1,140
    * - strobes in (div_sync, sector_start)
-     - 0.567
-     - 0.113
-     - 891, 913
+     - 0.830
+     - 0.171
+     - 911, 933
    * - strobes out (sector_done, sector_error)
-     - 2.959
-     - 0.471
-     - 877, 940
+     - 3.062
+     - 0.320
+     - 943, 993
    * - AHB in
-     - 5.908
-     - 0.157
-     - 459, 668
+     - 5.452
+     - 0.140
+     - 454, 670
    * - AHB out
-     - 7.988
-     - 0.322
-     - 106, 225
+     - 7.974
+     - 0.383
+     - 105, 236
 
 The distance is the Manhattan length from the pin to the register at the other end of each port's worst path.
+The session picks each budget's reference register before it reads the parasitics, so its slacks differ from
+sign-off's by a few tens of picoseconds (0.830 ns against sign-off's 0.879 ns on div_sync).
 The strobe inputs have the least margin, because their pins stand east of the clock pins while
 half_iteration_control and clock_reset sit in the southwest.
 
@@ -897,13 +899,13 @@ Clock root
 The clock pins stand in the middle of the south edge, with the two root muxes beside them. The plan put the
 clk_det gate in the detector region and the clk_dec gate in the decoder region. The flow places each divider
 gate at the centre of its own sinks instead, as it would a tree buffer, because the divided trees then need
-no extra levels to match clk_s: the clk_det gate at (796, 741) and the clk_dec gate at (878, 733) after
-legalization, both near the south edge of channel A in the west column.
+no extra levels to match clk_s: the clk_det gate at (741, 737) and the clk_dec gate at (1,332, 741) after
+legalization, both at the south edge of channel A.
 
 Each SRAM's clock pin leads its bank's flip-flops. The flow aims at 0.25 ns at the slow corner and never
 more than 0.33 ns, which leaves room below the planned 0.4 ns for what routing moves.
 
-.. list-table:: Clock figures, planned and as built (``make skew``, sign-off parasitics of commit e4db567)
+.. list-table:: Clock figures, planned and as built (``make skew``, sign-off parasitics of commit 7f272c8)
    :header-rows: 1
 
    * - figure
@@ -913,45 +915,46 @@ more than 0.33 ns, which leaves room below the planned 0.4 ns for what routing m
      - fast
    * - clk_s insertion (limit 2.7 ns)
      - about 2.0 ns
-     - 2.551 ns
-     - 1.609 ns
-     - 1.069 ns
+     - 2.644 ns
+     - 1.687 ns
+     - 1.135 ns
    * - clk_det, clk_dec insertion (limit 3.0 ns)
      - about 2.4 ns
-     - 2.377, 2.438 ns
-     - 1.529, 1.530 ns
-     - 1.031, 1.021 ns
+     - 2.596, 2.628 ns
+     - 1.627, 1.682 ns
+     - 1.067, 1.127 ns
    * - HCLK insertion
      - about 0.9 ns
-     - 0.893 ns
-     - 0.576 ns
-     - 0.395 ns
+     - 0.906 ns
+     -
+     - 0.399 ns
    * - skew within clk_s, clk_det, clk_dec, HCLK (limit 0.6 ns)
      - at most 0.6 ns
-     - 0.288, 0.138, 0.189, 0.020 ns
-     - 0.189, 0.100, 0.109, 0.019 ns
-     - 0.128, 0.075, 0.075, 0.018 ns
+     - 0.225, 0.110, 0.209, 0.024 ns
+     -
+     - 0.137, 0.049, 0.122, 0.020 ns
    * - crossing skew, clk_s to clk_det and to clk_dec (limit 0.6 ns)
      - at most 0.6 ns
-     - 0.285, 0.302 ns
-     - 0.160, 0.188 ns
-     - 0.090, 0.118 ns
-   * - SRAM clock lead over the bank's flip-flops
-     - up to 0.4 ns
-     - 0.19 to 0.32 ns
+     - 0.164, 0.215 ns
      -
-     - -0.01 to 0.17 ns
+     - 0.069, 0.129 ns
+   * - SRAM clock pins against the earliest clk_s flip-flop
+     - lead up to 0.4 ns
+     - 2.131 to 2.328 ns against 2.419 ns
+     -
+     - 0.893 to 0.999 ns against 0.998 ns
    * - shift, skew between the HCLK and core sides (limit 0.6 ns)
      - within 0.6 ns
-     - 0.412 ns
-     - 0.265 ns
-     - 0.162 ns
+     - 0.536 ns
+     - 0.358 ns
+     - 0.234 ns
 
-The SRAM clock leads are the flow's figures after the clock tree (4_cts_clocks report), before routing.
-
-The HCLK tree is about 0.9 ns deep against 2.3 ns for the core tree. In shift both carry scan_clk, so
+The HCLK tree is about 0.9 ns deep against 2.5 ns for the core tree. In shift both carry scan_clk, so
 scan_clk's input of the HCLK root mux carries two delay cells (sg13g2_dlygate4sd3_1), which bring the two trees
-within 0.06 ns of each other by the flow's estimate after the tree. Functional HCLK keeps its short tree.
+within 0.17 ns of each other by the flow's estimate after the tree and within 0.536 ns at sign-off's slow
+corner. scan_clk's port buffer is a buf_16, and its nets to both muxes are kept from later repair, because a
+buf_1 port buffer that repair buffered after the balancing left the trees 0.855 ns apart (runs/closure.rst).
+Functional HCLK keeps its short tree.
 
 Timing budgets
 ==============
@@ -1080,8 +1083,8 @@ Other checks
 Results
 -------
 
-The results below come from the whole sign-off run of the layout of commit e4db567 and from the project's own
-checks on its parasitics (runs/signoff_run.rst, runs/clock_skew.rst, runs/crossing_report.rst).
+The results below come from the whole sign-off run of the layout of commit 7f272c8 and from the project's own
+checks on its parasitics (runs/closure.rst, runs/clock_skew.rst, runs/crossing_report.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1090,8 +1093,10 @@ checks on its parasitics (runs/signoff_run.rst, runs/clock_skew.rst, runs/crossi
    * - check
      - result
    * - testbench runs on the RTL and on the netlists
-     - every run passes. 4.0 LLRs per clk_s cycle, detector read latency 3 clk_det cycles, decoder read
+     - all eleven runs pass. 4.0 LLRs per clk_s cycle, detector read latency 3 clk_det cycles, decoder read
        latency 2 clk_dec cycles
+   * - setup and hold, both modes, slow and fast
+     - setup +0.879 ns (func, slow), hold +0.075 ns (a scan chain hop, fast), both modes
    * - coverage
      - 99.4% of lines and 99.0% of branches
    * - mutants

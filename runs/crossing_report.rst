@@ -1,19 +1,14 @@
 Crossing report of the signed-off layout
-========================================
-
-Setup and hold slack in ns per crossing group, from the sign-off parasitics of commit e4db567
-(make crossing-report). HCLK crossings are bounded by set_max_delay and have no hold check.
-
 ==================  ==========  =========  ==========  =========  =========
 group               slow setup  slow hold  fast setup  fast hold  endpoints
 ==================  ==========  =========  ==========  =========  =========
 parasitics           extracted              extracted                      
-clk_s to clk_det         2.613      0.457       6.006      0.124        342
-clk_det to clk_s         1.940      0.170       6.061      0.054       3753
-clk_s to clk_dec         2.717      0.393       6.047      0.137        453
-clk_dec to clk_s         2.206      0.293       6.219      0.073       3718
-clk_det to clk_dec      14.556      0.338      16.268      0.120          6
-clk_dec to clk_det      15.502      0.539      16.595      0.164          9
-HCLK to the core         3.809       none       6.814       none         57
-the core to HCLK         7.640       none       8.289       none        163
+clk_s to clk_det         2.518      0.333       6.167      0.099        350
+clk_det to clk_s         2.101      0.356       6.158      0.111       3759
+clk_s to clk_dec         1.884      0.323       5.854      0.086        455
+clk_dec to clk_s         2.494      0.325       6.320      0.113       3722
+clk_det to clk_dec      15.444      0.407      16.574      0.102          5
+clk_dec to clk_det      15.657      0.375      16.555      0.147          6
+HCLK to the core         3.405       none       6.636       none         57
+the core to HCLK         7.628       none       8.284       none        163
 ==================  ==========  =========  ==========  =========  =========

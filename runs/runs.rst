@@ -80,3 +80,39 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 986,716
      - signoff_run.rst
+   * - placement repair left to the stage after placement (not committed)
+     - e4db567 with one flag
+     - detailed route
+     - +0.423 / 0 (flow)
+     - +0.079 (flow)
+     - 0
+     - router 0
+     - 1,063,233
+     - closure.rst
+   * - rows short of the keep-out
+     - a9705d9
+     - sign-off timing, clock and layout groups
+     - +0.596 / 0
+     - +0.013
+     - 0
+     - router 0
+     - not read
+     - closure.rst
+   * - SRAM input hold margin, whole sign-off run with --record
+     - 00d0387
+     - sign-off, SIGNOFF PASS; own skew check missed (0.855 ns in shift)
+     - +0.293 / 0
+     - +0.041
+     - 0
+     - 0
+     - 992,550
+     - closure.rst
+   * - shift clock driver, whole sign-off run with --record
+     - 7f272c8
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +0.879 / 0
+     - +0.075
+     - 0
+     - 0
+     - 989,476
+     - closure.rst, worst_paths.rst

@@ -8,45 +8,53 @@ rotation on clk_dec (28.75 MHz) at the east edge. Eight single-port 512x64 SRAMs
 of both codewords. Both divided clocks are made on the block from clk_s (115 MHz) by clock gates, software
 configures the store over an asynchronous AHB-Lite port, and the design has full scan in eight chains.
 
-It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and
-about 27,000 standard cells.
+It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
+27,000 standard cells at synthesis and 40,000 after layout.
 
 <img src="runs/routed.png" width="420" alt="routed layout">
 
-## Targets and results
+## Release 1.0
 
-Figures from the whole sign-off run and the project's own checks at commit e4db567 (runs/signoff_run.rst).
+Release 1.0 is the commit tagged `v1.0`. Its layout is built by the flow at commit 7f272c8, which the later
+commits change only in documents, reports and checks. All figures below come from the whole sign-off run of
+that layout (runs/closure.rst) and the project's own checks on its parasitics.
+
+## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met | WNS +0.231 ns func, +11.54 ns shift | sign-off slack |
-| hold, func and shift, slow and fast | met | WNS +0.040 ns (func, fast), +0.054 ns (shift, fast) | sign-off slack |
-| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | worst setup +1.940 ns, worst hold +0.054 ns | runs/crossing_report.rst |
-| skew within each domain | 0.6 ns | 0.288 ns (clk_s, slow) | runs/clock_skew.rst |
-| skew between clk_s and each divided clock at crossing flops | 0.6 ns | 0.302 ns (clk_dec, slow) | runs/clock_skew.rst |
-| skew between the HCLK and core trees in shift | 0.6 ns | 0.412 ns (slow) | runs/clock_skew.rst |
-| insertion delay, clk_s | 2.7 ns | 2.551 ns (slow) | runs/clock_skew.rst |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.377 and 2.438 ns (slow) | runs/clock_skew.rst |
+| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met | WNS +0.879 ns func, +10.85 ns shift | sign-off slack |
+| hold, func and shift, slow and fast | met | WNS +0.075 ns (fast, both modes) | sign-off slack |
+| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | worst setup +1.884 ns, worst hold +0.086 ns | runs/crossing_report.rst |
+| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | runs/clock_skew.rst |
+| skew between clk_s and each divided clock at crossing flops | 0.6 ns | 0.215 ns (clk_dec, slow) | runs/clock_skew.rst |
+| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | runs/clock_skew.rst |
+| insertion delay, clk_s | 2.7 ns | 2.644 ns (slow) | runs/clock_skew.rst |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns (slow) | runs/clock_skew.rst |
 | uncontended read latency, detector port | 3 clk_det cycles | 3 | testbench, +test=workload |
 | uncontended read latency, decoder port | 2 clk_dec cycles | 2 | testbench, +test=workload |
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | testbench, +test=workload |
-| static IR drop per rail | 3% | 0.10% (1.2 mV), supplies ideal at the block's TopMetal2 pins | sign-off ir |
-| starting utilization | 52% | 52% at synthesis; 58.6% placed (sign-off), 60.0% with fill excluded (own check) | runs/synthesis_sizing.rst |
+| static IR drop per rail | 3% | 0.14% (1.7 mV, VSS), supplies ideal at the block's TopMetal2 pins | sign-off ir |
+| starting utilization | 52% | 52% at synthesis; 58.7% placed (sign-off), 60.0% with fill excluded (own check) | runs/synthesis_sizing.rst |
+| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | sign-off goals |
 | DRC and LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off drc, lvs |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.4%, branches 99.0%; 26 of 30 and 20 of 20 | sign-off coverage, mutants |
 
-Size: 26,981 cells at synthesis and 39,778 placed cells (fill excluded); power 27.7 mW on the
-workload at the typical corner. Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um.
+Size: 26,981 cells at synthesis and 40,069 placed cells (fill excluded; runs/closure.rst breaks the growth
+down by kind); power 27.65 mW on the workload at the typical corner. Die 2,305.44 x 1,648.08 um, core
+2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path class.
 
 ## Status
 
-The block is signed off: `signoff run signoff/extrinsic_store.toml` gave **SIGNOFF PASS** (29 checks passed,
-frozen, rebuilt, levels, faults and record not applicable) on the layout built from commit e4db567, and every
-own check passed (`make own-checks`). signoff/pending holds no row. CI (`make test`) passes from a clean clone.
+The block is signed off: `signoff run signoff/extrinsic_store.toml` gave **SIGNOFF PASS** (29 checks passed;
+frozen, rebuilt, levels, faults and record not applicable) on the layout of commit 7f272c8, and every own check
+passed. The release run (`--release`) on the commit tagged v1.0 is recorded in runs/release.rst, committed
+after it. signoff/pending holds no row. CI
+(`make test`) passes from a clean clone.
 
-The RTL is frozen at commit c1a284a. Later RTL changes need a reason from a report, a review or a failing test.
-The outline is frozen with it: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um
-(3,733,338 um2), SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner.
+The RTL is frozen at commit c1a284a. The outline is frozen with it: die 2,305.44 x 1,648.08 um (3,799,550 um2),
+core 2,286.24 x 1,632.96 um (3,733,338 um2), SRAMs in two columns facing channels A and B, keep-out 300 x 300
+um at the northeast corner.
 
 Open and known weak:
 - Four mutants survive (the bar allows four); doc/plan.rst, section Mutants, says why each cannot be seen at
@@ -54,13 +62,37 @@ Open and known weak:
 - HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry for
   it is of scheme other, which the sign-off command takes on its reason and does not verify.
 - IR drop is judged with ideal supplies at the block's own TopMetal2 pins. The chip's share of the 3% limit is
-  left to integration.
-- The DRC deck's density rules were not run, and no density fill is drawn.
-- The port logic sits mid-die rather than in the west and east regions of the plan, and setup at slow has
-  0.23 ns in hand.
-- Each whole sign-off run takes about 32 minutes, most of it in the DRC deck's extra tables.
+  given in doc/integration.rst.
+- The block carries no metal fill, and every layer is below the kit's density minimum (doc/integration.rst,
+  Metal density). Sign-off's DRC does not run the density rules; fill is left to the chip.
+- scan_en is held by case analysis in both modes, so its change between shift and capture is not timed, and no
+  capture mode is timed. No test patterns exist, so fault coverage is not known.
+- The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself,
+  and time the detector and decoder ports against clk_s (doc/integration.rst).
+- Hold at the fast corner has 0.075 ns in hand on scan chain hops between clock-tree leaves, which also carry
+  594 of the 1,312 hold buffers; stitching by leaf is not done (runs/worst_paths.rst).
+- clk_s insertion is 2.644 ns at slow against the 2.7 ns limit.
+- Each whole sign-off run takes about 35 minutes, most of it in the DRC deck's extra tables.
 
 runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures.
+
+## Hand-off views
+
+`make views` writes, in build/flow/views, from the layout and the parasitics that sign-off extracted:
+
+| file | contents |
+|---|---|
+| extrinsic_store.gds | the layout, without metal fill |
+| extrinsic_store.lef | abstract, keep-out open on every layer, antenna data on every pin, supply pins on TopMetal2 |
+| extrinsic_store_{func,shift}_{slow,typ,fast}.lib | timing model of each mode and corner |
+| extrinsic_store_{slow,typ,fast}.spef | the parasitics that sign-off timed |
+| extrinsic_store.v, extrinsic_store_pg.v | netlist without fill, and with supply connections for chip LVS |
+| extrinsic_store_{func,shift}.sdc | the constraints of each mode, standing alone, port budgets resolved |
+| extrinsic_store_crossings.rst | the crossing report |
+
+The views need sign-off's parasitics, so `make signoff` builds them after the sign-off run. doc/integration.rst
+says which file the chip uses for what, with clocks, resets, pins, power, the keep-out, density, antennas and
+scan.
 
 ## Use
 
@@ -76,8 +108,10 @@ placed design. It ends with a line that counts passed and failed steps.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
-| `make views` | the hand-off views in build/flow/views: GDS, LEF abstract, Liberty and SPEF for slow, typical and fast, netlist, SDC of both modes |
-| `make signoff` | the flow to GDS and views, then the whole sign-off run and the project's own checks |
+| `make views` | the hand-off views in build/flow/views (see Hand-off views); needs a sign-off run on the layout |
+| `make signoff` | the flow to GDS and the abstract, the whole sign-off run, the other views, the own checks and the reports |
+| `make handoff-timing`, `compare-arcs`, `check-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back |
+| `make path-classes`, `port-paths`, `cell-kinds`, `metal-density` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
@@ -90,7 +124,8 @@ placed design. It ends with a line that counts passed and failed steps.
   signoff/extrinsic_store.toml, which includes the locked limits signoff/extrinsic_store.limits.toml.
 - The synthesis, layout, simulation and equivalence tools named in tools/README.rst, with their versions and the
   step that each runs. Every command line that names them is in tools/.
-- OpenROAD (pictures), Verilator (through the sign-off command), KLayout (GDS merge), Python 3, and the IHP SG13G2
+- OpenROAD and its sta (pictures, own timing checks and reports), Verilator (through the sign-off command),
+  KLayout (GDS merge, metal density), Python 3, and the IHP SG13G2
   PDK in `$PDK_ROOT` with the platform files under `$FLOW_HOME/platforms/ihp-sg13g2`.
 - rumur, for `make model` only.
 
@@ -99,7 +134,7 @@ placed design. It ends with a line that counts passed and failed steps.
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the self-checking testbench (ten runs) |
+| tb/ | the self-checking testbench (eleven runs) |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |
 | constraints/ | the SDC of modes func and shift |
@@ -107,5 +142,5 @@ placed design. It ends with a line that counts passed and failed steps.
 | scripts/ | Python helpers of the flow and the checks |
 | tools/ | the tool layer: make include, synthesis script, tool notes |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | plan.rst (the specification), interface.rst (ports and registers), design_review.rst |
+| doc/ | plan.rst (the specification), interface.rst (ports and registers), integration.rst (integration notes), design_review.rst |
 | runs/ | the runs table, a record of each deciding run, and the layout pictures |

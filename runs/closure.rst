@@ -11,7 +11,7 @@ Placement repair kept
 
 Synthesis gives 26,981 cells and the placed design about 40,000, fill excluded. ``make cell-kinds`` splits the
 growth by the names that each step gives its cells. Most of it is the electrical repair that timing-driven
-global placement runs on its way (7,221 cells named rebuffer, 5% of the cell area). The kit's Liberty limits
+global placement runs on its way (6,451 cells, 4% of the cell area). The kit's Liberty limits
 every net to a fanout of 8, and the design has 10,964 flip-flops, each with a reset and most with a shared
 enable or select, so these nets need buffer trees whatever step builds them. The clock trees (2,078 buffers)
 and the scan_en tree (1,588) are bound by the same limit.
@@ -95,18 +95,21 @@ Cells by kind
 =============================================  =======  =======
 kind                                           e4db567  7f272c8
 =============================================  =======  =======
-cells from synthesis (buffers removed)         25,042   24,888
-placement repair (timing-driven placement)     7,221    7,191
+cells from synthesis (buffers removed)         24,989   24,864
+placement repair (timing-driven placement)     6,451    6,437
 clock tree buffers                             2,078    2,061
+tie cells                                      1,659    1,658
 scan_en and scan_mode trees                    1,588    1,588
-tie cells                                      1,658    1,657
 hold repair                                    844      1,312
+setup repair (buffers, split, rebuilt logic)   795      877
 electrical repair after placement              830      756
-port buffers                                   488      488
-setup repair                                   25       123
-lock-up latch and its tie, delay cells, diode  4        5
+port buffers                                   541      512
+lock-up latch, delay cells, antenna diode      3        4
 all, without fill and SRAMs                    39,778   40,069
 =============================================  =======  =======
+
+Setup repair names its buffers as the placer does, so the report takes as the placer's only those that the
+global placement DEF of the same build holds.
 
 The hold buffers of the final layout end at the SRAM inputs (573), staging FIFO entries (208), read data
 registers (178), detector port registers (147), reorder buffers (58), half_iteration_control (47) and

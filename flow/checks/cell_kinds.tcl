@@ -7,22 +7,44 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set output [open $::env(CHECK_RESULT) w]
 
-# kinds by the names that synthesis, scan, the tree builder and repair give their cells
+# kinds by the names that synthesis, scan, the tree builder and repair give their cells; masters come first, so
+# that a tie cell named after its load counts as a tie cell
 set kinds {
-  "fill" {^sg13g2_fill} master
-  "lock-up latches" {^lockup_} name
-  "port buffers" {^(input|output)[0-9]+$|_port_buffer$|^scan_out_buffer_} name
+  "fill and decap" {^sg13g2_(fill|decap)} master
   "tie cells" {^sg13g2_tie} master
+  "antenna diodes" {^sg13g2_antenna} master
+  "SRAMs" {^RM_IHPSG13_} master
+  "lock-up latches" {^lockup_} name
+  "port buffers" {^(input|output)[0-9]+$|_port_buffer[0-9]*$|^scan_out_buffer_} name
   "scan_en and scan_mode trees" {^scan_(en|mode)_tree_} name
   "clock tree buffers" {^clkbuf_} name
   "shift clock delay cells" {^bus_scan_clock_delay_} name
-  "placement repair (timing-driven placement)" {^rebuffer[0-9]+} name
+  "placement repair (timing-driven placement)" {^rebuffer[0-9]+$} name
   "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length)[0-9]+} name
-  "setup repair (split, rebuilt logic)" {^(split|remap|gate_clone|sizeup)[0-9]*} name
+  "setup repair (buffers, split, rebuilt logic)" {^(split|remap|gate_clone|sizeup)[0-9]*} name
   "hold repair" {^hold[0-9]+} name
-  "antenna diodes" {^sg13g2_antenna} master
-  "SRAMs" {^RM_IHPSG13_} master
-  "cells from synthesis" {.} name
+  "cells from synthesis" {^_[0-9]+_$|\.} name
+  "others" {.} name
+}
+
+# setup repair names its buffers as the placer does; a rebuffer that global placement did not leave is one of them
+set placed_def [file join [file dirname $::env(CHECK_DEF)] 2_global.def]
+if {[info exists ::env(GLOBAL_DEF)]} {
+  set placed_def $::env(GLOBAL_DEF)
+}
+if {![file exists $placed_def]} {
+  error "no global placement DEF $placed_def, which tells the placer's buffers from setup repair's"
+}
+set placer_buffers [dict create]
+set handle [open $placed_def]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*-\s+(rebuffer[0-9]+)\s} $line -> name]} {
+    dict set placer_buffers $name 1
+  }
+}
+close $handle
+if {[dict size $placer_buffers] == 0} {
+  error "$placed_def holds no rebuffer cell"
 }
 
 proc kind_of {inst} {
@@ -30,6 +52,9 @@ proc kind_of {inst} {
   set master [[$inst getMaster] getName]
   foreach {kind pattern field} $::kinds {
     if {[regexp $pattern [expr {$field eq "name" ? $name : $master}]]} {
+      if {[string match "placement repair*" $kind] && ![dict exists $::placer_buffers $name]} {
+        return [lsearch -inline -glob $::kinds "setup repair*"]
+      }
       return $kind
     }
   }
@@ -52,7 +77,7 @@ foreach {kind pattern field} $kinds {
   }
   puts $output [join [list "$kind | cells" [dict get $count $kind] - info] "\t"]
   puts $output [join [list "$kind | area (um2)" [format %.0f [dict get $area $kind]] - info] "\t"]
-  if {$kind ni {fill SRAMs}} {
+  if {$kind ni {"fill and decap" SRAMs}} {
     incr total [dict get $count $kind]
   }
 }

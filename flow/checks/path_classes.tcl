@@ -1,7 +1,16 @@
-# the port budgets follow the tree, as sign-off reads them
-set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_layout.tcl]
 source $::env(FLOW_SETUP)
+
+# port budgets count from the registers' mean clock arrival, which the constraints take as they are read;
+# load_layout.tcl reads them before the parasitics, so they are read once more with the wires in place. The
+# first reading names no reference register, so the second may replace every port delay.
+set ::clock_tree_built 1
+if {$::env(CHECK_MODE) eq "func"} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $::env(SHIFT_SDC_FILE)
+}
+set_propagated_clock [all_clocks]
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -14,10 +23,6 @@ set column "$mode $corner $check"
 
 proc ns {seconds} {
   return [sta::time_sta_ui $seconds]
-}
-
-proc name_of {object} {
-  return [get_full_name $object]
 }
 
 # a port by its name, a register by its instance; only instance pins have a divider in their names
@@ -204,7 +209,7 @@ foreach group {detector decoder AHB strobes scan} {
 }
 add_class "HCLK to the core" [list [clocks_of $bus_registers] [data_of $core_registers]]
 add_class "the core to HCLK" [list [clocks_of $core_registers] [data_of $bus_registers]]
-add_class "resets from the pins" [list [dict get $ports "reset inputs"] {}]
+add_class "resets from the pins" [list [dict get $ports "reset inputs"] $async_pins]
 add_class "resets from the synchronizers" [list $all_clocks $async_pins]
 add_class "scan chains" [list $all_clocks $scan_data_pins]
 add_class "lock-up latch" [list {} $latch_data [clocks_of $latches] {}]
@@ -215,7 +220,6 @@ set exempt {
   "HCLK to the core" "func hold" "false path for hold between asynchronous clocks"
   "the core to HCLK" "func hold" "false path for hold between asynchronous clocks"
   "resets from the synchronizers" shift "scan_mode bypasses the synchronizers"
-  "SRAM read" shift "A_MEN is held low"
   "SRAM inputs" shift "A_MEN is held low, so the SRAMs check no input"
 }
 
@@ -285,6 +289,8 @@ proc split_path {end} {
   set capture [ns [$end target_clk_delay]]
   set slack [get_property $end slack]
   set role [$end check_role]
+  set path_delay [$end is_path_delay]
+  set timer_skew [$end clk_skew]
   set start_name [get_full_name [get_property $end startpoint]]
   set end_name [get_full_name [get_property $end endpoint]]
   set start_clock [get_property $end startpoint_clock]
@@ -304,8 +310,9 @@ proc split_path {end} {
       set edge fall
       set offset [ns [lindex [$start_clock waveform] 1]]
     }
-    set launch [expr {[get_property $clock_pin arrival_${::delay}_$edge] - $offset}]
-    set cell [expr {$previous - $launch}]
+    set clock_arrival [get_property $clock_pin arrival_${::delay}_$edge]
+    set launch [expr {$clock_arrival - $offset}]
+    set cell [expr {$previous - $clock_arrival}]
   }
   foreach entry [lrange $arrivals 1 end] {
     lassign $entry pin arrival
@@ -315,6 +322,17 @@ proc split_path {end} {
       set cell [expr {$cell + $arrival - $previous}]
     }
     set previous $arrival
+  }
+  # a bound set with -ignore_clock_latency counts the data path alone, and the timer then gives it no skew
+  set ignored [expr {$path_delay && $timer_skew == 0}]
+  if {$path_delay} {
+    append role " (bound)"
+  }
+  if {$ignored} {
+    set capture 0.0
+    if {![$first is_top_level_port]} {
+      set launch 0.0
+    }
   }
   set skew [expr {$capture - $launch}]
   if {$::check eq "setup"} {
@@ -368,7 +386,8 @@ foreach class $classes {
     puts $details [format "%-30s %8s  paths found, although: %s" "" "" $reason]
   }
 }
-puts $details "launch marked p: an input port's arrival, its input delay included"
+puts $details "launch marked p: an input port's arrival, its input delay included; role (bound): set_max_delay, whose"
+puts $details "latencies are 0 where it ignores clock latency"
 write_row $output "classes without a path | $column" $missing 0 max
 
 # the block's worst path of this check and the classes it falls into
@@ -504,7 +523,10 @@ if {$check eq "hold"} {
       write_row $output "$name | $mode $kind" $value - info
       lappend counted $value
     }
-    set worst [expr {[dict exists $worst_by_class $name] ? [format %.3f [dict get $worst_by_class $name slack]] : "-"}]
+    set worst -
+    if {[dict exists $worst_by_class $name]} {
+      set worst [format %.3f [dict get $worst_by_class $name slack]]
+    }
     puts $details [format "  %-30s %8d %8d %10s" $name {*}$counted $worst]
   }
   foreach {label key} {"in no class" none "in several classes" several "all" all} {

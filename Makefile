@@ -11,13 +11,33 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_D
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-RTL_FILES ?= $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(DESIGN).sv
+BASE_RTL_FILES := $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(DESIGN).sv
+RTL_FILES ?= $(BASE_RTL_FILES)
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 # the constraints source the sign-off helper that counts port delays from the mean clock arrival
 SDC_INCLUDE_DIR ?= /opt/signoff
 
-BUILD := build
+# Release 1.1 is an ECO on the routed database of release 1.0. REVISION=1.1 takes synthesis, the layout
+# stage, the checks and the views to a copy of the sources with the patches of eco/ applied, in build/eco.
+REVISION ?= 1.0
+BASE_BUILD := build
+BASE_FLOW_DIR := $(BASE_BUILD)/flow
+ECO_SOURCE := $(BASE_BUILD)/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ifeq ($(REVISION),1.1)
+BUILD := $(BASE_BUILD)/eco
+SIGNOFF_NAME := $(DESIGN)_eco
+RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BASE_RTL_FILES))
+else ifeq ($(REVISION),1.0)
+BUILD := $(BASE_BUILD)
+SIGNOFF_NAME := $(DESIGN)
+else
+$(error REVISION is 1.0 or 1.1)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_DIR := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 SIGNATURES := $(FLOW_DIR)/signatures
@@ -45,7 +65,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
-.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes touched-paths
 .DELETE_ON_ERROR:
 
 all: place
@@ -141,7 +161,7 @@ CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 # extracted parasitics, a file per corner with the corner's name in it: sign-off's once it has run, the flow's until
 # then; an empty folder name estimates them from placement, which serves only while the layout is unrouted
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := $(SIGNOFF_DIR)/parasitics
 CHECK_SPEF_DIR ?= $(if $(wildcard $(SIGNOFF_PARASITICS)/*.spef),$(SIGNOFF_PARASITICS),$(FLOW_DIR)/views)
 CLOCK_SKEW_LIMIT ?= 0.6
 CORE_INSERTION_LIMIT ?= 2.7
@@ -188,6 +208,7 @@ SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_D
 CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
 PORT_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/ports/func_$(corner).txt)
 PATH_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/path_classes/$(mode)_$(corner).txt))
+TOUCHED_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/touched_paths/func_$(corner).txt)
 
 skew:
 	@$(call require,$@,$(CHECK_DEF))
@@ -241,12 +262,24 @@ path-classes:
 	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
 	exit $$status
 
-$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
+# worst paths into and out of the registers that release 1.1 changes, in either release
+touched-paths:
+	@$(call require,$@,$(CHECK_DEF))
+	@rm -f $(TOUCHED_RUNS)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(TOUCHED_RUNS) CHECK_SCRIPT=flow/checks/touched_paths.tcl; \
+	$(PYTHON) scripts/check_figures.py --name $@ --matrix --table $(CHECKS_DIR)/touched_paths.rst $(TOUCHED_RUNS) \
+	  > $(CHECKS_DIR)/touched_paths_summary.txt; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/touched_paths.rst; \
+	tail -1 $(CHECKS_DIR)/touched_paths_summary.txt; \
+	exit $$status
+
+$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS) $(TOUCHED_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
-	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)/report.json \
-	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
+	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) TOUCHED_REGISTERS="$(ECO_REGISTERS)" \
 	CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
 	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$(*F): the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 
@@ -274,7 +307,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 export EXTRACTION_RULES
 
-.PHONY: cts global_route route finish gds views signoff timing-signoff routed-picture
+.PHONY: cts global_route route finish gds views signoff signoff-revision timing-signoff routed-picture
 
 cts: $(CLOCKED)
 global_route: $(GLOBAL_ROUTED)
@@ -308,9 +341,12 @@ $(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
 $(ROUTED): $(SIGNATURES)/route.sig
 	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
 
-# the final DEF is written before any extraction, which drops the router's patches
+# the final DEF is written before any extraction, which drops the router's patches; in release 1.1 the ECO
+# stage of flow/eco.mk makes it
+ifeq ($(REVISION),1.0)
 $(FINAL): $(SIGNATURES)/finish.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
+endif
 
 $(FINAL_DEF): $(FINAL) ;
 
@@ -322,6 +358,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 # hand-off views
 include flow/views.mk flow/timing_views.mk
 include flow/integration.mk
+include flow/eco.mk
 
 # routed picture
 routed-picture: runs/routed.png
@@ -333,16 +370,24 @@ runs/routed.png: $(FINAL_DEF) scripts/picture.tcl
 # timing, electrical and clock checks of sign-off on the routed layout, between layouts
 TIMING_SIGNOFF_OUT ?= $(FLOW_DIR)/so_timing
 timing-signoff: $(FINAL_DEF)
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
-# project's own checks and the reports
+# project's own checks and the reports; release 1.0 first, then the ECO of release 1.1 on its database
+REVISION_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density touched-paths
+
 signoff:
-	$(MAKE) --no-print-directory gds routed-picture abstract-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=1.1 || status=1; \
+	exit $$status
+
+signoff-revision:
+	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 1.0,$(REVISION)),routed-picture)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density; do \
+	for target in $(REVISION_CHECKS) $(if $(filter 1.1,$(REVISION)),eco-checks); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

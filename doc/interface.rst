@@ -8,6 +8,10 @@ configures the store and reads its status through an AHB-Lite slave. Operation, 
 described in the Extrinsic-information store specification, which this document refers to as the
 specification.
 
+This document describes release 1.1. It differs from release 1.0 only in DONE_COUNT and ERROR_COUNT, which
+saturate at 255 and are cleared by CLEAR, where release 1.0 lets them wrap and clears them by rst_n alone. The
+places that differ name release 1.0's behaviour beside the new one.
+
 Ports
 =====
 
@@ -419,7 +423,8 @@ The registers are 32 bits wide and are accessed as words only. HADDR[11:0] selec
      - [0] COMMIT, [1] CLEAR
      - none
      - writing 1 to COMMIT commits the parameters (see Commit and check). Writing 1 to CLEAR clears the
-       collision counters and PHASE_ERROR in the core. Both may be written at once.
+       collision counters, PHASE_ERROR, DONE_COUNT and ERROR_COUNT in the core (release 1.0: the collision
+       counters and PHASE_ERROR). Both may be written at once.
    * - 0x004
      - LENGTH
      - RW
@@ -532,12 +537,14 @@ and VALID is 0 whenever any of bits 3 to 6 is set. r0 and r1 may take any value.
        2 configuration missing, 3 configuration invalid, 4 phase fault
    * - 23:16
      - DONE_COUNT
-     - success answers, wrapping at 256
+     - success answers, saturating at 255, cleared by CLEAR and by rst_n
    * - 31:24
      - ERROR_COUNT
-     - error answers, wrapping at 256
+     - error answers, saturating at 255, cleared by CLEAR and by rst_n
 
-LAST_REFUSAL, DONE_COUNT and ERROR_COUNT are cleared only by rst_n.
+LAST_REFUSAL is cleared only by rst_n. A count of 255 stays at 255 while further answers of its kind arrive,
+until CLEAR or rst_n clears it. In release 1.0 DONE_COUNT and ERROR_COUNT wrap from 255 to 0, and only rst_n
+clears them.
 
 Commit and check
 ----------------
@@ -557,6 +564,13 @@ of one refresh come from the same clk_s cycle, and a read returns values at most
 takes effect in the core within 32 HCLK cycles of its write, so a read whose address phase comes 64 or more HCLK
 cycles after the CLEAR write shows it. After HRESETn the shadow reads 0 until its first refresh, at most 32 HCLK
 cycles after the internal bus reset ends.
+
+The request of a CLEAR toggles at the HCLK edge that ends the write's data phase and passes a two-flop
+synchronizer. The CLEAR takes effect at the third rising clk_s edge after that HCLK edge, or at the fourth when
+the two edges lie too close for the synchronizer to resolve in one cycle. PHASE_ERROR, DONE_COUNT and ERROR_COUNT
+are cleared at that edge, and the collision counters one clk_s cycle later. A CLEAR written while an earlier one
+is still in its handshake is held until the earlier one is acknowledged. An answer is counted at the clk_s edge
+after which sector_done is high.
 
 Bus transfers
 -------------
@@ -655,6 +669,14 @@ Concurrent requests
      - COMMIT copies every write completed before it and none after it
    * - CLEAR in the same clk_s cycle as a collision or a phase fault
      - the order is free. The event may or may not remain counted or set.
+   * - CLEAR taking effect at the edge at which an answer is counted
+     - the answer is counted after the clear. Its count reads 1 and the other count reads 0. In release 1.0
+       CLEAR leaves both counts alone.
+   * - CLEAR of a count that stands at 255
+     - the count reads 0, or 1 when an answer of its kind is counted at the same edge. In release 1.0 a count
+       never stands at 255 for long, because the next answer takes it to 0.
+   * - an answer while its count stands at 255
+     - the count stays at 255 (release 1.0: it wraps to 0)
    * - CLEAR cut by HRESETn
      - may or may not take effect
    * - realigning div_sync with a codeword in flight or pending

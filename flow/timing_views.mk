@@ -14,13 +14,13 @@ timing-views:
 $(foreach corner,$(CORNERS),$(eval $(VIEWS)/$(DESIGN)_$(corner).spef: $(SIGNOFF_PARASITICS)/$(call signoff_corner,$(corner)).spef))
 
 $(HANDOFF_PARASITICS): $(FINAL_DEF)
-	@cmp -s $(FINAL_DEF) $(BUILD)/signoff/$(DESIGN)/layout/final.def || \
-	  { echo "$@: sign-off has not run on $(FINAL_DEF); run it first (signoff run signoff/$(DESIGN).toml)"; exit 1; }
+	@cmp -s $(FINAL_DEF) $(SIGNOFF_DIR)/layout/final.def || \
+	  { echo "$@: sign-off has not run on $(FINAL_DEF); run it first (signoff run $(SIGNOFF_CONFIG))"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(filter %.spef,$^) $@
 
 $(SIGNOFF_PARASITICS)/%.spef:
-	@echo "$@ is missing: sign-off has not run; run it first (signoff run signoff/$(DESIGN).toml)"; exit 1
+	@echo "$@ is missing: sign-off has not run; run it first (signoff run $(SIGNOFF_CONFIG))"; exit 1
 
 # Liberty of each mode and corner, each from a layout session of its own that loads that corner's
 # libraries alone and reads its handed-off parasitics
@@ -38,7 +38,7 @@ HANDOFF_NETLIST ?= $(VIEWS)/$(DESIGN).v
 HANDOFF_SDC_func ?= $(VIEWS)/$(DESIGN)_func.sdc
 HANDOFF_SDC_shift ?= $(VIEWS)/$(DESIGN)_shift.sdc
 HANDOFF_DRIVER := sg13g2_buf_4
-SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
 # the hand-off constraints fix each port budget's reference register from the slow and fast corners, where
 # sign-off picks it again at each corner; at typical that moved the worst slack by up to 2.7 ps
 HANDOFF_AGREEMENT_PS ?= 5

@@ -1,77 +1,7 @@
-include = "signoff/extrinsic_store.limits.toml"
+include = ["signoff/extrinsic_store.limits.toml", "signoff/extrinsic_store.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/extrinsic_store.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/extrinsic_store_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/extrinsic_store_shift.sdc"]
-
-[timing]
-# longest bound in either SDC: the resets in shift (half a scan_clk period); crossings and resets in func use 8.695
-max_delay_ns = 20.0
-
-# shift mode first: there the synchronizers are bypassed
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "HRESETn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are bypassed and both pins clear the flip-flops directly; the tester holds them inactive while the chains shift"
-
-[[crossing]]
-scheme = "other"
-from = ["HRESETn"]
-to = ["u_registers.HREADYOUT", "u_registers.HRESP", "u_registers.response_state", "u_registers.HRDATA"]
-modes = ["func"]
-reason = "HRESETn clears the AHB response registers directly so that HREADYOUT is 1 throughout the reset; the master drives HTRANS IDLE until it has seen HRESETn high at an HCLK edge, so at the edge nearest the release their inputs equal their reset values"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "HRESETn"]
-modes = ["func"]
-reason = "rst_n and HRESETn reach only two-flop reset synchronizers, on clk_s and on HCLK, which release them synchronously"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.snapshot_request", "u_registers.snapshot_acknowledge", "u_registers.status_request", "u_control.status_acknowledge", "u_registers.clear_request", "u_control.clear_acknowledge"]
-reason = "request and acknowledge toggles of the snapshot, status and clear handshakes, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.snapshot_groups", "u_registers.snapshot_f1", "u_registers.snapshot_f2", "u_registers.snapshot_r0", "u_registers.snapshot_r1", "u_registers.snapshot_iterations", "u_registers.snapshot_committed", "u_registers.snapshot_valid"]
-reason = "snapshot holding register, stable while request and acknowledge differ; the core reads it only when the synchronized acknowledge toggles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.status_core", "u_control.status_collisions"]
-reason = "status holding register, stable while request and acknowledge differ; the bus side copies it only when the synchronized acknowledge toggles"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops, the eight chains and their lock-up latches are added during placement"
-
-# the stitching script names its latches lockup_N
-[[allow]]
-what = "latch"
-names = ["lockup_*"]
-reason = "lock-up latches (sg13g2_dllrq_1) where a chain passes between the HCLK and core clock trees"
-
-[[allow]]
-what = "unread_input"
-names = ["HTRANS[0]", "HWDATA[31]", "HWDATA[30]", "HWDATA[29]", "HWDATA[28]", "HWDATA[27]", "HWDATA[26]", "HWDATA[25]", "HWDATA[24]", "HWDATA[23]", "HWDATA[22]", "HWDATA[21]", "HWDATA[20]", "HWDATA[19]", "HWDATA[18]", "HWDATA[17]", "HWDATA[16]", "HWDATA[15]", "HWDATA[14]"]
-reason = "the slave treats SEQ like NONSEQ, and no register has a bit above 13"
-
-# no [[timing.macro_pin]]: the SRAM's input slew limit (0.38 ns at fast, 0.60 at slow) and its 64 fF output load are
-# within reach of the kit's cells

@@ -247,7 +247,7 @@ port-paths:
 cell-kinds:
 	@$(call require,$@,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=$(CHECK_DEF) CHECK_RESULT=$(CHECKS_DIR)/cell_kinds.txt $(STA_RUN) flow/checks/cell_kinds.tcl > $(CHECKS_DIR)/cell_kinds.log 2>&1 || \
+	@CHECK_DEF=$(CHECK_DEF) GLOBAL_DEF=$(BASE_FLOW_DIR)/2_global.def CHECK_RESULT=$(CHECKS_DIR)/cell_kinds.txt $(STA_RUN) flow/checks/cell_kinds.tcl > $(CHECKS_DIR)/cell_kinds.log 2>&1 || \
 	  { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/cell_kinds.log; exit 1; }
 	@$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/cell_kinds.rst $(CHECKS_DIR)/cell_kinds.txt
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 1a95ca9, tagged v1.0. From a clean clone with build/ an empty link, ``make signoff``
+Release 1.0 is commit 1a95ca9. From a clean clone with build/ an empty link, ``make signoff``
 rebuilt the flow from synthesis to GDS (a layout identical to that of commit 7f272c8, the same final DEF), ran
 the whole sign-off, built the views and ran every own check and report. It ended with exit 0::
 

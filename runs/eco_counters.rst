@@ -118,3 +118,186 @@ What failed on the way
 Before and after
 ----------------
 
+Slack in ns of the worst path into (D) and out of (Q) each changed register, timed by ``make touched-paths``
+with the parasitics that sign-off extracted from each layout (mode func, setup at slow, hold at fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - setup into, 1.0
+     - setup into, 1.1
+     - setup out of, 1.0
+     - setup out of, 1.1
+     - hold into, 1.0
+     - hold into, 1.1
+   * - done_count[0]
+     - 2.681
+     - 1.886
+     - 6.261
+     - 5.566
+     - 0.266
+     - 0.277
+   * - done_count[1]
+     - 2.560
+     - 1.885
+     - 6.352
+     - 5.591
+     - 0.264
+     - 0.278
+   * - done_count[2]
+     - 2.365
+     - 1.739
+     - 6.549
+     - 5.568
+     - 0.265
+     - 0.294
+   * - done_count[3]
+     - 2.070
+     - 1.529
+     - 6.668
+     - 5.575
+     - 0.272
+     - 0.290
+   * - done_count[4]
+     - 1.939
+     - 1.240
+     - 6.985
+     - 5.689
+     - 0.264
+     - 0.296
+   * - done_count[5]
+     - 1.790
+     - 1.102
+     - 7.043
+     - 5.719
+     - 0.256
+     - 0.273
+   * - done_count[6]
+     - 1.680
+     - 0.881
+     - 7.313
+     - 5.743
+     - 0.256
+     - 0.297
+   * - done_count[7]
+     - 1.553
+     - 2.407
+     - 7.444
+     - 5.938
+     - 0.248
+     - 0.265
+   * - error_count[0]
+     - 2.555
+     - 1.853
+     - 6.247
+     - 5.848
+     - 0.296
+     - 0.351
+   * - error_count[1]
+     - 2.572
+     - 1.669
+     - 6.418
+     - 5.889
+     - 0.250
+     - 0.289
+   * - error_count[2]
+     - 2.370
+     - 1.504
+     - 6.619
+     - 5.832
+     - 0.260
+     - 0.320
+   * - error_count[3]
+     - 2.182
+     - 1.525
+     - 6.826
+     - 5.909
+     - 0.256
+     - 0.309
+   * - error_count[4]
+     - 2.025
+     - 1.547
+     - 6.966
+     - 5.985
+     - 0.250
+     - 0.277
+   * - error_count[5]
+     - 1.781
+     - 1.440
+     - 7.198
+     - 5.973
+     - 0.262
+     - 0.298
+   * - error_count[6]
+     - 1.618
+     - 1.365
+     - 7.257
+     - 5.985
+     - 0.260
+     - 0.289
+   * - error_count[7]
+     - 1.588
+     - 2.130
+     - 7.447
+     - 6.182
+     - 0.251
+     - 0.281
+
+Sign-off
+--------
+
+The whole run of signoff/extrinsic_store_eco.toml with --record on the ECO layout built at commit 84f04b3::
+
+    PASS  frozen       7 of 7 items passed, 163 s
+            note: placement: frozen.except allows 32 changes
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  gatesim      24 of 24 items passed, 146 s
+    PASS  drc          3 of 3 items passed, 1717 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... cell_area_um2=9.8987e+05 power_mw=27.653 setup_slack_ns=0.82546 hold_slack_ns=0.074597 ...
+    SIGNOFF PASS extrinsic_store_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup WNS, func slow (ns)
+     - +0.879
+     - +0.825
+   * - setup WNS, shift slow (ns)
+     - +10.85
+     - +10.84
+   * - hold WNS, fast, both modes (ns)
+     - +0.075
+     - +0.075
+   * - cells added, removed, resized, moved
+     -
+     - 82, 32, 0, 0
+   * - nets rerouted
+     -
+     - 181
+   * - standard-cell area (um2)
+     - 989,476
+     - 989,871
+   * - power on the workload (mW)
+     - 27.65
+     - 27.65
+   * - IR drop, DRC, LVS
+     - 0.14%, 0, clean
+     - 0.14%, 0, clean
+
+The worst setup path of both releases is the div_sync input into half_iteration_control. It lost 54 ps, because
+the new cone adds a load to the net of the div_sync port buffer. The ECO's 181 rerouted nets are the 161 that it
+touched and 20 neighbours that the router moved.
+
+Every own check passed on the ECO layout with its sign-off parasitics: scan shift through the eight chains
+(10,964 flip-flops), the four-state reset simulation on the patched RTL, skew and insertion (clk_s 2.642 ns at
+slow), utilization 60.0% with nothing in the keep-out, and the crossing report (worst setup +1.884 ns, worst hold
++0.086 ns). The hand-off views of release 1.1 were built, handoff-timing and compare-arcs passed on them, and
+its abstract equals release 1.0's byte for byte (``make compare-abstract``).
+
+Not checked: the counters run's meeting cases at other clock phases than the one each is placed at, and the case
+in which the HCLK edge of a CLEAR ties with a clk_s edge.

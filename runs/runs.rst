@@ -116,3 +116,12 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 989,476
      - closure.rst, worst_paths.rst
+   * - release 1.1, ECO of the answer counters, whole sign-off run with --record
+     - 84f04b3
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +0.825 / 0
+     - +0.075
+     - 0
+     - 0
+     - 989,871
+     - eco_counters.rst

@@ -16,9 +16,10 @@ Views
 =====
 
 The chip takes the views of release 1.1, which ``make REVISION=1.1 views`` writes to build/eco/flow/views from
-the ECO layout. They differ from release 1.0's only inside the block: the abstract is the same file byte for
-byte, the pins, obstructions and port timing are unchanged, and the port arcs of the Liberty views agree with
-flat timing as release 1.0's do. The figures below are release 1.0's. Release 1.1's stand in runs/eco_counters.rst.
+the ECO layout. The abstract is the same file as release 1.0's byte for byte. The Liberty views are written
+again from the ECO layout and agree with its flat timing, as release 1.0's do. The one port path that the ECO
+touches is the div_sync input, which now also feeds the new counter logic, and its worst path in the block is
+54 ps longer. The figures below are release 1.0's. Release 1.1's stand in runs/eco_counters.rst.
 
 ``make views`` writes the hand-off views to build/flow/views from the signed-off layout. It runs
 ``abstract-views`` (GDS, LEF and netlists, then ``check-abstract``), ``constraint-views`` (SDC, then

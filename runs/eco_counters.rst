@@ -34,7 +34,9 @@ runs each case in the simulator on the release 1.0 RTL::
     reset_idle       BENCH PASS  as expected
     reset_traffic    BENCH PASS  as expected
 
-The two reset cases pass on release 1.0, because rst_n clears the counts in both releases. With the new
+The two reset cases pass on release 1.0, because rst_n clears the counts in both releases. Given the release
+1.1 RTL in place of release 1.0's (``BASE_RTL_FILES``), the same target passes all eight cases in the simulator
+and so fails itself, with each changed case marked UNEXPECTED. With the new
 testbench, +test=phase and +test=ahb also fail on release 1.0, since their CLEAR writes now clear the counts.
 
 The meeting cases place the CLEAR one clk_s cycle before, on and after the edge of an error answer (a refused

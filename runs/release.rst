@@ -1,5 +1,51 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 76d6e81, the ECO of the answer counters on release 1.0's database (eco_counters.rst). From
+a clean clone of that commit with build/ an empty link, ``make signoff`` rebuilt release 1.0 from synthesis to
+GDS, ran its whole sign-off, views, own checks and reports, then applied the ECO and did the same for release
+1.1. Both final DEFs were byte for byte those of the runs recorded before (release 1.0 that of commit 7f272c8,
+release 1.1 that of commit 84f04b3). It ended with exit 0::
+
+    SIGNOFF PASS extrinsic_store: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    touched-paths: PASS, 64 figures within their limits
+    ...
+    SIGNOFF PASS extrinsic_store_eco: 31 passed; not applicable: rebuilt, levels, faults
+    check-abstract: PASS (build/eco/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset
+    skew: PASS, 36 figures within their limits
+    crossing-report: PASS, 28 figures within their limits
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    touched-paths: PASS, 64 figures within their limits
+    compare-abstract: PASS, build/eco/flow/views/extrinsic_store.lef equals build/flow/views/extrinsic_store.lef byte for byte
+    eco-removed: PASS, the 32 removed cells are the 32 listed
+
+``signoff run signoff/extrinsic_store_eco.toml --release`` on the same clone passed with nothing open::
+
+    PASS  frozen       7 of 7 items passed, 194 s
+            note: placement: frozen.except allows 32 changes
+    PASS  drc          3 of 3 items passed, 549 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=9.8987e+05 power_mw=27.653 setup_slack_ns=0.82546 hold_slack_ns=0.074597 ...
+    SIGNOFF PASS extrinsic_store_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+As for release 1.0, the release run leaves out the DRC deck's extra rules, and the whole run with --record on
+the same layout ran them and passed (eco_counters.rst). Commits after 76d6e81 change only documents, the cell
+kinds report (which now counts the ECO's cells apart) and this record. The whole ``make signoff`` took about 80
+minutes, most of it in the two DRC runs.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 1a95ca9. From a clean clone with build/ an empty link, ``make signoff``
 rebuilt the flow from synthesis to GDS (a layout identical to that of commit 7f272c8, the same final DEF), ran

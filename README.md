@@ -18,7 +18,7 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 | release | commit | what changed | layout |
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `make` (REVISION=1.0, the default), build/flow |
-| 1.1 | the commit that records runs/release.rst for 1.1 (see there) | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR (doc/interface.rst) | `make REVISION=1.1 eco`: the ECO stage on release 1.0's database, build/eco |
+| 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR (doc/interface.rst) | `make REVISION=1.1 eco`: the ECO stage on release 1.0's database, build/eco |
 
 Release 1.1 is made as an ECO. The RTL and the testbench of release 1.0 stay as they are, and eco/ holds the
 patches that make applies to a copy under build/eco. The ECO stage (flow/extrinsic_store/eco.tcl with

@@ -18,22 +18,22 @@ SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 # the constraints source the sign-off helper that counts port delays from the mean clock arrival
 SDC_INCLUDE_DIR ?= /opt/signoff
 
-# Release 1.1 is an ECO on the routed database of release 1.0. REVISION=1.1 takes synthesis, the layout
-# stage, the checks and the views to a copy of the sources with the patches of eco/ applied, in build/eco.
-REVISION ?= 1.0
+# ECO=1 runs the ECO stage of flow/eco.mk on the finished database that make builds from rtl/: synthesis, the
+# stage, the checks and the views then take a copy of the sources with the patches of eco/ applied, in build/eco
+ECO ?= 0
 BASE_BUILD := build
 BASE_FLOW_DIR := $(BASE_BUILD)/flow
 ECO_SOURCE := $(BASE_BUILD)/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifeq ($(REVISION),1.1)
+ifeq ($(ECO),1)
 BUILD := $(BASE_BUILD)/eco
 SIGNOFF_NAME := $(DESIGN)_eco
 RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BASE_RTL_FILES))
-else ifeq ($(REVISION),1.0)
+else ifeq ($(ECO),0)
 BUILD := $(BASE_BUILD)
 SIGNOFF_NAME := $(DESIGN)
 else
-$(error REVISION is 1.0 or 1.1)
+$(error ECO is 0 or 1)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
@@ -262,7 +262,7 @@ path-classes:
 	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
 	exit $$status
 
-# worst paths into and out of the registers that release 1.1 changes, in either release
+# worst paths into and out of the registers that an ECO changes, on the base or the ECO database
 touched-paths:
 	@$(call require,$@,$(CHECK_DEF))
 	@rm -f $(TOUCHED_RUNS)
@@ -307,7 +307,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 export EXTRACTION_RULES
 
-.PHONY: cts global_route route finish gds views signoff signoff-revision timing-signoff routed-picture
+.PHONY: cts global_route route finish gds views signoff timing-signoff routed-picture
 
 cts: $(CLOCKED)
 global_route: $(GLOBAL_ROUTED)
@@ -341,9 +341,9 @@ $(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
 $(ROUTED): $(SIGNATURES)/route.sig
 	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
 
-# the final DEF is written before any extraction, which drops the router's patches; in release 1.1 the ECO
-# stage of flow/eco.mk makes it
-ifeq ($(REVISION),1.0)
+# the final DEF is written before any extraction, which drops the router's patches; with ECO=1 the ECO stage of
+# flow/eco.mk makes it
+ifeq ($(ECO),0)
 $(FINAL): $(SIGNATURES)/finish.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
 endif
@@ -373,21 +373,15 @@ timing-signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
-# project's own checks and the reports; release 1.0 first, then the ECO of release 1.1 on its database
-REVISION_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density touched-paths
+# project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks
+RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=1.1 || status=1; \
-	exit $$status
-
-signoff-revision:
-	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 1.0,$(REVISION)),routed-picture)
+	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in $(REVISION_CHECKS) $(if $(filter 1.1,$(REVISION)),eco-checks); do \
+	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),eco-checks touched-paths); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -66,7 +66,8 @@
       "+test=stalls +seed=3",
       "+test=ahb",
       "+test=small",
-      "+test=priority"
+      "+test=priority",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,9 +1,9 @@
 .PHONY: eco-source eco
 
-# registers whose next state release 1.1 changes
-ECO_REGISTERS := u_control.done_count u_control.error_count
+# registers whose next state the ECO changes (their fan-in cones are copied), given with the patches
+ECO_REGISTERS ?=
 
-# sources of release 1.1: a copy of rtl/ and tb/ with the patches of eco/ applied
+# sources of the ECO: a copy of rtl/ and tb/ with the patches of eco/ applied
 eco-source:
 	@rm -rf $(ECO_SOURCE).new
 	@mkdir -p $(ECO_SOURCE).new
@@ -12,8 +12,14 @@ eco-source:
 	@rm -rf $(ECO_SOURCE)
 	@mv $(ECO_SOURCE).new $(ECO_SOURCE)
 
-ifeq ($(REVISION),1.1)
-# the ECO stage on the finished database of release 1.0, which make builds first
+ifeq ($(ECO),1)
+ifeq ($(strip $(ECO_PATCHES)),)
+$(error ECO=1 needs the patches in eco/)
+endif
+ifeq ($(strip $(ECO_REGISTERS)),)
+$(error ECO=1 needs ECO_REGISTERS, the registers whose next state the patches change)
+endif
+# the ECO stage on the finished database that make builds from rtl/ first
 BASE_FINAL := $(BASE_FLOW_DIR)/final.odb
 BASE_NETLIST := $(BASE_BUILD)/synth/$(DESIGN).v
 ECO_CONES := $(FLOW_DIR)/eco_cones.tcl
@@ -23,7 +29,7 @@ eco: $(FINAL)
 $(SIGNATURES)/synth.sig: eco-source
 
 $(BASE_FINAL): FORCE
-	@$(MAKE) --no-print-directory REVISION=1.0 RTL_FILES="$(BASE_RTL_FILES)" finish
+	@$(MAKE) --no-print-directory ECO=0 RTL_FILES="$(BASE_RTL_FILES)" finish
 
 $(ECO_CONES): $(NETLIST) $(BASE_FINAL) scripts/eco_cones.py
 	@mkdir -p $(@D)
@@ -41,7 +47,7 @@ $(FINAL): $(SIGNATURES)/eco.sig
 	@cat $(REPORTS)/eco_final.txt
 endif
 
-# the abstract of release 1.1 against release 1.0's, and the swept cells against the sign-off exceptions
+# the ECO's abstract against the base's, and the swept cells against the sign-off exceptions
 .PHONY: eco-checks compare-abstract eco-removed
 BASE_ABSTRACT ?= $(BASE_FLOW_DIR)/views/$(DESIGN).lef
 ECO_REMOVED ?= $(REPORTS)/eco_removed_cells.txt
@@ -60,27 +66,3 @@ compare-abstract:
 eco-removed:
 	@$(call require,$@,$(ECO_REMOVED))
 	@$(PYTHON) scripts/check_eco_removed.py --removed $(ECO_REMOVED) --config $(SIGNOFF_CONFIG)
-
-# the counters run of release 1.1's testbench on release 1.0's RTL: each case of a changed behaviour must fail
-# there, and the reset cases, whose behaviour is unchanged, must pass
-COUNTER_CASES_CHANGED := saturation clear_saturated clear_idle clear_traffic meet_error meet_success
-COUNTER_CASES_SAME := reset_idle reset_traffic
-COUNTERS_ON_BASE := $(BASE_BUILD)/eco/counters_on_1.0
-FIRST_PERIOD := 8.695
-
-.PHONY: counters-on-1.0
-counters-on-1.0: eco-source
-	@mkdir -p $(COUNTERS_ON_BASE)
-	@status=0; \
-	for case in $(COUNTER_CASES_CHANGED) $(COUNTER_CASES_SAME); do \
-	  log=$(COUNTERS_ON_BASE)/$$case.log; \
-	  $(call run_bench,$(SIMULATION_MODELS) $(BASE_RTL_FILES) $(ECO_SOURCE)/tb/extrinsic_store_tb.sv,extrinsic_store_tb,+test=counters +case=$$case +period_ns=$(FIRST_PERIOD),$$log); \
-	  verdict=$$(grep -o "BENCH \(PASS\|FAIL\)" $$log | tail -1); \
-	  expected=$$(case " $(COUNTER_CASES_SAME) " in *" $$case "*) echo "BENCH PASS";; *) echo "BENCH FAIL";; esac); \
-	  first=$$(grep -m1 "BENCH ERROR" $$log | cut -c1-100); \
-	  if [ "$$verdict" = "$$expected" ]; then result="as expected"; else result=UNEXPECTED; status=1; fi; \
-	  printf '%-16s %-11s %-13s %s\n' "$$case" "$${verdict:-no verdict}" "$$result" "$$first"; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "$@: PASS, every changed case fails on release 1.0 and the reset cases pass"; \
-	else echo "$@: FAIL"; fi; \
-	exit $$status

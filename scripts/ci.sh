@@ -34,19 +34,12 @@ vectors_current() {
   diff -r "$copy" tests/cases
 }
 
-eco_function() {
-  make eco-source && signoff run signoff/extrinsic_store_eco.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
-}
-
 # reference model and the vectors that the bench reads
 step model python3 model/reference.py
 step vectors vectors_current
 
 # bench, coverage and mutants on the RTL
 step function signoff run signoff/extrinsic_store.toml --only lock,design,bench,coverage,mutants --out "$out/function"
-
-# the same on the sources of release 1.1, the frozen RTL and testbench with the patches of eco/
-step eco-function eco_function
 
 # synthesis through global placement, its constraint and floorplan checks, and equivalence with the RTL
 step flow make ci THREADS="$threads"

@@ -23,7 +23,7 @@ set kinds {
   "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length)[0-9]+} name
   "setup repair (buffers, split, rebuilt logic)" {^(split|remap|gate_clone|sizeup)[0-9]*} name
   "hold repair" {^hold[0-9]+} name
-  "ECO cells (release 1.1)" {^eco_} name
+  "ECO cells" {^eco_} name
   "cells from synthesis" {^_[0-9]+_$|\.} name
   "others" {.} name
 }

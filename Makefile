@@ -66,6 +66,7 @@ include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
 .PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes touched-paths
+.PHONY: power-breakdown
 .DELETE_ON_ERROR:
 
 all: place
@@ -251,6 +252,17 @@ cell-kinds:
 	  { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/cell_kinds.log; exit 1; }
 	@$(PYTHON) scripts/check_figures.py --name $@ --matrix --report --table $(CHECKS_DIR)/cell_kinds.rst $(CHECKS_DIR)/cell_kinds.txt
 
+# workload power of the sign-off run by kind of cell, unit and clock domain, with each clock gate's enable duty
+POWER_RUN ?= $(SIGNOFF_DIR)
+power-breakdown:
+	@$(call require,$@,$(POWER_RUN)/power/instances.tsv)
+	@$(call require,$@,$(POWER_RUN)/activity/activity.tcl)
+	@$(call require,$@,$(CHECK_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  --netlist $(CHECK_NETLIST) --global-def $(BASE_FLOW_DIR)/2_global.def \
+	  --output $(CHECKS_DIR)/power_breakdown.txt --table $(CHECKS_DIR)/power_breakdown.rst
+
 # worst path of each path class, setup at slow and hold at fast in both modes, and the hold buffers by class
 path-classes:
 	@$(call require,$@,$(CHECK_DEF))
@@ -374,7 +386,7 @@ timing-signoff: $(FINAL_DEF)
 
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
 # project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks
-RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds metal-density
+RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds power-breakdown metal-density
 
 signoff:
 	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture)

@@ -146,11 +146,12 @@ proc clock_source {iterm} {
   return $source
 }
 
+# spare flip-flops stay off the chains
 proc scan_flops {} {
   set scan_masters [dict values $::scan_flop_map]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -205,12 +206,72 @@ proc tie_high_net {} {
   return $net
 }
 
+# eight chains of equal length cut from one path
+proc cut_scan_path {path} {
+  set total [llength $path]
+  set chains {}
+  set start 0
+  for {set k 0} {$k < $::scan_chain_count} {incr k} {
+    set length [expr {$total / $::scan_chain_count + ($k < $total % $::scan_chain_count ? 1 : 0)}]
+    set chain [lrange $path $start [expr {$start + $length - 1}]]
+    incr start $length
+    # keep a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $chain] - 1}]
+    set swap $last
+    while {$swap > 0 && [string match $::synchronizer_first_stage [[lindex $chain $swap 0] getName]]} {
+      incr swap -1
+    }
+    if {$swap != $last} {
+      set moved [lindex $chain $swap]
+      set chain [lreplace $chain $swap $swap]
+      lappend chain $moved
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# the flops of one chain from its input net on, with a lock-up latch wherever the clock changes; gives the net
+# and flop at the end. A tie net of its own can be asked for, since the shared one is split only at placement.
+proc link_scan_chain {chain net own_tie} {
+  set block [ord::get_db_block]
+  set lockup [[ord::get_db] findMaster $::lockup_master]
+  set previous_domain ""
+  set previous_inst ""
+  foreach element $chain {
+    lassign $element inst domain
+    if {$previous_inst ne "" && $domain ne $previous_domain} {
+      set name "lockup_$::lockup_count"
+      set latch [odb::dbInst_create $block $lockup $name]
+      place_beside $latch $previous_inst
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      if {$own_tie} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_high_master] "${name}_tie"]
+        set tie_net [odb::dbNet_create $block "${name}_tie_high"]
+        [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $tie_net
+        place_beside $tie $latch
+        [$latch findITerm RESET_B] connect $tie_net
+      } else {
+        [$latch findITerm RESET_B] connect [tie_high_net]
+        place_beside $::lockup_tie $latch
+      }
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $net
+      incr ::lockup_count
+    }
+    [$inst findITerm SCD] connect $net
+    set net [q_net $inst]
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+  return [list $net $previous_inst]
+}
+
 # chains are cut from one path through the bus domain's flops and then the core domain's, so that a chain
 # changes trees at most once and every chain ends on the core tree, against whose clock scan_out is timed in
 # func; a lock-up latch on the launching flop's clock holds the value across the skew
 proc stitch_scan_chains {} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
   array unset ::clock_source_of
   set entries(core) {}
   set entries(bus) {}
@@ -237,58 +298,15 @@ proc stitch_scan_chains {} {
     }
   }
 
-  set total [llength $path]
-  set chains {}
-  set start 0
-  for {set k 0} {$k < $::scan_chain_count} {incr k} {
-    set length [expr {$total / $::scan_chain_count + ($k < $total % $::scan_chain_count ? 1 : 0)}]
-    set chain [lrange $path $start [expr {$start + $length - 1}]]
-    incr start $length
-    # keep a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $chain] - 1}]
-    set swap $last
-    while {$swap > 0 && [string match $::synchronizer_first_stage [[lindex $chain $swap 0] getName]]} {
-      incr swap -1
-    }
-    if {$swap != $last} {
-      set moved [lindex $chain $swap]
-      set chain [lreplace $chain $swap $swap]
-      lappend chain $moved
-    }
-    lappend chains $chain
-  }
-
-  set lockup [$db findMaster $::lockup_master]
-  set lockups 0
+  set ::lockup_count 0
   set k 0
-  foreach chain $chains {
-    set previous_net [port_net "scan_in\[$k\]"]
-    set previous_domain ""
-    set previous_inst ""
-    foreach element $chain {
-      lassign $element inst domain
-      if {$previous_inst ne "" && $domain ne $previous_domain} {
-        set latch [odb::dbInst_create $block $lockup "lockup_$lockups"]
-        [$latch findITerm D] connect $previous_net
-        [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-        [$latch findITerm RESET_B] connect [tie_high_net]
-        place_beside $::lockup_tie $latch
-        set latch_net [odb::dbNet_create $block "lockup_${lockups}_q"]
-        [$latch findITerm Q] connect $latch_net
-        place_beside $latch $previous_inst
-        set previous_net $latch_net
-        incr lockups
-      }
-      [$inst findITerm SCD] connect $previous_net
-      set previous_net [q_net $inst]
-      set previous_domain $domain
-      set previous_inst $inst
-    }
-    connect_scan_output $k $previous_net $previous_inst
+  foreach chain [cut_scan_path $path] {
+    lassign [link_scan_chain $chain [port_net "scan_in\[$k\]"] 0] net last
+    connect_scan_output $k $net $last
     puts "scan: chain $k has [llength $chain] flops"
     incr k
   }
-  puts "scan: $total flops in $::scan_chain_count chains, $lockups lock-up latches"
+  puts "scan: [llength $path] flops in $::scan_chain_count chains, $::lockup_count lock-up latches"
 }
 
 # each output port gets a net and buffer of its own; synthesis may have tied several ports, and other
@@ -320,6 +338,285 @@ proc connect_scan_output {k net last} {
   place_beside $buffer $last
 }
 
+# restitch after the clock tree
+
+proc is_port_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  return [expr {$input ne "NULL" && [$input getBTerms] ne {}}]
+}
+
+# the net that a chain starts from: the input port's buffer, where placement put one
+proc scan_input_net {k} {
+  set net [port_net "scan_in\[$k\]"]
+  set loads [loads_of $net]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# the input of the output port's buffer, which placement puts at every output
+proc scan_output_pin {k} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$k\]"] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+  if {$driver eq "NULL" || [string match scan_out_buffer_* [[$driver getInst] getName]]
+      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "scan: scan_out\[$k\] has no port buffer"
+  }
+  return [[$driver getInst] findITerm A]
+}
+
+# every scan data pin, lock-up latch and scan output buffer comes off its net; the buffers and inverters that
+# repair put on those nets go once they drive nothing, back to a register or a port's buffer
+proc unstitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set released [dict create]
+  set pins [lmap inst [scan_flops] {$inst findITerm SCD}]
+  for {set k 0} {$k < $::scan_chain_count} {incr k} {
+    lappend pins [scan_output_pin $k]
+  }
+  foreach pin $pins {
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      dict set released [$net getName] 1
+      $pin disconnect
+    }
+  }
+
+  set latches 0
+  foreach inst [instances_of $::lockup_master] {
+    if {![string match lockup_* [$inst getName]]} {
+      continue
+    }
+    set ties {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      dict set released [$net getName] 1
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend ties $net
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    foreach net $ties {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [loads_of $net] eq {} && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+      }
+    }
+    incr latches
+  }
+
+  set removed 0
+  set queue [dict keys $released]
+  while {$queue ne {}} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [loads_of $net] ne {} || [$net getBTerms] ne {} || [$net isSpecial]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [is_port_buffer $inst]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend queue [$input getName]
+    }
+  }
+  puts "scan: chains taken apart, $latches lock-up latches and $removed buffers and inverters removed"
+}
+
+# a register's clock net up through the tree's buffers, inverters and clock gates to the root mux, leaf first,
+# and whether the way inverts
+proc clock_branch {net} {
+  set branch {}
+  set inversions 0
+  while {$net ne "NULL"} {
+    lappend branch [$net getName]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_*gcp_* { set next [$inst findITerm CLK] }
+      sg13g2_buf_* - sg13g2_dlygate* { set next [$inst findITerm A] }
+      sg13g2_inv_* { set next [$inst findITerm A]; incr inversions }
+      default { set next NULL }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  return [list $branch [expr {$inversions % 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# flops of one leaf in nearest-neighbour order from a point
+proc nearest_order {entries from} {
+  set ordered {}
+  while {$entries ne {}} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $entries {
+      set gap [distance $from [lrange $entry 1 2]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lappend ordered $entry
+    set from [lrange $entry 1 2]
+  }
+  return $ordered
+}
+
+# depth first through one tree: the flops of a net, then its subtrees, the nearest first, so that a chain
+# passes from a leaf to its siblings before it climbs to a cousin
+proc tree_order {net from} {
+  set ordered {}
+  if {[info exists ::leaf_flops($net)]} {
+    set ordered [nearest_order $::leaf_flops($net) $from]
+    set from [lrange [lindex $ordered end] 1 2]
+  }
+  set children [expr {[info exists ::tree_children($net)] ? $::tree_children($net) : {}}]
+  while {$children ne {}} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach child $children {
+      set gap [distance $from $::tree_centre($child)]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set child [lindex $children $best]
+    set children [lreplace $children $best $best]
+    set below [tree_order $child $from]
+    lappend ordered {*}$below
+    set from [lrange [lindex $below end] 1 2]
+  }
+  return $ordered
+}
+
+# chains again after the tree is built, leaf by leaf, so that neighbours in a chain share a clock net or hang
+# from nets close by in the tree, and a hop sees little more skew than its own leaf has. The bus tree's flops
+# come first and the core tree's after them, as at placement, with a lock-up latch where a chain changes tree
+# or clock edge. The divider gates' subtrees take none, since the hops into and out of them kept their hold.
+proc restitch_scan_chains_by_leaf {} {
+  unstitch_scan_chains
+  array unset ::clock_source_of
+  array unset ::leaf_flops
+  array unset ::tree_children
+  array unset ::tree_centre
+  set roots [dict create]
+  set domain_of [dict create]
+  set weights [dict create]
+  foreach inst [scan_flops] {
+    set clock_pin [$inst findITerm CLK]
+    set tree [clock_source $clock_pin]
+    if {$tree eq $::core_clock_port} {
+      set tree core
+    } elseif {$tree eq $::bus_clock_port} {
+      set tree bus
+    } else {
+      error "scan: [$inst getName] is on no known clock tree"
+    }
+    lassign [clock_branch [$clock_pin getNet]] branch inverted
+    set leaf [lindex $branch 0]
+    set location [$inst getLocation]
+    set x [microns [lindex $location 0]]
+    set y [microns [lindex $location 1]]
+    lappend ::leaf_flops($leaf) [list $inst $x $y]
+    dict set domain_of [$inst getName] [list $tree $inverted]
+    dict set roots $tree [lindex $branch end] 1
+    for {set level 0} {$level < [llength $branch]} {incr level} {
+      set net [lindex $branch $level]
+      dict update weights $net weight {
+        lassign [expr {[info exists weight] ? $weight : {0 0.0 0.0}}] count sum_x sum_y
+        set weight [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+      }
+      if {$level > 0} {
+        set parent_children [expr {[info exists ::tree_children($net)] ? $::tree_children($net) : {}}]
+        if {[lindex $branch [expr {$level - 1}]] ni $parent_children} {
+          lappend ::tree_children($net) [lindex $branch [expr {$level - 1}]]
+        }
+      }
+    }
+  }
+  dict for {net weight} $weights {
+    lassign $weight count sum_x sum_y
+    set ::tree_centre($net) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # the path starts at the scan input pins and runs through the bus tree, then the core tree
+  set pin_box [[[ord::get_db_block] findBTerm "scan_in\[0\]"] getBBox]
+  set from [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]]
+  set path {}
+  foreach tree {bus core} {
+    if {![dict exists $roots $tree]} {
+      continue
+    }
+    foreach root [dict keys [dict get $roots $tree]] {
+      set ordered [tree_order $root $from]
+      foreach entry $ordered {
+        set inst [lindex $entry 0]
+        lappend path [list $inst [dict get $domain_of [$inst getName]]]
+      }
+      set from [lrange [lindex $ordered end] 1 2]
+    }
+  }
+
+  set ::lockup_count 0
+  set k 0
+  set block [ord::get_db_block]
+  foreach chain [cut_scan_path $path] {
+    lassign [link_scan_chain $chain [scan_input_net $k] 1] net last
+    # repair may have hung functional loads on the old output buffer, which then stays for them
+    set kept [$block findInst "scan_out_buffer_$k"]
+    if {$kept ne "NULL"} {
+      $kept rename "scan_out_buffer_${k}_loads"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_master] "scan_out_buffer_$k"]
+    set output [odb::dbNet_create $block "scan_out_${k}_stitched"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [scan_output_pin $k] connect $output
+    place_beside $buffer $last
+    set leaves [llength [lsort -unique [lmap element $chain {[[[lindex $element 0] findITerm CLK] getNet] getName}]]]
+    set points [lmap element $chain {lmap value [[lindex $element 0] getLocation] {microns $value}}]
+    set length 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set length [expr {$length + [distance [lindex $points [expr {$index - 1}]] [lindex $points $index]]}]
+    }
+    puts [format "scan: chain %d has %d flops on %d leaves, %.0f um from flop to flop" $k [llength $chain] $leaves $length]
+    incr k
+  }
+  puts "scan: [llength $path] flops in $::scan_chain_count chains by clock leaf, [array size ::leaf_flops] leaves, $::lockup_count lock-up latches"
+}
+
 # split loads by the longer side of their box until each group fits the fanout
 proc split_groups {items fanout} {
   if {[llength $items] <= $fanout} {
@@ -342,6 +639,7 @@ proc build_buffer_tree {net_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_buffer_master]
   set upper_master [[ord::get_db] findMaster $::scan_upper_buffer_master]
+  set leaf_master [[ord::get_db] findMaster $::scan_leaf_buffer_master]
   set root [port_net $net_name]
   $root setDoNotTouch 0
   set items {}
@@ -358,7 +656,7 @@ proc build_buffer_tree {net_name} {
     foreach group [split_groups $items $::scan_tree_fanout] {
       # buffers and nets take different names, since a SPEF reader confuses an instance with a net of its name
       set name "${net_name}_tree_${level}_${index}"
-      set buffer [odb::dbInst_create $block [expr {$level < 2 ? $master : $upper_master}] "${name}_buffer"]
+      set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $level < 2 ? $master : $upper_master}] "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm X] connect $net
       lappend tree_nets $net

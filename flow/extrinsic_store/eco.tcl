@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/extrinsic_store/setup.tcl
+source flow/extrinsic_store/spares.tcl
 
 # an ECO works on the finished database of the frozen design (ECO_BASE); its own edits are a script named by
 # ECO_EDITS, which sets eco_new_cells, eco_removed_cells and eco_touched_nets

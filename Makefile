@@ -66,7 +66,7 @@ include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
 .PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes touched-paths
-.PHONY: power-breakdown
+.PHONY: power-breakdown spare-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -154,6 +154,13 @@ EQUIVALENCE_STAGE ?= 3_placed
 equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(call run_equivalence,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(FLOW_DIR)/equivalence/$(EQUIVALENCE_STAGE))
 
+# bounded equivalence of the clock-gated registers against the ungated RTL of release 1.1, as folded into rtl/
+GATING_BASE ?= b44e2fa
+GATING_RTL ?= rtl
+.PHONY: gating-equivalence
+gating-equivalence:
+	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(BASE_BUILD)/gating_equivalence
+
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -170,7 +177,7 @@ DIVIDED_INSERTION_LIMIT ?= 3.0
 STA_RUN := openroad -no_init -no_splash -threads 1 -exit
 SIMULATION_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PLATFORM_DIR)/verilog/$(SRAM).v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := scan-sim reset-sim skew utilization crossing-report
+OWN_CHECKS := scan-sim reset-sim skew utilization crossing-report spare-report
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 corner_spef = $(if $(CHECK_SPEF_DIR),$(wildcard $(CHECK_SPEF_DIR)/*$(1)*.spef))
@@ -187,7 +194,7 @@ scan-sim:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_NETLIST))
 	@masters=$$(echo 'source $(FLOW_SCRIPTS)/setup.tcl; puts [join [dict values $$scan_flop_map] |]' | tclsh); \
-	flops=$$(grep -cE "^\s*($$masters)\s" $(CHECK_NETLIST)); \
+	flops=$$(grep -E "^\s*($$masters)\s" $(CHECK_NETLIST) | grep -cv "^\s*[^ ]* spare_"); \
 	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) flow/checks/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
 
 reset-sim:
@@ -263,6 +270,16 @@ power-breakdown:
 	  --netlist $(CHECK_NETLIST) --global-def $(BASE_FLOW_DIR)/2_global.def \
 	  --output $(CHECKS_DIR)/power_breakdown.txt --table $(CHECKS_DIR)/power_breakdown.rst
 
+# every spare cell by place and kind, and how far each point of the rows lies from the nearest spare of every kind
+spare-report:
+	@$(call require,$@,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(CHECK_DEF) FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SPARE_SCRIPT=$(FLOW_SCRIPTS)/spares.tcl \
+	CHECK_RESULT=$(CHECKS_DIR)/spare_report.txt SPARE_LIST=$(CHECKS_DIR)/spares.txt $(STA_RUN) flow/checks/spare_report.tcl \
+	  > $(CHECKS_DIR)/spare_report.log 2>&1 || { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/spare_report.log; exit 1; }
+	@cat $(CHECKS_DIR)/spare_report.txt
+	@tail -1 $(CHECKS_DIR)/spare_report.txt | grep -q "^spare-report: PASS"
+
 # worst path of each path class, setup at slow and hold at fast in both modes, and the hold buffers by class
 path-classes:
 	@$(call require,$@,$(CHECK_DEF))
@@ -330,7 +347,7 @@ views: abstract-views timing-views
 
 $(SIGNATURES)/cts.sig: $(PLACED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/spares.tcl THREADS=$(THREADS)
 
 $(SIGNATURES)/global_route.sig: $(CLOCKED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(CLOCKED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \

@@ -97,6 +97,30 @@ proc raise_sram_hold_margin {} {
   set_mode func
 }
 
+# the data inputs' hold aims further too: their delays count from a reference register that the flow and
+# sign-off each choose from their own clock arrivals, and sign-off's read 20 ps shorter
+proc raise_port_hold_margin {} {
+  set file [flow_path port_delays.sdc]
+  set count 0
+  foreach mode {func shift} {
+    set_mode $mode
+    write_sdc $file
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+      if {[regexp {^set_input_delay (\S+) (.* -min .*\[get_ports \{(.*)\}\])$} $line -> delay rest port]
+          && ![regexp {^(clk_s|HCLK|scan_clk|rst_n|HRESETn|scan_en|scan_mode)$} $port]} {
+        eval set_input_delay [expr {$delay - $::port_hold_extra}] $rest
+        incr count
+      }
+    }
+  }
+  set_mode func
+  file delete $file
+  puts "hold: $count input delays for hold lowered by $::port_hold_extra ns"
+}
+
 # worst slack and total negative slack of each scene, one line each
 proc report_scene_slacks {file} {
   set handle [open $file w]
@@ -145,4 +169,75 @@ proc buffer_input_ports {master} {
       -buffer_name "${plain}_port_buffer" -net_name "${plain}_buffered"
     puts "ports: buffer added at $name"
   }
+}
+
+# repair after the tree gives every tie load its own cell, which put 1,658 ties along the SRAMs' constant pins;
+# loads are taken again in runs along the rows, up to the fanout limit within a short reach, one tie each. Later
+# repair splits a tie net again unless it is under dont_touch.
+proc share_tie_cells {master fanout reach} {
+  set block [ord::get_db_block]
+  set loads {}
+  set ties {}
+  foreach inst [instances_of $master] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    lappend ties $inst
+    foreach iterm [[[$inst findITerm [tie_output $inst]] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm [microns $x] [microns $y]]
+      }
+    }
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index 2 [lsort -real -index 1 $loads]] {
+    lassign $load iterm x y
+    if {$group ne {} && ([llength $group] >= $fanout || abs($y - $first_y) > $reach || abs($x - $first_x) > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    if {$group eq {}} {
+      set first_x $x
+      set first_y $y
+    }
+    lappend group $load
+  }
+  if {$group ne {}} {
+    lappend groups $group
+  }
+
+  foreach inst $ties {
+    set net [[$inst findITerm [tie_output $inst]] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set master_cell [[ord::get_db] findMaster $master]
+  set index 0
+  foreach group $groups {
+    set tie [odb::dbInst_create $block $master_cell "tie_${master}_$index"]
+    set net [odb::dbNet_create $block "tie_${master}_${index}_net"]
+    [$tie findITerm [tie_output $tie]] connect $net
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      [lindex $load 0] connect $net
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    $tie setLocation [dbu [snap [expr {$x / [llength $group]}] $::track_pitch_x]] \
+      [dbu [snap [expr {$y / [llength $group]}] $::row_height]]
+    $tie setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr index
+  }
+  puts "ties: [llength $loads] loads of $master on $index cells, [llength $ties] before"
+}
+
+proc tie_output {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
 }

@@ -17,17 +17,17 @@ import sys
 
 KINDS = [
     ("fill and decap", r"^sg13g2_(fill|decap)", "master"),
+    ("spare cells", r"^spare_", "name"),
     ("tie cells", r"^sg13g2_tie", "master"),
     ("antenna diodes", r"^sg13g2_antenna", "master"),
     ("SRAMs", r"^RM_IHPSG13_", "master"),
-    ("spare cells", r"^spare_", "name"),
     ("flip-flops", r"^sg13g2_s?dfrbpq?_\d", "master"),
     ("clock gates", r"^sg13g2_s?lgcp_\d", "master"),
     ("lock-up latches", r"^lockup_", "name"),
     ("port buffers", r"^(input|output)[0-9]+$|_port_buffer[0-9]*$|^scan_out_buffer_", "name"),
     ("scan_en and scan_mode trees", r"^scan_(en|mode)_tree_", "name"),
     ("clock tree buffers", r"^clkbuf_|^clkload|^sram_clock_buffer_", "name"),
-    ("shift clock delay cells", r"^bus_scan_clock_delay_", "name"),
+    ("shift clock delay cells", r"^(bus|core)_scan_clock_delay_", "name"),
     ("placement repair buffers", r"^rebuffer[0-9]+$", "name"),
     ("electrical repair buffers", r"^(fanout|load_slew|max_cap|max_length)[0-9]+", "name"),
     ("setup repair cells", r"^(split|remap|gate_clone|sizeup)[0-9]*", "name"),
@@ -210,7 +210,7 @@ def main():
     register_rows = []
     gate_registers = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
-        if not (FLOPS.match(master) or (LATCHES.match(master) and "GATE_N" in pins)):
+        if not (FLOPS.match(master) or (LATCHES.match(master) and "GATE_N" in pins)) or name.startswith("spare_"):
             continue
         clock_pin = "CLK" if "CLK" in pins else "GATE_N"
         domain, gates = trace(pins[clock_pin])

@@ -8,17 +8,18 @@ set block [ord::get_db_block]
 set output [open $::env(CHECK_RESULT) w]
 
 # kinds by the names that synthesis, scan, the tree builder and repair give their cells; masters come first, so
-# that a tie cell named after its load counts as a tie cell
+# that a tie cell named after its load counts as a tie cell, but spare cells and their ties count apart
 set kinds {
   "fill and decap" {^sg13g2_(fill|decap)} master
+  "spare cells" {^spare_} name
   "tie cells" {^sg13g2_tie} master
   "antenna diodes" {^sg13g2_antenna} master
   "SRAMs" {^RM_IHPSG13_} master
   "lock-up latches" {^lockup_} name
   "port buffers" {^(input|output)[0-9]+$|_port_buffer[0-9]*$|^scan_out_buffer_} name
   "scan_en and scan_mode trees" {^scan_(en|mode)_tree_} name
-  "clock tree buffers" {^clkbuf_} name
-  "shift clock delay cells" {^bus_scan_clock_delay_} name
+  "clock tree buffers" {^clkbuf_|^sram_clock_buffer_} name
+  "shift clock delay cells" {^(bus|core)_scan_clock_delay_} name
   "placement repair (timing-driven placement)" {^rebuffer[0-9]+$} name
   "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length)[0-9]+} name
   "setup repair (buffers, split, rebuilt logic)" {^(split|remap|gate_clone|sizeup)[0-9]*} name
@@ -78,11 +79,11 @@ foreach {kind pattern field} $kinds {
   }
   puts $output [join [list "$kind | cells" [dict get $count $kind] - info] "\t"]
   puts $output [join [list "$kind | area (um2)" [format %.0f [dict get $area $kind]] - info] "\t"]
-  if {$kind ni {"fill and decap" SRAMs}} {
+  if {$kind ni {"fill and decap" SRAMs "spare cells"}} {
     incr total [dict get $count $kind]
   }
 }
-puts $output [join [list "cells without fill and SRAMs | cells" $total - info] "\t"]
+puts $output [join [list "cells without fill, SRAMs and spares | cells" $total - info] "\t"]
 
 # hold buffers by the class of the pin at the end of their chain
 proc chain_end {net} {

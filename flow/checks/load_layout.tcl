@@ -31,6 +31,7 @@ if {$::env(CHECK_SPEF_DIR) ne ""} {
 
   # an input port that drives nothing has no wire to extract
   set unannotated 0
+  set open_outputs 0
   set listing ""
   regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation -> listing
   foreach name [split [string trim $listing] "\n"] {
@@ -42,10 +43,23 @@ if {$::env(CHECK_SPEF_DIR) ne ""} {
     if {[get_ports -quiet $name] ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
       continue
     }
+    # a spare cell's output drives nothing, so it has no wire either
+    if {$net eq "" && [get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    }
+    if {$net eq "" && [get_pins -quiet $name] ne ""} {
+      incr open_outputs
+      continue
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [get_ports -quiet -of_objects $net] eq ""} {
+      incr open_outputs
+      continue
+    }
     incr unannotated
   }
   if {$listed > $unannotated} {
-    puts "parasitics: [expr {$listed - $unannotated}] unannotated drivers are input ports that drive nothing"
+    puts "parasitics: [expr {$listed - $unannotated - $open_outputs}] unannotated drivers are input ports that drive nothing, $open_outputs are outputs without loads"
   }
   if {$unannotated != 0} {
     error "$unannotated drivers have no parasitics in $::env(CHECK_SPEF), which belongs to another layout"

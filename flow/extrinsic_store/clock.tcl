@@ -1,20 +1,22 @@
 source flow/common.tcl
 source flow/extrinsic_store/setup.tcl
 source flow/extrinsic_store/scan.tcl
+source flow/extrinsic_store/spares.tcl
 
-# one more delay cell ahead of the scan_clk input of the HCLK root mux
-proc delay_bus_scan_clock {} {
+# one more delay cell ahead of the scan_clk input of one side's root mux
+proc delay_scan_clock {side master_name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::scan_clock_delay_master]
-  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $::bus_clock_mux [$inst getName]] ? $inst : [continue]}}] 0]
+  set master [[ord::get_db] findMaster $master_name]
+  set pattern [expr {$side eq "bus" ? $::bus_clock_mux : $::core_clock_mux}]
+  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
   if {$mux eq ""} {
-    error "no instance matches $::bus_clock_mux"
+    error "no instance matches $pattern"
   }
-  set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] bus_scan_clock_delay_*]]
+  set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ${side}_scan_clock_delay_*]]
   set pin [$mux findITerm A1]
   set net [$pin getNet]
-  set cell [odb::dbInst_create $block $master "bus_scan_clock_delay_$index"]
-  set output [odb::dbNet_create $block "bus_scan_clock_delayed_$index"]
+  set cell [odb::dbInst_create $block $master "${side}_scan_clock_delay_$index"]
+  set output [odb::dbNet_create $block "${side}_scan_clock_delayed_$index"]
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $output
   set location [$mux getLocation]
@@ -25,8 +27,9 @@ proc delay_bus_scan_clock {} {
 }
 
 # the delay cell next to the mux goes again
-proc remove_bus_scan_delay {} {
-  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $::bus_clock_mux [$inst getName]] ? $inst : [continue]}}] 0]
+proc remove_scan_clock_delay {side} {
+  set pattern [expr {$side eq "bus" ? $::bus_clock_mux : $::core_clock_mux}]
+  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
   set pin [$mux findITerm A1]
   set output [$pin getNet]
   set cell [[driver_of $output] getInst]
@@ -114,35 +117,47 @@ proc shift_tree_gap {scene bus_pins} {
   return [expr {[mean $core] - [mean $bus]}]
 }
 
-# the SRAM's clock pin leads its bank's flip-flops: the pin climbs its branch of the tree to the net whose
-# arrival comes closest to the planned lead, where that net can take one more load
-proc hang_sram_clock {inst scene} {
+# the SRAM's clock pin leads its bank's flip-flops. A buffer of its own taps the free-running net of its tree, near
+# enough, whose lead at the fast corner, where hold binds, comes closest to the planned lead, while the lead at the
+# slow corner, which the SRAM's input paths pay in setup, stays within its limit and the net can take one more load.
+# The buffer keeps the wire to the SRAM off the tapped net, whose other sinks it would delay.
+proc hang_sram_clock {inst} {
   set pin [$inst findITerm A_CLK]
   set leaf [$pin getNet]
   set name [$inst getName]
   regexp {bank\\?\[(\d+)\\?\]} $name -> bank
-  set bank_mean [mean [dict values [dict filter $::core_latencies($scene) key "bank\\\[$bank\\\].*"]]]
-  set target [expr {$bank_mean - $::sram_clock_lead}]
+  foreach scene {slow fast} {
+    set bank_mean($scene) [mean [dict values [dict filter $::core_latencies($scene) key "bank\\\[$bank\\\].*"]]]
+  }
+  set tree [string range [$leaf getName] [string last __ [$leaf getName]] end]
+  lassign [$pin getAvgXY] found pin_x pin_y
   set best $leaf
-  set best_cost [expr {abs($bank_mean - $target)}]
-  set net $leaf
-  while {1} {
+  set best_cost $::sram_clock_lead
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_*$tree [$net getName]] || [llength [loads_of $net]] >= $::clock_fanout} {
+      continue
+    }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
+    if {$driver eq "NULL"} {
+      continue
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upper [driver_of $net]
-    if {$upper eq "NULL"} {
-      break
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > [dbu $::sram_clock_reach]} {
+      continue
     }
-    set arrival [pin_latency [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]] clk_s $scene]
-    if {$arrival eq "" || $bank_mean - $arrival > $::sram_clock_lead_limit} {
-      break
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival_slow [pin_latency $driver_pin clk_s slow]
+    set arrival_fast [pin_latency $driver_pin clk_s fast]
+    if {$arrival_slow eq "" || $arrival_fast eq ""} {
+      continue
     }
-    set room [expr {[llength [loads_of $net]] < $::clock_fanout || ([llength [loads_of $leaf]] == 1 && $net eq [[[[driver_of $leaf] getInst] findITerm A] getNet])}]
-    set cost [expr {abs($arrival - $target)}]
-    if {$room && $cost < $best_cost} {
+    set arrival_slow [expr {$arrival_slow + [dict get $::sram_clock_buffer_delay slow]}]
+    set arrival_fast [expr {$arrival_fast + [dict get $::sram_clock_buffer_delay fast]}]
+    if {$bank_mean(slow) - $arrival_slow > $::sram_clock_lead_limit} {
+      continue
+    }
+    set cost [expr {abs($bank_mean(fast) - $arrival_fast - $::sram_clock_lead)}]
+    if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
@@ -152,12 +167,20 @@ proc hang_sram_clock {inst scene} {
     return
   }
   $pin disconnect
-  $pin connect $best
   set driver [driver_of $leaf]
   if {[loads_of $leaf] eq {} && $driver ne "NULL"} {
     remove_if_unloaded [$driver getInst]
   }
-  puts [format "clock: %s/A_CLK on %s, aimed %.3f ns ahead of its bank's mean %.3f ns" $name [$best getName] $::sram_clock_lead $bank_mean]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer_master] "sram_clock_buffer_$bank"]
+  set output [odb::dbNet_create $block "sram_clock_$bank"]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $output
+  $pin connect $output
+  $buffer setLocation {*}[[[driver_of $best] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s/A_CLK behind a buffer on %s, %.3f ns from the planned lead of %.3f ns at fast" $name \
+    [$best getName] $best_cost $::sram_clock_lead]
 }
 
 load_stage 3_placed
@@ -195,11 +218,18 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# SRAM clock lead, set at the slow corner
-set core_latencies(slow) [register_latencies clk_s slow]
-foreach inst [instances_of $sram_master] {
-  hang_sram_clock $inst slow
+# SRAM clock lead
+foreach scene {slow fast} {
+  set core_latencies($scene) [register_latencies clk_s $scene]
 }
+foreach inst [instances_of $sram_master] {
+  hang_sram_clock $inst
+}
+detailed_placement
+estimate_parasitics -placement
+
+# scan chains by clock leaf, before hold repair sees their hops
+restitch_scan_chains_by_leaf
 detailed_placement
 estimate_parasitics -placement
 
@@ -210,30 +240,34 @@ $scan_clock_driver swapMaster [[ord::get_db] findMaster $scan_clock_driver_maste
 detailed_placement
 estimate_parasitics -placement
 
-# shift clock into the HCLK root: delay cells are added while they bring the two trees closer at both corners.
-# In func the delay lies off every clock path, so functional HCLK keeps its short tree.
+# shift clock into the later tree's root: delay cells go ahead of the other root mux while they bring the two
+# trees closer at both corners, the longest first and then shorter ones. In func the delay lies off every clock path. The HCLK tree is the shorter one
+# unless clock gates deepen it.
 set bus_pins [register_latencies HCLK slow]
 set_mode shift
 set gaps [lmap scene {shift_slow shift_fast} {shift_tree_gap $scene $bus_pins}]
+set side [expr {[lindex $gaps 0] > 0 ? "bus" : "core"}]
 set delay_cells 0
-while {1} {
-  delay_bus_scan_clock
-  estimate_parasitics -placement
-  set trial [lmap scene {shift_slow shift_fast} {shift_tree_gap $scene $bus_pins}]
-  if {[tcl::mathfunc::max {*}[lmap gap $trial {expr {abs($gap)}}]] >= [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]} {
-    remove_bus_scan_delay
+foreach master $scan_clock_delay_masters {
+  while {1} {
+    delay_scan_clock $side $master
     estimate_parasitics -placement
-    break
+    set trial [lmap scene {shift_slow shift_fast} {shift_tree_gap $scene $bus_pins}]
+    if {[tcl::mathfunc::max {*}[lmap gap $trial {expr {abs($gap)}}]] >= [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]} {
+      remove_scan_clock_delay $side
+      estimate_parasitics -placement
+      break
+    }
+    set gaps $trial
+    incr delay_cells
   }
-  set gaps $trial
-  incr delay_cells
 }
-puts [format "clock: %d delay cells ahead of the HCLK root mux; core tree later than HCLK tree by %.3f ns at slow, %.3f ns at fast" \
-  $delay_cells {*}$gaps]
+puts [format "clock: %d delay cells ahead of the %s root mux; core tree later than HCLK tree by %.3f ns at slow, %.3f ns at fast" \
+  $delay_cells [expr {$side eq "bus" ? "HCLK" : "core"}] {*}$gaps]
 set_mode func
 
 # the shift clock's nets and cells to both muxes stay as balanced
-foreach inst [concat [list $scan_clock_driver] [lmap name [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] bus_scan_clock_delay_*] {[ord::get_db_block] findInst $name}]] {
+foreach inst [concat [list $scan_clock_driver] [lmap name [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^(bus|core)_scan_clock_delay_}] {[ord::get_db_block] findInst $name}]] {
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -246,10 +280,19 @@ save_stage 4_1_tree
 # timing in both modes, on the built tree
 estimate_parasitics -placement
 repair_design
+share_tie_cells sg13g2_tielo $clock_fanout $tie_reach
+share_tie_cells sg13g2_tiehi $clock_fanout $tie_reach
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 raise_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 buffer_input_ports $port_buffer_master
+
+# spare groups once the tree stands, which they lengthened by 0.14 ns when placed ahead of it
+insert_spares
+global_connect
 detailed_placement
 check_placement -verbose
 global_connect

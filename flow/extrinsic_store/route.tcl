@@ -60,6 +60,12 @@ if {$stage eq "global"} {
   detailed_route -bottom_routing_layer $lowest_signal_layer -top_routing_layer $highest_signal_layer \
     -output_drc [report_file 5_2_route_drc.rpt] -droute_end_iter $detailed_route_iterations
 
+  # the last hold misses, on extracted wires
+  raise_port_hold_margin
+  repair_routed_timing -hold_margin $routed_hold_margin -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] -route_args [list -bottom_routing_layer $lowest_signal_layer \
+    -top_routing_layer $highest_signal_layer -droute_end_iter $detailed_route_iterations]
+
   # saved ahead of extraction, which drops the router's patches
   save_stage 5_route
   set_extraction_rules_file $::env(EXTRACTION_RULES)

@@ -71,6 +71,8 @@ set clock_gate_master sg13g2_slgcp_1
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_4
+# the leaves drive eight enables a few rows apart
+set scan_leaf_buffer_master sg13g2_buf_1
 # the tree's upper levels span the die, where a buf_4 left 3.8 ns of slew at slow
 set scan_upper_buffer_master sg13g2_buf_16
 set scan_tree_fanout 8
@@ -88,21 +90,51 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_ports {clk_s HCLK scan_clk}
 set clock_tree_skew 0.3
 set bus_clock_mux *u_bus_mux*
-set scan_clock_delay_master sg13g2_dlygate4sd3_1
+set core_clock_mux *u_core_mux*
+set scan_clock_delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set scan_clock_driver_master sg13g2_buf_16
-# each SRAM clock pin leads its bank's flip-flops by about this much at the slow corner, and never by more
-# than the limit, which leaves room for what routing moves
-set sram_clock_lead 0.25
-set sram_clock_lead_limit 0.33
+# each SRAM clock pin leads its bank's flip-flops by about this much at the fast corner, and never by more than
+# the limit at the slow corner, where the SRAM's input paths pay it in setup
+set sram_clock_lead 0.35
+set sram_clock_lead_limit 0.70
+set sram_clock_reach 250.0
+set sram_clock_buffer_master sg13g2_buf_4
+set sram_clock_buffer_delay {slow 0.12 fast 0.05}
 
 # repair after the tree; hold into the SRAMs needs the margin
-set setup_margin 0.0
+set setup_margin 0.4
 set hold_margin 0.1
+# slack beyond this goes to area and power after the tree
+set recovery_margin 1.0
+# sign-off reads hold a few ps apart from the flow's extraction
+set routed_hold_margin 0.11
 set hold_uncertainty 0.05
 set sram_hold_extra 0.08
+set port_hold_extra 0.02
 
 # placement
 set place_density 0.60
+# a shared tie cell reaches loads this far apart along its row
+set tie_reach 60.0
+
+# spare cells
+# a group holds each kind (name, master, count) with its inputs tied low; every point of the rows must lie
+# within spare_reach of each kind, and the grid is laid for spare_spread less, which legalization may take
+set spare_group {
+  inv sg13g2_inv_1 2
+  buf sg13g2_buf_2 1
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  mux2 sg13g2_mux2_1 1
+  flop sg13g2_sdfrbpq_1 1
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 350.0
+set spare_spread 30.0
 
 # finishing
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+

@@ -404,13 +404,14 @@ timing-signoff: $(FINAL_DEF)
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
 # project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks
 RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds power-breakdown metal-density
+RELEASE_CHECKS += compare-abstract
 
 signoff:
 	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),eco-checks touched-paths); do \
+	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),eco-removed touched-paths); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -47,20 +47,27 @@ $(FINAL): $(SIGNATURES)/eco.sig
 	@cat $(REPORTS)/eco_final.txt
 endif
 
-# the ECO's abstract against the base's, and the swept cells against the sign-off exceptions
+# the abstract against an earlier one in size, pins and obstructions: the base's with ECO=1, or one given as
+# BASE_ABSTRACT; without either, its pin map against the committed doc/pin_map.rst
 .PHONY: eco-checks compare-abstract eco-removed
-BASE_ABSTRACT ?= $(BASE_FLOW_DIR)/views/$(DESIGN).lef
+BASE_ABSTRACT ?= $(if $(filter 1,$(ECO)),$(BASE_FLOW_DIR)/views/$(DESIGN).lef)
 ECO_REMOVED ?= $(REPORTS)/eco_removed_cells.txt
 
 eco-checks: compare-abstract eco-removed
 
 compare-abstract:
-	@$(call require,$@,$(BASE_ABSTRACT))
 	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
-	@if cmp -s $(BASE_ABSTRACT) $(VIEWS)/$(DESIGN).lef; then \
-	  echo "$@: PASS, $(VIEWS)/$(DESIGN).lef equals $(BASE_ABSTRACT) byte for byte"; \
+	@if [ -n "$(BASE_ABSTRACT)" ]; then \
+	  $(call require,$@,$(BASE_ABSTRACT)); \
+	  $(PYTHON) scripts/compare_abstract.py --base $(BASE_ABSTRACT) --abstract $(VIEWS)/$(DESIGN).lef; \
 	else \
-	  echo "$@: FAIL, the abstracts differ:"; diff $(BASE_ABSTRACT) $(VIEWS)/$(DESIGN).lef | head -20; exit 1; \
+	  mkdir -p $(CHECKS_DIR); \
+	  $(PYTHON) scripts/pin_map.py --lef $(VIEWS)/$(DESIGN).lef --output $(CHECKS_DIR)/pin_map.rst || exit 1; \
+	  if diff -q doc/pin_map.rst $(CHECKS_DIR)/pin_map.rst > /dev/null; then \
+	    echo "$@: PASS, the pin map of $(VIEWS)/$(DESIGN).lef equals doc/pin_map.rst"; \
+	  else \
+	    echo "$@: FAIL, the pin map differs from doc/pin_map.rst:"; diff doc/pin_map.rst $(CHECKS_DIR)/pin_map.rst | head -20; exit 1; \
+	  fi; \
 	fi
 
 eco-removed:

@@ -162,7 +162,7 @@ def main():
                 domain, upper = trace_cache[current]
                 gates += upper
                 break
-            path.append(current)
+            path.append((current, len(gates)))
             if current not in driver:
                 domain = "unknown"
                 break
@@ -181,11 +181,11 @@ def main():
             else:
                 domain = "unknown"
                 break
-        result = (domain or "unknown", gates)
-        for step in path:
-            trace_cache.setdefault(step, result)
-        trace_cache[net] = result
-        return result
+        domain = domain or "unknown"
+        # a net sees only the gates above it
+        for step, seen in path:
+            trace_cache.setdefault(step, (domain, gates[seen:]))
+        return trace_cache.get(net, (domain, gates))
 
     figures = collections.OrderedDict()
 

@@ -120,3 +120,115 @@ the specification. The model's trace for the detector read's top priority starts
 the same edge, which the ports never do. Its nearest reachable case, in which the decoder's first read of a
 half-iteration meets detector beat 5 in bank 5 and loses that arbitration while both ports keep their latency,
 is covered by +test=priority.
+
+Clock gating of held registers
+------------------------------
+
+Release 1.2 places 50 clock gates (clock_gate, test enable scan_en) in front of registers that the workload
+clocks while their data holds: 40 in the bank tiles, 4 in half_iteration_control and 6 in ahb_registers. The
+review read every enable against the load condition of its registers in the ungated RTL of release 1.1, and
+traced the fan-in of every enable in the flattened block to its registers and ports. It was done by reading,
+before the change was taken, and its findings were fixed in the RTL ahead of the layout of release 1.2.
+
+Every enable is exactly the load condition of its registers, or a superset of it whose extra cycles load the
+present value. Gates that serve registers cleared by a synchronized reset also open while that reset is
+asserted. The registers of u_slot_gate (the engine parameters) rest on one invariant: detector_groups equals
+the groups of slot_codeword under detector_slot, and decoder_groups, decoder_f1, decoder_f2, decoder_r0 and
+decoder_r1 equal the fields of slot_codeword under the other slot. It holds at reset, because core_reset_n
+clears both sides, and it is kept because slot_codeword and detector_slot change only in the swap branch taken
+with both done flags low, or when a codeword enters, and the gate is open in both. Scan shift can leave any
+state, so the invariant holds again only after rst_n, which every functional start after a scan test has anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - snapshot_committed and snapshot_valid come from the holding register on HCLK and entered the enables of
+       u_pending_gate (through snapshot_accepted) and u_answer_gate (through snapshot_missing and
+       snapshot_invalid). Only the AND with snapshot_arrived kept a change of the holding register out of the
+       clk_s latch. Had synthesis restructured that logic, a hazard could have reached the latch as it closed
+       and given a runt pulse on 41 or 28 flip-flops.
+     - should fix
+     - Fixed: u_pending_gate opens on snapshot_arrived, and the accept condition stays inside the always
+       block. The enables come from clk_s registers only.
+     - enable fan-in trace on the flattened block, make gating-equivalence
+   * - G2
+     - The enable of u_answer_gate contained the ports sector_start (start refusals) and div_sync (phase fault
+       through div_realign). Their input budget counts from the mean register arrival, and the gate's clock pin
+       is ahead of that mean, so the path into the latch had less time than the ungated registers had.
+     - should fix
+     - Fixed: u_answer_gate serves only done_count and error_count, on clear_apply, codeword_leaves and
+       answer_error, all from registers. error_backlog, last_refusal and phase_error (12 flip-flops) stay on the
+       free-running clock.
+     - enable fan-in trace, make gating-equivalence, sign-off slack
+   * - G3
+     - The enables of u_commit_gate and u_check_gate contained the port HWDATA[0] through commit_write. The
+       HCLK budget leaves about 9.8 ns, so timing was not at risk, but a port drove a clock enable.
+     - note
+     - Fixed: both gates open on a write to register 0 (commit_select), the HWDATA[0] condition stays inside,
+       and the check block has its else if (check_busy) branch back.
+     - make gating-equivalence
+   * - G4
+     - The reset terms are redundant in silicon, since every gated register has an asynchronous reset. The
+       reset asserts asynchronously to the gate's clock, so the latch can resolve late, but the gated
+       registers are held by the same reset at that time. Every release is made by a register on the gate's
+       own clock. In scan mode the synchronizers are bypassed and the enables see rst_n and HRESETn, which is
+       harmless in shift (test enable open) and in capture (the reset holds the registers).
+     - note
+     - None. The terms serve the two-state simulation only.
+     - make gating-equivalence, with resets free after the first step
+   * - G5
+     - The status loop runs continuously, so u_shadow_gate opens about once in six HCLK cycles and
+       u_status_gate about once in ten clk_s cycles. The pointer and request gates of the bank tiles open for
+       2 of 16 clk_s cycles in a half-iteration and serve only 8 or 9 flip-flops each.
+     - note
+     - None. The enable duties are in runs/power_recovery.rst.
+     - power breakdown of the workload run
+
+make gating-equivalence compares the gated RTL of bank_tile, half_iteration_control and ahb_registers with the
+ungated RTL of release 1.1 (commit b44e2fa) by a bounded model check with the open solver. Both versions of a
+module see the same inputs, scan_en is held at 0, and every output is compared at every step. For bank_tile the
+SRAM macro is cut: its enables, address and write data are compared while they matter, and its read word is a
+free value shared by both versions. The clock gate model is a latch that is transparent while the clock is low,
+with GCLK the AND of the clock and the latch. Each clock cycle is two solver steps. Every reset is asserted in
+the first step and is free after it, and registers without a reset start at 0 in both versions. The block's
+own assertions (FIFO overflow and read overrun) are taken as assumptions on the inputs. The depths are those
+that finish in about 20 minutes; a run that does not finish counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - module and RTL
+     - cycles
+     - result
+     - note
+   * - bank_tile, as released
+     - 20
+     - PASS
+     -
+   * - half_iteration_control, as released
+     - 16
+     - PASS
+     - a codeword enters and swaps within 10 cycles
+   * - ahb_registers, as released
+     - 30
+     - PASS
+     -
+   * - bank_tile, u_collision_gate without collision_clear
+     - 12
+     - FAIL at cycle 3
+     - a clear in a cycle without a collision leaves the count at 1
+   * - half_iteration_control, u_slot_gate without codeword_enters
+     - 10
+     - FAIL at cycle 4
+     - detector_groups keeps 0 after a codeword with 1,024 groups enters
+
+The check is bounded, so a difference that needs more cycles than these to show is not excluded by it. The
+testbench's twelve runs pass on the gated RTL.

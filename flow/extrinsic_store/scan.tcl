@@ -231,6 +231,51 @@ proc cut_scan_path {path} {
   return $chains
 }
 
+# a full leaf of a built tree takes no latch: a sibling leaf with room clocks it instead, or the nearest net of
+# the tree with room
+proc lockup_clock_net {net} {
+  if {[llength [loads_of $net]] < $::clock_fanout} {
+    return $net
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [loads_of [[[$driver getInst] findITerm A] getNet]] {
+      set output [[$iterm getInst] findITerm X]
+      if {$output eq "NULL" || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set sibling [$output getNet]
+      if {$sibling ne "NULL" && [llength [loads_of $sibling]] < $::clock_fanout} {
+        return $sibling
+      }
+    }
+  }
+  # else the nearest net of the same tree with room, whose skew to the full leaf is that of the tree
+  set tree [string range [$net getName] [string last __ [$net getName]] end]
+  lassign [[$driver getInst] getLocation] x y
+  set best NULL
+  set best_distance Inf
+  foreach candidate [[ord::get_db_block] getNets] {
+    if {![string match clknet_*$tree [$candidate getName]] || [llength [loads_of $candidate]] >= $::clock_fanout} {
+      continue
+    }
+    set candidate_driver [driver_of $candidate]
+    if {$candidate_driver eq "NULL" || ![string match sg13g2_buf_* [[[$candidate_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$candidate_driver getInst] getLocation] candidate_x candidate_y
+    set gap [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$gap < $best_distance} {
+      set best $candidate
+      set best_distance $gap
+    }
+  }
+  if {$best ne "NULL"} {
+    return $best
+  }
+  error "scan: no clock net with room for a lock-up latch beside [$net getName]"
+}
+
 # the flops of one chain from its input net on, with a lock-up latch wherever the clock changes; gives the net
 # and flop at the end. A tie net of its own can be asked for, since the shared one is split only at placement.
 proc link_scan_chain {chain net own_tie} {
@@ -245,7 +290,8 @@ proc link_scan_chain {chain net own_tie} {
       set latch [odb::dbInst_create $block $lockup $name]
       place_beside $latch $previous_inst
       [$latch findITerm D] connect $net
-      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      set clock_net [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [expr {$own_tie ? [lockup_clock_net $clock_net] : $clock_net}]
       if {$own_tie} {
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_high_master] "${name}_tie"]
         set tie_net [odb::dbNet_create $block "${name}_tie_high"]
@@ -639,7 +685,7 @@ proc build_buffer_tree {net_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_buffer_master]
   set upper_master [[ord::get_db] findMaster $::scan_upper_buffer_master]
-  set leaf_master [[ord::get_db] findMaster $::scan_leaf_buffer_master]
+  set leaf_master [[ord::get_db] findMaster [dict get $::scan_leaf_buffer_master $net_name]]
   set root [port_net $net_name]
   $root setDoNotTouch 0
   set items {}

@@ -71,8 +71,9 @@ set clock_gate_master sg13g2_slgcp_1
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_4
-# the leaves drive eight enables a few rows apart
-set scan_leaf_buffer_master sg13g2_buf_1
+# scan_en's leaves drive eight enables a few rows apart; scan_mode's loads lie far apart, where a buf_1 leaf
+# broke the slew limit
+set scan_leaf_buffer_master {scan_en sg13g2_buf_1 scan_mode sg13g2_buf_4}
 # the tree's upper levels span the die, where a buf_4 left 3.8 ns of slew at slow
 set scan_upper_buffer_master sg13g2_buf_16
 set scan_tree_fanout 8

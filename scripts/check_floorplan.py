@@ -418,7 +418,9 @@ def main():
             failures.check(not matches(chains[k][-1], [value("synchronizer_first_stage")]),
                            f"chain {k} ends on {chains[k][-1]}, a synchronizer's first stage")
     failures.check(lengths and max(lengths) - min(lengths) <= 1 and min(lengths) > 0, f"chain lengths {lengths} are not balanced")
-    scan_flops = {name for name, entry in design.components.items() if entry[0] in scan_masters}
+    # spare flip-flops are tied off and stay off the chains
+    scan_flops = {name for name, entry in design.components.items()
+                  if entry[0] in scan_masters and not name.startswith("spare_")}
     stitched = set().union(*[set(chain) for chain in chains.values()]) if chains else set()
     failures.check(stitched == scan_flops, f"{len(scan_flops - stitched)} scan flops are on no chain")
 

@@ -29,6 +29,17 @@ if {$::env(VIEW_STEP) eq "layout"} {
       incr idle
     }
   }
+  # and the spare cells' outputs, which drive nothing
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1)} {
+        incr idle
+      }
+    }
+  }
   if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> missing partial]
       || $missing != $idle || $partial != 0} {
     error "sign-off's parasitics belong to another layout: $annotation"

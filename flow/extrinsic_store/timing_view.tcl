@@ -32,6 +32,12 @@ foreach name [split [string trim $listing] "\n"] {
   if {$name eq "" || ([get_ports -quiet $name] ne "" && [get_pins -quiet -of_objects [get_nets -quiet $name]] eq "")} {
     continue
   }
+  # a spare cell's output drives nothing, so it has no wire either
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && ([get_nets -quiet -of_objects $pin] eq ""
+      || [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] eq "")} {
+    continue
+  }
   lappend bare $name
 }
 if {$bare ne "" || $partial != 0} {

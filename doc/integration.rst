@@ -8,18 +8,21 @@ clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south
 resets are specified in the Extrinsic-information store specification, and its ports and registers in the
 Extrinsic-information store interface.
 
-Every figure names its source: the whole sign-off run of the layout of commit 7f272c8 (called sign-off below), a
-project check run on that run's parasitics, or a make target run on that layout. Running the same command on a
+Every figure names its source: the whole sign-off run of the layout of release 1.2 (called sign-off below, with
+the commit in runs/release.rst), a project check run on that run's parasitics, or a make target run on that
+layout. Tables of release 1.0 say so. Running the same command on a
 rebuilt layout refreshes the figure.
 
 Views
 =====
 
-The chip takes the views of release 1.1, which ``make REVISION=1.1 views`` writes to build/eco/flow/views from
-the ECO layout. The abstract is the same file as release 1.0's byte for byte. The Liberty views are written
-again from the ECO layout and agree with its flat timing, as release 1.0's do. The one port path that the ECO
-touches is the div_sync input, which now also feeds the new counter logic, and its worst path in the block is
-54 ps longer. The figures below are release 1.0's. Release 1.1's stand in runs/eco_counters.rst.
+The chip takes the views of release 1.2, which ``make views`` writes to build/flow/views from its layout. Release
+1.2 is a new base layout with the function of release 1.1. Its outline, keep-out, signal and supply pins, pin
+order, power stripes and port budgets are those of release 1.1: ``make compare-abstract`` finds its size, pins
+and obstructions equal to release 1.1's abstract, and its pin map equal to doc/pin_map.rst. The antenna data
+on the pins follow the cells inside and are written again. The chip has to redo its timing with the new
+Liberty views and SPEF, which carry new clock-tree figures (the HCLK tree is deeper, since the AHB registers now
+sit behind clock gates), and nothing else. The figures below are release 1.2's unless a table says otherwise.
 
 ``make views`` writes the hand-off views to build/flow/views from the signed-off layout. It runs
 ``abstract-views`` (GDS, LEF and netlists, then ``check-abstract``), ``constraint-views`` (SDC, then
@@ -134,9 +137,11 @@ pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liber
 clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
 delay.
 
-.. list-table:: Insertion delay in ns. Latest arrival at a flip-flop, latch or SRAM clock pin without on-chip
-   variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off, clocks
-   check). The Liberty views hold the tree from each clock pin as min_clock_tree_path and max_clock_tree_path.
+.. list-table:: Insertion delay in ns, release 1.2. Latest arrival at a flip-flop, latch or SRAM clock pin without
+   on-chip variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off,
+   clocks check). The Liberty views hold the tree from each clock pin as min_clock_tree_path and
+   max_clock_tree_path. The HCLK tree is about 0.35 ns deeper than in releases 1.0 and 1.1, since the AHB
+   registers sit behind clock gates.
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -145,45 +150,45 @@ delay.
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.644
-     - 1.687
-     - 1.135
+     - 2.687
+     - 1.705
+     - 1.151
    * - clk_s, mean arrival at the port registers
-     - 2.516
-     - 1.575
-     - 1.038
+     - 2.561
+     - 1.613
+     - 1.076
    * - clk_det, latest arrival from the clk_s pin
-     - 2.596
-     - 1.627
-     - 1.067
+     - 2.607
+     - 1.672
+     - 1.129
    * - clk_det, mean arrival at the port registers
-     - 2.542
-     - 1.590
-     - 1.042
+     - 2.557
+     - 1.631
+     - 1.097
    * - clk_dec, latest arrival from the clk_s pin
      - 2.628
-     - 1.682
-     - 1.127
+     - 1.664
+     - 1.112
    * - clk_dec, mean arrival at the port registers
-     - 2.494
-     - 1.574
-     - 1.040
+     - 2.559
+     - 1.620
+     - 1.084
    * - HCLK, latest arrival
-     - 0.906
-     - 0.584
-     - 0.399
+     - 1.256
+     - 0.791
+     - 0.529
    * - HCLK, mean arrival at the port registers
-     - 0.887
-     - 0.569
-     - 0.386
+     - 1.239
+     - 0.782
+     - 0.521
    * - scan_clk in shift, latest arrival
-     - 2.632
-     - 1.688
-     - 1.145
+     - 2.684
+     - 1.709
+     - 1.161
    * - scan_clk in shift, mean arrival at the port registers
-     - 2.489
-     - 1.567
-     - 1.044
+     - 2.553
+     - 1.615
+     - 1.085
 
 Resets
 ======

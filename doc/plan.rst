@@ -902,8 +902,12 @@ gate at the centre of its own sinks instead, as it would a tree buffer, because 
 no extra levels to match clk_s: the clk_det gate at (741, 737) and the clk_dec gate at (1,332, 741) after
 legalization, both at the south edge of channel A.
 
-Each SRAM's clock pin leads its bank's flip-flops. The flow aims at 0.25 ns at the slow corner and never
-more than 0.33 ns, which leaves room below the planned 0.4 ns for what routing moves.
+Each SRAM's clock pin leads its bank's flip-flops. Hold into the SRAM inputs binds at the fast corner, where
+release 1.1's lead of 0.25 ns at slow was only 0.07 to 0.15 ns and left 573 hold buffers. From release 1.2 the
+SRAM's clock pin has a buffer of its own on the free-running net of its tree, within 250 um, whose lead comes
+nearest 0.35 ns at fast while it stays within 0.70 ns at slow, where the SRAM's input paths pay it in setup.
+The buffer keeps the wire to the SRAM off the tapped net. After the tree's repair the leads come out at 0.03 to
+0.32 ns at fast, six of eight above 0.2 ns, and 0.30 to 0.62 ns at slow (flow estimate).
 
 .. list-table:: Clock figures, planned and as built (``make skew``, sign-off parasitics of commit 7f272c8)
    :header-rows: 1
@@ -955,6 +959,144 @@ within 0.17 ns of each other by the flow's estimate after the tree and within 0.
 corner. scan_clk's port buffer is a buf_16, and its nets to both muxes are kept from later repair, because a
 buf_1 port buffer that repair buffered after the balancing left the trees 0.855 ns apart (runs/closure.rst).
 Functional HCLK keeps its short tree.
+
+Power
+=====
+
+Power is judged on the workload run (+test=workload) at the typical corner, with the activity that sign-off
+records from the simulator, and with its [power] settings unchanged from release 1.1. Release 1.1 drew
+27.65 mW. runs/power_breakdown.rst breaks it down: 13.41 mW in flip-flops, 5.27 mW in the clock tree, 3.84 mW in
+the SRAMs, 2.75 mW in the buffers of timing-driven placement and the rest in logic, repair buffers and clock
+gates. A free-running clk_s flip-flop draws 4.7 uW, one behind a clock gate 0.7 uW, and 1,220 free-running
+registers (842 on clk_s, 378 on HCLK) kept their value on at least 90% of their clock edges, for 4.9 mW.
+
+Release 1.2 is planned to cut at least 2.15 mW (to 25.5 mW), area to 965,000 um2 with spare cells, and placed
+cells to 38,500 without fill and spares.
+
+.. list-table:: Planned changes and their estimated cuts
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - change
+     - cause in the breakdown or the path report
+     - power
+     - cells, area
+   * - clock gates over held registers
+     - 766 clk_s and 354 HCLK flip-flops clocked while holding, at 3.9 uW and about 2.4 uW each above a gated
+       one, less 5 uW a gate
+     - 3.5 mW
+     - mux feedback goes, about 1,400 cells and 11,000 um2 at synthesis
+   * - clock tree below the new gates
+     - the leaves behind a closed gate do not toggle
+     - 0.2 mW
+     -
+   * - scan chains stitched by clock-tree leaf, lock-up latches where a chain changes clock or edge
+     - 594 hold buffers on hops between leaves, hold +0.075 ns on such a hop
+     - under 0.05 mW
+     - 540 cells, 5,000 um2
+   * - SRAM clock lead set at the fast corner
+     - 573 hold buffers into SRAM inputs, whose hold binds at fast, where the lead was only 0.07 to 0.15 ns
+     - under 0.05 mW
+     - 400 cells, 4,000 um2
+   * - tie cells shared under the fanout limit
+     - 1,658 ties, each on one constant SRAM pin
+     - none
+     - 1,400 cells, 10,000 um2
+   * - scan_en tree leaves of buf_1
+     - 1,370 leaf buffers of buf_4 drive eight enables each in shift only
+     - none
+     - 10,000 um2
+   * - downsizing where slack exceeds 1.0 ns
+     - setup +0.825 ns at sign-off
+     - small
+     - small
+   * - spare cells
+     - none; they add
+     - none
+     - plus 384 cells, 5,000 um2 (counted apart)
+
+The result of each change, with what did not work, is in runs/power_recovery.rst.
+
+Clock gates
+-----------
+
+Gates are written in the RTL behind the clock_gate wrapper (sg13g2_slgcp_1) with test enable scan_en, so that
+every gate is open in shift. Each enable is its registers' load condition and comes from registers of the
+gate's own clock only. A gate whose registers a synchronized reset clears is also open while that reset is
+asserted, which changes nothing in silicon and lets the two-state testbench apply the reset. The design
+review's section on clock gating gives the checks.
+
+.. list-table:: Clock gates of release 1.2 beyond those of release 1.1
+   :header-rows: 1
+   :widths: 26 30 34 10
+
+   * - unit
+     - gate
+     - registers
+     - flip-flops
+   * - bank tile (each of 8)
+     - u_detector_pointer_gate, u_decoder_pointer_gate
+     - FIFO write and read pointers and counts
+     - 9 and 9
+   * - bank tile (each of 8)
+     - u_detector_request_gate, u_decoder_request_gate
+     - read request registers, decoder parity
+     - 8 and 9
+   * - bank tile (each of 8)
+     - u_collision_gate
+     - collision_count
+     - 16
+   * - half_iteration_control
+     - u_pending_gate, u_slot_gate
+     - pending codeword; slot codewords and engine parameters
+     - 41, 129
+   * - half_iteration_control
+     - u_answer_gate, u_status_gate
+     - DONE_COUNT and ERROR_COUNT; status holding register
+     - 16, 160
+   * - ahb_registers
+     - u_read_gate, u_parameter_gate, u_commit_gate, u_check_gate
+     - HRDATA; parameters; committed set; validity check
+     - 32, 44, 45, 30
+   * - ahb_registers
+     - u_snapshot_gate, u_shadow_gate
+     - snapshot holding register; shadow of the status
+     - 43, 160
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs. A group holds two inverters (inv_1), a buffer (buf_2), a
+NAND2, a NOR2, an AOI21, an OAI21, a MUX2 and a scan flip-flop (sdfrbpq_1): the cells that a fix of one or two
+gates in a control cone, a buffer on a long wire or for hold, a select and a pipeline or retiming register
+need. Their 21 inputs are tied low through three shared tie cells, and the flip-flop's clock and reset are tied
+too, so that it is no clock sink and stays in reset. A group is 12 cells and 156 um2.
+
+A drive-1 cell at the slow corner is about 4.3 kOhm (9 to 10.6 kOhm on the slow edge of NOR2, AOI and OAI), and
+a routed wire about 0.173 fF and 2.07 Ohm per um, so a spare d um away costs about 1.5 ps per um. Every point of
+the rows is to lie within 350 um of a spare of each kind, about 0.5 ns of wire at the farthest point. The
+groups stand on a grid laid for 320 um: lines of groups along the bands south, between and north of the SRAM
+rows (8, 6, 6 and 4 groups) and one group beside each SRAM row in the west, middle and east columns (3, 2
+and 3), which is 32 groups, 384 cells and 4,993 um2. Halving the reach would take four times the groups.
+
+The spares are placed once the clock tree stands. Placed ahead of it, they lengthened clk_s by 0.14 ns and
+brought 900 more hold buffers. Their logic gates and ties are under dont_touch, the flip-flops not, since the
+tree builder stops on a dont_touch flip-flop. They are named spare_G_KIND_N, stay off the scan chains, and are
+counted apart in the cell figures. The ECO stage finds the nearest unused spare of a kind by query
+(nearest_spare), and unties it before it is wired in (release_spare). make spare-report lists them by place
+and kind and fails when one is missing, moved or untied, or when a point of the rows lies beyond the reach.
+
+Scan chains
+-----------
+
+The chains are stitched twice. After global placement they are stitched by location, as before, so that
+placement sees realistic scan nets. Once the clock tree stands they are taken apart and stitched again leaf by
+leaf: each tree is walked depth first from its root, a leaf's flip-flops in nearest-neighbour order and its
+sibling leaves before its cousins, the HCLK tree's flip-flops first and the core tree's after them. The path is
+cut into eight chains of 1,370 or 1,371 flip-flops, none ending on a synchronizer's first stage, and a lock-up
+latch (sg13g2_dllrq_1) goes wherever a chain changes tree or clock edge, which happens once. About 86% of the
+hops stay within one leaf. The scan wire grows from 228 to 360 mm, and the hold buffers on scan hops fall from
+about 500 to a few tens.
 
 Timing budgets
 ==============
@@ -1121,8 +1263,8 @@ checks on its parasitics (runs/closure.rst, runs/clock_skew.rst, runs/crossing_r
 Mutants
 -------
 
-Of the thirty mutants drawn over all modules the testbench catches 26 (the bar is 26), and all twenty drawn in
-control logic. The four survivors are explained, not tested away.
+In release 1.1 the testbench catches 26 of the thirty mutants drawn over all modules (the bar is 26), and all
+twenty drawn in control logic. The four survivors are explained, not tested away.
 
 * The lost reset of decoder_done_seen in half_iteration_control. The flag is refreshed at the first clk_dec
   edge after reset, and nothing reads it before a codeword can enter, eight clk_s edges after rst_n rises.
@@ -1132,6 +1274,20 @@ control logic. The four survivors are explained, not tested away.
 * The scan_mode select of the release stage's clear in reset_synchronizer stuck at 0. It differs only while
   scan_mode is 1 and a 0 is shifted through stage2, which the RTL testbench cannot do (the chains exist only in
   the netlist); the scan shift simulation covers it there.
+
+The clock gates of release 1.2 change the text of the gated registers' blocks, and so the draw. Of its thirty
+mutants the testbench catches 23, against the bar of 26, with twenty of twenty in control logic. The testbench is
+locked, so the miss stands in tb/pending. Besides three of the four above (the scan_mode select was not drawn
+again), three mutants survive:
+
+* A read-pointer bit of a bank's decoder FIFO inverted at the register's output. The pointer's gate opens only
+  on a push or a write grant, and with at most one entry waiting the next push loads the correct value again
+  before the entry is read. The same mutant on release 1.1's RTL fails 6 of 24 runs, so the gate weakens what
+  the runs see of this pointer.
+* committed_iterations never reset. The two-state bench starts every register at 0, its reset value, and
+  commits before it reads the register.
+* The collision counters' saturation compare stuck at 1. A counter would have to count 65,535 collisions, which
+  no run of the bench reaches.
 
 Reference model
 ---------------

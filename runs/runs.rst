@@ -125,3 +125,48 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 989,871
      - eco_counters.rst
+   * - release 1.2 trial: gated RTL before the review, shared ties, SRAM lead at fast, scan by leaf; sign-off slack only
+     - uncommitted on b44e2fa
+     - GDS, sign-off slack
+     - +0.356 / 0
+     - +0.103
+     - 0
+     - not run
+     - not summed; 36,344 cells
+     - power_recovery.rst
+   * - release 1.2 trial: spares placed before the tree, 0.4 ns setup margin; sign-off slack only
+     - uncommitted on 877483f
+     - GDS, sign-off slack
+     - +0.662 / 0
+     - +0.129
+     - 0
+     - not run
+     - 967,678 (own count)
+     - power_recovery.rst
+   * - release 1.2 trial: power recovery above 0.7 ns
+     - uncommitted on 877483f
+     - GDS, sign-off slack
+     - +0.537 / 0
+     - +0.133
+     - 0
+     - not run
+     - not summed; 37,603 cells
+     - power_recovery.rst
+   * - release 1.2, first whole sign-off run (stopped in DRC)
+     - 74938bb
+     - sign-off: electrical FAIL (a lock-up latch's leaf at fanout 9, scan_mode slew)
+     - met
+     - met
+     - 0
+     - stopped
+     - 963,000 (own count)
+     - power_recovery.rst
+   * - release 1.2, whole sign-off run with --record
+     - 4859040
+     - sign-off, SIGNOFF OPEN (mutants); goals met; own checks pass but compare-arcs
+     - +0.609 / 0
+     - +0.137
+     - 0
+     - 0
+     - 963,285
+     - power_recovery.rst, power_breakdown.rst

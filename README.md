@@ -9,73 +9,83 @@ of both codewords. Both divided clocks are made on the block from clk_s (115 MHz
 configures the store over an asynchronous AHB-Lite port, and the design has full scan in eight chains.
 
 It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
-27,000 standard cells at synthesis and 40,000 after layout.
+25,800 standard cells at synthesis and 37,300 after layout, with 384 spare cells besides.
 
 <img src="runs/routed.png" width="420" alt="routed layout">
 
 ## Releases
 
-| release | commit | what changed | layout |
+| release | commit | what changed | rebuild and sign off there |
 |---|---|---|---|
-| 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `make` (REVISION=1.0, the default), build/flow |
-| 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR (doc/interface.rst) | `make REVISION=1.1 eco`: the ECO stage on release 1.0's database, build/eco |
+| 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
+| 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
+| 1.2 | see runs/release.rst | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
 
-Release 1.1 is made as an ECO. The RTL and the testbench of release 1.0 stay as they are, and eco/ holds the
-patches that make applies to a copy under build/eco. The ECO stage (flow/extrinsic_store/eco.tcl with
-cone_edits.tcl) copies the changed registers' fan-in cones from the resynthesized copy into release 1.0's
-routed database, sweeps the gates that nothing reads any more, places the new cells beside their loads with
-every other cell held, and routes the touched nets again. runs/eco_counters.rst records it.
+Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. The ECO stage
+(flow/extrinsic_store/eco.tcl with cone_edits.tcl) stays for later ECOs on release 1.2's database: `make ECO=1
+ECO_REGISTERS="..." eco` applies the patches in eco/ to a copy of the sources in build/eco, copies the changed
+registers' fan-in cones into the finished database and routes the touched nets again. It finds the spare cells
+by query. runs/eco_counters.rst records the ECO of release 1.1.
 
 ## Targets and results
 
 Figures of release 1.0 come from the whole sign-off run with --record on the layout of commit 7f272c8
 (runs/closure.rst), those of release 1.1 from the whole run with --record on its ECO layout, built at commit
-84f04b3 (runs/eco_counters.rst). Own checks ran on each layout's sign-off parasitics.
+84f04b3 (runs/eco_counters.rst), and those of release 1.2 from the whole run with --record on its layout, built
+at commit 4859040 (runs/power_recovery.rst). Own checks ran on each layout's sign-off parasitics.
 
-| target | limit | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns ns shift | sign-off slack |
-| hold, func and shift, slow and fast | met | WNS +0.075 ns (fast, both modes) | WNS +0.075 ns (fast, both modes) | sign-off slack |
-| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | worst setup +1.884 ns, worst hold +0.086 ns | worst setup +1.884 ns, worst hold +0.086 ns | runs/crossing_report.rst, own check |
-| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns (clk_s, slow) | runs/clock_skew.rst, own check |
-| skew between clk_s and each divided clock at crossing flops | 0.6 ns | 0.215 ns (clk_dec, slow) | 0.215 ns (clk_dec, slow) | runs/clock_skew.rst, own check |
-| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns (slow) | runs/clock_skew.rst, own check |
-| insertion delay, clk_s | 2.7 ns | 2.644 ns (slow) | 2.642 ns (slow) | runs/clock_skew.rst, own check |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns (slow) | 2.594 and 2.626 ns (slow) | runs/clock_skew.rst, own check |
-| uncontended read latency, detector port | 3 clk_det cycles | 3 | 3 | testbench, +test=workload |
-| uncontended read latency, decoder port | 2 clk_dec cycles | 2 | 2 | testbench, +test=workload |
-| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
-| static IR drop per rail | 3% | 0.14% (1.7 mV, VSS), supplies ideal at the block's TopMetal2 pins | 0.14% (1.7 mV, VSS), supplies ideal | sign-off ir |
-| starting utilization | 52% | 52% at synthesis; 58.7% placed (sign-off), 60.0% with fill excluded (own check) | 60.0% with fill excluded (own check) | runs/synthesis_sizing.rst |
-| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
-| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | 0 markers, LVS clean | sign-off drc, lvs |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 99.4%, branches 99.0%; 26 of 30 and 20 of 20 | lines 99.4%, branches 99.0%; 26 of 30 and 20 of 20 | sign-off coverage, mutants |
-| ECO cells added (goal) | 126 | | 82 | sign-off frozen, goals |
-| ECO cells removed (goal) | 67 | | 32 | sign-off frozen, goals |
-| ECO nets rerouted (goal) | 238 | | 181 | sign-off frozen, goals |
-| ECO start cells moved, pins, outline, clock tree | unchanged | | unchanged (32 swept cells listed) | sign-off frozen |
-| abstract of release 1.1 | equal to 1.0's in pins and obstructions | | byte for byte equal | make compare-abstract |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|---|
+| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; release 1.2 at least +0.50 ns in func | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns shift | WNS +0.609 ns func, +9.427 ns shift | sign-off slack |
+| hold, func and shift, fast | met; release 1.2 at least +0.100 ns | WNS +0.075 ns | WNS +0.075 ns | WNS +0.137 ns | sign-off slack |
+| power on the workload, typical | release 1.2 at most 25.5 mW | 27.65 mW | 27.65 mW | 22.37 mW | sign-off power |
+| cell area, spare cells included | release 1.2 at most 965,000 um2 | 989,476 um2 | 989,871 um2 | 963,285 um2 | sign-off size |
+| placed cells without fill and spares | release 1.2 at most 38,500 | 40,069 | 40,119 | 37,332 | make cell-kinds |
+| hold buffers on scan-chain hops | release 1.2 at most 60 | 594 | 594 | 31 | make path-classes |
+| insertion delay, clk_s | 2.7 ns; release 1.2 at most 2.60 ns | 2.644 ns (slow) | 2.642 ns (slow) | **2.687 ns** (slow), target open | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns | 2.594 and 2.626 ns | 2.607 and 2.628 ns | make skew |
+| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns | 0.270 ns (clk_s, slow) | make skew |
+| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns | 0.402 ns (slow) | make skew |
+| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
+| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 | 3 and 2 | testbench, +test=workload |
+| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
+| coverage | 90% | lines 99.4%, branches 99.0% | lines 99.4%, branches 99.0% | lines 99.5%, branches 99.0% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | 26 of 30 and 20 of 20 | **23 of 30** and 20 of 20, open | sign-off mutants |
+| static IR drop per rail | 3% | 0.14% | 0.14% | 0.17% | sign-off ir |
+| DRC and LVS | clean | clean | clean | 0 markers, LVS clean | sign-off drc, lvs |
+| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
+| abstract | release 1.2 equal to 1.1's in pins and obstructions | | equal to 1.0's | equal to 1.1's | make compare-abstract |
+| spare cells | every row point within 350 um of each kind | | | 32 groups, 384 cells, 4,993 um2, farthest 326 um | make spare-report |
 
-Size: 26,981 cells at synthesis and 40,069 placed cells in release 1.0 (fill excluded; runs/closure.rst breaks
-the growth down by kind), 40,119 in release 1.1. Power on the workload at the typical corner: 27.65 mW in
-release 1.0, 27.65 mW in release 1.1. Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um.
-runs/worst_paths.rst gives the worst path of each path class in release 1.0.
+The 1.1 column's ECO goals (82 cells added, 32 removed, 181 nets rerouted) are in runs/eco_counters.rst.
+Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path
+class in release 1.0, and make path-classes those of the current layout.
 
 ## Status
 
-Both releases are signed off. `signoff run signoff/extrinsic_store.toml` gave **SIGNOFF PASS** on release 1.0
-(29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and `signoff run
-signoff/extrinsic_store_eco.toml` gave **SIGNOFF PASS** on release 1.1 (30 checks passed; rebuilt, levels, faults and record not applicable). Every own check passed on both
-layouts. The clean-clone `make signoff` and the release runs of both are recorded in runs/release.rst.
-signoff/pending holds no row. CI (`make test`) passes from a clean clone.
+Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Release 1.2 is not: the whole sign-off
+run with --record on its layout (commit 4859040) gave **SIGNOFF OPEN**, 28 checks passed and mutants open
+(tb/pending), with every release 1.2 goal met (power 22.37 mW, cell area 963,285 um2, setup +0.609 ns, hold
++0.137 ns). The testbench is locked, so the mutant miss cannot be answered with a better test in this release.
+Every own check passes on that layout but compare-arcs (two shift-mode arcs of rst_n 54.5 and 32.6 ps
+optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; signoff/pending lists both. The
+clean-clone `make signoff` and the release run are recorded in runs/release.rst. CI (`make test`) passes from a
+clean clone.
 
-The RTL is frozen at commit c1a284a, and rtl/ is held to it by the lock. The outline is frozen with it: die
-2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2), SRAMs in two columns
-facing channels A and B, keep-out 300 x 300 um at the northeast corner.
+The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
+SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer
+locked; an RTL change needs a reason from a report and keeps every testbench run passing.
 
 Open and known weak:
-- Four mutants survive in both releases (the bar allows four); doc/plan.rst, section Mutants, says why each
-  cannot be seen at the ports.
+- Mutants: release 1.2's clock gates change the text of the gated registers' blocks and so the draw. The
+  testbench, which is locked, catches 23 of the 30 drawn against the bar of 26 (20 of 20 in control logic).
+  tb/pending holds the row. doc/plan.rst, section Mutants, explains the seven survivors. One of them, an inverted
+  read-pointer bit of a decoder FIFO, is hidden by the pointer's clock gate.
+- make gating-equivalence holds the gated RTL to release 1.1's for 16 to 30 cycles from reset only, not by an
+  unbounded proof.
+- Downsizing was tried with recovery above 0.7 ns of slack and gave back setup at sign-off (+0.356 and +0.537
+  ns on long wires that the flow's extraction reads shorter); the flow keeps recovery above 1.0 ns, where it
+  changes little.
 - HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry for
   it is of scheme other, which the sign-off command takes on its reason and does not verify.
 - IR drop is judged with ideal supplies at the block's own TopMetal2 pins. The chip's share of the 3% limit is
@@ -86,20 +96,16 @@ Open and known weak:
   capture mode is timed. No test patterns exist, so fault coverage is not known.
 - The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself,
   and time the detector and decoder ports against clk_s (doc/integration.rst).
-- Hold at the fast corner has 0.075 ns in hand on scan chain hops between clock-tree leaves, which also carry
-  594 of the 1,312 hold buffers; stitching by leaf is not done (runs/worst_paths.rst).
-- clk_s insertion is 2.644 ns at slow against the 2.7 ns limit.
-- In release 1.1 the collision counters still clear one clk_s cycle after PHASE_ERROR and the answer counts, as
-  in release 1.0. The counters run's meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge
-  ties with a clk_s edge is accepted either way but was never hit (runs/eco_counters.rst).
+- The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's
+  meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge ties with a clk_s edge is
+  accepted either way but was never hit (runs/eco_counters.rst).
 - Each whole sign-off run takes about 35 minutes, most of it in the DRC deck's extra tables.
 
-runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures of both releases.
+runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures of every release.
 
 ## Hand-off views
 
-`make views` writes, in build/flow/views (release 1.0) or, with REVISION=1.1, in build/eco/flow/views, from the
-layout and the parasitics that sign-off extracted:
+`make views` writes, in build/flow/views, from the layout and the parasitics that sign-off extracted:
 
 | file | contents |
 |---|---|
@@ -112,8 +118,8 @@ layout and the parasitics that sign-off extracted:
 | extrinsic_store_crossings.rst | the crossing report |
 
 The views need sign-off's parasitics, so `make signoff` builds them after the sign-off run. doc/integration.rst
-says which file the chip uses for what, with clocks, resets, pins, power, the keep-out, density, antennas and
-scan.
+says which file the chip uses for what, and what the chip redoes for release 1.2 (its timing, with the new
+Liberty and SPEF).
 
 ## Use
 
@@ -122,21 +128,21 @@ The test command, which CI runs from a clean clone (`.ci/run`):
     make test
 
 It runs the reference model's self-check, holds the committed vectors in tests/cases to their generator, runs
-the sign-off command's function groups (lock, design, bench, coverage, mutants) on both releases, the flow from synthesis through
-global placement with its constraint, floorplan and equivalence checks, and the early sign-off run on the
-placed design. It ends with a line that counts passed and failed steps.
+the sign-off command's function groups (lock, design, bench, coverage, mutants), the flow from synthesis through
+global placement with its constraint, floorplan and equivalence checks, and the early sign-off run on the placed
+design. It ends with a line that counts passed and failed steps. The mutants step reports its open row and
+passes.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
 | `make views` | the hand-off views in build/flow/views (see Hand-off views); needs a sign-off run on the layout |
-| `make signoff` | for release 1.0 and then 1.1: the flow to GDS (the ECO stage for 1.1) and the abstract, the whole sign-off run, the other views, the own checks and the reports |
-| `make REVISION=1.1 eco` | release 1.1: builds release 1.0 where needed, synthesizes the patched copy and runs the ECO stage |
-| `make counters-on-1.0` | release 1.1's counters run on release 1.0's RTL: every changed case must fail there, the reset cases pass |
-| `make touched-paths`, `eco-checks` | slack into and out of the counter registers; release 1.1's abstract against 1.0's and its swept cells against the sign-off exceptions |
-| `make handoff-timing`, `compare-arcs`, `check-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back |
-| `make path-classes`, `port-paths`, `cell-kinds`, `metal-density` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS |
-| `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report |
+| `make signoff` | the flow to GDS and the abstract, the whole sign-off run, the other views, the own checks and the reports |
+| `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or the committed pin map |
+| `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
+| `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
+| `make gating-equivalence` | bounded model check of the clock-gated modules against release 1.1's RTL |
+| `make ECO=1 ECO_REGISTERS=... eco`, `touched-paths`, `eco-checks` | an ECO on the finished database with the patches in eco/, slack into and out of its registers, its abstract and swept cells |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
 
@@ -145,14 +151,14 @@ placed design. It ends with a line that counts passed and failed steps.
 ## What the project needs
 
 - `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off. Its configuration is
-  signoff/extrinsic_store.toml for release 1.0 and signoff/extrinsic_store_eco.toml for release 1.1. Both
-  include the locked limits signoff/extrinsic_store.limits.toml and the shared settings of
-  signoff/extrinsic_store.common.toml.
+  signoff/extrinsic_store.toml, with release 1.2's goals, which includes the locked limits
+  signoff/extrinsic_store.limits.toml and the settings of signoff/extrinsic_store.common.toml.
 - The synthesis, layout, simulation and equivalence tools named in tools/README.rst, with their versions and the
   step that each runs. Every command line that names them is in tools/.
 - OpenROAD and its sta (pictures, own timing checks and reports), Verilator (through the sign-off command),
   KLayout (GDS merge, metal density), Python 3, and the IHP SG13G2
   PDK in `$PDK_ROOT` with the platform files under `$FLOW_HOME/platforms/ihp-sg13g2`.
+- Yosys with yosys-smtbmc and the Yices solver, for `make gating-equivalence` only.
 - rumur, for `make model` only.
 
 ## Repository
@@ -160,8 +166,8 @@ placed design. It ends with a line that counts passed and failed steps.
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the self-checking testbench of release 1.0 (eleven runs) |
-| eco/ | release 1.1: the RTL and testbench patches (twelve runs with +test=counters) and its design file |
+| tb/ | the self-checking testbench (twelve runs) and its pending list |
+| eco/ | the RTL and testbench patches of a later ECO, when there is one (absent now) |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |
 | constraints/ | the SDC of modes func and shift |

@@ -1,3 +1,12 @@
+Release 1.2
+===========
+
+Release 1.2 is not signed off. The whole sign-off run with --record on its layout (built at commit 4859040)
+gave SIGNOFF OPEN: 28 checks passed, mutants open (23 of 30 caught against the bar of 26, tb/pending). The
+clean-clone ``make signoff`` and ``signoff run signoff/extrinsic_store.toml --release`` were not run: the
+session ended first. The release run would fail while tb/pending holds a row, since a release allows nothing
+open.
+
 Releases
 ========
 

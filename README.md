@@ -19,7 +19,7 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
-| 1.2 | see runs/release.rst | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
+| 1.2 (candidate, not signed off) | the commit that adds release 1.2 to runs/release.rst | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
 
 Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. The ECO stage
 (flow/extrinsic_store/eco.tcl with cone_edits.tcl) stays for later ECOs on release 1.2's database: `make ECO=1
@@ -65,12 +65,12 @@ class in release 1.0, and make path-classes those of the current layout.
 
 Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Release 1.2 is not: the whole sign-off
 run with --record on its layout (commit 4859040) gave **SIGNOFF OPEN**, 28 checks passed and mutants open
-(tb/pending), with every release 1.2 goal met (power 22.37 mW, cell area 963,285 um2, setup +0.609 ns, hold
+(tb/pending, the one list of open items), with every release 1.2 goal met (power 22.37 mW, cell area 963,285 um2, setup +0.609 ns, hold
 +0.137 ns). The testbench is locked, so the mutant miss cannot be answered with a better test in this release.
 Every own check passes on that layout but compare-arcs (two shift-mode arcs of rst_n 54.5 and 32.6 ps
-optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; signoff/pending lists both. The
-clean-clone `make signoff` and the release run are recorded in runs/release.rst. CI (`make test`) passes from a
-clean clone.
+optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; tb/pending lists both. The
+clean-clone `make signoff` and the `--release` run of release 1.2 were not run in this session: no time was
+left after the whole --record run (runs/release.rst). CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
 SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer

@@ -192,4 +192,4 @@ The whole run with --record on the layout of commit 4859040::
 Own checks on that run's parasitics: scan-sim, reset-sim, skew (clk_s insertion 2.687 ns at slow, shift skew
 between the trees 0.402 ns), utilization (59.3%), crossing-report and spare-report pass. path-classes counts 31
 hold buffers on scan-chain hops (worst hop +0.138 ns). compare-arcs fails on two shift arcs of rst_n (54.5 and
-32.6 ps optimistic), which tb/pending lists with the clk_s insertion target.
+32.6 ps optimistic), which runs/open_items.rst lists with the clk_s insertion target.

@@ -68,7 +68,7 @@ run with --record on its layout (commit 4859040) gave **SIGNOFF OPEN**, 28 check
 (tb/pending, the one list of open items), with every release 1.2 goal met (power 22.37 mW, cell area 963,285 um2, setup +0.609 ns, hold
 +0.137 ns). The testbench is locked, so the mutant miss cannot be answered with a better test in this release.
 Every own check passes on that layout but compare-arcs (two shift-mode arcs of rst_n 54.5 and 32.6 ps
-optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; tb/pending lists both. The
+optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; runs/open_items.rst lists both. The
 clean-clone `make signoff` and the `--release` run of release 1.2 were not run in this session: no time was
 left after the whole --record run (runs/release.rst). CI (`make test`) passes from a clean clone.
 

@@ -183,6 +183,27 @@ proc hang_sram_clock {inst} {
     [$best getName] $best_cost $::sram_clock_lead]
 }
 
+# A clock mux drives its tree's root buffer alone. Placed by its pins before the tree existed, the core mux stood
+# 230 um from that buffer and 500 um off the line from the clk_s port, and its weak output paid for the wire
+# (0.34 ns at slow on the latest clk_s path). Beside the root buffer, the mux drives a stub, and the port's strong
+# buffer the long wire.
+proc clock_mux_to_root {pattern} {
+  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
+  if {$mux eq ""} {
+    error "no instance matches $pattern"
+  }
+  set loads [loads_of [[$mux findITerm X] getNet]]
+  if {[llength $loads] != 1} {
+    error "[$mux getName] drives [llength $loads] pins, not its root buffer alone"
+  }
+  set root [[lindex $loads 0] getInst]
+  lassign [$mux getLocation] old_x old_y
+  lassign [$root getLocation] x y
+  $mux setLocation $x $y
+  puts [format "clock: %s from %.1f %.1f to its root buffer %s at %.1f %.1f" [$mux getName] [microns $old_x] \
+    [microns $old_y] [$root getName] [microns $x] [microns $y]]
+}
+
 load_stage 3_placed
 read_constraints func
 set_routing_layers -signal $lowest_signal_layer-$highest_signal_layer
@@ -215,6 +236,9 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_tree_skew -apply_ndr none \
   -buf_list $clock_buffers
 set ::clock_tree_built 1
+clock_mux_to_root $core_clock_mux
+clock_mux_to_root $bus_clock_mux
+detailed_placement
 read_modes
 estimate_parasitics -placement
 

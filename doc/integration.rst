@@ -137,7 +137,7 @@ pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liber
 clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
 delay.
 
-.. list-table:: Insertion delay in ns, release 1.2. Latest arrival at a flip-flop, latch or SRAM clock pin without
+.. list-table:: Insertion delay in ns, release 1.2 (layout built at commit b32d235). Latest arrival at a flip-flop, latch or SRAM clock pin without
    on-chip variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off,
    clocks check). The Liberty views hold the tree from each clock pin as min_clock_tree_path and
    max_clock_tree_path. The HCLK tree is about 0.35 ns deeper than in releases 1.0 and 1.1, since the AHB
@@ -150,45 +150,45 @@ delay.
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.687
-     - 1.705
-     - 1.151
+     - 2.471
+     - 1.565
+     - 1.056
    * - clk_s, mean arrival at the port registers
-     - 2.561
-     - 1.613
-     - 1.076
+     - 2.356
+     - 1.488
+     - 0.996
    * - clk_det, latest arrival from the clk_s pin
-     - 2.607
-     - 1.672
-     - 1.129
+     - 2.426
+     - 1.560
+     - 1.057
    * - clk_det, mean arrival at the port registers
-     - 2.557
-     - 1.631
-     - 1.097
+     - 2.369
+     - 1.514
+     - 1.022
    * - clk_dec, latest arrival from the clk_s pin
-     - 2.628
-     - 1.664
-     - 1.112
+     - 2.405
+     - 1.524
+     - 1.019
    * - clk_dec, mean arrival at the port registers
-     - 2.559
-     - 1.620
-     - 1.084
+     - 2.344
+     - 1.486
+     - 0.996
    * - HCLK, latest arrival
-     - 1.256
-     - 0.791
-     - 0.529
+     - 1.254
+     - 0.789
+     - 0.528
    * - HCLK, mean arrival at the port registers
-     - 1.239
-     - 0.782
-     - 0.521
+     - 1.238
+     - 0.781
+     - 0.520
    * - scan_clk in shift, latest arrival
-     - 2.684
-     - 1.709
-     - 1.161
+     - 2.488
+     - 1.582
+     - 1.077
    * - scan_clk in shift, mean arrival at the port registers
-     - 2.553
-     - 1.615
-     - 1.085
+     - 2.374
+     - 1.506
+     - 1.017
 
 Resets
 ======

@@ -896,7 +896,12 @@ supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplie
 Clock root
 ----------
 
-The clock pins stand in the middle of the south edge, with the two root muxes beside them. The plan put the
+The clock pins stand in the middle of the south edge. Each root mux (clk_s or scan_clk into the core tree, HCLK
+or scan_clk into the HCLK tree) drives only its tree's root buffer, and the flow moves it beside that buffer once
+the tree is built. The ports' buffers then drive the long wires from the south edge, and the mux, whose output
+is weak, drives a stub. Placed by its pins before the tree, the core mux stood 230 um from its root buffer and
+500 um off the line from the clk_s port, and release 1.2's first layout had 2.687 ns of clk_s insertion at slow
+against 2.471 ns with the move (runs/power_recovery.rst). The plan put the
 clk_det gate in the detector region and the clk_dec gate in the decoder region. The flow places each divider
 gate at the centre of its own sinks instead, as it would a tree buffer, because the divided trees then need
 no extra levels to match clk_s: the clk_det gate at (741, 737) and the clk_dec gate at (1,332, 741) after
@@ -1277,17 +1282,34 @@ twenty drawn in control logic. The four survivors are explained, not tested away
 
 The clock gates of release 1.2 change the text of the gated registers' blocks, and so the draw. Of its thirty
 mutants the testbench catches 23, against the bar of 26, with twenty of twenty in control logic. The testbench is
-locked, so the miss stands in tb/pending. Besides three of the four above (the scan_mode select was not drawn
-again), three mutants survive:
+locked, so a second bench of the same top, tb/extrinsic_store_directed_tb.sv (+test=collisions), was written from
+this specification. It runs two codewords at N = 8,192 with fifteen iterations and lines the four streams up so
+that a detector read, a decoder read, a detector write and a decoder write meet in one even bank at every
+decoder edge, three collision cycles in sixteen. Every out-beat and answer is checked, every collision counter
+must rise to 0xFFFF and stay there, and a CLEAR and an rst_n in mid-traffic must restart the counts. It catches
+two more mutants, 25 of 30 in all. A release counts the locked testbench alone, so the release bar stays at 23
+of 26 and the miss stays in tb/pending. Five mutants survive both benches, and none of them changes what the
+ports can show under this specification:
 
+* The lost reset of decoder_done_seen in half_iteration_control. The flag is refreshed at the first clk_dec
+  edge after reset, and nothing reads it before a codeword can enter, eight clk_s edges after rst_n rises.
+* The scan_mode select of the release stage's clear in reset_synchronizer stuck at 0. It differs only while
+  scan_mode is 1, when the stage's output is bypassed, and scan_mode is static in operation. The scan shift
+  simulation covers the stage in the netlist.
 * A read-pointer bit of a bank's decoder FIFO inverted at the register's output. The pointer's gate opens only
   on a push or a write grant, and with at most one entry waiting the next push loads the correct value again
-  before the entry is read. The same mutant on release 1.1's RTL fails 6 of 24 runs, so the gate weakens what
-  the runs see of this pointer.
-* committed_iterations never reset. The two-state bench starts every register at 0, its reset value, and
-  commits before it reads the register.
-* The collision counters' saturation compare stuck at 1. A counter would have to count 65,535 collisions, which
-  no run of the bench reaches.
+  before the entry is read. Decoder pushes to one bank come at least sixteen clk_s cycles apart, since the bank
+  of a decoder lane follows from the group index modulo 8, and a write waits at most about four cycles.
+* A write-pointer bit stuck at 0 in a bank's detector entry select. The extra write into entry 0 matters only
+  while entry 0 still waits, which needs four staged detector writes in one bank against one push every sixteen
+  cycles.
+* committed_iterations never reset. It acts only while COMMITTED is 1, COMMITTED is set only by the COMMIT
+  write that also loads the register, and HRESETn clears COMMITTED. ITERATIONS reads back the parameter
+  register, not the committed copy.
+
+Release 1.1's explanation of the staging entry's gate enable stuck at 1 (that a write never waits more than
+two cycles) does not hold: the directed bench makes a detector write wait two cycles behind a detector and a
+decoder read in every even bank, and the stuck enable then corrupts the entry.
 
 Reference model
 ---------------

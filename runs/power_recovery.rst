@@ -2,7 +2,7 @@ Power and area recovery, release 1.2
 ====================================
 
 Release 1.2 is a new base layout with the function of release 1.1. Its figures come from the whole sign-off run
-with --record on the layout built at commit 4859040, and its own checks from that run's parasitics. Power is
+with --record on the layout built at commit b32d235, and its own checks from that run's parasitics. Power is
 measured as in release 1.1: the workload run, the same window and the same [power] settings, at typical. The
 breakdown is ``make power-breakdown`` on each release's sign-off run (runs/power_breakdown.rst for release 1.1).
 
@@ -14,20 +14,20 @@ Result
    ===========================  ================  ================  ======
    kind                         release 1.1 (mW)  release 1.2 (mW)  change
    ===========================  ================  ================  ======
-   flip-flops                             13.410             9.440  -3.970
-   clock tree buffers                      5.267             3.970  -1.297
+   flip-flops                             13.410             9.441  -3.969
+   clock tree buffers                      5.267             3.946  -1.321
    SRAMs                                   3.835             3.834  -0.001
-   placement repair buffers                2.745             2.760  +0.015
-   logic from synthesis                    1.160             1.174  +0.014
-   setup repair cells                      0.407             0.298  -0.109
+   placement repair buffers                2.745             2.796  +0.051
+   logic from synthesis                    1.160             1.152  -0.008
+   setup repair cells                      0.407             0.234  -0.173
    clock gates                             0.262             0.370  +0.108
-   electrical repair buffers               0.256             0.252  -0.003
-   port buffers                            0.175             0.184  +0.009
-   hold buffers                            0.130             0.088  -0.042
-   tie cells                               0.000             0.000  -0.000
-   scan_en and scan_mode trees             0.001             0.000  -0.000
+   electrical repair buffers               0.256             0.251  -0.005
+   port buffers                            0.175             0.176  +0.001
+   hold buffers                            0.130             0.089  -0.041
+   tie cells                               0.000             0.000  +0.000
+   scan_en and scan_mode trees             0.001             0.000  -0.001
    spare cells                             0.000             0.000  +0.000
-   total                                  27.653            22.372  -5.281
+   total                                  27.653            22.289  -5.364
    ===========================  ================  ================  ======
 
 .. list-table:: Flip-flop power by unit (mW)
@@ -38,7 +38,7 @@ Result
      - release 1.2
    * - bank tiles
      - 7.786
-     - 6.215
+     - 6.214
    * - half_iteration_control
      - 1.881
      - 0.344
@@ -47,13 +47,13 @@ Result
      - 0.179
    * - decoder port and reorder buffer
      - 1.505
-     - 1.489
+     - 1.483
    * - detector port and reorder buffer
      - 1.001
-     - 1.013
+     - 1.018
    * - clocks and resets
      - 0.188
-     - 0.200
+     - 0.203
 
 Free-running flip-flops fell from 934 to 180 on clk_s and from 381 to 26 on HCLK. Those clocked while their
 data holds fell from 842 (3.84 mW) to 104 (0.50 mW) on clk_s and from 378 (1.05 mW) to 23 (0.07 mW) on HCLK. The
@@ -63,7 +63,7 @@ slot, pending and answer gates 0.001 to 0.002, status 0.145, AHB shadow 0.251, t
 
 Most of the cut is in the clock. The 50 new clock gates stop the clock of 1,100 flip-flops that held their data
 (flip-flops -3.97 mW), and the tree's leaves behind a closed gate stop with them (clock tree buffers
--1.30 mW). The gates themselves add 0.11 mW. The other kinds moved by less than 0.11 mW each.
+-1.32 mW). The gates themselves add 0.11 mW. The other kinds moved by less than 0.11 mW each.
 
 .. list-table:: Cells and area by kind (make cell-kinds; release 1.1 on its ECO layout)
    :header-rows: 1
@@ -75,9 +75,9 @@ Most of the cut is in the clock. The 50 new clock gates stop the clock of 1,100 
      - release 1.2 area (um2)
    * - from synthesis (flip-flops, gates, logic)
      - 24,833
-     - 23,926
+     - 23,977
      - 836,471
-     - 829,977
+     - 830,366
    * - tie cells
      - 1,658
      - 243
@@ -85,9 +85,9 @@ Most of the cut is in the clock. The 50 new clock gates stop the clock of 1,100 
      - 1,764
    * - hold buffers
      - 1,312
-     - 908
+     - 831
      - 13,113
-     - 9,032
+     - 8,620
    * - clock tree buffers (with the SRAM clock buffers)
      - 2,061
      - 2,150
@@ -100,14 +100,14 @@ Most of the cut is in the clock. The 50 new clock gates stop the clock of 1,100 
      - 13,828
    * - placement, electrical and setup repair
      - 8,069
-     - 7,997
+     - 8,016
      - 56,575
-     - 56,646
+     - 56,007
    * - port buffers, lock-up latch, delay cells, antenna diodes, ECO cells
      - 598
-     - 512
+     - 502
      - 5,327
-     - 4,545
+     - 4,168
    * - spare cells (counted apart)
      -
      - 384
@@ -115,9 +115,9 @@ Most of the cut is in the clock. The 50 new clock gates stop the clock of 1,100 
      - 4,993
    * - all without fill and SRAMs
      - 40,119
-     - 37,332 and 384 spares
+     - 37,315 and 384 spares
      - 989,871
-     - 963,286
+     - 962,245
 
 Changes
 -------
@@ -159,6 +159,10 @@ Changes
      - hold at sign-off from +0.0986 to +0.141 ns with 190 buffers; at 0.125 and 0.13 ns for all ends it cost
        690 to 780 buffers
      - yes
+   * - clock muxes moved beside their trees' root buffers once the tree is built
+     - clk_s insertion at slow on sign-off's parasitics 2.687 to 2.471 ns, setup +0.609 to +0.675 ns, power
+       -0.08 mW, 1,040 um2 less, on otherwise the same flow
+     - yes
    * - shift balancing of the two trees from whichever root is early, longest delay cells first
      - skew between the HCLK and core trees in shift from 0.892 (own check failed) to 0.402 ns
      - yes
@@ -172,24 +176,37 @@ What failed on the way
 - Restitching after the tree hung a lock-up latch on a leaf that already drove eight clock pins. Sign-off failed
   electrical on it (fanout 9); the latch now takes a sibling leaf.
 - A first run of the gated RTL, before the review's fixes, met every target but setup (+0.356 ns).
+- clk_s insertion stayed above the target of 2.60 ns through five attempts on the tree itself: a non-default
+  rule on the upper levels (no change), a buf_16 root (+0.15 ns), a leaf slew of 0.15 ns (+0.25 ns), a skew
+  bound of 0.2 ns (-0.03 ns at the flow's estimate for 0.3 ns of setup) and the SRAM clock buffers (-0.044 ns,
+  kept). The layout of commit 4859040 came out at 2.687 ns. Tracing its latest clock path showed 0.34 ns in the
+  core mux, which drove a 230 um wire to the root buffer from a place 500 um off the line from the port. Moving
+  the muxes beside their root buffers gave 2.471 ns.
+- On the layout of commit 4859040, compare-arcs failed on the shift views' setup of rst_n against scan_clk,
+  54.5 ps (slow) and 32.6 ps (typical) optimistic against flat timing, on a path through about 40 buffers of
+  the rst_n net and the core reset tree with 9.4 ns of slack. On the layout of commit b32d235 every arc is
+  within bounds (6.6 ps at most optimistic). The cause of the earlier deviation was not found.
 
 Sign-off
 --------
 
-The whole run with --record on the layout of commit 4859040::
+The whole run with --record on the layout of commit b32d235::
 
     PASS  slack        39 of 39 items passed
     PASS  electrical   19 of 19 items passed
-    PASS  drc          3 of 3 items passed, 1974 s
+    PASS  drc          3 of 3 items passed, 1838 s
     PASS  lvs          10 of 10 items passed
     OPEN  mutants      1 of 2 items passed
             fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
     PASS  goals        8 of 8 items passed
-    figures: ... cell_area_um2=9.6328e+05 power_mw=22.372 setup_slack_ns=0.60872 hold_slack_ns=0.13728 ...
+    figures: ... cell_area_um2=9.6225e+05 power_mw=22.289 setup_slack_ns=0.67541 hold_slack_ns=0.13873 ...
     SIGNOFF OPEN extrinsic_store (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
     levels, faults, record
 
-Own checks on that run's parasitics: scan-sim, reset-sim, skew (clk_s insertion 2.687 ns at slow, shift skew
-between the trees 0.402 ns), utilization (59.3%), crossing-report and spare-report pass. path-classes counts 31
-hold buffers on scan-chain hops (worst hop +0.138 ns). compare-arcs fails on two shift arcs of rst_n (54.5 and
-32.6 ps optimistic), which runs/open_items.rst lists with the clk_s insertion target.
+That run's configuration had no directed bench yet. With it (runs/release.rst), 25 of 30 mutants are caught.
+
+Own checks on that run's parasitics pass: scan-sim (8 chains of 1,370 or 1,371 flip-flops), reset-sim, skew
+(clk_s insertion 2.471 ns at slow, skew between the HCLK and core trees in shift 0.217 ns), utilization (59.3%),
+crossing-report and spare-report (every row point within 327.8 um of each spare kind). compare-arcs passes.
+path-classes counts 33 hold buffers on scan-chain hops (worst hop +0.143 ns at fast), cell-kinds 37,315 cells
+without fill, SRAMs and spares.

@@ -170,3 +170,30 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 963,285
      - power_recovery.rst, power_breakdown.rst
+   * - release 1.2 trial: clock muxes beside their root buffers
+     - b32d235
+     - GDS, sign-off slack, make skew and compare-arcs on its parasitics
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - not run
+     - 962,245
+     - power_recovery.rst
+   * - release 1.2, whole sign-off run with --record
+     - b32d235
+     - sign-off, SIGNOFF OPEN (mutants 23 of 30, without the directed bench); goals met; every own check passes
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - power_recovery.rst
+   * - directed bench (bench, coverage and mutants only)
+     - 93a1a42
+     - sign-off --only bench,coverage,mutants: mutants 25 of 30, coverage lines 99.5%, branches 99.0%
+     -
+     -
+     -
+     -
+     -
+     - doc/plan.rst, Mutants

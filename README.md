@@ -32,30 +32,30 @@ by query. runs/eco_counters.rst records the ECO of release 1.1.
 Figures of release 1.0 come from the whole sign-off run with --record on the layout of commit 7f272c8
 (runs/closure.rst), those of release 1.1 from the whole run with --record on its ECO layout, built at commit
 84f04b3 (runs/eco_counters.rst), and those of release 1.2 from the whole run with --record on its layout, built
-at commit 4859040 (runs/power_recovery.rst). Own checks ran on each layout's sign-off parasitics.
+at commit b32d235 (runs/power_recovery.rst). Own checks ran on each layout's sign-off parasitics.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|---|
-| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; release 1.2 at least +0.50 ns in func | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns shift | WNS +0.609 ns func, +9.427 ns shift | sign-off slack |
-| hold, func and shift, fast | met; release 1.2 at least +0.100 ns | WNS +0.075 ns | WNS +0.075 ns | WNS +0.137 ns | sign-off slack |
-| power on the workload, typical | release 1.2 at most 25.5 mW | 27.65 mW | 27.65 mW | 22.37 mW | sign-off power |
-| cell area, spare cells included | release 1.2 at most 965,000 um2 | 989,476 um2 | 989,871 um2 | 963,285 um2 | sign-off size |
-| placed cells without fill and spares | release 1.2 at most 38,500 | 40,069 | 40,119 | 37,332 | make cell-kinds |
-| hold buffers on scan-chain hops | release 1.2 at most 60 | 594 | 594 | 31 | make path-classes |
-| insertion delay, clk_s | 2.7 ns; release 1.2 at most 2.60 ns | 2.644 ns (slow) | 2.642 ns (slow) | **2.687 ns** (slow), target open | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns | 2.594 and 2.626 ns | 2.607 and 2.628 ns | make skew |
-| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns | 0.270 ns (clk_s, slow) | make skew |
-| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns | 0.402 ns (slow) | make skew |
+| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; release 1.2 at least +0.50 ns in func | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns shift | WNS +0.675 ns func, +10.97 ns shift | sign-off slack |
+| hold, func and shift, fast | met; release 1.2 at least +0.100 ns | WNS +0.075 ns | WNS +0.075 ns | WNS +0.139 ns | sign-off slack |
+| power on the workload, typical | release 1.2 at most 25.5 mW | 27.65 mW | 27.65 mW | 22.29 mW | sign-off power |
+| cell area, spare cells included | release 1.2 at most 965,000 um2 | 989,476 um2 | 989,871 um2 | 962,245 um2 | sign-off size |
+| placed cells without fill and spares | release 1.2 at most 38,500 | 40,069 | 40,119 | 37,315 | make cell-kinds |
+| hold buffers on scan-chain hops | release 1.2 at most 60 | 594 | 594 | 33 | make path-classes |
+| insertion delay, clk_s | 2.7 ns; release 1.2 at most 2.60 ns | 2.644 ns (slow) | 2.642 ns (slow) | 2.471 ns (slow) | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns | 2.594 and 2.626 ns | 2.426 and 2.405 ns | make skew |
+| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns | 0.252 ns (clk_s, slow) | make skew |
+| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns | 0.217 ns (slow) | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
 | uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 | 3 and 2 | testbench, +test=workload |
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
 | coverage | 90% | lines 99.4%, branches 99.0% | lines 99.4%, branches 99.0% | lines 99.5%, branches 99.0% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | 26 of 30 and 20 of 20 | **23 of 30** and 20 of 20, open | sign-off mutants |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | 26 of 30 and 20 of 20 | **25 of 30** with the directed bench, 23 with the testbench alone; 20 of 20; open | sign-off mutants |
 | static IR drop per rail | 3% | 0.14% | 0.14% | 0.17% | sign-off ir |
 | DRC and LVS | clean | clean | clean | 0 markers, LVS clean | sign-off drc, lvs |
 | die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
 | abstract | release 1.2 equal to 1.1's in pins and obstructions | | equal to 1.0's | equal to 1.1's | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | | | 32 groups, 384 cells, 4,993 um2, farthest 326 um | make spare-report |
+| spare cells | every row point within 350 um of each kind | | | 32 groups, 384 cells, 4,993 um2, farthest 328 um | make spare-report |
 
 The 1.1 column's ECO goals (82 cells added, 32 removed, 181 nets rerouted) are in runs/eco_counters.rst.
 Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path
@@ -64,13 +64,13 @@ class in release 1.0, and make path-classes those of the current layout.
 ## Status
 
 Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Release 1.2 is not: the whole sign-off
-run with --record on its layout (commit 4859040) gave **SIGNOFF OPEN**, 28 checks passed and mutants open
-(tb/pending, the one list of open items), with every release 1.2 goal met (power 22.37 mW, cell area 963,285 um2, setup +0.609 ns, hold
-+0.137 ns). The testbench is locked, so the mutant miss cannot be answered with a better test in this release.
-Every own check passes on that layout but compare-arcs (two shift-mode arcs of rst_n 54.5 and 32.6 ps
-optimistic), and the clk_s insertion target of 2.60 ns is missed at 2.687 ns; runs/open_items.rst lists both. The
-clean-clone `make signoff` and the `--release` run of release 1.2 were not run in this session: no time was
-left after the whole --record run (runs/release.rst). CI (`make test`) passes from a clean clone.
+run with --record on its layout (built at commit b32d235) gave **SIGNOFF OPEN**, 28 checks passed and mutants
+open (tb/pending), with every release 1.2 goal met (power 22.29 mW, cell area 962,245 um2, setup +0.675 ns, hold
++0.139 ns). Every own check passes on that layout, and every target of release 1.2 but the mutants is met. The
+testbench is locked, so the survivors were answered with a second bench written from the specification
+(tb/extrinsic_store_directed_tb.sv), which raises the count to 25 of 30. A release counts the locked testbench
+alone (23 of 30), so `signoff run ... --release` cannot pass in this release. runs/release.rst records the
+clean-clone `make signoff` and the `--release` run. CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
 SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer
@@ -78,9 +78,10 @@ locked; an RTL change needs a reason from a report and keeps every testbench run
 
 Open and known weak:
 - Mutants: release 1.2's clock gates change the text of the gated registers' blocks and so the draw. The
-  testbench, which is locked, catches 23 of the 30 drawn against the bar of 26 (20 of 20 in control logic).
-  tb/pending holds the row. doc/plan.rst, section Mutants, explains the seven survivors. One of them, an inverted
-  read-pointer bit of a decoder FIFO, is hidden by the pointer's clock gate.
+  testbench, which is locked, catches 23 of the 30 drawn against the bar of 26 (20 of 20 in control logic), and
+  the directed bench two more. tb/pending holds the row. doc/plan.rst, section Mutants, explains the five
+  survivors, none of which the ports show under the specification. One of them, an inverted read-pointer bit of a
+  decoder FIFO, is hidden by the pointer's clock gate.
 - make gating-equivalence holds the gated RTL to release 1.1's for 16 to 30 cycles from reset only, not by an
   unbounded proof.
 - Downsizing was tried with recovery above 0.7 ns of slack and gave back setup at sign-off (+0.356 and +0.537
@@ -166,7 +167,7 @@ passes.
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the self-checking testbench (twelve runs) and its pending list |
+| tb/ | the self-checking testbench (twelve runs, locked), the directed bench of the collision counters and its pending list |
 | eco/ | the RTL and testbench patches of a later ECO, when there is one (absent now) |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |

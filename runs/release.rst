@@ -1,11 +1,46 @@
 Release 1.2
 ===========
 
-Release 1.2 is not signed off. The whole sign-off run with --record on its layout (built at commit 4859040)
-gave SIGNOFF OPEN: 28 checks passed, mutants open (23 of 30 caught against the bar of 26, tb/pending). The
-clean-clone ``make signoff`` and ``signoff run signoff/extrinsic_store.toml --release`` were not run: the
-session ended first. The release run would fail while tb/pending holds a row, since a release allows nothing
-open.
+Release 1.2 is not signed off. Its layout is the one built at commit b32d235, and the whole sign-off run with
+--record on it gave SIGNOFF OPEN, mutants open (power_recovery.rst).
+
+From a clean clone of commit 813ee50 with build/ an empty link, ``make signoff`` rebuilt the flow from synthesis
+to GDS, with a final DEF byte for byte that of the recorded run, ran the whole sign-off, built the views and ran
+every own check and report. It took 43 minutes and ended with exit 0, since an open verdict exits 0::
+
+    OPEN  mutants      1 of 2 items passed, 255 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: all: 76.7% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 1893 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt,
+    levels, faults
+    check-abstract: PASS (build/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset
+    skew: PASS, 36 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    spare-report: PASS, 32 groups of 9 cells, every row point within 327.8 um of each kind (limit 350 um)
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    compare-abstract: PASS, the pin map of build/flow/views/extrinsic_store.lef equals doc/pin_map.rst
+
+``signoff run signoff/extrinsic_store.toml --release`` on the same clone then failed on the mutants alone, as it
+must: a release counts the locked testbench without the directed bench, and allows nothing open::
+
+    FAIL  mutants      1 of 2 items passed, 260 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 570 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=9.6225e+05 power_mw=22.289 setup_slack_ns=0.67541 hold_slack_ns=0.13873 ...
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt,
+    levels, faults
+
+Every other check of the release passed, the record included. The release run leaves out the DRC deck's extra
+rules, and the whole runs on the same layout ran them and passed.
 
 Releases
 ========

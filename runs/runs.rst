@@ -197,3 +197,12 @@ where the run was stopped before its report (marked flow). Area is the standard-
      -
      -
      - doc/plan.rst, Mutants
+   * - release 1.2, clean-clone make signoff and --release
+     - 813ee50
+     - make signoff: SIGNOFF OPEN (mutants 25 of 30), every own check passes; --release: SIGNOFF FAIL (mutants 23 of 30 with the testbench alone)
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - release.rst

@@ -19,7 +19,7 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
-| 1.2 (candidate, not signed off) | the commit that adds release 1.2 to runs/release.rst | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
+| 1.2 (candidate, not signed off: mutants) | 813ee50 (layout built at b32d235) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
 
 Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. The ECO stage
 (flow/extrinsic_store/eco.tcl with cone_edits.tcl) stays for later ECOs on release 1.2's database: `make ECO=1
@@ -69,8 +69,10 @@ open (tb/pending), with every release 1.2 goal met (power 22.29 mW, cell area 96
 +0.139 ns). Every own check passes on that layout, and every target of release 1.2 but the mutants is met. The
 testbench is locked, so the survivors were answered with a second bench written from the specification
 (tb/extrinsic_store_directed_tb.sv), which raises the count to 25 of 30. A release counts the locked testbench
-alone (23 of 30), so `signoff run ... --release` cannot pass in this release. runs/release.rst records the
-clean-clone `make signoff` and the `--release` run. CI (`make test`) passes from a clean clone.
+alone (23 of 30), so `signoff run ... --release` cannot pass in this release. From a clean clone of commit
+813ee50, `make signoff` rebuilt the same layout and ended SIGNOFF OPEN (mutants) with every own check passing,
+and the `--release` run then gave SIGNOFF FAIL on the mutants alone, 29 checks passing (runs/release.rst). CI
+(`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
 SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer

@@ -54,6 +54,13 @@ define run_equivalence
 	cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
 
+# proof of one clock-gated module against its ungated RTL, from a reset held for one cycle; the module, its
+# clock, resets and held inputs come from scripts/gating_equivalence.py
+GATING_THREADS ?= 4
+GATING_WALL_SECONDS ?= 900
+GATING_PROOF = $(PYTHON) tools/gating_proof.py --synthesis $(SYNTHESIS) --equivalence $(EQUIVALENCE) \
+  $(foreach library,$(SLOW_LIBS),--lib $(library)) --threads $(GATING_THREADS) --wall $(GATING_WALL_SECONDS)
+
 # four-state simulation of the top module $(1) from the files $(2) with the plusargs $(3), logged in $(4); the kit's
 # cell models run without their specify blocks. Only exit 0 with the bench's line "$(5): PASS" passes, and that
 # summary line alone is shown unless the run fails.

@@ -154,12 +154,16 @@ EQUIVALENCE_STAGE ?= 3_placed
 equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(call run_equivalence,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(FLOW_DIR)/equivalence/$(EQUIVALENCE_STAGE))
 
-# bounded equivalence of the clock-gated registers against the ungated RTL of release 1.1, as folded into rtl/
+# unbounded equivalence of the clock-gated modules with the ungated RTL of release 1.1; GATING_DROP=GATE:TERM
+# checks a copy of the gate's module whose enable lacks that term instead, which must fail
 GATING_BASE ?= b44e2fa
 GATING_RTL ?= rtl
+GATING_OUT ?= $(BASE_BUILD)/gating_equivalence
+GATING_DROP ?=
 .PHONY: gating-equivalence
 gating-equivalence:
-	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(BASE_BUILD)/gating_equivalence
+	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(GATING_OUT) \
+	  --prover '$(GATING_PROOF)' $(if $(GATING_DROP),--drop $(GATING_DROP))
 
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
 CHECKS_DIR := $(BUILD)/checks

@@ -191,44 +191,49 @@ state, so the invariant holds again only after rst_n, which every functional sta
      - None. The enable duties are in runs/power_recovery.rst.
      - power breakdown of the workload run
 
-make gating-equivalence compares the gated RTL of bank_tile, half_iteration_control and ahb_registers with the
-ungated RTL of release 1.1 (commit b44e2fa) by a bounded model check with the open solver. Both versions of a
-module see the same inputs, scan_en is held at 0, and every output is compared at every step. For bank_tile the
-SRAM macro is cut: its enables, address and write data are compared while they matter, and its read word is a
-free value shared by both versions. The clock gate model is a latch that is transparent while the clock is low,
-with GCLK the AND of the clock and the latch. Each clock cycle is two solver steps. Every reset is asserted in
-the first step and is free after it, and registers without a reset start at 0 in both versions. The block's
-own assertions (FIFO overflow and read overrun) are taken as assumptions on the inputs. The depths are those
-that finish in about 20 minutes; a run that does not finish counts as a failure.
+make gating-equivalence proves the gated RTL of bank_tile, half_iteration_control and ahb_registers equal to
+the ungated RTL of release 1.1 (commit b44e2fa) with no bound. The equivalence checker compares the two versions
+of a module as sequential designs from a reset, without pairing their registers one to one. Both versions see
+the same inputs, every reset is asserted in the first cycle and is free after it, scan_en is held at 0, and
+registers without a reset start equal in both. Every output is compared in every later cycle. For bank_tile the
+SRAM macro is a box whose pins are compared in every cycle and whose read word is a free value shared by both
+versions. The block's own assertions are not taken as assumptions, so the result holds for every input
+sequence. The checker finds the invariant of the engine parameters in half_iteration_control by itself.
+
+The proof takes what a reset's release does at a clock edge as settled. Without that, every module fails on a
+trace in which a reset is released at the edge itself, because the gates in front of reset registers are also
+open during reset (finding G4). The reset synchronizers release after the edge, and the recovery and removal
+checks of sign-off cover it. A proof by register correspondence, with each gate's enable as its registers'
+load condition, was tried first and ended undecided on all three modules, on the reset terms of the enables
+and on the engine-parameter invariant, so it is not used.
+
+GATING_DROP=GATE:TERM checks a copy of the gate's module in which that term is removed from the enable, and
+the check must then fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 36
+   :widths: 40 14 46
 
    * - module and RTL
-     - cycles
      - result
      - note
    * - bank_tile, as released
-     - 20
-     - PASS
-     -
+     - PASS, 0.7 s
+     - no bound
    * - half_iteration_control, as released
-     - 16
-     - PASS
-     - a codeword enters and swaps within 10 cycles
+     - PASS, 4.0 s
+     - no bound
    * - ahb_registers, as released
-     - 30
-     - PASS
-     -
+     - PASS, 0.9 s
+     - no bound
    * - bank_tile, u_collision_gate without collision_clear
-     - 12
-     - FAIL at cycle 3
-     - a clear in a cycle without a collision leaves the count at 1
+     - FAIL, 1.4 s
+     - collision_count[0] differs
    * - half_iteration_control, u_slot_gate without codeword_enters
-     - 10
-     - FAIL at cycle 4
-     - detector_groups keeps 0 after a codeword with 1,024 groups enters
+     - FAIL, 1.0 s
+     - detector_groups[10] differs
+   * - ahb_registers, u_check_gate without check_busy
+     - FAIL, 16.1 s
+     - snapshot_acknowledge differs
 
-The check is bounded, so a difference that needs more cycles than these to show is not excluded by it. The
-testbench's twelve runs pass on the gated RTL.
+The twelve runs of the testbench pass on the gated RTL.

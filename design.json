@@ -29,7 +29,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -64,10 +64,10 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
-      "+test=ahb",
       "+test=small",
-      "+test=priority",
-      "+test=counters"
+      "+test=priority +then=ahb",
+      "+test=counters",
+      "+test=collisions"
     ]
   },
   "spec": "doc/plan.rst",

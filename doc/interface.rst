@@ -633,6 +633,11 @@ specification.
        as a normal transfer. A write has two wait states in all and a read three.
    * - both resets
      - both sets of outcomes
+   * - scan_mode changes
+     - Only while rst_n and HRESETn are both low. In test mode both resets act directly on the flip-flops
+       and the store runs on scan_clk, so its state is undefined when test mode ends. Once both resets have
+       risen after scan_mode fell, the store behaves as after power-up. A change of scan_mode with either
+       reset high is not allowed, and what the store then does is not defined.
 
 Concurrent requests
 ===================

@@ -1171,9 +1171,14 @@ Testbench runs
    * - resets
      - rst_n alone, HRESETn alone and both, at their minimum lengths, from a random start state, in mid-traffic
        and in each cycle of each handshake between HCLK and clk_s. A sector after rst_n without rewriting the
-       registers. An AHB access and a sector_start in the first cycles after each reset.
+       registers. An AHB access and a sector_start in the first cycles after each reset. rst_n once the decoder
+       has finished its half-iteration while det_in stalls hold the detector's back. HRESETn during the check
+       of a COMMIT and just before a COMMIT taken in the first HCLK cycle after release, and rst_n just before
+       and just after a COMMIT. Test mode entered and left inside both resets, with scan_clk running and rst_n
+       released for a while in test mode.
      - the effects of each reset, no transfer accepted during reset, one answer per taken start, phase outputs
-       through rst_n, the first AHB transfer after HRESETn, sector_start taken from the 8th clk_s edge
+       through rst_n, the first AHB transfer after HRESETn, sector_start taken from the 8th clk_s edge, the
+       iterations that a codeword runs after a COMMIT next to a reset, power-up state after test mode
    * - admission
      - sector_start in every phase of zero, one and two codewords in flight, with a start pending, and next to a
        swap
@@ -1186,7 +1191,7 @@ Testbench runs
      - random stalls on all four streams, one engine idle
      - data, back-to-back delivery after a stall, the in-ready rule, ready and valid low for an engine without a
        codeword
-   * - ahb
+   * - ahb (run after priority, from a new power-up, in the run +test=priority +then=ahb)
      - every register and access type, illegal accesses, IDLE and BUSY, HREADY low, a read right after a write,
        CLEAR, accesses during rst_n
      - responses, wait states, reset values, status freshness and counters
@@ -1198,6 +1203,15 @@ Testbench runs
        both in-streams held until the out-streams are done and det_out held for six edges
      - the decoder's first read meeting a detector read in bank 5, read latency of both ports, data and order,
        COLLISIONS_b of every bank against a replay of the arbiter
+   * - counters
+     - answers of both kinds around CLEAR and rst_n, 255 answers and more, an answer at the clearing edge
+     - DONE_COUNT and ERROR_COUNT against the bench's count model, saturation at 255
+   * - collisions
+     - sustained traffic at N = 8,192 with fifteen iterations and a start always pending, paced so that a
+       detector read, a decoder read, a detector write and a decoder write meet in one even bank at every
+       decoder edge; CLEAR and rst_n in mid-traffic; then three codewords paced on the odd banks
+     - every out-beat and answer, each even bank's COLLISIONS_b rising to 0xFFFF and holding there, restart
+       from 0 after CLEAR and rst_n, the alignment of the booked reads (at least 90% of decoder edges)
 
 Other checks
 ------------
@@ -1281,35 +1295,57 @@ twenty drawn in control logic. The four survivors are explained, not tested away
   the netlist); the scan shift simulation covers it there.
 
 The clock gates of release 1.2 change the text of the gated registers' blocks, and so the draw. Of its thirty
-mutants the testbench catches 23, against the bar of 26, with twenty of twenty in control logic. The testbench is
-locked, so a second bench of the same top, tb/extrinsic_store_directed_tb.sv (+test=collisions), was written from
-this specification. It runs two codewords at N = 8,192 with fifteen iterations and lines the four streams up so
-that a detector read, a decoder read, a detector write and a decoder write meet in one even bank at every
-decoder edge, three collision cycles in sixteen. Every out-beat and answer is checked, every collision counter
-must rise to 0xFFFF and stay there, and a CLEAR and an rst_n in mid-traffic must restart the counts. It catches
-two more mutants, 25 of 30 in all. A release counts the locked testbench alone, so the release bar stays at 23
-of 26 and the miss stays in tb/pending. Five mutants survive both benches, and none of them changes what the
-ports can show under this specification:
+mutants the testbench of release 1.2 catches 25, against the bar of 26, with twenty of twenty in control logic.
+Its collisions run lines the four streams up so that a detector read, a decoder read, a detector write and a
+decoder write meet in one even bank at every decoder edge, three collision cycles in sixteen, until every even
+bank's counter reaches 0xFFFF. That run catches mutant 24 (the counter wraps instead of holding) and mutant 9 (a
+staging entry's gate enable stuck at 1, which corrupts the entry while its write waits two cycles behind two
+reads). One mutant is proved equivalent by sign-off. Five survive, and none of them changes what the ports can
+show under this specification:
 
-* The lost reset of decoder_done_seen in half_iteration_control. The flag is refreshed at the first clk_dec
-  edge after reset, and nothing reads it before a codeword can enter, eight clk_s edges after rst_n rises.
-* The scan_mode select of the release stage's clear in reset_synchronizer stuck at 0. It differs only while
-  scan_mode is 1, when the stage's output is bypassed, and scan_mode is static in operation. The scan shift
-  simulation covers the stage in the netlist.
-* A read-pointer bit of a bank's decoder FIFO inverted at the register's output. The pointer's gate opens only
-  on a push or a write grant, and with at most one entry waiting the next push loads the correct value again
-  before the entry is read. Decoder pushes to one bank come at least sixteen clk_s cycles apart, since the bank
-  of a decoder lane follows from the group index modulo 8, and a write waits at most about four cycles.
-* A write-pointer bit stuck at 0 in a bank's detector entry select. The extra write into entry 0 matters only
-  while entry 0 still waits, which needs four staged detector writes in one bank against one push every sixteen
-  cycles.
-* committed_iterations never reset. It acts only while COMMITTED is 1, COMMITTED is set only by the COMMIT
-  write that also loads the register, and HRESETn clears COMMITTED. ITERATIONS reads back the parameter
-  register, not the committed copy.
+* 1, the lost reset of decoder_done_seen in half_iteration_control. The core reset is released at a both-rise
+  edge, and the flag is reloaded from the decoder port, still idle, at the clk_dec edge one cycle later. Only the
+  swap states read it, and nothing leaves SWAP_IDLE before a codeword enters, at least eight clk_s edges after
+  rst_n rises. Holding off that clk_dec edge with div_sync is a phase fault as soon as a codeword is pending.
+* 6, the scan_mode select of the release stage's clear in reset_synchronizer stuck at 0. With scan_mode at 1 the
+  stage's output is bypassed, so it differs only for a few cycles after rst_n rises in test mode, and only if
+  scan_mode then falls with rst_n high. The interface specification allows scan_mode to change only while both
+  resets are low, and then both versions hold the stage cleared.
+* 16, bit 2 of a bank's decoder FIFO read pointer inverted at the register's output. The pointer's gate opens
+  on a push or a write grant, and each push without a grant reloads the inverted bit, so the pointer is right
+  whenever exactly one write waits. It reads a wrong entry only when two decoder writes wait in one bank at
+  once. The bank of a decoder half steps by 2 f1 modulo 8 from beat to beat, so each bank receives a decoder
+  push once in sixteen clk_s cycles, and the pipeline model shows that no staging FIFO holds more than one
+  entry at the stated rate.
+* 18, bit 2 of a bank's detector write pointer stuck at 0 in the select of entry 0. The push at pointer 4 also
+  writes entry 0, which matters only while entry 0 still waits, that is with four detector writes staged in one
+  bank. The same bound of one entry excludes it.
+* 23, committed_iterations never reset. Every reader is qualified by COMMITTED, directly or through the
+  snapshot, and COMMITTED is cleared by the same bus reset and set only by the COMMIT write that reloads the
+  register.
 
-Release 1.1's explanation of the staging entry's gate enable stuck at 1 (that a write never waits more than
-two cycles) does not hold: the directed bench makes a detector write wait two cycles behind a detector and a
-decoder read in every even bank, and the stuck enable then corrupts the entry.
+Three attempts were made on these survivors before this was concluded, each from the specification and each
+kept in the testbench. Their results are in runs/mutants.rst.
+
+* Resets (1 and 23), in the resets run. rst_n alone after the decoder has finished its half-iteration and while
+  the detector's is held back, at each clk_s of a clk_dec cycle, with the next start at the eighth edge after
+  release. HRESETn during the check of a COMMIT, after which a start is refused and a COMMIT of the defaults
+  runs a codeword with four iterations. HRESETn just before a COMMIT taken in the first HCLK cycle after
+  release, and rst_n just before and just after a COMMIT, each followed by a codeword whose iterations are
+  counted. No survivor is caught.
+* Test mode (6), in the resets run. The interface specification now says when scan_mode may change (Resets at
+  the ports). The run enters test mode inside both resets, runs scan_clk with scan_en high and low, releases
+  both resets in test mode for a while, asserts them again, leaves test mode and checks the power-up state and a
+  codeword pair. No survivor is caught.
+* Bank pressure (16 and 18). The collisions run adds three codewords paced on the odd banks (the high halves of
+  the decoder beats), where mutant 16 lies, while the even-bank traffic covers bank 2 of mutant 18. The
+  reference model searches the staging depth of every legal N, with a valid set for each class of f1 modulo 4
+  and eight decoder offsets, and finds one entry at most (880 half-iterations). No survivor is caught.
+
+Sign-off's proofs left mutants 1, 16 and 23 undecided. Its proof command was the same with patience = 4 (a CPU
+limit of 20 s and eight frames for the bounded part), so patience was not raised. The proofs of 6 and 18 found
+differences from a start of zeros with free values at their cut points. That shows that the two mutants are not
+equivalent in general, not that the ports can show them under this specification.
 
 Reference model
 ---------------

@@ -274,6 +274,10 @@ class SectorModel:
     def core_reset(self):
         self.detector = self.decoder = self.pending = None
 
+    def test_mode(self):
+        # scan_mode changes only inside both resets, and the store then starts as after power-up
+        self.core_reset()
+
     def run(self, starts):
         # starts: {half-iteration index: [(codeword, params), ...]}, issued during that half-iteration
         index = 0
@@ -343,6 +347,28 @@ def bank_schedule(params, decoder_offset=0, stage_depth=4):
             "collisions": collisions, "fits": deepest <= stage_depth}
 
 
+def staging_search(seed=2, offsets=8):
+    # deepest staging FIFO over every legal N, one valid set for each class of f1 modulo 4, and decoder offsets
+    rng = __import__("random").Random(seed)
+    deepest = 0
+    schedules = 0
+    for length in LEGAL_LENGTHS:
+        groups = length // 8
+        for kind in (1, 3):
+            for _ in range(200):
+                f1 = rng.randrange(1, groups, 2)
+                f2 = rng.randrange(0, groups, 2)
+                if f1 % 4 == kind and check_configuration(length, f1, f2, 1)["valid"]:
+                    break
+            else:
+                continue
+            for offset in range(offsets):
+                result = bank_schedule(Parameters(length, f1, f2, 0, 1, 1), offset)
+                deepest = max(deepest, result["deepest_fifo"])
+                schedules += 1
+    return deepest, schedules
+
+
 # self-check
 
 def self_check(samples_per_length=40, seed=1):
@@ -409,5 +435,9 @@ if __name__ == "__main__":
                   f"worst read wait {result['worst_read_wait']}")
             if not result["fits"]:
                 problems.append("staging FIFO overflow")
+    deepest, schedules = staging_search()
+    print(f"deepest staging FIFO over {schedules} half-iterations of every legal N: {deepest}")
+    if deepest > 1:
+        problems.append("a staging FIFO holds more than one entry at the stated rate")
     print("model self-check " + ("failed" if problems else "passed"))
     sys.exit(1 if problems else 0)

@@ -23,9 +23,3 @@ min = 0.50
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.100
-
-# directed bench: sustained traffic that saturates the collision counters, with every out-beat checked
-[[extra_bench]]
-top = "extrinsic_store_directed_tb"
-files = ["tb/extrinsic_store_directed_tb.sv"]
-plusargs = ["+test=collisions"]

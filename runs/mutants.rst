@@ -1,0 +1,124 @@
+Mutants of release 1.2
+======================
+
+Release 1.2's clock gates changed the draw of thirty mutants. At commit 813ee50 the testbench caught 23 of
+them against the bar of 26, and a second bench of the same top caught 24 and 9 as well, which a release does
+not count. The second bench's collision run is now a run of the testbench (+test=collisions), and that bench is
+removed. The testbench alone catches 25 of 30, with 20 of 20 in control logic, so the bar is still missed by one.
+
+Sign-off run ``--only lock,design,bench,coverage,mutants`` on the testbench of this change::
+
+    PASS  coverage     3 of 3 items passed, 40 s
+    OPEN  mutants      1 of 2 items passed, 188 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    figures: ... bench_max_cycles=384586 ... lines_percent=99.45 branches_percent=98.99 ...
+
+Every one of its twelve runs passes on the RTL, and the gate-level runs (synthesis and final netlists, four
+starts each) pass as well. The collisions run takes about 5 s in the simulator and 3.34 ms of simulated time.
+
+Runs
+----
+
+The testbench was limited to twelve runs and every run to a 2 ms watchdog, and the collision counters need
+65,535 collision cycles in one bank at three in sixteen clk_s cycles, 3.04 ms at the stated clock. The
+collisions run therefore has a watchdog of its own, 4 ms, and the other runs keep theirs. To stay at twelve
+runs, the two shortest, priority and ahb, now run one after the other in one simulation, +test=priority
++then=ahb, with a new power-up between them. Every check of both is kept. A run that toggles scan_clk also made
+its period a stated figure of design.json (40 ns).
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 1
+     - decoder_done_seen never reset
+     - reloaded from the idle decoder port one cycle after the core reset is released, and read only in
+       states that need a codeword to have entered. Not caught by attempt 1.
+   * - 6
+     - scan_mode select of the core reset synchronizer's release clear stuck at 0
+     - differs only when scan_mode falls with rst_n high within a few cycles of rst_n rising in test mode,
+       which the interface specification now excludes. Not caught by attempt 2.
+   * - 16
+     - bit 2 of bank 1's decoder FIFO read pointer inverted at the output
+     - wrong only with two decoder writes waiting in one bank. Not caught by attempt 3.
+   * - 18
+     - bit 2 of bank 2's detector write pointer stuck at 0 in entry 0's select
+     - wrong only with four detector writes waiting in one bank. Not caught by attempt 3.
+   * - 23
+     - committed_iterations never reset
+     - every reader is qualified by COMMITTED, which the same reset clears. Not caught by attempt 1.
+
+The arguments are in doc/plan.rst, section Mutants.
+
+Attempts
+--------
+
+Each attempt was written from the specification, run against the five survivors alone in the simulator and
+then in the sign-off run above. Each stays in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - attempt
+     - cases
+     - caught
+   * - 1, resets (resets run)
+     - rst_n once the decoder has finished its half-iteration and the detector's is held back, at four
+       offsets; HRESETn during the check of a COMMIT, then a COMMIT of the defaults; HRESETn just before a
+       COMMIT in the first HCLK cycle after release; rst_n just before and just after a COMMIT. The
+       iterations of the next codeword are counted each time.
+     - none of the survivors
+   * - 2, test mode (resets run)
+     - test mode entered and left inside both resets, scan_clk running with scan_en high and low, both
+       resets released in test mode and asserted again; then the power-up state and a codeword pair
+     - none of the survivors
+   * - 3, bank pressure (collisions run, reference model)
+     - three codewords paced on the odd banks after the even-bank traffic; the model's search of the
+       staging depth over every legal N, both classes of f1 modulo 4 and eight decoder offsets (880
+       half-iterations, deepest FIFO 1)
+     - none of the survivors
+
+The new checks were each seen to fail. The collisions run fails on mutants 9 and 24 (a dec_out beat of the
+staged entry, and COLLISIONS_6 falling from 65,277 to 165). The odd-bank alignment check failed at seven of the
+eight detector hold offsets tried while it was written, and passes at the one the bench now derives from π(1).
+On the final netlist the first version of attempt 2 failed: in test mode with rst_n high the bench still
+judged the answers, which test mode leaves undefined, and the bench now stops judging the ports while scan_mode
+is high.
+
+Proofs
+------
+
+Sign-off's proofs left mutants 1, 16 and 23 undecided and found differences for 6 and 18 with free values at
+their cut points. A trial with patience = 4 gave the same proof commands (a CPU limit of 20 s, eight frames for
+the bounded part) and the same verdicts, so patience was not raised.
+
+Counts
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - release 1.1 (its own draw)
+     - 26 of 30
+     - 20 of 20
+   * - release 1.2 at 813ee50, testbench alone
+     - 23 of 30
+     - 20 of 20
+   * - release 1.2 at 813ee50, with the second bench
+     - 25 of 30
+     - 20 of 20
+   * - release 1.2, testbench with the collisions run and the three attempts
+     - 25 of 30
+     - 20 of 20
+
+The row stays in tb/pending, and release 1.2 is not signed off.

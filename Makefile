@@ -165,6 +165,12 @@ gating-equivalence:
 	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(GATING_OUT) \
 	  --prover '$(GATING_PROOF)' $(if $(GATING_DROP),--drop $(GATING_DROP))
 
+# the final GDS against another build's (BASE_GDS), with the dates in the library and cell headers left out
+.PHONY: compare-gds
+compare-gds:
+	@if [ -z "$(BASE_GDS)" ]; then echo "$@: FAIL, BASE_GDS names no GDS"; exit 1; fi
+	@$(PYTHON) scripts/compare_gds.py $(BASE_GDS) $(FLOW_DIR)/final.gds
+
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4

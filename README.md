@@ -144,6 +144,7 @@ passes.
 | `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or the committed pin map |
 | `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
+| `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
 | `make gating-equivalence` | unbounded proof of the clock-gated modules against release 1.1's RTL; `GATING_DROP=GATE:TERM` checks a copy with one enable term removed, which must fail |
 | `make ECO=1 ECO_REGISTERS=... eco`, `touched-paths`, `eco-checks` | an ECO on the finished database with the patches in eco/, slack into and out of its registers, its abstract and swept cells |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |

@@ -95,8 +95,8 @@ is high.
 Proofs
 ------
 
-Sign-off's proofs left mutants 1, 16 and 23 undecided and found differences for 6 and 18 with free values at
-their cut points. A trial with patience = 4 gave the same proof commands (a CPU limit of 20 s, eight frames for
+All five survivors were simulated through every run of the testbench and passed them all. Sign-off's proofs
+left mutants 1, 16 and 23 undecided and found differences for 6 and 18 with free values at their cut points. A trial with patience = 4 gave the same proof commands (a CPU limit of 20 s, eight frames for
 the bounded part) and the same verdicts, so patience was not raised.
 
 Counts

@@ -4,6 +4,58 @@ Release 1.2
 Release 1.2 is not signed off. Its layout is the one built at commit b32d235, and the whole sign-off run with
 --record on it gave SIGNOFF OPEN, mutants open (power_recovery.rst).
 
+Testbench with the collisions run (commit aa6c029)
+--------------------------------------------------
+
+Commit aa6c029 moves the collisions run into the testbench and adds three attempts at the surviving mutants
+(mutants.rst). No RTL, constraint or flow file changed. The whole sign-off run with --record on the layout in
+place gave the same figures as before, so runs/signoff.csv is unchanged::
+
+    OPEN  mutants      1 of 2 items passed, 2377 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  gatesim      24 of 24 items passed, 2474 s
+    SIGNOFF OPEN extrinsic_store (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+From a clean clone of commit aa6c029 with build/ an empty link, ``make signoff`` rebuilt the flow from
+synthesis to GDS, ran the whole sign-off, built the views and ran every own check and report, in 50 minutes,
+ending with exit 0. Its final DEF is byte for byte the candidate's, and its GDS equals the candidate's record by
+record apart from the dates in the library and cell headers (``make compare-gds``, 6,670,809 records)::
+
+    OPEN  mutants      1 of 2 items passed, 633 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2249 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt,
+    levels, faults
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset
+    skew: PASS, 36 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    spare-report: PASS, 32 groups of 9 cells, every row point within 327.8 um of each kind (limit 350 um)
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    compare-abstract: PASS, the pin map of build/flow/views/extrinsic_store.lef equals doc/pin_map.rst
+
+``signoff run signoff/extrinsic_store.toml --release`` on the same clone then failed on the mutants alone. The
+testbench alone now catches 25 of 30, where the release bar is 26::
+
+    FAIL  mutants      1 of 2 items passed, 496 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 513 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  gatesim      24 of 24 items passed, 802 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=9.6225e+05 power_mw=22.289 setup_slack_ns=0.67541 hold_slack_ns=0.13873 ...
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt,
+    levels, faults
+
+Every other check of the release passed, the record included.
+
+Candidate (commit 813ee50)
+--------------------------
+
 From a clean clone of commit 813ee50 with build/ an empty link, ``make signoff`` rebuilt the flow from synthesis
 to GDS, with a final DEF byte for byte that of the recorded run, ran the whole sign-off, built the views and ran
 every own check and report. It took 43 minutes and ended with exit 0, since an open verdict exits 0::

@@ -206,3 +206,30 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 962,245
      - release.rst
+   * - gating equivalence, unbounded proof against release 1.1's RTL
+     - d1e49b5
+     - make gating-equivalence: 3 of 3 modules equal with no bound; 3 copies with an enable term dropped fail
+     -
+     -
+     -
+     -
+     -
+     - doc/design_review.rst, Clock gating of held registers
+   * - testbench with the collisions run and three attempts at the survivors, whole sign-off run with --record
+     - aa6c029
+     - sign-off, SIGNOFF OPEN (mutants 25 of 30 by the testbench alone); figures unchanged
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - mutants.rst
+   * - release 1.2, clean-clone make signoff and --release
+     - aa6c029
+     - make signoff: SIGNOFF OPEN (mutants 25 of 30), same DEF, GDS equal apart from dates, every own check passes; --release: SIGNOFF FAIL (mutants 25 of 30)
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - release.rst

@@ -19,7 +19,7 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
-| 1.2 (candidate, not signed off: mutants) | 813ee50 (layout built at b32d235) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
+| 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
 
 Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. The ECO stage
 (flow/extrinsic_store/eco.tcl with cone_edits.tcl) stays for later ECOs on release 1.2's database: `make ECO=1
@@ -32,7 +32,9 @@ by query. runs/eco_counters.rst records the ECO of release 1.1.
 Figures of release 1.0 come from the whole sign-off run with --record on the layout of commit 7f272c8
 (runs/closure.rst), those of release 1.1 from the whole run with --record on its ECO layout, built at commit
 84f04b3 (runs/eco_counters.rst), and those of release 1.2 from the whole run with --record on its layout, built
-at commit b32d235 (runs/power_recovery.rst). Own checks ran on each layout's sign-off parasitics.
+at commit b32d235 (runs/power_recovery.rst). The whole run with --record at commit aa6c029 on that layout gave
+the same figures, with the testbench's mutant figure of 25 of 30 (runs/mutants.rst). Own checks ran on each
+layout's sign-off parasitics.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 | source |
 |---|---|---|---|---|---|
@@ -64,15 +66,16 @@ class in release 1.0, and make path-classes those of the current layout.
 ## Status
 
 Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Release 1.2 is not: the whole sign-off
-run with --record on its layout (built at commit b32d235) gave **SIGNOFF OPEN**, 28 checks passed and mutants
-open (tb/pending), with every release 1.2 goal met (power 22.29 mW, cell area 962,245 um2, setup +0.675 ns, hold
-+0.139 ns). Every own check passes on that layout, and every target of release 1.2 but the mutants is met. The testbench
-now holds the collision run that was a second bench, and three further attempts at the five survivors, written
-from the specification, caught none of them (runs/mutants.rst). The testbench alone catches 25 of 30 against
-the bar of 26, so `signoff run ... --release` cannot pass in this release. From a clean clone of commit
-813ee50, `make signoff` rebuilt the same layout and ended SIGNOFF OPEN (mutants) with every own check passing,
-and the `--release` run then gave SIGNOFF FAIL on the mutants alone, 29 checks passing (runs/release.rst). CI
-(`make test`) passes from a clean clone.
+run with --record on its layout (built at commit b32d235) at commit aa6c029 gave **SIGNOFF OPEN**, 28 checks
+passed and mutants open (tb/pending), with every release 1.2 goal met (power 22.29 mW, cell area 962,245 um2,
+setup +0.675 ns, hold +0.139 ns). Every own check passes on that layout, and every target of release 1.2 but the
+mutants is met. The testbench now holds the collision run that was a second bench, and three further attempts at
+the five survivors, written from the specification, caught none of them (runs/mutants.rst). The testbench alone
+catches 25 of 30 against the bar of 26. From a clean clone of commit aa6c029, `make signoff` rebuilt the same
+layout (same final DEF, and a GDS equal apart from its header dates) and ended SIGNOFF OPEN (mutants) with every
+own check passing, and the `--release` run then gave SIGNOFF FAIL on the mutants alone, 29 checks passing
+(runs/release.rst). make gating-equivalence proves the clock-gated modules equal to release 1.1's RTL with no
+bound. CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
 SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer
@@ -86,6 +89,8 @@ Open and known weak:
   inverted read-pointer bit of a decoder FIFO, is hidden by the pointer's clock gate.
 - The collisions run needs 3.3 ms of simulated time, so it has a watchdog of 4 ms where every other run keeps
   2 ms, and priority and ahb share one run (+test=priority +then=ahb) to stay within twelve runs.
+- make gating-equivalence takes what a reset's release does at a clock edge as settled, since the gates in front
+  of reset registers are also open during reset; sign-off's recovery and removal checks cover that edge.
 - Downsizing was tried with recovery above 0.7 ns of slack and gave back setup at sign-off (+0.356 and +0.537
   ns on long wires that the flow's extraction reads shorter); the flow keeps recovery above 1.0 ns, where it
   changes little.

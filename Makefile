@@ -412,16 +412,24 @@ timing-signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
-# project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks
+# project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks. make
+# signoff does release 1.2 and then the ECO of release 1.3 on its database
 RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds power-breakdown metal-density
 RELEASE_CHECKS += compare-abstract
+.PHONY: signoff-level
 
 signoff:
-	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(if $(filter 0,$(ECO)),$(MAKE) --no-print-directory ECO=1 signoff-level || status=1;) \
+	exit $$status
+
+signoff-level:
+	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture,eco)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),eco-removed touched-paths); do \
+	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),touched-paths compare-gds); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

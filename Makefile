@@ -165,11 +165,18 @@ gating-equivalence:
 	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(GATING_OUT) \
 	  --prover '$(GATING_PROOF)' $(if $(GATING_DROP),--drop $(GATING_DROP))
 
-# the final GDS against another build's (BASE_GDS), with the dates in the library and cell headers left out
+# the final GDS against another build's (BASE_GDS), with the dates in the library and cell headers left out; with
+# ECO=1 against the base release's, layer by layer, failing on any change below Metal1 or to a cell or its place
+ifeq ($(ECO),1)
+BASE_GDS ?= $(BASE_FLOW_DIR)/final.gds
+endif
+CHECK_GDS ?= $(FLOW_DIR)/final.gds
 .PHONY: compare-gds
 compare-gds:
 	@if [ -z "$(BASE_GDS)" ]; then echo "$@: FAIL, BASE_GDS names no GDS"; exit 1; fi
-	@$(PYTHON) scripts/compare_gds.py $(BASE_GDS) $(FLOW_DIR)/final.gds
+	@$(call require,$@,$(CHECK_GDS))
+	@$(PYTHON) scripts/compare_gds.py --layer-names $(PLATFORM_DIR)/sg13g2.lyp $(if $(filter 1,$(ECO)),--eco) \
+	  $(BASE_GDS) $(CHECK_GDS)
 
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
 CHECKS_DIR := $(BUILD)/checks
@@ -280,11 +287,17 @@ power-breakdown:
 	  --netlist $(CHECK_NETLIST) --global-def $(BASE_FLOW_DIR)/2_global.def \
 	  --output $(CHECKS_DIR)/power_breakdown.txt --table $(CHECKS_DIR)/power_breakdown.rst
 
-# every spare cell by place and kind, and how far each point of the rows lies from the nearest spare of every kind
+# every spare cell by place and kind, and how far each point of the rows lies from the nearest spare of every kind;
+# with ECO=1 the spares in use must be those on the ECO's list, and every spare where the base release placed it
+ifeq ($(ECO),1)
+SPARE_USED ?= $(REPORTS)/eco_spares.txt
+SPARE_BASE_DEF ?= $(BASE_FLOW_DIR)/final.def
+endif
 spare-report:
 	@$(call require,$@,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_DEF=$(CHECK_DEF) FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SPARE_SCRIPT=$(FLOW_SCRIPTS)/spares.tcl \
+	SPARE_USED=$(SPARE_USED) SPARE_BASE_DEF=$(SPARE_BASE_DEF) \
 	CHECK_RESULT=$(CHECKS_DIR)/spare_report.txt SPARE_LIST=$(CHECKS_DIR)/spares.txt $(STA_RUN) flow/checks/spare_report.tcl \
 	  > $(CHECKS_DIR)/spare_report.log 2>&1 || { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/spare_report.log; exit 1; }
 	@cat $(CHECKS_DIR)/spare_report.txt

@@ -14,6 +14,16 @@ proc fail {message} {
   lappend ::failures $message
 }
 
+# the reach holds for the grid as placed; once an ECO takes spares, what remains is reported and does not fail
+set notes {}
+proc short_of_reach {message} {
+  if {$::in_use eq {}} {
+    fail $message
+  } else {
+    lappend ::notes $message
+  }
+}
+
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -33,6 +43,8 @@ puts $listing [format "%-20s %-6s %-18s %10s %10s  %s" name kind master x y outp
 set area 0.0
 set found [dict create]
 set ties 0
+set in_use {}
+set used_kinds [dict create]
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -55,6 +67,10 @@ foreach entry [lsort -dictionary -index 0 $spares] {
   }
   dict set found $name $inst
   set output [expr {$kind eq "tie" ? "-" : ([spare_unused $inst] ? "unused" : "used")}]
+  if {$output eq "used"} {
+    lappend in_use $name
+    dict set used_kinds $name $kind
+  }
   puts $listing [format "%-20s %-6s %-18s %10.2f %10.2f  %s" $name $kind $master [expr {($x0 + $x1) / 2.0}] \
     [expr {($y0 + $y1) / 2.0}] $output]
   if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
@@ -115,6 +131,106 @@ if {$logic > $expected} {
   fail "[expr {$logic - $expected}] spare cells lie outside the grid's $groups groups"
 }
 
+# spares in use against the ECO's list, whose first column names each spare it took
+set listed {}
+set list_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {$list_file ne "" && ![file exists $list_file]} {
+  fail "the list of used spares $list_file is missing"
+} elseif {$list_file ne ""} {
+  set stream [open $list_file]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*([^#\s]\S*)} $line -> name]} {
+      continue
+    }
+    if {$name in $listed} {
+      fail "$name is listed twice"
+    }
+    lappend listed $name
+  }
+  close $stream
+  foreach name $listed {
+    if {![dict exists $found $name] || [string match spare_tie_* $name]} {
+      fail "$name is on the list, but no spare logic cell has that name"
+    } elseif {$name ni $in_use} {
+      fail "$name is on the list, but not in use"
+    }
+  }
+  foreach name $in_use {
+    if {$name ni $listed} {
+      fail "$name is in use, but not on the list"
+    }
+  }
+}
+
+# each spare in use with the loads of its output
+set used_lines {}
+foreach name $in_use {
+  set inst [dict get $found $name]
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set net [[output_pin $inst] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  set loads [concat $loads [lmap bterm [$net getBTerms] {$bterm getName}]]
+  set shown [join [lrange [lsort $loads] 0 3] " "]
+  if {[llength $loads] > 4} {
+    append shown " and [expr {[llength $loads] - 4}] more"
+  }
+  lappend used_lines [format "in use  %-20s %-6s %9.2f %9.2f  %s, %d load%s: %s" $name [dict get $used_kinds $name] \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [$net getName] \
+    [llength $loads] [expr {[llength $loads] == 1 ? "" : "s"}] $shown]
+}
+
+# every spare and spare tie where the base DEF places it, with the same master and orientation
+set base_file [expr {[info exists ::env(SPARE_BASE_DEF)] ? $::env(SPARE_BASE_DEF) : ""}]
+set base [dict create]
+set in_place 0
+if {$base_file ne "" && ![file exists $base_file]} {
+  fail "the base DEF $base_file is missing"
+} elseif {$base_file ne ""} {
+  set stream [open $base_file]
+  set scale 1.0
+  set inside 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double([$block getDbUnitsPerMicron]) / $units}]
+    } elseif {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*- (spare_\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line \
+        -> name master x y orient]} {
+      set orient [string map {FN MY FS MX FW MXR90 FE MYR90 N R0 S R180 W R90 E R270} $orient]
+      dict set base $name [list $master [expr {round($x * $scale)}] [expr {round($y * $scale)}] $orient]
+    }
+  }
+  close $stream
+  if {[dict size $base] == 0} {
+    fail "$base_file places no spare"
+  }
+  dict for {name place} $base {
+    lassign $place master x y orient
+    if {![dict exists $found $name]} {
+      fail "$name is missing, the base places it at [microns $x] [microns $y]"
+      continue
+    }
+    set inst [dict get $found $name]
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    if {$now ne $place} {
+      fail [format "%s moved from %s %.3f %.3f %s to %s %.3f %.3f %s" $name $master [microns $x] [microns $y] $orient \
+        [lindex $now 0] [microns [lindex $now 1]] [microns [lindex $now 2]] [lindex $now 3]]
+    } else {
+      incr in_place
+    }
+  }
+  foreach name [dict keys $found] {
+    if {![dict exists $base $name]} {
+      fail "$name is not in the base DEF"
+    }
+  }
+}
+
 # reach: points along every second row at a 10 um step and at both ends of each row, outside placement
 # blockages, each to the nearest unused spare of every kind
 set blockages [lmap blockage [$block getBlockages] {box_microns [$blockage getBBox]}]
@@ -155,7 +271,7 @@ foreach {kind master count} $spare_group {
   set candidates($kind) [spare_candidates $kind]
   set worst($kind) 0.0
   if {$candidates($kind) eq {}} {
-    fail "no unused $kind spare ($master) is left"
+    short_of_reach "no unused $kind spare ($master) is left"
   }
 }
 foreach point $points {
@@ -185,6 +301,13 @@ puts $output [format "spare cells                  %d of %d expected, %d in use"
 puts $output [format "spare tie cells              %d" $ties]
 puts $output [format "spare area                   %.0f um2" $area]
 puts $output [format "spares by place and kind     %s" $::env(SPARE_LIST)]
+puts $output [format "spares in use                %d, %s" [llength $in_use] \
+  [expr {$list_file eq "" ? "no list given" : "[llength $listed] on the list $list_file"}]]
+puts $output [format "spares where the base is     %s" \
+  [expr {$base_file eq "" ? "not compared" : "$in_place of [dict size $base] in $base_file"}]]
+foreach line $used_lines {
+  puts $output $line
+}
 puts $output [format "sample points                %d" [llength $points]]
 foreach {kind master count} $spare_group {
   puts $output [format "farthest from spare %-6s    %6.1f um" $kind $worst($kind)]
@@ -192,19 +315,25 @@ foreach {kind master count} $spare_group {
 puts $output [format "farthest from some kind      %6.1f um at %.1f %.1f, limit %.0f um" $worst_all {*}$worst_place $spare_reach]
 puts $output [format "median and 90th percentile   %6.1f um, %.1f um" $median $ninety]
 if {$worst_all > $spare_reach} {
-  fail [format "a point at %.1f %.1f lies %.1f um from the nearest spare of some kind, beyond %.0f um" \
+  short_of_reach [format "a point at %.1f %.1f lies %.1f um from the nearest spare of some kind, beyond %.0f um" \
     {*}$worst_place $worst_all $spare_reach]
 }
 if {$groups == 0} {
   fail "the grid has no group"
 }
+foreach note $notes {
+  puts $output "with [llength $in_use] in use, $note"
+}
 foreach failure $failures {
   puts $output "FAIL $failure"
 }
-if {$failures eq {}} {
+if {$failures eq {} && $in_use eq {}} {
   puts $output [format "spare-report: PASS, %d groups of %d cells, every row point within %.1f um of each kind (limit %.0f um)" \
     $groups [expr {$expected / $groups}] $worst_all $spare_reach]
+} elseif {$failures eq {}} {
+  puts $output [format "spare-report: PASS, %d groups of %d cells, %d in use %s, every row point within %.1f um of each kind left" \
+    $groups [expr {$expected / $groups}] [llength $in_use] [expr {$list_file eq "" ? "with no list" : "as listed"}] $worst_all]
 } else {
-  puts $output "spare-report: FAIL, [llength $failures] findings"
+  puts $output "spare-report: FAIL, [llength $failures] finding[expr {[llength $failures] > 1 ? "s" : ""}]"
 }
 close $output

@@ -438,7 +438,7 @@ signoff:
 	exit $$status
 
 signoff-level:
-	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture,eco)
+	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture,eco eco-picture)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -76,6 +76,15 @@ $(FINAL): $(SIGNATURES)/eco_finish.sig
 	  --output $(FINAL_DEF)
 	$(call run_layout,$(FLOW_SCRIPTS)/eco_finish.tcl,$(LOGS)/6_3_eco_finish.log)
 	@cat $(REPORTS)/eco_final.txt
+
+# the routed nets of the ECO, highlighted on Metal1 to Metal3
+.PHONY: eco-picture
+eco-picture: runs/eco_refusal_clear.png
+
+runs/eco_refusal_clear.png: $(FINAL_DEF) scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< ECO_NETS=$(REPORTS)/eco_nets.txt IMAGE_FILE=$(FLOW_DIR)/eco_full.png \
+	  openroad -gui -no_init -no_splash scripts/eco_picture.tcl > $(LOGS)/eco_picture.log 2>&1
+	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/eco_full.png $@ 300000
 endif
 
 # the abstract against an earlier one in size, pins and obstructions: the base's with ECO=1, or one given as

@@ -411,6 +411,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 include flow/views.mk flow/timing_views.mk
 include flow/integration.mk
 include flow/eco.mk
+include flow/eco_bench.mk
 
 # routed picture
 routed-picture: runs/routed.png

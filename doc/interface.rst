@@ -8,9 +8,12 @@ configures the store and reads its status through an AHB-Lite slave. Operation, 
 described in the Extrinsic-information store specification, which this document refers to as the
 specification.
 
-This document describes release 1.1. It differs from release 1.0 only in DONE_COUNT and ERROR_COUNT, which
-saturate at 255 and are cleared by CLEAR, where release 1.0 lets them wrap and clears them by rst_n alone. The
-places that differ name release 1.0's behaviour beside the new one.
+This document describes release 1.3. It differs from release 1.2 only in LAST_REFUSAL, which CLEAR now clears
+at the edge at which it clears PHASE_ERROR, DONE_COUNT and ERROR_COUNT, where release 1.2 clears it by rst_n
+alone. A refusal or phase fault decided at that edge is kept. Release 1.2 has the function of release 1.1, which
+differs from release 1.0 only in DONE_COUNT and ERROR_COUNT: they saturate at 255 and are cleared by CLEAR, where
+release 1.0 lets them wrap and clears them by rst_n alone. The places that differ name the earlier releases'
+behaviour beside the new one.
 
 Ports
 =====
@@ -423,8 +426,8 @@ The registers are 32 bits wide and are accessed as words only. HADDR[11:0] selec
      - [0] COMMIT, [1] CLEAR
      - none
      - writing 1 to COMMIT commits the parameters (see Commit and check). Writing 1 to CLEAR clears the
-       collision counters, PHASE_ERROR, DONE_COUNT and ERROR_COUNT in the core (release 1.0: the collision
-       counters and PHASE_ERROR). Both may be written at once.
+       collision counters, PHASE_ERROR, LAST_REFUSAL, DONE_COUNT and ERROR_COUNT in the core (release 1.2: all
+       but LAST_REFUSAL; release 1.0: the collision counters and PHASE_ERROR). Both may be written at once.
    * - 0x004
      - LENGTH
      - RW
@@ -534,7 +537,7 @@ and VALID is 0 whenever any of bits 3 to 6 is set. r0 and r1 may take any value.
    * - 10:8
      - LAST_REFUSAL
      - reason of the latest refusal or phase fault, set when it is decided: 0 none, 1 start already pending,
-       2 configuration missing, 3 configuration invalid, 4 phase fault
+       2 configuration missing, 3 configuration invalid, 4 phase fault; cleared by CLEAR and by rst_n
    * - 23:16
      - DONE_COUNT
      - success answers, saturating at 255, cleared by CLEAR and by rst_n
@@ -542,9 +545,11 @@ and VALID is 0 whenever any of bits 3 to 6 is set. r0 and r1 may take any value.
      - ERROR_COUNT
      - error answers, saturating at 255, cleared by CLEAR and by rst_n
 
-LAST_REFUSAL is cleared only by rst_n. A count of 255 stays at 255 while further answers of its kind arrive,
-until CLEAR or rst_n clears it. In release 1.0 DONE_COUNT and ERROR_COUNT wrap from 255 to 0, and only rst_n
-clears them.
+A start refused at once is decided at its own edge, a refusal after a snapshot at the edge at which the snapshot
+completes, and a phase fault at its div_sync edge. In release 1.2 LAST_REFUSAL is cleared only by rst_n, so a
+refusal after a CLEAR cannot be told from an earlier one of the same cause. A count of 255 stays at 255 while
+further answers of its kind arrive, until CLEAR or rst_n clears it. In release 1.0 DONE_COUNT and ERROR_COUNT wrap
+from 255 to 0, and only rst_n clears them.
 
 Commit and check
 ----------------
@@ -567,10 +572,10 @@ cycles after the internal bus reset ends.
 
 The request of a CLEAR toggles at the HCLK edge that ends the write's data phase and passes a two-flop
 synchronizer. The CLEAR takes effect at the third rising clk_s edge after that HCLK edge, or at the fourth when
-the two edges lie too close for the synchronizer to resolve in one cycle. PHASE_ERROR, DONE_COUNT and ERROR_COUNT
-are cleared at that edge, and the collision counters one clk_s cycle later. A CLEAR written while an earlier one
-is still in its handshake is held until the earlier one is acknowledged. An answer is counted at the clk_s edge
-after which sector_done is high.
+the two edges lie too close for the synchronizer to resolve in one cycle. PHASE_ERROR, LAST_REFUSAL, DONE_COUNT
+and ERROR_COUNT are cleared at that edge, and the collision counters one clk_s cycle later. A CLEAR written while
+an earlier one is still in its handshake is held until the earlier one is acknowledged. An answer is counted at
+the clk_s edge after which sector_done is high.
 
 Bus transfers
 -------------
@@ -673,7 +678,11 @@ Concurrent requests
    * - parameter write against COMMIT
      - COMMIT copies every write completed before it and none after it
    * - CLEAR in the same clk_s cycle as a collision or a phase fault
-     - the order is free. The event may or may not remain counted or set.
+     - the order is free for the collision counters and PHASE_ERROR. The event may or may not remain counted or
+       set. LAST_REFUSAL keeps the phase fault, as below.
+   * - CLEAR taking effect at the edge at which a refusal or phase fault is decided
+     - LAST_REFUSAL keeps its code. One decided at the edge before is cleared. In release 1.2 CLEAR leaves
+       LAST_REFUSAL alone.
    * - CLEAR taking effect at the edge at which an answer is counted
      - the answer is counted after the clear. Its count reads 1 and the other count reads 0. In release 1.0
        CLEAR leaves both counts alone.

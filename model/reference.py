@@ -15,6 +15,9 @@ REFUSAL_MISSING = 2
 REFUSAL_INVALID = 3
 REFUSAL_PHASE = 4
 
+# release 1.3: a write of 1 to CONTROL.CLEAR also clears LAST_REFUSAL; release 1.2 clears it by rst_n alone
+CLEAR_CLEARS_REFUSAL = {"1.2": False, "1.3": True}
+
 
 class Parameters:
     def __init__(self, length, f1, f2, r0, r1, iterations):
@@ -205,10 +208,35 @@ def decoder_reads(codeword, half, params):
     return interleave(natural, params)
 
 
+# LAST_REFUSAL at clk_s edge granularity
+
+def last_refusal_at_edge(value, refusal=None, clear=False, release="1.3"):
+    # LAST_REFUSAL after one clk_s edge at which `refusal` (a code, or None) is decided and a CLEAR may take effect.
+    # The CLEAR acts first, so a refusal or phase fault decided at the clearing edge is kept.
+    if clear and CLEAR_CLEARS_REFUSAL[release]:
+        value = 0
+    if refusal is not None:
+        value = refusal
+    return value
+
+
+def last_refusal_trace(refusals, clears, edges, release="1.3"):
+    # LAST_REFUSAL after each edge 0 to edges-1, from a start of 0: `refusals` maps an edge to the code decided there,
+    # `clears` holds the edges at which a CLEAR takes effect
+    value = 0
+    trace = []
+    for edge in range(edges):
+        value = last_refusal_at_edge(value, refusals.get(edge), edge in clears, release)
+        trace.append(value)
+    return trace
+
+
 # sector and swap rules at half-iteration granularity
 
 class SectorModel:
-    def __init__(self):
+    def __init__(self, release="1.3"):
+        self.release = release
+        self.last_refusal = 0
         self.detector = None
         self.decoder = None
         self.pending = None
@@ -220,16 +248,22 @@ class SectorModel:
     def in_flight(self):
         return self.detector is not None or self.decoder is not None
 
+    def refuse(self, codeword, reason):
+        self.answers.append((codeword, reason))
+        self.last_refusal = last_refusal_at_edge(self.last_refusal, reason, release=self.release)
+        return reason
+
+    def clear(self):
+        # CONTROL.CLEAR with no refusal at its edge; one decided at that edge is applied after it, by refuse()
+        self.last_refusal = last_refusal_at_edge(self.last_refusal, clear=True, release=self.release)
+
     def start(self, codeword, params, committed=True):
         if self.pending is not None:
-            self.answers.append((codeword, REFUSAL_PENDING))
-            return REFUSAL_PENDING
+            return self.refuse(codeword, REFUSAL_PENDING)
         if not committed:
-            self.answers.append((codeword, REFUSAL_MISSING))
-            return REFUSAL_MISSING
+            return self.refuse(codeword, REFUSAL_MISSING)
         if not check_configuration(params.length, params.f1, params.f2, params.iterations)["valid"]:
-            self.answers.append((codeword, REFUSAL_INVALID))
-            return REFUSAL_INVALID
+            return self.refuse(codeword, REFUSAL_INVALID)
         self.pending = codeword
         self.iterations[codeword] = params.iterations
         self.halves[codeword] = [0, 0]
@@ -268,11 +302,14 @@ class SectorModel:
         dropped = [c for c in (self.detector, self.decoder, self.pending) if c is not None]
         for codeword in dropped:
             self.answers.append((codeword, REFUSAL_PHASE))
+        if dropped:
+            self.last_refusal = last_refusal_at_edge(self.last_refusal, REFUSAL_PHASE, release=self.release)
         self.detector = self.decoder = self.pending = None
         return dropped
 
     def core_reset(self):
         self.detector = self.decoder = self.pending = None
+        self.last_refusal = 0
 
     def test_mode(self):
         # scan_mode changes only inside both resets, and the store then starts as after power-up
@@ -410,6 +447,25 @@ def self_check(samples_per_length=40, seed=1):
     decoder_lanes = unpack_lanes(beat)
     if decoder_lanes[0] != natural_lanes[1] or decoder_lanes[7] != natural_lanes[0]:
         failures.append("rotation direction differs from the worked example")
+
+    # LAST_REFUSAL and CLEAR: a refusal decided the edge before the clearing edge is cleared, one decided at it or
+    # after it is kept; release 1.2 keeps all three
+    for release, expected in (("1.3", (0, REFUSAL_PENDING, REFUSAL_PENDING)), ("1.2", (REFUSAL_PENDING,) * 3)):
+        for offset, value in zip((-1, 0, 1), expected):
+            trace = last_refusal_trace({0: REFUSAL_INVALID, 4 + offset: REFUSAL_PENDING}, {4}, 8, release)
+            if trace[-1] != value:
+                failures.append(f"release {release}: refusal {offset} edge(s) after the CLEAR leaves LAST_REFUSAL "
+                                f"{trace[-1]}, expected {value}")
+    for release, cleared in (("1.3", 0), ("1.2", REFUSAL_PHASE)):
+        sector = SectorModel(release)
+        sector.start(1, Parameters(1024, 15, 32, 0, 1, 1))
+        sector.phase_fault()
+        sector.clear()
+        if sector.last_refusal != cleared:
+            failures.append(f"release {release}: LAST_REFUSAL {sector.last_refusal} after a phase fault and CLEAR")
+        sector.start(2, Parameters(1024, 30, 32, 0, 1, 1))
+        if sector.last_refusal != REFUSAL_INVALID:
+            failures.append(f"release {release}: LAST_REFUSAL {sector.last_refusal} after an invalid start")
 
     addresses = set()
     for slot in (0, 1):

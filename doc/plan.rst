@@ -1204,8 +1204,11 @@ Testbench runs
      - the decoder's first read meeting a detector read in bank 5, read latency of both ports, data and order,
        COLLISIONS_b of every bank against a replay of the arbiter
    * - counters
-     - answers of both kinds around CLEAR and rst_n, 255 answers and more, an answer at the clearing edge
-     - DONE_COUNT and ERROR_COUNT against the bench's count model, saturation at 255
+     - answers of both kinds around CLEAR and rst_n, 255 answers and more, an answer at the clearing edge; in
+       release 1.3 also CLEAR after each refusal cause and a phase fault, and a refusal one cycle before, at and
+       after the clearing edge
+     - DONE_COUNT and ERROR_COUNT against the bench's count model, saturation at 255; in release 1.3
+       LAST_REFUSAL after CLEAR and its age in the status shadow
    * - collisions
      - sustained traffic at N = 8,192 with fifteen iterations and a start always pending, paced so that a
        detector read, a decoder read, a detector write and a decoder write meet in one even bank at every
@@ -1346,6 +1349,20 @@ Sign-off's proofs left mutants 1, 16 and 23 undecided. Its proof command was the
 limit of 20 s and eight frames for the bounded part), so patience was not raised. The proofs of 6 and 18 found
 differences from a start of zeros with free values at their cut points. That shows that the two mutants are not
 equivalent in general, not that the ports can show them under this specification.
+
+Release 1.3 draws from its patched RTL with the same rules. The testbench catches 25 of 30 again, with twenty
+of twenty in control logic. Mutants 1, 6, 16 and 18 survive as above. Mutant 23 is proved equivalent in that
+draw, within the proof's time limit, and the mutant that replaces it survives:
+
+* 31, the lost reset of bank 4's detector_count. rst_n and a phase fault's phase_hold both last at least eight
+  clk_s cycles. The pointers are held at 0 during that time, while the unreset count drains at one write grant
+  a cycle from at most seven. The drained writes land in words that the specification leaves undefined until
+  they are written, and the count is 0 again before a codeword can enter.
+
+A fourth attempt was written for it, in the resets run. A minimum-length rst_n, and a phase fault, is placed at
+each of sixteen consecutive clk_s offsets into the detector's in-stream, so that every bank's staging FIFO is
+cut while a write waits, and the next codeword checks every word it reads. It passes on both releases and does
+not catch mutant 31.
 
 Reference model
 ---------------

@@ -122,3 +122,32 @@ Counts
      - 20 of 20
 
 The row stays in tb/pending, and release 1.2 is not signed off.
+
+Release 1.3
+-----------
+
+The draw on release 1.3's patched RTL (sign-off run ``--only lock,design,bench,coverage,mutants`` on
+signoff/extrinsic_store_eco.toml, three times with the same result)::
+
+    PASS  bench        17 of 17 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 26 s
+    FAIL  mutants      1 of 2 items passed, 140 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+            note: survivor 31 (all): .../rtl/bank_tile.sv:169: bank[4].u_bank_tile.detector_count is never reset
+
+Survivors 1, 6, 16 and 18 are release 1.2's. Mutant 23 (committed_iterations never reset) was proved
+equivalent this time, within the proof's time limit, and its replacement, mutant 31, survives. A fourth attempt,
+in the resets run, places a minimum-length rst_n, and a phase fault, at each of sixteen consecutive clk_s offsets
+into the detector's in-stream and runs the next codeword with every word checked. It passes on both releases
+and catches none of the survivors, since the count drains during the eight or more cycles of either hold while
+the pointers are held at 0 (doc/plan.rst, Mutants). The row extrinsic_store_eco:mutants stays in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - release 1.3, its own draw, with the fourth attempt
+     - 25 of 30
+     - 20 of 20

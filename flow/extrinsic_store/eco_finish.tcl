@@ -9,6 +9,10 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def [flow_path final.def]
+
+# written again in the database's own net order, which sign-off's export of the layout keeps; the splice adds the
+# new nets at the end
+write_def [flow_path final.def]
 set ::clock_tree_built 1
 read_modes
 set block [ord::get_db_block]

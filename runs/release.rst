@@ -1,3 +1,69 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's layout with a metal-only ECO that makes CLEAR clear LAST_REFUSAL
+(eco_refusal_clear.rst). It is not signed off: its mutant draw catches 25 of 30 against the bar of 26, and every
+other check passes.
+
+Clean clone
+-----------
+
+From a clean clone of commit 58b9479 with build/ an empty link, ``make signoff`` rebuilt release 1.2 from
+synthesis to GDS. The final DEF is byte for byte that of the working build, and ``make compare-gds`` against the
+working build's GDS passed (6,670,809 records equal apart from dates). Release 1.2's level ended::
+
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset
+    skew: PASS, 36 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    spare-report: PASS, 32 groups of 9 cells, every row point within 327.8 um of each kind (limit 350 um)
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    compare-abstract: PASS, the pin map of build/flow/views/extrinsic_store.lef equals doc/pin_map.rst
+
+The ECO level then rebuilt release 1.3 on that database and its sign-off passed every check but two. Mutants
+stayed open, and record failed, because runs/signoff.csv still held release 1.1's ECO figures at that commit
+(power 27.653 against 22.289 mW, cell area 989,871 against 962,245 um2). The next commit recorded release
+1.3's. The hand-off parasitics then refused the ECO's DEF, because the splice had put the two new nets at the
+end of the NETS section, where sign-off's export of the layout keeps the database's order. Commit a4fefbd writes
+the DEF again in that order. It now equals sign-off's export byte for byte and differs from the earlier DEF only
+in the place of those two nets. The clone was brought to a4fefbd and ``make ECO=1 signoff-level`` repeated
+which ended ``SIGNOFF OPEN extrinsic_store_eco (not signed off): 30 passed; open: mutants``, record included.
+
+Own checks of the ECO layout at commit a4fefbd, on the parasitics of the whole run with --record::
+
+    check-abstract: PASS (build/eco/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    check-views-sdc: func at slow, worst setup and hold 0.7603 0.4199 from the project's constraints, 0.7606 0.4199 from the hand-off's: equal within 1 ps
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset
+    skew: PASS, 36 figures within their limits
+    utilization: build/eco/flow/final.def: utilization 59.3%, 0 nets wired in the keep-out, 0 failures
+    crossing-report: PASS, 20 figures within their limits
+    spare-report: PASS, 32 groups of 9 cells, 2 in use as listed, every row point within 591.7 um of each kind left
+    handoff-timing: PASS, 24 figures within their limits
+    compare-arcs: PASS, 5790 arcs of 6 views within 10 ps optimistic and 50 ps pessimistic
+    compare-abstract: PASS, size, 509 pins (550 shapes) and 579 obstruction shapes equal those of build/flow/views/extrinsic_store.lef
+    touched-paths: PASS, 12 figures within their limits
+    compare-gds: PASS, no base layer, cell or cell placement changed; changed layers: Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
+    refusal-clear-on-1.2: PASS, every changed case fails on release 1.2 and the cases at and after the clearing edge pass
+
+The scan shift runs through all 10,964 scan flip-flops of the eight chains, with the spares still off them.
+The hand-off views of release 1.3 are the GDS, the abstract, Liberty of both modes at three corners, the
+netlists, the SPEF of three corners, the SDC of both modes and the crossing report, in build/eco/flow/views.
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations, at commit ecadd86 (records of release 1.3 included)::
+
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+In both, drc, lvs, goals and record passed, and only mutants failed (25 of 30 each). Release 1.3's run read the
+ECO DEF from before commit a4fefbd, so it was repeated at a4fefbd on the DEF in the database's order, with the
+same verdict (30 passed, mutants failed).
+
 Release 1.2
 ===========
 

@@ -233,3 +233,30 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 962,245
      - release.rst
+   * - release 1.3, metal-only ECO (two mux2 spares, 7 nets routed on Metal2 and Metal3 with every other net held)
+     - d024703
+     - ECO stage: router 0 violations, antennas 0; sign-off --only logic,timing and layout,decks all pass, frozen 15 of 15
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - eco_refusal_clear.rst
+   * - release 1.3, whole sign-off run with --record
+     - 58b9479
+     - sign-off, SIGNOFF OPEN (29 passed, mutants 25 of 30 on the patched RTL's draw); 0 cells added, removed, moved or resized, 7 nets rerouted
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - eco_refusal_clear.rst
+   * - releases 1.2 and 1.3, clean-clone make signoff and --release
+     - 58b9479, a4fefbd
+     - release 1.2 rebuilt (same DEF, GDS equal apart from dates), SIGNOFF OPEN (mutants); --release of both: SIGNOFF FAIL on mutants alone (25 of 30 each)
+     - +0.675 / 0
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - release.rst

@@ -19,13 +19,15 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
-| 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main |
+| 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main (its first level) |
+| 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `make signoff` on main (release 1.2, then the ECO and its sign-off) |
 
-Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. The ECO stage
-(flow/extrinsic_store/eco.tcl with cone_edits.tcl) stays for later ECOs on release 1.2's database: `make ECO=1
-ECO_REGISTERS="..." eco` applies the patches in eco/ to a copy of the sources in build/eco, copies the changed
-registers' fan-in cones into the finished database and routes the touched nets again. It finds the spare cells
-by query. runs/eco_counters.rst records the ECO of release 1.1.
+Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. Release 1.3 makes CLEAR clear
+LAST_REFUSAL as well, as a metal-only ECO on release 1.2's routed database: the RTL and testbench changes are
+patches in eco/, and `make ECO=1 eco` applies them to a copy in build/eco, rewires two spare multiplexers, routes
+the seven nets that change on Metal2 and Metal3 while every other net is held, and splices them into release
+1.2's DEF. No cell is added, removed, moved or resized, and the masks that change are Metal1, Via1, Metal2, Via2
+and Metal3 (runs/eco_refusal_clear.rst, where runs/eco_refusal_clear.png shows the rerouted nets).
 
 ## Targets and results
 
@@ -33,31 +35,33 @@ Figures of release 1.0 come from the whole sign-off run with --record on the lay
 (runs/closure.rst), those of release 1.1 from the whole run with --record on its ECO layout, built at commit
 84f04b3 (runs/eco_counters.rst), and those of release 1.2 from the whole run with --record on its layout, built
 at commit b32d235 (runs/power_recovery.rst). The whole run with --record at commit aa6c029 on that layout gave
-the same figures, with the testbench's mutant figure of 25 of 30 (runs/mutants.rst). Own checks ran on each
-layout's sign-off parasitics.
+the same figures, with the testbench's mutant figure of 25 of 30 (runs/mutants.rst). Those of release 1.3 come
+from the whole run with --record at commit 58b9479 on its ECO layout (runs/eco_refusal_clear.rst), and its own
+checks from commit a4fefbd on the same layout. Own checks ran on each layout's sign-off parasitics.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | source |
-|---|---|---|---|---|---|
-| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; release 1.2 at least +0.50 ns in func | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns shift | WNS +0.675 ns func, +10.97 ns shift | sign-off slack |
-| hold, func and shift, fast | met; release 1.2 at least +0.100 ns | WNS +0.075 ns | WNS +0.075 ns | WNS +0.139 ns | sign-off slack |
-| power on the workload, typical | release 1.2 at most 25.5 mW | 27.65 mW | 27.65 mW | 22.29 mW | sign-off power |
-| cell area, spare cells included | release 1.2 at most 965,000 um2 | 989,476 um2 | 989,871 um2 | 962,245 um2 | sign-off size |
-| placed cells without fill and spares | release 1.2 at most 38,500 | 40,069 | 40,119 | 37,315 | make cell-kinds |
-| hold buffers on scan-chain hops | release 1.2 at most 60 | 594 | 594 | 33 | make path-classes |
-| insertion delay, clk_s | 2.7 ns; release 1.2 at most 2.60 ns | 2.644 ns (slow) | 2.642 ns (slow) | 2.471 ns (slow) | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns | 2.594 and 2.626 ns | 2.426 and 2.405 ns | make skew |
-| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns | 0.252 ns (clk_s, slow) | make skew |
-| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns | 0.217 ns (slow) | make skew |
-| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
-| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 | 3 and 2 | testbench, +test=workload |
-| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
-| coverage | 90% | lines 99.4%, branches 99.0% | lines 99.4%, branches 99.0% | lines 99.5%, branches 99.0% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | 26 of 30 and 20 of 20 | **25 of 30**; 20 of 20; open | sign-off mutants |
-| static IR drop per rail | 3% | 0.14% | 0.14% | 0.17% | sign-off ir |
-| DRC and LVS | clean | clean | clean | 0 markers, LVS clean | sign-off drc, lvs |
-| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
-| abstract | release 1.2 equal to 1.1's in pins and obstructions | | equal to 1.0's | equal to 1.1's | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | | | 32 groups, 384 cells, 4,993 um2, farthest 328 um | make spare-report |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | source |
+|---|---|---|---|---|---|---|
+| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; release 1.2 at least +0.50 ns in func | WNS +0.879 ns func, +10.85 ns shift | WNS +0.825 ns func, +10.84 ns shift | WNS +0.675 ns func, +10.97 ns shift | WNS +0.675 ns func, +10.97 ns shift | sign-off slack |
+| hold, func and shift, fast | met; release 1.2 at least +0.100 ns | WNS +0.075 ns | WNS +0.075 ns | WNS +0.139 ns | WNS +0.139 ns | sign-off slack |
+| power on the workload, typical | release 1.2 at most 25.5 mW | 27.65 mW | 27.65 mW | 22.29 mW | 22.29 mW | sign-off power |
+| cell area, spare cells included | release 1.2 at most 965,000 um2 | 989,476 um2 | 989,871 um2 | 962,245 um2 | 962,245 um2 | sign-off size |
+| placed cells without fill and spares | release 1.2 at most 38,500 | 40,069 | 40,119 | 37,315 | 37,315 | make cell-kinds |
+| hold buffers on scan-chain hops | release 1.2 at most 60 | 594 | 594 | 33 | 33 | make path-classes |
+| insertion delay, clk_s | 2.7 ns; release 1.2 at most 2.60 ns | 2.644 ns (slow) | 2.642 ns (slow) | 2.471 ns (slow) | 2.471 ns (slow) | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.596 and 2.628 ns | 2.594 and 2.626 ns | 2.426 and 2.405 ns | 2.426 and 2.405 ns | make skew |
+| skew within each domain | 0.6 ns | 0.225 ns (clk_s, slow) | 0.225 ns | 0.252 ns (clk_s, slow) | 0.252 ns (clk_s, slow) | make skew |
+| skew between the HCLK and core trees in shift | 0.6 ns | 0.536 ns (slow) | 0.536 ns | 0.217 ns (slow) | 0.215 ns (slow) | make skew |
+| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | met | make crossing-report |
+| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 | 3 and 2 | 3 and 2 | testbench, +test=workload |
+| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
+| coverage | 90% | lines 99.4%, branches 99.0% | lines 99.4%, branches 99.0% | lines 99.5%, branches 99.0% | lines 99.5%, branches 99.0% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | 26 of 30 and 20 of 20 | **25 of 30**; 20 of 20; open | **25 of 30** (its own draw); 20 of 20; open | sign-off mutants |
+| static IR drop per rail | 3% | 0.14% | 0.14% | 0.17% | 0.17% | sign-off ir |
+| DRC and LVS | clean | clean | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
+| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
+| abstract | release 1.2 equal to 1.1's in pins and obstructions | | equal to 1.0's | equal to 1.1's | equal to 1.2's | make compare-abstract |
+| spare cells | every row point within 350 um of each kind | | | 32 groups, 384 cells, 4,993 um2, farthest 328 um | 2 mux2 in use as the ECO lists them, the rest tied and in place | make spare-report |
+| ECO changes | release 1.3: no cell added, removed, moved or resized; at most 7 nets rerouted | | | | 0 cells; 7 nets; masks Metal1, Via1, Metal2, Via2, Metal3 | sign-off frozen and goals, make compare-gds |
 
 The 1.1 column's ECO goals (82 cells added, 32 removed, 181 nets rerouted) are in runs/eco_counters.rst.
 Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path
@@ -65,27 +69,34 @@ class in release 1.0, and make path-classes those of the current layout.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Release 1.2 is not: the whole sign-off
-run with --record on its layout (built at commit b32d235) at commit aa6c029 gave **SIGNOFF OPEN**, 28 checks
-passed and mutants open (tb/pending), with every release 1.2 goal met (power 22.29 mW, cell area 962,245 um2,
-setup +0.675 ns, hold +0.139 ns). Every own check passes on that layout, and every target of release 1.2 but the
-mutants is met. The testbench now holds the collision run that was a second bench, and three further attempts at
-the five survivors, written from the specification, caught none of them (runs/mutants.rst). The testbench alone
-catches 25 of 30 against the bar of 26. From a clean clone of commit aa6c029, `make signoff` rebuilt the same
-layout (same final DEF, and a GDS equal apart from its header dates) and ended SIGNOFF OPEN (mutants) with every
-own check passing, and the `--release` run then gave SIGNOFF FAIL on the mutants alone, 29 checks passing
-(runs/release.rst). make gating-equivalence proves the clock-gated modules equal to release 1.1's RTL with no
-bound. CI (`make test`) passes from a clean clone.
+Releases 1.0 and 1.1 are signed off (SIGNOFF PASS, runs/release.rst). Releases 1.2 and 1.3 are not, both for
+the mutants alone. Release 1.3 (commit a4fefbd and later, documents only) is the ECO of release 1.2 that makes
+CLEAR clear LAST_REFUSAL. The whole sign-off run with --record on its layout gave **SIGNOFF OPEN**, 29 checks
+passed and mutants open, with every goal met: no cell added, removed, moved or resized, 7 nets rerouted against
+the bound of 7, and release 1.2's figures kept (setup +0.675 ns, hold +0.139 ns, power 22.29 mW, cell area
+962,245 um2). Every own check passes on the ECO layout, its abstract equals release 1.2's, and only Metal1,
+Via1, Metal2, Via2 and Metal3 change. The draw on the patched RTL catches 25 of 30 against the bar of 26. Its
+new survivor (mutant 31) got a test of its own, which does not catch it (runs/mutants.rst).
+
+From a clean clone (commit 58b9479, with the ECO level repeated at a4fefbd after a fix to the ECO DEF's net
+order), `make signoff` rebuilt release 1.2 with the same final DEF and a GDS equal apart from its header dates,
+ended SIGNOFF OPEN (mutants) at both levels, and every own check passed. The `--release` runs of both
+configurations gave SIGNOFF FAIL on the mutants alone (runs/release.rst). make gating-equivalence proves the
+clock-gated modules equal to release 1.1's RTL with no bound. CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
-SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is no longer
-locked; an RTL change needs a reason from a report and keeps every testbench run passing.
+SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is locked
+as release 1.2's, so later function changes are ECOs with their patches in eco/.
 
 Open and known weak:
 - Mutants: release 1.2's clock gates change the text of the gated registers' blocks and so the draw. The
   testbench catches 25 of the 30 drawn against the bar of 26 (20 of 20 in control logic). tb/pending holds the
   row. doc/plan.rst, section Mutants, explains the five survivors, none of which the ports show under the
-  specification, and runs/mutants.rst records the three attempts that caught none of them. One survivor, an
+  specification, and runs/mutants.rst records the four attempts that caught none of them. Release 1.3's draw
+  on its patched RTL also catches 25 of 30, with mutant 31 (bank 4's detector_count never reset) in place of
+  23, and has a row of its own.
+- After the ECO, the two mux2 spares nearest the block's southwest are taken, and the farthest row point lies
+  591.7 um from an unused mux2 (make spare-report prints it and does not fail once spares are in use). One survivor, an
   inverted read-pointer bit of a decoder FIFO, is hidden by the pointer's clock gate.
 - The collisions run needs 3.3 ms of simulated time, so it has a watchdog of 4 ms where every other run keeps
   2 ms, and priority and ahb share one run (+test=priority +then=ahb) to stay within twelve runs.
@@ -113,7 +124,8 @@ runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figu
 
 ## Hand-off views
 
-`make views` writes, in build/flow/views, from the layout and the parasitics that sign-off extracted:
+`make views` writes, in build/flow/views (release 1.2) and with ECO=1 in build/eco/flow/views (release 1.3), from
+the layout and the parasitics that sign-off extracted:
 
 | file | contents |
 |---|---|
@@ -149,9 +161,10 @@ passes.
 | `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or the committed pin map |
 | `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
-| `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
+| `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out; with ECO=1 release 1.3's against release 1.2's layer by layer, failing on any change below Metal1 or to a cell or its place |
 | `make gating-equivalence` | unbounded proof of the clock-gated modules against release 1.1's RTL; `GATING_DROP=GATE:TERM` checks a copy with one enable term removed, which must fail |
-| `make ECO=1 ECO_REGISTERS=... eco`, `touched-paths`, `eco-checks` | an ECO on the finished database with the patches in eco/, slack into and out of its registers, its abstract and swept cells |
+| `make ECO=1 eco`, `eco-picture` | release 1.3: the patches of eco/ applied to a copy in build/eco, its synthesis, the metal-only ECO on release 1.2's database, and the picture of its rerouted nets |
+| `make ECO=1 TARGET` | any target above on release 1.3's database in build/eco, with `touched-paths` (slack into and out of LAST_REFUSAL) and `refusal-clear-on-1.2` (release 1.3's testbench cases on release 1.2's RTL, each changed case expected to fail) |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
 
@@ -160,8 +173,10 @@ passes.
 ## What the project needs
 
 - `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off. Its configuration is
-  signoff/extrinsic_store.toml, with release 1.2's goals, which includes the locked limits
+  signoff/extrinsic_store.toml, with release 1.2's goals, and signoff/extrinsic_store_eco.toml for release 1.3,
+  with the same goals and the [frozen] table of the ECO. Both include the locked limits
   signoff/extrinsic_store.limits.toml and the settings of signoff/extrinsic_store.common.toml.
+- GNU patch, to apply the patches of eco/ (CI installs it where it is missing).
 - The synthesis, layout, simulation and equivalence tools named in tools/README.rst, with their versions and the
   step that each runs. Every command line that names them is in tools/.
 - OpenROAD and its sta (pictures, own timing checks and reports), Verilator (through the sign-off command),
@@ -176,7 +191,7 @@ passes.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | tb/ | the self-checking testbench (twelve runs) and its pending list |
-| eco/ | the RTL and testbench patches of a later ECO, when there is one (absent now) |
+| eco/ | the RTL and testbench patches of release 1.3, applied by make to a copy in build/eco |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |
 | constraints/ | the SDC of modes func and shift |

@@ -29,7 +29,8 @@ stayed open, and record failed, because runs/signoff.csv still held release 1.1'
 end of the NETS section, where sign-off's export of the layout keeps the database's order. Commit a4fefbd writes
 the DEF again in that order. It now equals sign-off's export byte for byte and differs from the earlier DEF only
 in the place of those two nets. The clone was brought to a4fefbd and ``make ECO=1 signoff-level`` repeated
-which ended ``SIGNOFF OPEN extrinsic_store_eco (not signed off): 30 passed; open: mutants``, record included.
+which ended ``SIGNOFF OPEN extrinsic_store_eco (not signed off): 30 passed; open: mutants``, record included. Every
+own check, view check and report of that level passed there too, with the same lines as below, and make exited 0.
 
 Own checks of the ECO layout at commit a4fefbd, on the parasitics of the whole run with --record::
 

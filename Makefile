@@ -18,23 +18,10 @@ SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 # the constraints source the sign-off helper that counts port delays from the mean clock arrival
 SDC_INCLUDE_DIR ?= /opt/signoff
 
-# ECO=1 runs the ECO stage of flow/eco.mk on the finished database that make builds from rtl/: synthesis, the
-# stage, the checks and the views then take a copy of the sources with the patches of eco/ applied, in build/eco
-ECO ?= 0
 BASE_BUILD := build
-BASE_FLOW_DIR := $(BASE_BUILD)/flow
-ECO_SOURCE := $(BASE_BUILD)/eco/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifeq ($(ECO),1)
-BUILD := $(BASE_BUILD)/eco
-SIGNOFF_NAME := $(DESIGN)_eco
-RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BASE_RTL_FILES))
-else ifeq ($(ECO),0)
 BUILD := $(BASE_BUILD)
+BASE_FLOW_DIR := $(BASE_BUILD)/flow
 SIGNOFF_NAME := $(DESIGN)
-else
-$(error ECO is 0 or 1)
-endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
 
@@ -65,7 +52,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
-.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes touched-paths
+.PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes
 .PHONY: power-breakdown spare-report
 .DELETE_ON_ERROR:
 
@@ -165,17 +152,13 @@ gating-equivalence:
 	$(PYTHON) scripts/gating_equivalence.py --base $(GATING_BASE) --rtl $(GATING_RTL) --out $(GATING_OUT) \
 	  --prover '$(GATING_PROOF)' $(if $(GATING_DROP),--drop $(GATING_DROP))
 
-# the final GDS against another build's (BASE_GDS), with the dates in the library and cell headers left out; with
-# ECO=1 against the base release's, layer by layer, failing on any change below Metal1 or to a cell or its place
-ifeq ($(ECO),1)
-BASE_GDS ?= $(BASE_FLOW_DIR)/final.gds
-endif
+# the final GDS against another build's (BASE_GDS), with the dates in the library and cell headers left out
 CHECK_GDS ?= $(FLOW_DIR)/final.gds
 .PHONY: compare-gds
 compare-gds:
 	@if [ -z "$(BASE_GDS)" ]; then echo "$@: FAIL, BASE_GDS names no GDS"; exit 1; fi
 	@$(call require,$@,$(CHECK_GDS))
-	@$(PYTHON) scripts/compare_gds.py --layer-names $(PLATFORM_DIR)/sg13g2.lyp $(if $(filter 1,$(ECO)),--eco) \
+	@$(PYTHON) scripts/compare_gds.py --layer-names $(PLATFORM_DIR)/sg13g2.lyp \
 	  $(BASE_GDS) $(CHECK_GDS)
 
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
@@ -233,7 +216,6 @@ SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_D
 CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
 PORT_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/ports/func_$(corner).txt)
 PATH_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/path_classes/$(mode)_$(corner).txt))
-TOUCHED_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/touched_paths/func_$(corner).txt)
 
 skew:
 	@$(call require,$@,$(CHECK_DEF))
@@ -288,11 +270,7 @@ power-breakdown:
 	  --output $(CHECKS_DIR)/power_breakdown.txt --table $(CHECKS_DIR)/power_breakdown.rst
 
 # every spare cell by place and kind, and how far each point of the rows lies from the nearest spare of every kind;
-# with ECO=1 the spares in use must be those on the ECO's list, and every spare where the base release placed it
-ifeq ($(ECO),1)
-SPARE_USED ?= $(REPORTS)/eco_spares.txt
-SPARE_BASE_DEF ?= $(BASE_FLOW_DIR)/final.def
-endif
+# SPARE_USED (a list of spares that an ECO took) and SPARE_BASE_DEF (the base layout) hold an ECO's spares
 spare-report:
 	@$(call require,$@,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_DIR)
@@ -314,24 +292,12 @@ path-classes:
 	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
 	exit $$status
 
-# worst paths into and out of the registers that an ECO changes, on the base or the ECO database
-touched-paths:
-	@$(call require,$@,$(CHECK_DEF))
-	@rm -f $(TOUCHED_RUNS)
-	@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(TOUCHED_RUNS) CHECK_SCRIPT=flow/checks/touched_paths.tcl; \
-	$(PYTHON) scripts/check_figures.py --name $@ --matrix --table $(CHECKS_DIR)/touched_paths.rst $(TOUCHED_RUNS) \
-	  > $(CHECKS_DIR)/touched_paths_summary.txt; \
-	status=$$?; \
-	cat $(CHECKS_DIR)/touched_paths.rst; \
-	tail -1 $(CHECKS_DIR)/touched_paths_summary.txt; \
-	exit $$status
-
-$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS) $(TOUCHED_RUNS): %.txt: FORCE
+$(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
 	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
-	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) TOUCHED_REGISTERS="$(ECO_REGISTERS)" \
+	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
 	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$(*F): the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 
@@ -393,12 +359,9 @@ $(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
 $(ROUTED): $(SIGNATURES)/route.sig
 	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
 
-# the final DEF is written before any extraction, which drops the router's patches; with ECO=1 the ECO stage of
-# flow/eco.mk makes it
-ifeq ($(ECO),0)
+# the final DEF is written before any extraction, which drops the router's patches
 $(FINAL): $(SIGNATURES)/finish.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
-endif
 
 $(FINAL_DEF): $(FINAL) ;
 
@@ -410,8 +373,6 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 # hand-off views
 include flow/views.mk flow/timing_views.mk
 include flow/integration.mk
-include flow/eco.mk
-include flow/eco_bench.mk
 
 # routed picture
 routed-picture: runs/routed.png
@@ -426,24 +387,16 @@ timing-signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
 # every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
-# project's own checks and the reports; with ECO=1 the same on the ECO's database, with its own checks. make
-# signoff does release 1.2 and then the ECO of release 1.3 on its database
+# project's own checks and the reports
 RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds power-breakdown metal-density
 RELEASE_CHECKS += compare-abstract
-.PHONY: signoff-level
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(if $(filter 0,$(ECO)),$(MAKE) --no-print-directory ECO=1 signoff-level || status=1;) \
-	exit $$status
-
-signoff-level:
-	$(MAKE) --no-print-directory gds abstract-views $(if $(filter 0,$(ECO)),routed-picture,eco eco-picture)
+	$(MAKE) --no-print-directory gds abstract-views routed-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	for target in $(RELEASE_CHECKS) $(if $(filter 1,$(ECO)),touched-paths compare-gds); do \
+	for target in $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -100,3 +100,14 @@ $(CROSSING_VIEW): $(FINAL_DEF) $(SDC_FILE) flow/checks/crossing_report.tcl flow/
 	  "Worst setup and hold slack in ns of each crossing group, timed with the parasitics that sign-off extracted." > $@
 	cat $(CROSSING_WORK)/crossing_report.rst >> $@
 	@rm -rf $(CROSSING_WORK)
+
+# the abstract against an earlier one in size, pins and obstructions: a LEF given as BASE_ABSTRACT, or by default the
+# committed digest of release 1.2's abstract, which the speed grade and every later release must equal
+.PHONY: compare-abstract
+BASE_ABSTRACT ?=
+BASE_ABSTRACT_DIGEST ?= doc/abstract_release_1.2.txt
+
+compare-abstract:
+	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
+	@$(PYTHON) scripts/compare_abstract.py --abstract $(VIEWS)/$(DESIGN).lef \
+	  $(if $(BASE_ABSTRACT),--base $(BASE_ABSTRACT),--base-digest $(BASE_ABSTRACT_DIGEST))

@@ -41,9 +41,6 @@ step vectors vectors_current
 # bench, coverage and mutants on the RTL
 step function signoff run signoff/extrinsic_store.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 
-# the same on release 1.3's sources: rtl/ and tb/ with the patches of eco/
-step eco_function bash -c "make ECO=1 eco-source && signoff run signoff/extrinsic_store_eco.toml --only lock,design,bench,coverage,mutants --out $out/eco_function"
-
 # synthesis through global placement, its constraint and floorplan checks, and equivalence with the RTL
 step flow make ci THREADS="$threads"
 

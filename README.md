@@ -19,15 +19,16 @@ It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_
 |---|---|---|---|
 | 1.0 | 1a95ca9 | the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8 | `git checkout 1a95ca9; make signoff` |
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
-| 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `make signoff` on main (its first level) |
-| 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `make signoff` on main (release 1.2, then the ECO and its sign-off) |
+| 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `git checkout 2d0d3bd; make signoff-level` |
+| 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits to 2d0d3bd change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `git checkout 2d0d3bd; make signoff` (release 1.2, then the ECO and its sign-off) |
 
-Release 1.2 folds release 1.1 into rtl/ and tb/, and main builds it from there. Release 1.3 makes CLEAR clear
-LAST_REFUSAL as well, as a metal-only ECO on release 1.2's routed database: the RTL and testbench changes are
-patches in eco/, and `make ECO=1 eco` applies them to a copy in build/eco, rewires two spare multiplexers, routes
-the seven nets that change on Metal2 and Metal3 while every other net is held, and splices them into release
-1.2's DEF. No cell is added, removed, moved or resized, and the masks that change are Metal1, Via1, Metal2, Via2
-and Metal3 (runs/eco_refusal_clear.rst, where runs/eco_refusal_clear.png shows the rerouted nets).
+Main now holds release 1.3's function in rtl/ and tb/ (the patches of release 1.3 folded in), with no ECO level:
+releases 1.2 and 1.3 are rebuilt and signed off from commit 2d0d3bd as the table says. There, release 1.3 made
+CLEAR clear LAST_REFUSAL as well, as a metal-only ECO on release 1.2's routed database: the RTL and testbench
+changes were patches in eco/, and `make ECO=1 eco` applied them to a copy in build/eco, rewired two spare
+multiplexers, routed the seven nets that change on Metal2 and Metal3 while every other net was held, and spliced
+them into release 1.2's DEF. No cell was added, removed, moved or resized, and the masks that changed are Metal1,
+Via1, Metal2, Via2 and Metal3 (runs/eco_refusal_clear.rst, where runs/eco_refusal_clear.png shows the rerouted nets).
 
 ## Targets and results
 
@@ -85,8 +86,8 @@ configurations gave SIGNOFF FAIL on the mutants alone (runs/release.rst). make g
 clock-gated modules equal to release 1.1's RTL with no bound. CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
-SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ is locked
-as release 1.2's, so later function changes are ECOs with their patches in eco/.
+SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ holds release
+1.3's function and is no longer locked; tb/ is locked as release 1.3's testbench.
 
 Open and known weak:
 - Mutants: release 1.2's clock gates change the text of the gated registers' blocks and so the draw. The
@@ -124,8 +125,7 @@ runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figu
 
 ## Hand-off views
 
-`make views` writes, in build/flow/views (release 1.2) and with ECO=1 in build/eco/flow/views (release 1.3), from
-the layout and the parasitics that sign-off extracted:
+`make views` writes, in build/flow/views, from the layout and the parasitics that sign-off extracted:
 
 | file | contents |
 |---|---|
@@ -158,13 +158,11 @@ passes.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
 | `make views` | the hand-off views in build/flow/views (see Hand-off views); needs a sign-off run on the layout |
 | `make signoff` | the flow to GDS and the abstract, the whole sign-off run, the other views, the own checks and the reports |
-| `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or the committed pin map |
+| `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or by default the committed digest of release 1.2's abstract (doc/abstract_release_1.2.txt) |
 | `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
-| `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out; with ECO=1 release 1.3's against release 1.2's layer by layer, failing on any change below Metal1 or to a cell or its place |
+| `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
 | `make gating-equivalence` | unbounded proof of the clock-gated modules against release 1.1's RTL; `GATING_DROP=GATE:TERM` checks a copy with one enable term removed, which must fail |
-| `make ECO=1 eco`, `eco-picture` | release 1.3: the patches of eco/ applied to a copy in build/eco, its synthesis, the metal-only ECO on release 1.2's database, and the picture of its rerouted nets |
-| `make ECO=1 TARGET` | any target above on release 1.3's database in build/eco, with `touched-paths` (slack into and out of LAST_REFUSAL) and `refusal-clear-on-1.2` (release 1.3's testbench cases on release 1.2's RTL, each changed case expected to fail) |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
 
@@ -173,10 +171,8 @@ passes.
 ## What the project needs
 
 - `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as signed off. Its configuration is
-  signoff/extrinsic_store.toml, with release 1.2's goals, and signoff/extrinsic_store_eco.toml for release 1.3,
-  with the same goals and the [frozen] table of the ECO. Both include the locked limits
+  signoff/extrinsic_store.toml, with release 1.2's goals. It includes the locked limits
   signoff/extrinsic_store.limits.toml and the settings of signoff/extrinsic_store.common.toml.
-- GNU patch, to apply the patches of eco/ (CI installs it where it is missing).
 - The synthesis, layout, simulation and equivalence tools named in tools/README.rst, with their versions and the
   step that each runs. Every command line that names them is in tools/.
 - OpenROAD and its sta (pictures, own timing checks and reports), Verilator (through the sign-off command),
@@ -191,7 +187,6 @@ passes.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | tb/ | the self-checking testbench (twelve runs) and its pending list |
-| eco/ | the RTL and testbench patches of release 1.3, applied by make to a copy in build/eco |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |
 | constraints/ | the SDC of modes func and shift |

@@ -21,7 +21,22 @@ SDC_INCLUDE_DIR ?= /opt/signoff
 BASE_BUILD := build
 BUILD := $(BASE_BUILD)
 BASE_FLOW_DIR := $(BASE_BUILD)/flow
+
+# grades: the constraints take the clk_s period (CLK_S_PERIOD, ns) as their one variable. The flow closes one layout
+# at the speed grade's 8.0 ns (125 MHz); sign-off, the own checks and the grade's views take GRADE, 125 or 115
+# (the specification's 8.695 ns), each with its sign-off configuration
+LAYOUT_PERIOD := 8.0
+GRADE ?= 125
+ifeq ($(GRADE),125)
+GRADE_PERIOD := 8.0
+SIGNOFF_NAME := $(DESIGN)_125
+else ifeq ($(GRADE),115)
+GRADE_PERIOD := 8.695
 SIGNOFF_NAME := $(DESIGN)
+else
+$(error GRADE is 125 or 115)
+endif
+export CLK_S_PERIOD := $(GRADE_PERIOD)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
 
@@ -65,19 +80,20 @@ place: $(PLACED)
 
 # signatures
 $(SIGNATURES)/synth.sig: FORCE
-	@$(PYTHON) scripts/signature.py $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	@$(PYTHON) scripts/signature.py $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/floorplan.sig: $(NETLIST) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/global.sig: $(FLOORPLAN) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(FLOORPLAN) $(SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/global.tcl $(FLOW_SCRIPTS)/scan.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/global.tcl $(FLOW_SCRIPTS)/scan.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/place.sig: $(GLOBAL) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(GLOBAL) $(SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/place.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/place.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(LAYOUT_LIBRARIES)/%.lib: $(PLATFORM_DIR)/lib/%.lib scripts/fix_sram_liberty.py
 	@mkdir -p $(LAYOUT_LIBRARIES)
@@ -162,7 +178,7 @@ compare-gds:
 	  $(BASE_GDS) $(CHECK_GDS)
 
 # own checks, beside the sign-off command; they take the layout as it stands and build nothing
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks/grade_$(GRADE)
 CHECK_THREADS ?= 4
 CHECK_STAGE ?= final
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
@@ -199,7 +215,7 @@ scan-sim:
 
 reset-sim:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv,,$(CHECKS_DIR)/reset_sim.log,$@)
+	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv,+period_ns=$(GRADE_PERIOD),$(CHECKS_DIR)/reset_sim.log,$@)
 
 utilization:
 	@mkdir -p $(CHECKS_DIR)
@@ -316,7 +332,10 @@ ROUTED := $(FLOW_DIR)/5_route.odb
 FINAL := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
+# the views that both grades share (layout, abstract, netlists, parasitics), and those of the grade (constraints,
+# Liberty, crossing report)
 VIEWS := $(FLOW_DIR)/views
+GRADE_VIEWS := $(VIEWS)/grade_$(GRADE)
 CORNERS := slow typ fast
 
 # extraction rules of the kit, for the flow's own estimate of routed timing
@@ -336,19 +355,19 @@ views: abstract-views timing-views
 
 $(SIGNATURES)/cts.sig: $(PLACED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/spares.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/spares.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/global_route.sig: $(CLOCKED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(CLOCKED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/route.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/route.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/route.sig: $(GLOBAL_ROUTED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(GLOBAL_ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/route.tcl $(EXTRACTION_RULES) THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/route.tcl $(EXTRACTION_RULES) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/finish.sig: $(ROUTED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS)
+	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(CLOCKED): $(SIGNATURES)/cts.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/clock.tcl,$(LOGS)/4_cts.log)
@@ -386,17 +405,45 @@ TIMING_SIGNOFF_OUT ?= $(FLOW_DIR)/so_timing
 timing-signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
-# every stage from synthesis to GDS, the whole sign-off, then the views that take sign-off's parasitics, the
-# project's own checks and the reports
-RELEASE_CHECKS := own-checks handoff-timing compare-arcs port-paths path-classes cell-kinds power-breakdown metal-density
-RELEASE_CHECKS += compare-abstract
+# every stage from synthesis to GDS once, then at each grade the whole sign-off run (the two side by side, each in
+# build/signoff/NAME with its log in build/signoff/grade_GRADE.log), the grade's views that take sign-off's
+# parasitics, and the own checks and reports; the checks of the layout alone run once
+GRADES := 125 115
+LAYOUT_CHECKS := scan-sim utilization spare-report cell-kinds metal-density compare-abstract
+GRADE_CHECKS := reset-sim skew crossing-report handoff-timing compare-arcs port-paths path-classes power-breakdown
+.PHONY: signoff signoff-run grade-checks layout-checks
 
 signoff:
 	$(MAKE) --no-print-directory gds abstract-views routed-picture
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	for target in $(RELEASE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	@mkdir -p $(BASE_BUILD)/signoff
+	@status=0; pids=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-run > $(BASE_BUILD)/signoff/grade_$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do \
+	  echo "sign-off at grade $$grade:"; grep -v "^ *note:" $(BASE_BUILD)/signoff/grade_$$grade.log | tail -45; \
+	done; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade grade-checks || status=1; done; \
 	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+layout-checks:
+	@status=0; \
+	for target in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+grade-checks:
+	@echo "checks at grade $(GRADE) (clk_s $(GRADE_PERIOD) ns):"
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	for target in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+# the layout's stages, its CI checks and its shared views take the layout's period, whatever GRADE says
+$(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
+$(REPORTS)/3_placed_func.txt $(REPORTS)/3_placed_shift.txt ci: export CLK_S_PERIOD := $(LAYOUT_PERIOD)

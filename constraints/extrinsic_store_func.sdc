@@ -1,5 +1,11 @@
 # core clock
-set core_period 8.695
+# The clk_s period is the constraints' one variable, CLK_S_PERIOD in ns, given by each sign-off configuration's
+# modes and by the flow: 8.695 for the 115 MHz grade of the specification, 8.0 for the 125 MHz speed grade. The
+# divided periods, the uncertainties and every port delay below are derived from it.
+if {![info exists ::env(CLK_S_PERIOD)] || ![string is double -strict $::env(CLK_S_PERIOD)]} {
+    error "CLK_S_PERIOD (the clk_s period in ns) is not set"
+}
+set core_period $::env(CLK_S_PERIOD)
 create_clock -name clk_s -period $core_period [get_ports clk_s]
 
 # divided clocks
@@ -21,17 +27,22 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # uncertainty
-set_clock_uncertainty -setup 0.26 [get_clocks clk_s]
-set_clock_uncertainty -setup 0.52 [get_clocks clk_det]
-set_clock_uncertainty -setup 1.04 [get_clocks clk_dec]
-set_clock_uncertainty -setup 0.45 [get_clocks HCLK]
+# setup: 3% of each clock's period, rounded to 10 ps (0.26, 0.52 and 1.04 ns at 115 MHz; 0.24, 0.48 and 0.96 ns at
+# 125 MHz; 0.45 ns on HCLK); hold: 50 ps
+proc setup_uncertainty {period} {
+    return [expr {round(3.0 * $period) / 100.0}]
+}
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks clk_s]
+set_clock_uncertainty -setup [setup_uncertainty $detector_period] [get_clocks clk_det]
+set_clock_uncertainty -setup [setup_uncertainty $decoder_period] [get_clocks clk_dec]
+set_clock_uncertainty -setup [setup_uncertainty $bus_period] [get_clocks HCLK]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # between the core clocks, whose edges coincide, the setup uncertainty is that of clk_s
 foreach launch {clk_s clk_det clk_dec} {
     foreach capture {clk_s clk_det clk_dec} {
         if {$launch ne $capture} {
-            set_clock_uncertainty -setup 0.26 -from [get_clocks $launch] -to [get_clocks $capture]
+            set_clock_uncertainty -setup [setup_uncertainty $core_period] -from [get_clocks $launch] -to [get_clocks $capture]
             set_clock_uncertainty -hold 0.05 -from [get_clocks $launch] -to [get_clocks $capture]
         }
     }

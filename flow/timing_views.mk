@@ -1,7 +1,7 @@
 .PHONY: timing-views handoff-timing compare-arcs
 
 TIMING_MODES := func shift
-TIMING_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+TIMING_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(GRADE_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_PARASITICS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_CORNERS)))
@@ -27,16 +27,16 @@ $(SIGNOFF_PARASITICS)/%.spef:
 $(foreach corner,$(CORNERS),$(eval $(filter %_$(corner).lib,$(TIMING_VIEWS)): $(VIEWS)/$(DESIGN)_$(corner).spef))
 
 $(TIMING_VIEWS): private THREADS := 1
-$(TIMING_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(FLOW_SCRIPTS)/timing_view.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(TIMING_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(FLOW_SCRIPTS)/timing_view.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	WITHOUT_PORT_DRIVERS=1 VIEW_MODE=$(call run_mode,$*) VIEW_CORNER=$(call run_corner,$*) \
 	  VIEW_LIBS="$(call corner_libs,$(call run_corner,$*))" VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(call run_corner,$*).spef \
-	  VIEW_LIBERTY=$@ $(call run_layout,$(FLOW_SCRIPTS)/timing_view.tcl,$(LOGS)/7_views_$*.log)
+	  VIEW_LIBERTY=$@ $(call run_layout,$(FLOW_SCRIPTS)/timing_view.tcl,$(LOGS)/7_views_$(GRADE)_$*.log)
 
 # timing of the handed-off files alone: netlist, the kit's Liberty, the views' parasitics and the constraints
 HANDOFF_DIR := $(CHECKS_DIR)/handoff_timing
 HANDOFF_NETLIST ?= $(VIEWS)/$(DESIGN).v
-HANDOFF_SDC_func ?= $(VIEWS)/$(DESIGN)_func.sdc
-HANDOFF_SDC_shift ?= $(VIEWS)/$(DESIGN)_shift.sdc
+HANDOFF_SDC_func ?= $(GRADE_VIEWS)/$(DESIGN)_func.sdc
+HANDOFF_SDC_shift ?= $(GRADE_VIEWS)/$(DESIGN)_shift.sdc
 HANDOFF_DRIVER := sg13g2_buf_4
 SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
 # the hand-off constraints fix each port budget's reference register from the slow and fast corners, where
@@ -61,7 +61,7 @@ handoff-timing:
 
 # port arcs of each view against flat timing of the handed-off files; ARC_VIEWS names another folder of views
 ARC_DIR := $(CHECKS_DIR)/compare_arcs
-ARC_VIEWS ?= $(VIEWS)
+ARC_VIEWS ?= $(GRADE_VIEWS)
 # the project's constraints, whose port delays can be replaced: deleting one that names a reference pin
 # crashes the timer
 ARC_SDC_func := $(SDC_FILE)

@@ -1,8 +1,8 @@
 .PHONY: abstract-views check-abstract constraint-views check-views-sdc crossing-views
 
 LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
-CONSTRAINT_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-CROSSING_VIEW := $(VIEWS)/$(DESIGN)_crossings.rst
+CONSTRAINT_VIEWS := $(GRADE_VIEWS)/$(DESIGN)_func.sdc $(GRADE_VIEWS)/$(DESIGN)_shift.sdc
+CROSSING_VIEW := $(GRADE_VIEWS)/$(DESIGN)_crossings.rst
 signoff_spef = $(wildcard $(SIGNOFF_PARASITICS)/*$(1)*.spef)
 
 # the constraints and the crossing report take sign-off's parasitics, so they follow a sign-off run
@@ -40,13 +40,13 @@ check-abstract:
 constraint-views: $(CONSTRAINT_VIEWS)
 	@$(MAKE) --no-print-directory check-views-sdc
 
-$(CONSTRAINT_VIEWS): $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(CONSTRAINT_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.sdc: $(FINAL) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) \
   $(call signoff_spef,)
 	$(call require_signoff_parasitics,$@)
-	@mkdir -p $(VIEWS)
-	WITHOUT_PORT_DRIVERS=1 VIEW_STEP=constraints VIEW_MODE=$* SIGNOFF_SLOW_SPEF=$(call signoff_spef,slow) SIGNOFF_FAST_SPEF=$(call signoff_spef,fast) \
-	  $(call run_layout,$(FLOW_SCRIPTS)/abstract.tcl,$(LOGS)/7_views_constraints_$*.log)
-	@grep "^constraints:" $(LOGS)/7_views_constraints_$*.log
+	@mkdir -p $(GRADE_VIEWS)
+	WITHOUT_PORT_DRIVERS=1 VIEW_STEP=constraints VIEW_FOLDER=$(GRADE_VIEWS) VIEW_MODE=$* SIGNOFF_SLOW_SPEF=$(call signoff_spef,slow) SIGNOFF_FAST_SPEF=$(call signoff_spef,fast) \
+	  $(call run_layout,$(FLOW_SCRIPTS)/abstract.tcl,$(LOGS)/7_views_$(GRADE)_constraints_$*.log)
+	@grep "^constraints:" $(LOGS)/7_views_$(GRADE)_constraints_$*.log
 
 # worst setup and hold at each corner from the hand-off constraints and from the project's own, each corner, mode
 # and file in a session of its own with the hand-off netlist and sign-off's parasitics
@@ -62,15 +62,15 @@ check-views-sdc:
 	  for mode in func shift; do \
 	    project=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
 	    for source in project handoff; do \
-	      sdc=$$([ $$source = project ] && echo $$project || echo $(VIEWS)/$(DESIGN)_$$mode.sdc); \
+	      sdc=$$([ $$source = project ] && echo $$project || echo $(GRADE_VIEWS)/$(DESIGN)_$$mode.sdc); \
 	      WITHOUT_PORT_DRIVERS=1 SLACK_SDC=$$sdc SLACK_NETLIST=$(VIEWS)/$(DESIGN).v SLACK_LIBS="$$libraries" SLACK_SPEF=$$spef \
-	      $(STA_RUN) scripts/worst_slack.tcl > $(LOGS)/7_views_sdc_$${corner}_$${mode}_$$source.log 2>&1 & \
+	      $(STA_RUN) scripts/worst_slack.tcl > $(LOGS)/7_views_$(GRADE)_sdc_$${corner}_$${mode}_$$source.log 2>&1 & \
 	    done; \
 	  done; \
 	  wait; \
 	  for mode in func shift; do \
-	    project=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_sdc_$${corner}_$${mode}_project.log); \
-	    handoff=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_sdc_$${corner}_$${mode}_handoff.log); \
+	    project=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_$(GRADE)_sdc_$${corner}_$${mode}_project.log); \
+	    handoff=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_$(GRADE)_sdc_$${corner}_$${mode}_handoff.log); \
 	    verdict=$$(echo "$$project $$handoff" | awk 'function gap(a, b) { return a > b ? a - b : b - a } \
 	      NF == 4 { print (gap($$1, $$3) <= 0.0010001 && gap($$2, $$4) <= 0.0010001) ? "equal within 1 ps" : "DIFFERENT"; next } \
 	      { print "MISSING" }'); \
@@ -83,7 +83,7 @@ check-views-sdc:
 
 # the crossing report of the own checks, from sign-off's parasitics and from nothing else; the check fails
 # whenever they are gone, also with the report already in the views
-CROSSING_WORK := $(VIEWS)/.crossings
+CROSSING_WORK := $(GRADE_VIEWS)/.crossings
 
 crossing-views: $(CROSSING_VIEW)
 	$(call require_signoff_parasitics,$@)
@@ -94,7 +94,7 @@ $(CROSSING_VIEW): $(FINAL_DEF) $(SDC_FILE) flow/checks/crossing_report.tcl flow/
 	@rm -rf $(CROSSING_WORK)
 	@mkdir -p $(LOGS)
 	+@$(MAKE) --no-print-directory crossing-report CHECKS_DIR=$(CROSSING_WORK) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS)
-	@cat $(CROSSING_WORK)/crossing_summary.txt $(CROSSING_WORK)/crossings/*.log > $(LOGS)/7_views_crossings.log
+	@cat $(CROSSING_WORK)/crossing_summary.txt $(CROSSING_WORK)/crossings/*.log > $(LOGS)/7_views_$(GRADE)_crossings.log
 	@title="Clock-domain crossings of $(DESIGN)"; \
 	printf '%s\n%s\n\n%s\n\n' "$$title" "$$(echo "$$title" | tr -c '\n' '=')" \
 	  "Worst setup and hold slack in ns of each crossing group, timed with the parasitics that sign-off extracted." > $@

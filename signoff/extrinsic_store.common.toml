@@ -1,16 +1,9 @@
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/extrinsic_store_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/extrinsic_store_shift.sdc"]
-
 [timing]
-# longest bound in either SDC: the resets in shift (half a scan_clk period); crossings and resets in func use 8.695
+# longest bound in either SDC: the resets in shift (half a scan_clk period); crossings and resets in func use one
+# clk_s period (8.695 or 8.0)
 max_delay_ns = 20.0
 
 # shift mode first: there the synchronizers are bypassed

@@ -2,7 +2,8 @@
 
 module reset_tb;
 
-  localparam real CORE_PERIOD = 8.695;
+  // clk_s period of the grade, from +period_ns (the specification's 8.695 ns unless given)
+  real CORE_PERIOD = 8.695;
   localparam real BUS_PERIOD = 15.15;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 4;
@@ -48,7 +49,10 @@ module reset_tb;
 
   extrinsic_store dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_s = !clk_s;
+  initial begin
+    void'($value$plusargs("period_ns=%f", CORE_PERIOD));
+    forever #(CORE_PERIOD / 2) clk_s = !clk_s;
+  end
   always #(BUS_PERIOD / 2) HCLK = !HCLK;
 
   string names [10] = '{"det_in_ready", "det_out_valid", "dec_in_ready", "dec_out_valid", "sector_done",
@@ -134,7 +138,8 @@ module reset_tb;
              core_release - 3.1, bus_release - 4.7, WATCH_CYCLES);
     if (errors != 0)
       $fatal(1, "reset-sim: FAIL, %0d control outputs unknown after reset:%s", errors, missing);
-    $display("reset-sim: PASS, all 10 control outputs known in %0d samples after reset", samples);
+    $display("reset-sim: PASS, all 10 control outputs known in %0d samples after reset, clk_s period %0.3f ns", samples,
+             CORE_PERIOD);
     $finish;
   end
 

@@ -48,7 +48,8 @@ if {$::env(VIEW_STEP) eq "layout"} {
   set ::clock_tree_built 1
   read_constraints $mode
 
-  set sdc [file join $views ${design}_$mode.sdc]
+  # the constraints are the grade's, in a folder of its own
+  set sdc [file join $::env(VIEW_FOLDER) ${design}_$mode.sdc]
   write_sdc -digits 6 $sdc
   set handle [open $sdc]
   set text [read $handle]

@@ -1,0 +1,19 @@
+include = ["signoff/extrinsic_store_125.limits.toml", "signoff/extrinsic_store.common.toml"]
+design = "design_125.json"
+
+# the speed grade, clk_s at 125 MHz, on the layout that the flow closes at these constraints; its bench runs at 8.0 ns
+[files]
+synth = "build/synth/extrinsic_store.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# the constraints take the clk_s period as their one variable
+[[mode]]
+name = "func"
+sdc = ["constraints/extrinsic_store_func.sdc"]
+vars = { CLK_S_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/extrinsic_store_shift.sdc"]
+vars = { CLK_S_PERIOD = "8.0" }

@@ -35,6 +35,75 @@ proc read_constraints {{mode func}} {
     read_sdc $::env(SHIFT_SDC_FILE)
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_signoff_rc {slow fast}
+}
+
+# wires as sign-off reads them
+# Sign-off's slow parasitics carry 12% more capacitance than nominal and its fast ones 12% less, and its vias have
+# the technology LEF's resistance, where the platform's values give every corner the nominal and a tenth of the
+# via resistance (and overwrite the database's). Estimates therefore scale the capacitance by corner, and extraction
+# takes the LEF's via resistances.
+set ::corner_capacitance_factors {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
+
+proc technology_cut_resistances {} {
+  set handle [open $::env(TECH_LEF)]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set resistances [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+      set layer ""
+    }
+  }
+  return $resistances
+}
+
+proc set_signoff_rc {scenes} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set cuts [technology_cut_resistances]
+  set vias 0
+  foreach line $lines {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    } elseif {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $line -> layer ohms farads]} {
+      foreach scene $scenes {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * [dict get $::corner_capacitance_factors $scene]}] -corner $scene
+      }
+    } elseif {[regexp {^\s*set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)\s*$} $line -> kind ohms farads]} {
+      foreach scene $scenes {
+        set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * [dict get $::corner_capacitance_factors $scene]}] -corner $scene
+      }
+    } elseif {[regexp {^\s*set_layer_rc -via (\S+) -resistance (\S+)\s*$} $line -> via ohms]} {
+      if {![dict exists $cuts $via]} {
+        error "set_signoff_rc: the technology LEF gives no resistance for $via"
+      }
+      # the session's resistance unit is the kilohm
+      foreach scene $scenes {
+        set_layer_rc -via $via -resistance [expr {[dict get $cuts $via] / 1000.0}] -corner $scene
+      }
+      incr vias
+    } else {
+      error "set_signoff_rc: unparsed line of setRC.tcl: $line"
+    }
+  }
+  if {$vias == 0} {
+    error "set_signoff_rc: setRC.tcl sets no via"
+  }
+  # extraction takes the database's via resistances
+  dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 }
 
 proc save_stage {name} {
@@ -84,6 +153,7 @@ proc read_modes {} {
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   set_mode func
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_signoff_rc {slow fast shift_slow shift_fast}
 }
 
 # repair aims further at the SRAM inputs, whose hold falls most between the global routes and sign-off's

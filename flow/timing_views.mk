@@ -28,6 +28,7 @@ $(foreach corner,$(CORNERS),$(eval $(filter %_$(corner).lib,$(TIMING_VIEWS)): $(
 
 $(TIMING_VIEWS): private THREADS := 1
 $(TIMING_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(FLOW_SCRIPTS)/timing_view.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
 	WITHOUT_PORT_DRIVERS=1 VIEW_MODE=$(call run_mode,$*) VIEW_CORNER=$(call run_corner,$*) \
 	  VIEW_LIBS="$(call corner_libs,$(call run_corner,$*))" VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(call run_corner,$*).spef \
 	  VIEW_LIBERTY=$@ $(call run_layout,$(FLOW_SCRIPTS)/timing_view.tcl,$(LOGS)/7_views_$(GRADE)_$*.log)

@@ -440,7 +440,7 @@ layout-checks:
 grade-checks:
 	@echo "checks at grade $(GRADE) (clk_s $(GRADE_PERIOD) ns):"
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k views || status=1; \
 	for target in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 

@@ -237,3 +237,64 @@ the check must then fail.
      - snapshot_acknowledge differs
 
 The twelve runs of the testbench pass on the gated RTL.
+
+Speed grade of 125 MHz
+----------------------
+
+The plan of the speed grade (clk_s at 125 MHz on the same layout, signed off at both grades) and its limits were
+read by one reviewer who had no part in them, for faults against the budgets. Its findings carry their own ids,
+S1 to S5, and are listed with the fix and the run that covers each. The runs are those of release 1.4
+(runs/speed_grade.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One layout serves both grades and so has one cell area. With release 1.2's 965,000 um2 at 115 MHz and
+       1,000,000 um2 at 125 MHz, a closure that spends 12,000 um2 on repair passes the speed grade and fails the
+       specification's grade.
+     - high
+     - Both levels take the speed grade's bound of 985,000 um2, below release 1.0's 989,476 um2, with the
+       reason written beside the 115 MHz goal.
+     - goal cell_area_um2 of both sign-off levels: 974,431 um2 at both levels, against 985,000 (runs/speed_grade.rst)
+   * - S2
+     - Hold does not depend on the period, yet only the 115 MHz level asked +0.100 ns. A clk_s port path gains
+       only its inside share at 115 MHz (0.29 ns on dec_phase), so +0.15 ns at 8.0 ns gives +0.44 ns at
+       115 MHz against the goal of +0.50 ns.
+     - medium
+     - Both levels ask hold of at least +0.100 ns. Every clk_s port path closes with at least +0.21 ns at
+       8.0 ns.
+     - goal hold_slack_ns of both levels: +0.122 ns at both levels. make path-classes at 125 MHz, port classes: scan
+       inputs +0.510 ns, strobes inputs +0.621 ns, dec_phase +1.151 ns
+   * - S3
+     - The budget table at 8.0 ns quoted release 1.0's class figures as if they were release 1.2's, whose worst
+       path is 0.20 ns worse, so its worst one-period path starts at about 0.0 ns, not +0.3 ns.
+     - medium
+     - The plan names release 1.0's figures and the 0.0 ns start, and every class was measured on release
+       1.3's routed database at 125 MHz before the new layout.
+     - make path-classes on release 1.3's database with the 125 MHz constraints and its sign-off parasitics:
+       every class met, the worst being the SRAM inputs at +0.092 ns (runs/speed_grade.rst)
+   * - S4
+     - The crossing row counted the divided tree's lateness at the capture flops, but the decoder write bus
+       launches on clk_dec and captures on clk_s through a clock gate about 1 ns early, so its budget is about
+       6.1 ns. Moving clk_dec 0.26 ns earlier at slow to help it uses up its +0.113 ns of hold at fast.
+     - medium
+     - The budgets are split by direction with the capture gates' earliness counted, and a tree change is judged
+       at fast hold too.
+     - make crossing-report at 125 MHz at both corners: every group met, worst setup +1.968 ns (clk_s to clk_det) and
+       hold +0.175 ns (clk_dec to clk_s). No tree change was needed (runs/speed_grade.rst)
+   * - S5
+     - Sign-off holds each clock to the least of its own and its inter-clock uncertainty, so the bars of clk_det
+       and clk_dec are the inter-clock 0.24 ns, and their own 0.48 and 0.96 ns are not held by the limits.
+     - low
+     - The constraints derive every uncertainty from the clk_s period, and the hand-off SDC of each grade is read
+       for the figures of each clock.
+     - reading of both grades' hand-off SDC: in each grade's func SDC clk_s, clk_det and clk_dec carry 0.24, 0.48 and
+       0.96 ns (125 MHz) or 0.26, 0.52 and 1.04 ns (115 MHz) of setup uncertainty, HCLK 0.45 ns, every pair of the
+       three core clocks the clk_s figure, and every clock 0.05 ns of hold

@@ -8,62 +8,85 @@ clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south
 resets are specified in the Extrinsic-information store specification, and its ports and registers in the
 Extrinsic-information store interface.
 
-Every figure names its source: the whole sign-off run of the layout of release 1.2 (called sign-off below, with
-the commit in runs/release.rst), a project check run on that run's parasitics, or a make target run on that
-layout. Tables of release 1.0 say so. Running the same command on a
-rebuilt layout refreshes the figure.
+Every figure names its source: the whole sign-off run of the layout of release 1.4 at one grade (called sign-off
+below: level extrinsic_store at 115 MHz, level extrinsic_store_125 at 125 MHz, with the commit in
+runs/release.rst), a project check run on that run's parasitics, or a make target run on that layout. Figures
+that depend on the grade name it, and tables of release 1.0 say so. Running the same command on a rebuilt layout
+refreshes the figure.
 
 Views
 =====
 
-The chip takes the views of release 1.2, which ``make views`` writes to build/flow/views from its layout. Release
-1.2 is a new base layout with the function of release 1.1. Its outline, keep-out, signal and supply pins, pin
-order, power stripes and port budgets are those of release 1.1: ``make compare-abstract`` finds its size, pins
-and obstructions equal to release 1.1's abstract, and its pin map equal to doc/pin_map.rst. The antenna data
-on the pins follow the cells inside and are written again. The chip has to redo its timing with the new
-Liberty views and SPEF, which carry new clock-tree figures (the HCLK tree is deeper, since the AHB registers now
-sit behind clock gates), and nothing else. The figures below are release 1.2's unless a table says otherwise.
+The chip takes the views of release 1.4. Release 1.2 was the base layout before it, and release 1.3 was a
+metal-only ECO on release 1.2's layout that made CLEAR clear LAST_REFUSAL as well. Release 1.4 is a new base
+layout, closed at 125 MHz, with release 1.3's function. It serves two grades: the specification's, with clk_s at
+115 MHz, and the speed grade, with clk_s at 125 MHz (see Clocks). Its outline, keep-out, signal and supply pins,
+pin order and power stripes are those of release 1.2: ``make compare-abstract`` finds its size, pins and
+obstructions equal to the committed digest of release 1.2's abstract (doc/abstract_release_1.2.txt), so the pin
+map in doc/pin_map.rst still holds. The antenna data on the pins follow the cells inside and are written again.
+A chip that took release 1.2 or 1.3 therefore redoes its timing with the new Liberty views and SPEF, and nothing
+else. At 115 MHz the port budgets are those of release 1.2; at 125 MHz they are the same shares of the shorter
+periods (see Port timing). The figures below are release 1.4's unless a table says otherwise.
 
-``make views`` writes the hand-off views to build/flow/views from the signed-off layout. It runs
-``abstract-views`` (GDS, LEF and netlists, then ``check-abstract``), ``constraint-views`` (SDC, then
-``check-views-sdc``), ``timing-views`` (Liberty and SPEF) and ``crossing-views``. The SDC, Liberty, SPEF and
-crossing report take sign-off's own parasitics, so make refuses them while these are missing, and the SDC, Liberty
-and SPEF also when these belong to another layout. ``make handoff-timing`` times the netlist, SPEF and SDC alone
-and compares the result with sign-off, and ``make compare-arcs`` compares every port arc of the Liberty views with
-flat timing.
+The views come in two parts. Those of the layout, which both grades share, are in build/flow/views: the GDS, the
+abstract, the two netlists and the SPEF of each corner. Those of a grade are in build/flow/views/grade_125 or
+build/flow/views/grade_115: the SDC of each mode, the Liberty view of each mode and corner and the crossing
+report. ``make views GRADE=125`` (the default) or ``make views GRADE=115`` writes the shared views and the grade's
+own. It runs ``abstract-views`` (GDS, LEF and netlists, then ``check-abstract``), ``constraint-views`` (the
+grade's SDC, then ``check-views-sdc``), ``timing-views`` (the grade's Liberty and the SPEF) and
+``crossing-views``. The SDC, Liberty, SPEF and crossing report take the grade's sign-off parasitics, so make
+refuses them while these are missing, and the SDC, Liberty and SPEF also when these belong to another layout.
+``make handoff-timing`` times the netlist, SPEF and the grade's SDC alone and compares the result with that
+grade's sign-off, and ``make compare-arcs`` compares every port arc of the grade's Liberty views with flat timing.
+``make signoff`` builds the layout once, signs it off at both grades and writes both grade folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 26 16 32 26
 
    * - file
+     - folder
      - contents
      - use at the chip
    * - extrinsic_store.gds
+     - views
      - the layout, with the SRAMs' own layouts and without metal fill
      - stream-out of the chip
    * - extrinsic_store.lef
+     - views
      - abstract with antenna data on every pin, obstructions on Metal1 to TopMetal2 outside the keep-out
      - placement and routing
-   * - extrinsic_store_func_slow.lib, _func_typ, _func_fast, _shift_slow, _shift_typ, _shift_fast
-     - timing model of each mode and corner, from sign-off's parasitics
-     - chip timing with the block as one cell
-   * - extrinsic_store_func.sdc, extrinsic_store_shift.sdc
-     - the block's constraints of each mode, standing alone, with every port delay resolved against a register
-       clock pin
-     - the block's own constraints, and the reference of its port budgets
-   * - extrinsic_store_slow.spef, _typ.spef, _fast.spef
-     - the parasitics that sign-off extracted
-     - flat chip timing, with extrinsic_store.v
    * - extrinsic_store.v
+     - views
      - netlist without supply connections, filler cells left out
      - flat chip timing
    * - extrinsic_store_pg.v
+     - views
      - netlist with supply connections, filler cells left out
      - chip LVS
+   * - extrinsic_store_slow.spef, _typ.spef, _fast.spef
+     - views
+     - the parasitics that sign-off extracted from the one layout
+     - flat chip timing, with extrinsic_store.v and the grade's SDC
+   * - extrinsic_store_func.sdc, extrinsic_store_shift.sdc
+     - views/grade_125, views/grade_115
+     - the block's constraints of each mode at the grade's periods, standing alone, with every port delay
+       resolved against a register clock pin. The shift constraints do not depend on the grade.
+     - the block's own constraints, and the reference of its port budgets
+   * - extrinsic_store_func_slow.lib, _func_typ, _func_fast, _shift_slow, _shift_typ, _shift_fast
+     - views/grade_125, views/grade_115
+     - timing model of each mode and corner, from the grade's constraints and sign-off's parasitics
+     - chip timing with the block as one cell
    * - extrinsic_store_crossings.rst
-     - setup and hold of each clock-domain crossing group at slow and fast
+     - views/grade_125, views/grade_115
+     - setup and hold of each clock-domain crossing group at slow and fast, at the grade's periods
      - record of the block's crossings
+
+The chip takes the grade folder that matches the clk_s it runs: grade_115 with clk_s at 115 MHz (8.695 ns) and
+grade_125 with clk_s at 125 MHz (8.0 ns). The GDS, abstract, netlists and SPEF are one set for both grades,
+since both run on one layout. Each grade's SDC holds that grade's periods, uncertainties, port budgets and
+one-period bounds, and its Liberty views and crossing report are made from them, so the views of one grade do not
+time the block at the other.
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C). The kit has no SRAM
 model at -40 °C, so the fast views pair the cells at -40 °C with the SRAM at -55 °C. LVS of the block took the
@@ -79,32 +102,45 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 22 26
+   :widths: 11 33 19 19 18
 
    * - clock
      - source
-     - period
+     - period at 115 MHz
+     - period at 125 MHz
      - drives
    * - clk_s
      - pin clk_s
      - 8.695 ns (115 MHz)
+     - 8.0 ns (125 MHz)
      - the core, in func
    * - clk_det
-     - clock gate u_clock_reset.u_detector_gate on the clk_s tree
-     - 17.39 ns, edges 1, 2 and 5 of clk_s
+     - clock gate u_clock_reset.u_detector_gate on the clk_s tree, edges 1, 2 and 5 of clk_s
+     - 17.39 ns (57.5 MHz)
+     - 16.0 ns (62.5 MHz)
      - the detector port (west)
    * - clk_dec
-     - clock gate u_clock_reset.u_decoder_gate on the clk_s tree
-     - 34.78 ns, edges 1, 2 and 9 of clk_s
+     - clock gate u_clock_reset.u_decoder_gate on the clk_s tree, edges 1, 2 and 9 of clk_s
+     - 34.78 ns (28.75 MHz)
+     - 32.0 ns (31.25 MHz)
      - the decoder port (east)
    * - HCLK
      - pin HCLK, asynchronous to clk_s
+     - 15.15 ns (66 MHz)
      - 15.15 ns (66 MHz)
      - the AHB-Lite slave, in func
    * - scan_clk
      - pin scan_clk
      - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
      - both trees, in shift only
+
+The grade is set by the clk_s that the chip supplies, and the chip takes that grade's views (see Views). The
+grades differ only in the period of clk_s, from which the divided periods, the setup uncertainties and the port
+budgets follow. The block's constraints take a
+setup uncertainty of 3% of each period, rounded to 10 ps: 0.26, 0.52 and 1.04 ns on clk_s, clk_det and clk_dec at
+115 MHz, 0.24, 0.48 and 0.96 ns at 125 MHz, the clk_s figure between any two of the three, and 0.45 ns on HCLK.
+Hold uncertainty is 0.05 ns on every clock.
 
 The chip supplies clk_s, HCLK and scan_clk. The divided clocks are made inside from clk_s, rise with it and have
 one clk_s high phase as their high phase (specification, Clocks). In func the two root muxes pass clk_s and HCLK,
@@ -137,58 +173,58 @@ pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liber
 clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
 delay.
 
-.. list-table:: Insertion delay in ns, release 1.2 (layout built at commit b32d235). Latest arrival at a flip-flop, latch or SRAM clock pin without
+.. list-table:: Insertion delay in ns, release 1.4. Latest arrival at a flip-flop, latch or SRAM clock pin without
    on-chip variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off,
-   clocks check). The Liberty views hold the tree from each clock pin as min_clock_tree_path and
-   max_clock_tree_path. The HCLK tree is about 0.35 ns deeper than in releases 1.0 and 1.1, since the AHB
-   registers sit behind clock gates.
+   clocks check). The clock tree is one for both grades, and the figures come from the runs at 125 MHz. The
+   limits are 2.7 ns on clk_s and 3.0 ns on clk_det and clk_dec. The HCLK tree is deeper than in releases 1.0 and
+   1.1, since the AHB registers sit behind clock gates from release 1.2 on.
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 22 22 22
 
    * - figure
      - slow
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.471
-     - 1.565
-     - 1.056
-   * - clk_s, mean arrival at the port registers
-     - 2.356
-     - 1.488
-     - 0.996
-   * - clk_det, latest arrival from the clk_s pin
-     - 2.426
-     - 1.560
-     - 1.057
-   * - clk_det, mean arrival at the port registers
-     - 2.369
-     - 1.514
-     - 1.022
-   * - clk_dec, latest arrival from the clk_s pin
-     - 2.405
-     - 1.524
-     - 1.019
-   * - clk_dec, mean arrival at the port registers
-     - 2.344
-     - 1.486
-     - 0.996
-   * - HCLK, latest arrival
-     - 1.254
-     - 0.789
-     - 0.528
-   * - HCLK, mean arrival at the port registers
-     - 1.238
-     - 0.781
-     - 0.520
-   * - scan_clk in shift, latest arrival
-     - 2.488
-     - 1.582
+     - 2.517
+     - 1.594
      - 1.077
-   * - scan_clk in shift, mean arrival at the port registers
-     - 2.374
-     - 1.506
+   * - clk_s, mean arrival at the port registers
+     - 2.396
+     - 1.520
      - 1.017
+   * - clk_det, latest arrival from the clk_s pin
+     - 2.459
+     - 1.570
+     - 1.059
+   * - clk_det, mean arrival at the port registers
+     - 2.426
+     - 1.546
+     - 1.043
+   * - clk_dec, latest arrival from the clk_s pin
+     - 2.495
+     - 1.582
+     - 1.053
+   * - clk_dec, mean arrival at the port registers
+     - 2.413
+     - 1.535
+     - 1.026
+   * - HCLK, latest arrival
+     - 1.196
+     - 0.761
+     - 0.513
+   * - HCLK, mean arrival at the port registers
+     - 1.179
+     - 0.751
+     - 0.506
+   * - scan_clk in shift, latest arrival
+     - 2.534
+     - 1.605
+     - 1.089
+   * - scan_clk in shift, mean arrival at the port registers
+     - 2.413
+     - 1.532
+     - 1.031
 
 Resets
 ======
@@ -206,7 +242,8 @@ ports in the interface, sections Sector strobes and Resets at the ports.
      - release inside the block
      - first cycles after release
    * - rst_n
-     - 8 clk_s cycles (69.6 ns), with div_sync high at one or more clk_s edges inside the pulse
+     - 8 clk_s cycles (69.6 ns at 115 MHz, 64.0 ns at 125 MHz), with div_sync high at one or more clk_s edges
+       inside the pulse
      - core at the first edge after the synchronizer at which both divided clocks rise, the 3rd to 6th clk_s edge
        after the pin rises. Bus side of the handshakes after the 2nd HCLK edge.
      - sector_start is ignored at the first seven clk_s edges after rst_n rises and taken from the 8th. Every
@@ -218,13 +255,13 @@ ports in the interface, sections Sector strobes and Resets at the ports.
        2nd, so a write has two wait states and a read three. COMMITTED is 0, so every start is refused until
        software commits a parameter set again.
 
-Edges are counted from the first edge that samples the pin high. clk_s must run through every rst_n pulse and
-HCLK through every HRESETn pulse, since the lengths are counted in their edges. The master drives HTRANS IDLE
-while HRESETn is low. The two resets are independent, so either may be applied alone, and the outcomes of both
-together are those of each. rst_n alone keeps the committed parameter set, so the next codeword runs without
-software writing it again. Inside the block the reset pins are bounded by one clk_s period to the synchronizers
-and carry no removal check, so the chip's reset distribution needs no timing relation to a clock. In shift both
-pins clear their flip-flops directly (see Scan).
+Edges are counted from the first edge that samples the pin high. clk_s must run through every rst_n pulse and HCLK
+through every HRESETn pulse, since the lengths are counted in their edges. The master drives HTRANS IDLE while
+HRESETn is low. The two resets are independent, so either may be applied alone, and the outcomes of both together
+are those of each. rst_n alone keeps the committed parameter set, so the next codeword runs without software
+writing it again. Inside the block the reset pins are bounded by one clk_s period (8.695 or 8.0 ns by grade) to the
+synchronizers and carry no removal check, so the chip's reset distribution needs no timing relation to a clock. In
+shift both pins clear their flip-flops directly (see Scan).
 
 Port timing
 ===========
@@ -237,62 +274,74 @@ the mean arrival for each clock, so the chip's timing counts each budget from th
 hand-off SDC keeps the 25 fF load and leaves the driving cell out, since the chip drives the pins with its own
 cells.
 
-.. list-table:: Port budgets. Reference pins of the hand-off SDC from ``make views`` on the layout of commit
-   7f272c8.
+.. list-table:: Port budgets of both grades. Reference pins of the hand-off SDC from ``make views`` on the layout
+   of release 1.4.
    :header-rows: 1
-   :widths: 30 10 14 12 34
+   :widths: 24 9 10 10 10 37
 
    * - ports
      - clock
      - outside's share
-     - delay (ns)
+     - delay at 115 MHz (ns)
+     - delay at 125 MHz (ns)
      - reference pin
    * - det_in_*, det_out_*
      - clk_det
      - 45%
      - 7.83
-     - u_detector_port.write_data[21]$_DFFE_PP_/CLK
+     - 7.2
+     - u_detector_port.out_data[62]$_DFFE_PN0P_/CLK
    * - dec_in_*, dec_out_*
      - clk_dec
      - 55%
      - 19.13
-     - u_decoder_port.out_data[80]$_DFFE_PN0P_/CLK
+     - 17.6
+     - u_decoder_port.out_data[41]$_DFFE_PN0P_/CLK
    * - det_phase
      - clk_s
      - 45%
      - 3.91
-     - u_decoder_reorder.entry[3].data[28]$_DFF_P_/CLK
+     - 3.6
+     - bank[3].u_bank_tile.detector_entry[3].data[55]$_DFF_P_/CLK
    * - dec_phase
      - clk_s
      - 55%
      - 4.78
+     - 4.4
      - as det_phase
    * - div_sync, sector_start, sector_done, sector_error
      - clk_s
      - 45%
      - 3.91
+     - 3.6
      - as det_phase
    * - scan_in, scan_out in func
      - clk_s
      - 50%
      - 4.35
+     - 4.0
      - as det_phase
    * - AHB-Lite
      - HCLK
      - 35%
      - 5.30
-     - u_registers.shadow_collisions[67]$_DFFE_PN0P_/CLK
+     - 5.30
+     - u_registers.prime_index[2]$_DFFE_PN0P_/CLK
    * - every input but the clocks, the resets and scan_mode, and every output, in shift
      - scan_clk
      - 50%
      - 20.0
-     - u_decoder_reorder.entry[0].data[6]$_DFF_P_/CLK
+     - 20.0
+     - u_decoder_port.write_data_high[7]$_DFFE_PP_/CLK
+
+Each budget is the same share of its clock at both grades, and no budget of the 125 MHz grade is larger than the
+115 MHz grade's, so a neighbour that meets the budgets at 125 MHz also meets them at 115 MHz.
 
 Every arc of the Liberty views refers to the clk_s, HCLK or scan_clk pin, because clk_det and clk_dec are made
 inside. A chip timer that reads the Liberty therefore times the det_* and dec_* ports against one clk_s period,
 unless the chip's constraints set a multicycle setup of 2 clk_s cycles on the detector port's paths and 4 on the
 decoder port's, with the hold brought back by 1 and 3 cycles. Flat timing with the netlist, the SPEF and the
-block's SDC needs no such exception, since the SDC defines both generated clocks at their gates.
+grade's SDC needs no such exception, since the SDC defines both generated clocks at their gates.
 
 Power
 =====
@@ -302,32 +351,42 @@ pins in the pin map). The abstract leaves a channel 10.2 µm high open on TopMet
 whole die, so that the chip's TopMetal2 straps of the same net can run onto the stripes from the west and east
 edges. TopMetal1 is obstructed over the whole block outside the keep-out.
 
-.. list-table:: Power on the testbench's workload run at the typical corner, and static IR drop (sign-off, power
-   and ir checks). The current is the power divided by 1.2 V.
+.. list-table:: Power on the testbench's workload run at the typical corner with each grade's clocks, and static IR
+   drop (sign-off of each grade, power and ir checks). The current is the power divided by 1.2 V. The power goals
+   are at most 25.5 mW at 115 MHz and 27.0 mW at 125 MHz, and the IR drop limit is 3% on each rail.
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - figure
-     - value
+     - 115 MHz
+     - 125 MHz
    * - total power
-     - 27.65 mW
+     - 22.63 mW
+     - 24.48 mW
    * - internal, switching and leakage power
-     - 20.16, 7.47 and 0.016 mW
+     - 15.98, 6.63 and 0.016 mW
+     - 17.28, 7.19 and 0.016 mW
    * - clock, sequential, combinational and SRAM power
-     - 5.54, 13.41, 4.86 and 3.84 mW
+     - 4.66, 9.36, 4.77 and 3.83 mW
+     - 5.04, 10.12, 5.17 and 4.15 mW
    * - mean supply current
-     - 23.0 mA
+     - 18.9 mA
+     - 20.4 mA
    * - static IR drop inside the block, VDD
-     - 0.102% (1.22 mV)
+     - 0.101% (1.21 mV)
+     - 0.110% (1.32 mV)
    * - static IR drop inside the block, VSS
-     - 0.142% (1.70 mV)
+     - 0.097% (1.17 mV)
+     - 0.106% (1.27 mV)
    * - share of the 3% limit left to the chip
-     - 2.90% on VDD (34.8 mV), 2.86% on VSS (34.3 mV)
+     - 2.90% and 2.90%
+     - 2.89% and 2.89%
 
 The power is an estimate. It is taken at the typical corner only, from activity of a simulation without cell
 delays, so glitch power is left out, and the SRAM power comes from the kit's models. The IR drop was computed with
 ideal supplies on all 21 VDD and 22 VSS stripe shapes. The drops of the chip's grid and the block's add, so the
-chip's grid from the pads to the stripes must keep its own static drop within the share left to it.
+chip's grid from the pads to the stripes must keep its own static drop within the share left to it at the grade
+that the chip runs.
 
 Keep-out
 ========
@@ -351,15 +410,15 @@ The block carries no metal fill, and fill is left to the chip. The GDS holds no 
 sign-off's DRC did not run the kit's density rules. ``make metal-density`` measures the density of the merged drawn
 shapes of each layer on the GDS over the die and over the core less the keep-out, and the lowest and highest
 density of the 800 µm by 800 µm windows that lie wholly on the die, stepped by 16 µm. It writes
-build/checks/metal_density.rst, with the kit's rule values beside each layer.
+build/checks/grade_125/metal_density.rst, with the kit's rule values beside each layer.
 
-Without fill every layer is below the kit's global minimum, and some windows of Metal1 to Metal5 are below the
-window minimum, so the chip's fill step must also fill the block's area on every layer. The global rules apply to
-the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window of the chip, so the
-block's figures show what the fill must add over it and are not a verdict on the block.
+On release 1.4's GDS, without fill, every layer is below the kit's global minimum, and some windows of Metal1 to
+Metal5 are below the window minimum, so the chip's fill step must also fill the block's area on every layer. The
+global rules apply to the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window
+of the chip, so the block's figures show what the fill must add over it and are not a verdict on the block.
 
-.. list-table:: Metal density in percent (``make metal-density`` on the GDS of the layout of commit 7f272c8).
-   Windows are named by their southwest corner in µm.
+.. list-table:: Metal density in percent, release 1.4 (``make metal-density`` on the GDS of the layout of commit
+   755716c). Windows are named by their southwest corner in µm.
    :header-rows: 1
    :widths: 12 9 11 17 17 17 17
 
@@ -371,38 +430,38 @@ block's figures show what the fill must add over it and are not a verdict on the
      - global rule
      - window rule
    * - Metal1
-     - 27.3
-     - 28.4
-     - 23.5 at (1504, 848)
-     - 34.9 at (1184, 368)
+     - 27.1
+     - 28.2
+     - 23.1 at (1504, 848)
+     - 34.6 at (1184, 368)
      - 35 to 60 (M1.j, M1.k)
      - 25 to 75
    * - Metal2
-     - 16.8
-     - 17.5
-     - 11.4 at (1504, 0)
-     - 29.7 at (1168, 352)
+     - 16.5
+     - 17.2
+     - 11.1 at (1504, 0)
+     - 29.4 at (304, 352)
      - 35 to 60 (M2.j, M2.k)
      - 25 to 75
    * - Metal3
-     - 20.2
-     - 21.0
-     - 14.5 at (1504, 0)
-     - 35.4 at (1168, 736)
+     - 20.3
+     - 21.1
+     - 14.7 at (1504, 0)
+     - 35.2 at (1168, 736)
      - 35 to 60 (M3.j, M3.k)
      - 25 to 75
    * - Metal4
      - 20.0
      - 20.8
-     - 12.6 at (1504, 0)
+     - 12.7 at (1504, 0)
      - 36.4 at (736, 352)
      - 35 to 60 (M4.j, M4.k)
      - 25 to 75
    * - Metal5
      - 10.0
      - 10.4
-     - 7.1 at (0, 848)
-     - 17.5 at (816, 528)
+     - 7.1 at (1504, 848)
+     - 17.6 at (800, 528)
      - 35 to 60 (M5.j, M5.k)
      - 25 to 75
    * - TopMetal1
@@ -423,24 +482,26 @@ block's figures show what the fill must add over it and are not a verdict on the
 Antennas
 ========
 
-Every signal pin of the abstract carries the antenna data of the block's part of its net (figures from the
-abstract of ``make views`` on the layout of commit 7f272c8). Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins
-and up to 4.35 µm² on scan_en, with their partial metal areas and the largest area ratios inside. The 19 inputs that drive nothing (HTRANS[0] and HWDATA[31:14]) give a gate area of 0.
-Outputs give the ANTENNADIFFAREA of their port buffer, 0.63 to 0.71 µm². The block's own nets pass the antenna
-check of sign-off. The nets that the chip adds on the block's pins are the chip's to check, with the block's gate,
-diffusion and partial metal areas from the abstract counted in.
+Every signal pin of the abstract carries the antenna data of the block's part of its net, written again for release
+1.4 (the figures below are release 1.0's, from the abstract of ``make views`` on the layout of commit 7f272c8).
+Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins and up to 4.35 µm² on scan_en, with their partial metal areas
+and the largest area ratios inside. The 19 inputs that drive nothing (HTRANS[0] and HWDATA[31:14]) give a gate area
+of 0. Outputs give the ANTENNADIFFAREA of their port buffer, 0.63 to 0.71 µm². The block's own nets pass the
+antenna check of sign-off. The nets that the chip adds on the block's pins are the chip's to check, with the
+block's gate, diffusion and partial metal areas from the abstract counted in.
 
 Scan
 ====
 
-The eight chains run from scan_in[k] to scan_out[k] in shift (scan_mode 1, scan_en 1) on scan_clk at 25 MHz. The
-flow stitches them during placement along one path that takes the flip-flops of the HCLK tree first and then those
-of the core tree, band by band from north to south, and cuts the path into eight chains. Chain 0 therefore starts
-on the HCLK tree and passes to the core tree through the block's only lock-up latch (sg13g2_dllrq_1), and every
-chain ends on the core tree. The scan order of each chain is given by the SCD connections of the hand-off netlist.
+The eight chains run from scan_in[k] to scan_out[k] in shift (scan_mode 1, scan_en 1) on scan_clk at 25 MHz. Once
+the clock tree stands, the flow stitches them along one path that takes the flip-flops of the HCLK tree first and
+then those of the core tree, leaf by leaf of each tree, and cuts the path into eight chains. Chain 0 therefore
+starts on the HCLK tree and passes to the core tree through the block's only lock-up latch (sg13g2_dllrq_1), and
+every chain ends on the core tree. The scan order of each chain is given by the SCD connections of the hand-off
+netlist.
 
-.. list-table:: Chains (flow log of global placement, lines starting ``scan:``, and ``make scan-sim``, which
-   shifts through every chain)
+.. list-table:: Chains of release 1.4 (flow log of the clock tree stage, lines starting ``scan:``, and ``make
+   scan-sim``, which shifts through every chain). The chains are those of the one layout.
    :header-rows: 1
    :widths: 14 26 16 44
 
@@ -530,6 +591,8 @@ What was not checked
 * IR drop is static only, with ideal supplies at the block's TopMetal2 stripes. Dynamic drop and electromigration
   were not analysed.
 * Power is an estimate at the typical corner, from activity without cell delays.
+* Only the two grades' clk_s periods, 8.695 ns and 8.0 ns, were timed. A clk_s between them or faster than 125 MHz
+  was not.
 * Capture in test mode was not timed, and no test patterns were generated, so the fault coverage is not known.
 * The keep-out was checked for block shapes only. The monitor's own layout and its spacing to the block were not
   checked.

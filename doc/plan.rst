@@ -26,7 +26,8 @@ the codeword keeps that snapshot until it leaves.
 
 The block is one flat level, ``extrinsic_store``, in IHP SG13G2, with eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs and about 27,000 standard cells. clk_s runs at 115 MHz, clk_det and clk_dec are divided from it on the
-block by clock gates, and HCLK (66 MHz) is asynchronous to all three. The design has full scan in eight chains.
+block by clock gates, and HCLK (66 MHz) is asynchronous to all three. A speed grade with clk_s at 125 MHz runs on
+the same layout (see Timing budgets). The design has full scan in eight chains.
 Ports, registers and the outcome of every conflict seen from outside are given in the Extrinsic-information
 store interface.
 
@@ -420,7 +421,8 @@ Clocks
      - 1.2 ns
 
 Hold uncertainty is 0.05 ns for every clock. Inside the block the clock nets are core_clock (clk_s or
-scan_clk), detector_clock and decoder_clock (the gate outputs) and bus_clock (HCLK or scan_clk).
+scan_clk), detector_clock and decoder_clock (the gate outputs) and bus_clock (HCLK or scan_clk). A speed grade
+with clk_s at 125 MHz runs on the same layout, with the periods given in Timing budgets.
 
 Dividers
 --------
@@ -547,8 +549,9 @@ Resets
        released after the 2nd clk_s edge.
      - 4 HCLK cycles (60.6 ns)
 
-Edges after a reset pin rises are counted from the first edge that samples it high, so a rise inside the
-recovery window of an edge counts from the next one.
+In the speed grade of 125 MHz, which runs on the same layout, 8 clk_s cycles are 64.0 ns. Edges after a reset pin
+rises are counted from the first edge that samples it high, so a rise inside the recovery window of an edge counts
+from the next one.
 
 rst_n alone drops both codewords and the pending start without answers and clears the core: slots, pending
 start, iteration and answer bookkeeping, DONE_COUNT, ERROR_COUNT, LAST_REFUSAL, PHASE_ERROR, the collision
@@ -1107,7 +1110,8 @@ Timing budgets
 ==============
 
 The budgets are planned figures at the slow corner (1.08 V, 125 °C) unless stated, and are rechecked against the
-routed design.
+routed design. The table gives them at 115 MHz. Those of the speed grade of 125 MHz, on the same layout, follow in
+their own subsection.
 
 .. list-table::
    :header-rows: 1
@@ -1139,6 +1143,124 @@ routed design.
 The 608 SRAM inputs are 76 per bank (64 A_DIN, 9 A_ADDR, A_MEN, A_WEN and A_REN). Every one is therefore driven
 through at least one mux level of the arbiter, never straight from a flip-flop, and the channels keep room for
 about 1,000 delay cells. The port budgets are given with the ports in the interface specification.
+
+Speed grade of 125 MHz
+----------------------
+
+From release 1.4 the block has two speed grades on one layout. The specification's grade runs clk_s at 115 MHz
+(8.695 ns). The speed grade runs clk_s at 125 MHz (8.0 ns), and clk_det at 62.5 MHz (16.0 ns) and clk_dec at
+31.25 MHz (32.0 ns) from the same dividers. HCLK (66 MHz, 15.15 ns) and scan_clk (25 MHz, 40 ns) are the same in
+both grades, and so are the outline, the pins, the SRAMs and the spare cells.
+
+The constraints take the clk_s period as their one variable, CLK_S_PERIOD in ns (8.695 or 8.0), and derive from
+it the divided periods (two and four clk_s periods), the setup uncertainties and every port delay. Setup
+uncertainty is 3% of each period rounded to 10 ps: 0.24, 0.48 and 0.96 ns on clk_s, clk_det and clk_dec at
+125 MHz (0.26, 0.52 and 1.04 ns at 115 MHz), the clk_s figure between any two of the three, and 0.45 ns on HCLK.
+Hold uncertainty is 0.05 ns everywhere. Each port delay keeps its share of its clock, which at 125 MHz gives
+7.2 ns at the detector port, 17.6 ns at the decoder port, 3.6 ns on det_phase, div_sync and the sector strobes,
+4.4 ns on dec_phase, 4.0 ns on the scan ports in func and 5.30 ns on AHB-Lite. The resets and the crossings
+between HCLK and clk_s are bounded by one clk_s period, so they tighten with the grade. There is no multicycle
+path, and the shift constraints do not depend on the grade. The flow builds the layout once at 8.0 ns, and
+sign-off times it at each grade.
+
+The budgets below are planned from release 1.0's worst path of each class at 8.695 ns (runs/worst_paths.rst).
+A one-period path loses 0.675 ns from 8.695 to 8.0 ns: 0.695 ns of period, less the 0.02 ns by which the
+uncertainty falls. Release 1.2's worst path was 0.20 ns worse than release 1.0's, so its worst one-period path
+was expected at about 0.0 ns at 8.0 ns.
+
+.. list-table:: Budgets of the speed grade, slow corner
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - path
+     - budget at 8.0 ns
+     - derivation
+   * - SRAM read, A_CLK to the read data register
+     - about 0.66 ns for wire and skew
+     - 8.0 ns less 0.24 ns uncertainty, less 6.8 ns clock-to-output with 5% derate, less 0.3 ns setup. The SRAM
+       clock's lead adds to what remains. At 115 MHz the same path has about 1.3 ns.
+   * - SRAM inputs, through the arbiter
+     - about +0.3 ns before any change
+     - release 1.0 had +0.97 ns at 8.695 ns (7.75 ns of arbiter cells, A_CLK 0.51 ns early), less 0.675 ns. The
+       SRAM clock's lead is paid here in setup.
+   * - decoder write bus, clk_dec launch to a clk_s staging entry
+     - about 6.1 ns for cells and the 2.2 mm of wire to the far banks
+     - one clk_s period: 8.0 ns less 0.24 ns, less the clk_dec tree's lateness at the launch flops (up to 0.6 ns),
+       less the capture clock gate's earliness (1.02 ns in release 1.0)
+   * - reorder entry (clk_s) to a port output register on clk_det or clk_dec
+     - one clk_s period, 7.76 ns for clock-to-output, the select cells and setup
+     - the output register captures at the next edge of its divided clock, one clk_s period after the launch. A
+       capture tree that arrives late adds its lateness to setup and takes it from hold at the fast corner.
+       Release 1.0 had 4.90 ns of select cells and +2.56 ns at 8.695 ns, about +1.9 ns at 8.0 ns.
+   * - return buses, read data register to a reorder entry
+     - about 6.9 ns for cells and about 2 mm of wire
+     - one clk_s period: 8.0 ns less 0.24 ns, less the reorder entry gate's earliness (0.90 ns in release 1.0)
+   * - strobes into the control (div_sync, sector_start)
+     - 3.6 ns outside, 4.16 ns inside less clock latency
+     - 45% of 8.0 ns outside, and inside 8.0 ns less the 0.24 ns uncertainty and the outside share. Release 1.0 had
+       +0.88 ns with 4.52 ns inside at 8.695 ns. The inside share falls by 0.36 ns, so the same path would keep
+       about +0.5 ns.
+   * - reset release from the synchronizers
+     - one clk_s period across the reset buffer tree
+     - release 1.0 had 5.9 ns of tree and +1.88 ns at 8.695 ns, about +1.2 ns at 8.0 ns
+   * - resets from the pins, and crossings between HCLK and clk_s
+     - 8.0 ns, clock latency ignored
+     - a bound of one clk_s period. Release 1.0's worst, HCLK to the core through 4.94 ns of buffers, had
+       +3.41 ns at 8.695 ns, about +2.7 ns at 8.0 ns.
+
+The same layout is signed off at 115 MHz with at least +0.50 ns of setup. A one-period path between registers
+gains 0.675 ns from 8.0 to 8.695 ns, and a path on a divided clock more, so a path that meets the speed grade
+meets that goal. A clk_s port path gains only its inside share of the 0.695 ns, less the 0.02 ns by which the
+uncertainty grows: 0.36 ns on the strobes and det_phase, which keep 55% inside, and 0.29 ns on dec_phase, which
+keeps 45%. Every clk_s port path (det_phase, dec_phase, div_sync, the sector strobes and the scan ports in func)
+must therefore close with at least +0.21 ns at 8.0 ns. The paths within HCLK and at the AHB-Lite ports do not
+depend on the grade and keep the same slack at both, so they need +0.50 ns at 8.0 ns as well.
+
+Hold does not depend on the period, so both grades share one hold figure, with a goal of at least +0.100 ns at
+the fast corner. A clock-tree change made for setup at 8.0 ns that moves a divided tree against clk_s is
+therefore judged at fast hold as well as at slow setup. Moving clk_dec 0.26 ns earlier at slow, for instance,
+would give the decoder write bus that much setup and use up its +0.113 ns of hold at fast (release 1.0).
+
+The speed grade's power bound is 27.0 mW on the workload at the typical corner at 125 MHz. Nearly all of the
+power scales with the clk_s frequency, so 27.0 mW at 125 MHz implies about 24.8 mW at 115 MHz, inside that
+grade's 25.5 mW. Release 1.2 drew 22.29 mW at 115 MHz, about 24.2 mW scaled to 125 MHz. The one layout has one
+cell area, so both grades take the speed grade's bound of 985,000 um2 with spare cells, which lies below release
+1.0's 989,476 um2. Release 1.2's bound of 965,000 um2 was that release's recovery target and does not carry over.
+
+.. list-table:: Goals of the two grades on the one layout
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - goal
+     - 115 MHz (sign-off level extrinsic_store)
+     - 125 MHz (sign-off level extrinsic_store_125)
+   * - setup, slow
+     - at least +0.50 ns
+     - met, clk_s port paths at least +0.21 ns
+   * - hold, fast
+     - at least +0.100 ns
+     - at least +0.100 ns
+   * - power on the workload, typical
+     - at most 25.5 mW
+     - at most 27.0 mW
+   * - cell area with spare cells
+     - at most 985,000 um2
+     - at most 985,000 um2
+   * - uncontended read latency
+     - 3 clk_det and 2 clk_dec cycles
+     - 3 clk_det and 2 clk_dec cycles
+   * - LLRs per clk_s cycle per stream
+     - 4
+     - 4
+   * - static IR drop per rail
+     - 3%
+     - 3%
+   * - skew within each domain
+     - 0.6 ns
+     - 0.6 ns
+   * - insertion delay
+     - 2.7 ns on clk_s, 3.0 ns on clk_det and clk_dec
+     - 2.7 ns on clk_s, 3.0 ns on clk_det and clk_dec
 
 Verification plan
 =================

@@ -151,3 +151,26 @@ the pointers are held at 0 (doc/plan.rst, Mutants). The row extrinsic_store_eco:
    * - release 1.3, its own draw, with the fourth attempt
      - 25 of 30
      - 20 of 20
+
+Release 1.4
+-----------
+
+Release 1.4 folds release 1.3's patches into rtl/ and tb/ and changes no RTL for timing, so its draw is release
+1.3's. The whole sign-off runs of both levels (commit f461640's records) drew the same 30 mutants and caught the
+same 25, once with the bench at 8.695 ns and once at 8.0 ns::
+
+    extrinsic_store      mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    extrinsic_store_125  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+Survivors 1, 6, 16, 18 and 31 stand at both levels, and mutants 17 and 23 were proved equivalent. The testbench
+is locked in this release, so no new attempt was made. tb/pending holds a row for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - release 1.4, 115 MHz and 125 MHz
+     - 25 of 30
+     - 20 of 20

@@ -260,3 +260,30 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 962,245
      - release.rst
+   * - release 1.3's routed database timed with the 125 MHz constraints (make path-classes, its sign-off parasitics)
+     - 441dd2b
+     - timing only; every class met, worst SRAM inputs
+     - +0.092 / 0 (own check)
+     - +0.139
+     - 0
+     - 0
+     - 962,245
+     - speed_grade.rst
+   * - first layout at 8.0 ns, the flow's settings of release 1.2 (sign-off --only slack,electrical,clocks)
+     - 441dd2b
+     - routed; worst path an SRAM input that the flow read at +0.714 ns
+     - +0.048 / 0 at 125 MHz, +0.723 at 115 MHz
+     - +0.131
+     - 0
+     - 0
+     - not measured
+     - speed_grade.rst
+   * - release 1.4: the flow reads wires as sign-off (capacitance by corner, vias at the LEF's resistance); whole sign-off of both levels with --record
+     - 755716c (records at f461640)
+     - routed, SIGNOFF OPEN at 115 MHz, SIGNOFF FAIL on mutants alone at 125 MHz (before its pending row); 28 passed each
+     - +0.510 / 0 at 125 MHz, +0.858 / 0 at 115 MHz
+     - +0.122
+     - 0
+     - 0
+     - 974,431
+     - speed_grade.rst

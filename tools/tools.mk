@@ -77,8 +77,3 @@ define run_simulation
 	exit $$status
 endef
 
-# the testbench's run with the plusargs $(3), top $(2) of the files $(1), logged in $(4); the verdict is the
-# bench's own last line, since the simulator's exit status does not carry it
-define run_bench
-$(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --top $(2) $(1) $(3) > $(4) 2>&1
-endef

@@ -29,7 +29,7 @@ KINDS = [
     ("clock tree buffers", r"^clkbuf_|^clkload|^sram_clock_buffer_", "name"),
     ("shift clock delay cells", r"^(bus|core)_scan_clock_delay_", "name"),
     ("placement repair buffers", r"^rebuffer[0-9]+$", "name"),
-    ("electrical repair buffers", r"^(fanout|load_slew|max_cap|max_length)[0-9]+", "name"),
+    ("electrical repair buffers", r"^(fanout|load_slew|max_cap|max_length|wire)[0-9]+", "name"),
     ("setup repair cells", r"^(split|remap|gate_clone|sizeup)[0-9]*", "name"),
     ("hold buffers", r"^hold[0-9]+", "name"),
     ("ECO cells", r"^eco_", "name"),

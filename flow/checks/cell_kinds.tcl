@@ -21,7 +21,7 @@ set kinds {
   "clock tree buffers" {^clkbuf_|^sram_clock_buffer_} name
   "shift clock delay cells" {^(bus|core)_scan_clock_delay_} name
   "placement repair (timing-driven placement)" {^rebuffer[0-9]+$} name
-  "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length)[0-9]+} name
+  "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length|wire)[0-9]+} name
   "setup repair (buffers, split, rebuilt logic)" {^(split|remap|gate_clone|sizeup)[0-9]*} name
   "hold repair" {^hold[0-9]+} name
   "ECO cells" {^eco_} name

@@ -1,3 +1,58 @@
+Release 1.4
+===========
+
+Release 1.4 is the speed grade: a new base layout with release 1.3's function, closed at 125 MHz and signed off
+on the same DEF and GDS at 115 MHz (level extrinsic_store) and at 125 MHz (level extrinsic_store_125)
+(speed_grade.rst). It is not signed off: the mutant draw catches 25 of 30 at both levels against the bar of 26,
+and every other sign-off check passes.
+
+Clean clone
+-----------
+
+From a clean clone of commit 99fd110 with build/ an empty link, ``make signoff`` built the layout once from
+synthesis to GDS and signed it off at both grades side by side. The final DEF is byte for byte that of the working
+build, and ``make compare-gds`` against the working build's GDS passed (6,649,121 records equal apart from dates).
+Both levels ended::
+
+    SIGNOFF OPEN extrinsic_store_125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed at both (19 of 19 figures within 2% of runs/signoff.csv). The checks of the layout and of
+each grade then gave the lines below. power-breakdown stopped at both grades on a cell name that its classifier
+did not know (wire17695, a buffer that the routed repair adds on a long net); commit 7f2d916 counts such cells as
+electrical repair, and with the clone brought to that commit ``make power-breakdown`` passed at both grades
+(24.482 mW at 125 MHz and 22.628 mW at 115 MHz over 153,524 instances). make exited 1, for that stop and for the
+two misses of the hand-off views that README lists::
+
+    check-abstract: PASS (build/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    utilization: build/flow/final.def: utilization 59.6%, 0 nets wired in the keep-out, 0 failures
+    spare-report: PASS, 32 groups of 9 cells, every row point within 325.5 um of each kind (limit 350 um)
+    cell-kinds: PASS, 47 figures reported
+    compare-abstract: PASS, size, 509 pins (550 shapes) and 579 obstruction shapes equal those of doc/abstract_release_1.2.txt
+    at each grade (125 MHz, then 115 MHz):
+    check-views-sdc: shift at slow, worst setup and hold 11.6734 0.3701 from the project's constraints, 11.6747 0.3701 from the hand-off's: DIFFERENT
+    reset-sim: PASS, all 10 control outputs known in 151 samples after reset, clk_s period 8.000 ns
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset, clk_s period 8.695 ns
+    skew: PASS, 36 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    handoff-timing: PASS, 24 figures within their limits
+    deviation: shift slow: setup of rst_n against scan_clk: view 5.3375 ns, flat 5.3514 ns, optimistic by 13.9 ps
+    compare-arcs: FAIL, 1 deviations in 5790 arcs
+    port-paths: PASS, 47 figures reported
+    path-classes: PASS, 208 figures reported
+    error: no kind for wire17695 (sg13g2_buf_16)
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations at commit 7f2d916::
+
+    SIGNOFF FAIL extrinsic_store_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Mutants is the only failed check at both, as in releases 1.2 and 1.3.
+
 Release 1.3
 ===========
 

@@ -287,3 +287,12 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 974,431
      - speed_grade.rst
+   * - release 1.4, clean-clone make signoff and --release of both levels
+     - 99fd110, 7f2d916
+     - layout rebuilt (same DEF, GDS equal apart from dates), SIGNOFF OPEN (mutants) at both levels with record; --release of both: SIGNOFF FAIL on mutants alone (25 of 30 each)
+     - +0.510 / 0 at 125 MHz, +0.858 / 0 at 115 MHz
+     - +0.122
+     - 0
+     - 0
+     - 974,431
+     - release.rst

@@ -2,16 +2,16 @@
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [timing]
-# longest bound in either SDC: the resets in shift (half a scan_clk period); crossings and resets in func use one
+# longest bound in any SDC: the resets in shift and capture (half a scan_clk period); crossings and resets in func use one
 # clk_s period (8.695 or 8.0)
 max_delay_ns = 20.0
 
-# shift mode first: there the synchronizers are bypassed
+# test modes first: there the synchronizers are bypassed
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "HRESETn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are bypassed and both pins clear the flip-flops directly; the tester holds them inactive while the chains shift"
+modes = ["shift", "capture"]
+reason = "in shift and capture the reset synchronizers are bypassed and both pins clear the flip-flops directly; the tester holds them inactive while the chains shift and changes them only between patterns"
 
 [[crossing]]
 scheme = "other"

@@ -18,6 +18,11 @@ name = "shift"
 sdc = ["constraints/extrinsic_store_shift.sdc"]
 vars = { CLK_S_PERIOD = "8.695" }
 
+# the capture cycle between two shifts: scan_clk alone through both root muxes, scan_en timed as an input
+[[mode]]
+name = "capture"
+sdc = ["constraints/extrinsic_store_capture.sdc"]
+
 # goals of release 1.2 at 115 MHz: power on the workload at typical, and slack at slow (setup) and fast (hold)
 [[goal]]
 figure = "power_mw"

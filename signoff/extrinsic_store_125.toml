@@ -17,3 +17,8 @@ vars = { CLK_S_PERIOD = "8.0" }
 name = "shift"
 sdc = ["constraints/extrinsic_store_shift.sdc"]
 vars = { CLK_S_PERIOD = "8.0" }
+
+# the capture cycle between two shifts: scan_clk alone through both root muxes, scan_en timed as an input
+[[mode]]
+name = "capture"
+sdc = ["constraints/extrinsic_store_capture.sdc"]

@@ -15,6 +15,10 @@ BASE_RTL_FILES := $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rt
 RTL_FILES ?= $(BASE_RTL_FILES)
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
+CAPTURE_SDC_FILE ?= constraints/$(DESIGN)_capture.sdc
+# the modes and their constraints: func, shift, and capture (the capture cycle between two shifts)
+MODES := func shift capture
+mode_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(if $(filter capture,$(1)),$(CAPTURE_SDC_FILE),$(error no constraints for mode $(1)))))
 # the constraints source the sign-off helper that counts port delays from the mean clock arrival
 SDC_INCLUDE_DIR ?= /opt/signoff
 
@@ -61,7 +65,7 @@ PLACED := $(FLOW_DIR)/3_placed.odb
 
 export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
-export RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR SYNTH_DIR FLOW_DIR REPORTS
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE CAPTURE_SDC_FILE SDC_INCLUDE_DIR SYNTH_DIR FLOW_DIR REPORTS
 
 include tools/tools.mk
 include model/model.mk
@@ -84,7 +88,7 @@ $(SIGNATURES)/synth.sig: FORCE
 	  CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/floorplan.sig: $(NETLIST) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SCRIPTS) \
+	@$(PYTHON) scripts/signature.py $@ $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/global.sig: $(FLOORPLAN) FORCE
@@ -116,7 +120,7 @@ $(PLACED): $(SIGNATURES)/place.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/place.tcl,$(LOGS)/3_place.log)
 
 # reports on the placed design
-report: $(REPORTS)/3_placed_func.txt $(REPORTS)/3_placed_shift.txt runs/placed.png
+report: $(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) runs/placed.png
 
 $(REPORTS)/3_placed_%.txt: $(PLACED) flow/report.tcl
 	REPORT_STAGE=3_placed REPORT_MODE=$* $(call run_layout,flow/report.tcl,$(LOGS)/report_$*.log)
@@ -136,7 +140,7 @@ check: $(FLOW_DIR)/3_placed.def
 # continuous integration: synthesis through global placement, held to the constraints and the floorplan
 ci: $(GLOBAL)
 	@status=0; \
-	for mode in func shift; do \
+	for mode in $(MODES); do \
 	  CHECK_STAGE=2_global CHECK_MODE=$$mode $(LAYOUT_RUN) -log $(LOGS)/ci_$$mode.log flow/ci_checks.tcl > /dev/null 2>&1 || status=1; \
 	  grep "^check:" $(LOGS)/ci_$$mode.log || status=1; \
 	  $(PYTHON) scripts/check_log.py $(LOGS)/ci_$$mode.log || status=1; \
@@ -199,6 +203,7 @@ corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(F
 corner_spef = $(if $(CHECK_SPEF_DIR),$(wildcard $(CHECK_SPEF_DIR)/*$(1)*.spef))
 run_mode = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
+run_check = $(word 3,$(subst _, ,$(1)))
 require = test -f $(2) || { echo "$(1): FAIL, $(2) is missing"; exit 1; }
 
 own-checks:
@@ -228,10 +233,11 @@ utilization:
 	exit $$status
 
 # timing checks: one session for each mode and corner, since a generated clock's latency mixes corners in one
-SKEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/skew/$(mode)_$(corner).txt))
+SKEW_RUNS := $(foreach mode,$(MODES),$(foreach corner,slow typ fast,$(CHECKS_DIR)/skew/$(mode)_$(corner).txt))
 CROSSING_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/crossings/func_$(corner).txt)
 PORT_RUNS := $(foreach corner,slow fast,$(CHECKS_DIR)/ports/func_$(corner).txt)
-PATH_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/path_classes/$(mode)_$(corner).txt))
+# path classes: setup at slow and hold at fast, and hold at slow too, where the SRAM inputs' hold binds
+PATH_RUNS := $(foreach mode,$(MODES),$(foreach run,slow fast slow_hold,$(CHECKS_DIR)/path_classes/$(mode)_$(run).txt))
 
 skew:
 	@$(call require,$@,$(CHECK_DEF))
@@ -297,7 +303,7 @@ spare-report:
 	@cat $(CHECKS_DIR)/spare_report.txt
 	@tail -1 $(CHECKS_DIR)/spare_report.txt | grep -q "^spare-report: PASS"
 
-# worst path of each path class, setup at slow and hold at fast in both modes, and the hold buffers by class
+# worst path of each path class in every mode, setup at slow and hold at both corners, and the hold buffers by class
 path-classes:
 	@$(call require,$@,$(CHECK_DEF))
 	@rm -f $(PATH_RUNS)
@@ -310,7 +316,7 @@ path-classes:
 
 $(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
-	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
+	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_KIND=$(call run_check,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
 	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
 	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
@@ -354,19 +360,19 @@ gds: $(FINAL_GDS)
 views: abstract-views timing-views
 
 $(SIGNATURES)/cts.sig: $(PLACED) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	@$(PYTHON) scripts/signature.py $@ $(PLACED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/clock.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/spares.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/global_route.sig: $(CLOCKED) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(CLOCKED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	@$(PYTHON) scripts/signature.py $@ $(CLOCKED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/route.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/route.sig: $(GLOBAL_ROUTED) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(GLOBAL_ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	@$(PYTHON) scripts/signature.py $@ $(GLOBAL_ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/route.tcl $(EXTRACTION_RULES) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/finish.sig: $(ROUTED) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(CLOCKED): $(SIGNATURES)/cts.sig
@@ -446,4 +452,4 @@ grade-checks:
 
 # the layout's stages, its CI checks and its shared views take the layout's period, whatever GRADE says
 $(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
-$(REPORTS)/3_placed_func.txt $(REPORTS)/3_placed_shift.txt ci: export CLK_S_PERIOD := $(LAYOUT_PERIOD)
+$(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) ci: export CLK_S_PERIOD := $(LAYOUT_PERIOD)

@@ -28,12 +28,29 @@ proc load_stage {name} {
   read_db [flow_path $name.odb]
 }
 
-proc read_constraints {{mode func}} {
-  if {$mode eq "func"} {
-    read_sdc $::env(SDC_FILE)
-  } else {
-    read_sdc $::env(SHIFT_SDC_FILE)
+# the constraints of each mode: func, shift, and capture (the capture cycle between two shifts)
+set ::modes {func shift capture}
+
+proc mode_sdc {mode} {
+  switch -- $mode {
+    func { return $::env(SDC_FILE) }
+    shift { return $::env(SHIFT_SDC_FILE) }
+    capture { return $::env(CAPTURE_SDC_FILE) }
+    default { error "no constraints for mode $mode" }
   }
+}
+
+# scenes of a mode: func keeps slow and fast, the test modes prefix the corner with their name
+proc mode_scenes {mode} {
+  return [expr {$mode eq "func" ? {slow fast} : [list ${mode}_slow ${mode}_fast]}]
+}
+
+proc all_scenes {} {
+  return [concat {*}[lmap mode $::modes {mode_scenes $mode}]]
+}
+
+proc read_constraints {{mode func}} {
+  read_sdc [mode_sdc $mode]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_signoff_rc {slow fast}
 }
@@ -43,7 +60,7 @@ proc read_constraints {{mode func}} {
 # the technology LEF's resistance, where the platform's values give every corner the nominal and a tenth of the
 # via resistance (and overwrite the database's). Estimates therefore scale the capacitance by corner, and extraction
 # takes the LEF's via resistances.
-set ::corner_capacitance_factors {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
+set ::corner_capacitance_factors {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88 capture_slow 1.12 capture_fast 0.88}
 
 proc technology_cut_resistances {} {
   set handle [open $::env(TECH_LEF)]
@@ -143,24 +160,26 @@ proc instances_of {pattern} {
   return $found
 }
 
-# both modes, each timed at both corners; func keeps the scenes slow and fast, shift gets shift_slow and
-# shift_fast. The shift scenes exist before their constraints are read, so that port delays find the tree.
+# every mode, each timed at both corners; func keeps the scenes slow and fast, the test modes get MODE_slow and
+# MODE_fast. A mode's scenes exist before its constraints are read, so that port delays find the tree.
 proc read_modes {} {
-  read_sdc -mode func $::env(SDC_FILE)
-  set_mode shift
-  define_scene shift_slow -mode shift -liberty [lmap library $::env(LAYOUT_SLOW_LIBS) {file rootname [file tail $library]}]
-  define_scene shift_fast -mode shift -liberty [lmap library $::env(LAYOUT_FAST_LIBS) {file rootname [file tail $library]}]
-  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  read_sdc -mode func [mode_sdc func]
+  foreach mode [lrange $::modes 1 end] {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty [lmap library $::env(LAYOUT_SLOW_LIBS) {file rootname [file tail $library]}]
+    define_scene ${mode}_fast -mode $mode -liberty [lmap library $::env(LAYOUT_FAST_LIBS) {file rootname [file tail $library]}]
+    read_sdc -mode $mode [mode_sdc $mode]
+  }
   set_mode func
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_signoff_rc {slow fast shift_slow shift_fast}
+  set_signoff_rc [all_scenes]
 }
 
 # repair aims further at the SRAM inputs, whose hold falls most between the global routes and sign-off's
 # extraction; their setup has nanoseconds to spare
 proc raise_sram_hold_margin {} {
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] -filter "name == A_CLK"]
-  foreach mode {func shift} {
+  foreach mode $::modes {
     set_mode $mode
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_extra}] $pins
   }
@@ -172,7 +191,7 @@ proc raise_sram_hold_margin {} {
 proc raise_port_hold_margin {} {
   set file [flow_path port_delays.sdc]
   set count 0
-  foreach mode {func shift} {
+  foreach mode $::modes {
     set_mode $mode
     write_sdc $file
     set handle [open $file]
@@ -194,8 +213,8 @@ proc raise_port_hold_margin {} {
 # worst slack and total negative slack of each scene, one line each
 proc report_scene_slacks {file} {
   set handle [open $file w]
-  foreach scene {slow fast shift_slow shift_fast} {
-    set line [format "%-10s" $scene]
+  foreach scene [all_scenes] {
+    set line [format "%-12s" $scene]
     foreach delay {max min} {
       set ends [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set total 0.0

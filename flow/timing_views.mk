@@ -1,6 +1,6 @@
 .PHONY: timing-views handoff-timing compare-arcs
 
-TIMING_MODES := func shift
+TIMING_MODES := $(MODES)
 TIMING_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(GRADE_VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_PARASITICS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -27,7 +27,7 @@ $(SIGNOFF_PARASITICS)/%.spef:
 $(foreach corner,$(CORNERS),$(eval $(filter %_$(corner).lib,$(TIMING_VIEWS)): $(VIEWS)/$(DESIGN)_$(corner).spef))
 
 $(TIMING_VIEWS): private THREADS := 1
-$(TIMING_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(FLOW_SCRIPTS)/timing_view.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(TIMING_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.lib: $(FINAL) $(FLOW_SCRIPTS)/timing_view.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
 	@mkdir -p $(@D)
 	WITHOUT_PORT_DRIVERS=1 VIEW_MODE=$(call run_mode,$*) VIEW_CORNER=$(call run_corner,$*) \
 	  VIEW_LIBS="$(call corner_libs,$(call run_corner,$*))" VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(call run_corner,$*).spef \
@@ -38,6 +38,7 @@ HANDOFF_DIR := $(CHECKS_DIR)/handoff_timing
 HANDOFF_NETLIST ?= $(VIEWS)/$(DESIGN).v
 HANDOFF_SDC_func ?= $(GRADE_VIEWS)/$(DESIGN)_func.sdc
 HANDOFF_SDC_shift ?= $(GRADE_VIEWS)/$(DESIGN)_shift.sdc
+HANDOFF_SDC_capture ?= $(GRADE_VIEWS)/$(DESIGN)_capture.sdc
 HANDOFF_DRIVER := sg13g2_buf_4
 SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
 # the hand-off constraints fix each port budget's reference register from the slow and fast corners, where
@@ -47,7 +48,7 @@ HANDOFF_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(HAN
 
 # the netlist and constraints are checked for, not made: the abstract views' own rules write them
 require_handoff = $(call require,$(1),$(HANDOFF_NETLIST)) && $(call require,$(1),$(HANDOFF_SDC_func)) && \
-  $(call require,$(1),$(HANDOFF_SDC_shift))
+  $(call require,$(1),$(HANDOFF_SDC_shift)) && $(call require,$(1),$(HANDOFF_SDC_capture))
 
 handoff-timing:
 	@$(call require_handoff,$@)
@@ -67,6 +68,7 @@ ARC_VIEWS ?= $(GRADE_VIEWS)
 # crashes the timer
 ARC_SDC_func := $(SDC_FILE)
 ARC_SDC_shift := $(SHIFT_SDC_FILE)
+ARC_SDC_capture := $(CAPTURE_SDC_FILE)
 ARC_RUNS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(ARC_DIR)/$(mode)_$(corner).tsv))
 # An optimistic arc can hide a miss at the top, so it is held to a tenth of the 0.1 ns hold margin that repair
 # keeps. A pessimistic one only costs the top margin. The view's timer takes the state-dependent arcs of AND-OR

@@ -1,7 +1,7 @@
 .PHONY: abstract-views check-abstract constraint-views check-views-sdc crossing-views
 
 LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
-CONSTRAINT_VIEWS := $(GRADE_VIEWS)/$(DESIGN)_func.sdc $(GRADE_VIEWS)/$(DESIGN)_shift.sdc
+CONSTRAINT_VIEWS := $(foreach mode,$(MODES),$(GRADE_VIEWS)/$(DESIGN)_$(mode).sdc)
 CROSSING_VIEW := $(GRADE_VIEWS)/$(DESIGN)_crossings.rst
 signoff_spef = $(wildcard $(SIGNOFF_PARASITICS)/*$(1)*.spef)
 
@@ -40,7 +40,7 @@ check-abstract:
 constraint-views: $(CONSTRAINT_VIEWS)
 	@$(MAKE) --no-print-directory check-views-sdc
 
-$(CONSTRAINT_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.sdc: $(FINAL) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(CONSTRAINT_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.sdc: $(FINAL) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) \
   $(call signoff_spef,)
 	$(call require_signoff_parasitics,$@)
 	@mkdir -p $(GRADE_VIEWS)
@@ -59,8 +59,8 @@ check-views-sdc:
 	for corner in slow fast; do \
 	  libraries="$$([ $$corner = slow ] && echo $(LAYOUT_SLOW_LIBS) || echo $(LAYOUT_FAST_LIBS))"; \
 	  spef=$$(ls $(SIGNOFF_PARASITICS)/*$${corner}*.spef); \
-	  for mode in func shift; do \
-	    project=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
+	  for mode in $(MODES); do \
+	    case $$mode in func) project=$(SDC_FILE) ;; shift) project=$(SHIFT_SDC_FILE) ;; capture) project=$(CAPTURE_SDC_FILE) ;; esac; \
 	    for source in project handoff; do \
 	      sdc=$$([ $$source = project ] && echo $$project || echo $(GRADE_VIEWS)/$(DESIGN)_$$mode.sdc); \
 	      WITHOUT_PORT_DRIVERS=1 SLACK_SDC=$$sdc SLACK_NETLIST=$(VIEWS)/$(DESIGN).v SLACK_LIBS="$$libraries" SLACK_SPEF=$$spef \
@@ -68,7 +68,7 @@ check-views-sdc:
 	    done; \
 	  done; \
 	  wait; \
-	  for mode in func shift; do \
+	  for mode in $(MODES); do \
 	    project=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_$(GRADE)_sdc_$${corner}_$${mode}_project.log); \
 	    handoff=$$(sed -n 's/^slack: //p' $(LOGS)/7_views_$(GRADE)_sdc_$${corner}_$${mode}_handoff.log); \
 	    verdict=$$(echo "$$project $$handoff" | awk 'function gap(a, b) { return a > b ? a - b : b - a } \

@@ -8,11 +8,16 @@ foreach library $::env(CHECK_LIBS) {
 }
 read_def $::env(CHECK_DEF)
 
-if {$::env(CHECK_MODE) eq "func"} {
-  read_sdc $::env(SDC_FILE)
-} else {
-  read_sdc $::env(SHIFT_SDC_FILE)
+# the constraints of a mode: func, shift or capture
+proc mode_sdc {mode} {
+  switch -- $mode {
+    func { return $::env(SDC_FILE) }
+    shift { return $::env(SHIFT_SDC_FILE) }
+    capture { return $::env(CAPTURE_SDC_FILE) }
+    default { error "no constraints for mode $mode" }
+  }
 }
+read_sdc [mode_sdc $::env(CHECK_MODE)]
 set_propagated_clock [all_clocks]
 
 # without extracted parasitics the wires are estimated from placement, which serves only while the tree is built

@@ -5,20 +5,21 @@ source $::env(FLOW_SETUP)
 # load_layout.tcl reads them before the parasitics, so they are read once more with the wires in place. The
 # first reading names no reference register, so the second may replace every port delay.
 set ::clock_tree_built 1
-if {$::env(CHECK_MODE) eq "func"} {
-  read_sdc $::env(SDC_FILE)
-} else {
-  read_sdc $::env(SHIFT_SDC_FILE)
-}
+read_sdc [mode_sdc $::env(CHECK_MODE)]
 set_propagated_clock [all_clocks]
 
+# setup at slow and hold at fast by default; CHECK_KIND asks for the other check, such as hold at slow, where the
+# SRAM inputs' hold binds
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 if {![dict exists {slow 1 fast 1} $corner]} {
-  error "path classes are reported for setup at slow and hold at fast, not at corner $corner"
+  error "path classes are reported at slow and fast, not at corner $corner"
 }
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set check [expr {[info exists ::env(CHECK_KIND)] && $::env(CHECK_KIND) ne "" ? $::env(CHECK_KIND) : ($corner eq "slow" ? "setup" : "hold")}]
+if {![dict exists {setup 1 hold 1} $check]} {
+  error "path classes are reported for setup or hold, not $check"
+}
+set delay [expr {$check eq "setup" ? "max" : "min"}]
 set column "$mode $corner $check"
 
 proc ns {seconds} {
@@ -60,10 +61,23 @@ foreach pin [all_registers -data_pins] {
     default { dict lappend data_pins [instance_of $pin] $pin }
   }
 }
+# clock gates: the functional enable (GATE) and the test enable (SCE), each with its gating check
+set gate_enable_pins {}
+set test_enable_pins {}
 foreach gate [get_cells -filter "ref_name == $clock_gate_master"] {
   dict lappend data_pins [get_full_name $gate] [get_pins [get_full_name $gate]/GATE]
-  lappend scan_enable_pins [get_pins [get_full_name $gate]/SCE]
+  lappend gate_enable_pins [get_pins [get_full_name $gate]/GATE]
+  lappend test_enable_pins [get_pins [get_full_name $gate]/SCE]
 }
+if {$gate_enable_pins eq {}} {
+  error "the netlist has no clock gate $clock_gate_master"
+}
+# the SE pins are the flip-flops' alone
+set gate_names [dict create]
+foreach pin $test_enable_pins {
+  dict set gate_names [get_full_name $pin] 1
+}
+set scan_enable_pins [lmap pin $scan_enable_pins {expr {[dict exists $gate_names [get_full_name $pin]] ? [continue] : $pin}}]
 
 set srams [lmap cell [get_cells -filter "ref_name == $sram_master"] {get_full_name $cell}]
 set latches [lmap cell [get_cells -filter "ref_name == $lockup_master"] {get_full_name $cell}]
@@ -147,7 +161,8 @@ set port_patterns {
   detector {^det_}
   decoder {^dec_}
   AHB {^H}
-  scan {^scan_(in|out|en)}
+  enable {^scan_en$}
+  scan {^scan_(in|out)}
 }
 set ports [dict create]
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -212,6 +227,9 @@ add_class "the core to HCLK" [list [clocks_of $core_registers] [data_of $bus_reg
 add_class "resets from the pins" [list [dict get $ports "reset inputs"] $async_pins]
 add_class "resets from the synchronizers" [list $all_clocks $async_pins]
 add_class "scan chains" [list $all_clocks $scan_data_pins]
+add_class "scan_en to the SE pins" [list [dict get $ports "enable inputs"] $scan_enable_pins]
+add_class "scan_en to the test enables" [list [dict get $ports "enable inputs"] $test_enable_pins]
+add_class "clock gate enables" [list $all_clocks $gate_enable_pins]
 add_class "lock-up latch" [list {} $latch_data [clocks_of $latches] {}]
 
 # classes that have no path of this kind by design, with the reason
@@ -220,7 +238,14 @@ set exempt {
   "HCLK to the core" "func hold" "false path for hold between asynchronous clocks"
   "the core to HCLK" "func hold" "false path for hold between asynchronous clocks"
   "resets from the synchronizers" shift "scan_mode bypasses the synchronizers"
+  "resets from the synchronizers" capture "scan_mode bypasses the synchronizers"
   "SRAM inputs" shift "A_MEN is held low, so the SRAMs check no input"
+  "SRAM inputs" capture "A_MEN is held low, so the SRAMs check no input"
+  "scan_en to the SE pins" func "scan_en is held at 0 by case analysis"
+  "scan_en to the SE pins" shift "scan_en is held at 1 by case analysis"
+  "scan_en to the test enables" func "scan_en is held at 0 by case analysis"
+  "scan_en to the test enables" shift "scan_en is held at 1 by case analysis"
+  "clock gate enables" shift "scan_en holds every clock gate open"
 }
 
 proc exemption {name} {

@@ -13,7 +13,7 @@ read_db [flow_path final.odb]
 # the port budgets follow the tree, so the parasitics come before the constraints
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
+read_sdc [mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
 # read again, since the nets that the budgets timed keep reduced models that miss any later load

@@ -257,6 +257,13 @@ restitch_scan_chains_by_leaf
 detailed_placement
 estimate_parasitics -placement
 
+# scan_en tree again, from where the tree builder left the clock gates; the tree planned at global placement
+# left 71 leaves over 300 um and five over the buffers' load limit in capture
+remove_buffer_tree scan_en
+build_buffer_tree scan_en
+detailed_placement
+estimate_parasitics -placement
+
 # shift clock port: a strong driver for the long wire to both root muxes. A port buffer of buf_1 left repair
 # to buffer that wire after the delay cells below had balanced the two trees, which put them 0.86 ns apart.
 set scan_clock_driver [[lindex [[[ord::get_db_block] findNet scan_clk] getITerms] 0] getInst]
@@ -303,7 +310,7 @@ save_stage 4_1_tree
 
 # timing in both modes, on the built tree
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 share_tie_cells sg13g2_tielo $clock_fanout $tie_reach
 share_tie_cells sg13g2_tiehi $clock_fanout $tie_reach
 detailed_placement

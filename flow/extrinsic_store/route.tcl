@@ -18,8 +18,8 @@ if {$stage eq "global"} {
   report_worst_slack -max
   report_worst_slack -min
 
-  # timing on global routes in both modes
-  repair_design
+  # timing on global routes in every mode
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
   repair_timing -setup -setup_margin $setup_margin
   raise_sram_hold_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -63,7 +63,7 @@ if {$stage eq "global"} {
   # the last hold misses, on extracted wires
   raise_port_hold_margin
   repair_routed_timing -hold_margin $routed_hold_margin -setup_margin $setup_margin \
-    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] -route_args [list -bottom_routing_layer $lowest_signal_layer \
+    -design_args [list -slew_margin $design_margin -cap_margin $design_margin] -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] -route_args [list -bottom_routing_layer $lowest_signal_layer \
     -top_routing_layer $highest_signal_layer -droute_end_iter $detailed_route_iterations]
 
   # saved ahead of extraction, which drops the router's patches

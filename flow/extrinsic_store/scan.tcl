@@ -663,21 +663,85 @@ proc restitch_scan_chains_by_leaf {} {
   puts "scan: [llength $path] flops in $::scan_chain_count chains by clock leaf, [array size ::leaf_flops] leaves, $::lockup_count lock-up latches"
 }
 
-# split loads by the longer side of their box until each group fits the fanout
-proc split_groups {items fanout} {
-  if {[llength $items] <= $fanout} {
-    return [list $items]
-  }
+# split loads by the longer side of their box until each group fits the fanout and no group spans a gap wider
+# than the one given; split by count alone, the registers on both sides of an SRAM shared leaves 700 um long
+proc split_groups {items fanout {widest_gap Inf}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
-  set groups [expr {([llength $sorted] + $fanout - 1) / $fanout}]
-  set half [expr {$fanout * (($groups + 1) / 2)}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-                 [split_groups [lrange $sorted $half end] $fanout]]
+  set gap 0.0
+  set at 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set at $i
+    }
+  }
+  if {$gap > $widest_gap} {
+    set half $at
+  } elseif {[llength $items] <= $fanout} {
+    return [list $items]
+  } else {
+    set groups [expr {([llength $sorted] + $fanout - 1) / $fanout}]
+    set half [expr {$fanout * (($groups + 1) / 2)}]
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $widest_gap] \
+                 [split_groups [lrange $sorted $half end] $fanout $widest_gap]]
+}
+
+# moves a load to another net; a clock gate among the loads is under dont_touch once the tree is built
+proc move_load {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# a tree built at global placement, taken down so that it can be built again where its loads now stand; the
+# tree builder moves the clock gates to their sinks, hundreds of microns from the enables beside them
+proc remove_buffer_tree {net_name} {
+  set block [ord::get_db_block]
+  set root [port_net $net_name]
+  set loads {}
+  set buffers {}
+  set nets [list $root]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[string match "${net_name}_tree_*_buffer" [$inst getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  # the tree's cells and nets are under dont_touch
+  $root setDoNotTouch 0
+  foreach inst $buffers {
+    $inst setDoNotTouch 0
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+  }
+  foreach iterm $loads {
+    move_load $iterm $root
+  }
+  foreach inst $buffers {
+    odb::dbNet_destroy [[$inst findITerm X] getNet]
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  puts "scan: $net_name tree of [llength $buffers] buffers taken down, [llength $loads] loads back on the port"
 }
 
 # a balanced tree of buffers by location; its nets stay untouched by later repair
@@ -699,7 +763,8 @@ proc build_buffer_tree {net_name} {
   while {[llength $items] > $::scan_tree_fanout} {
     set next {}
     set index 0
-    foreach group [split_groups $items $::scan_tree_fanout] {
+    # only the leaves keep to the gap, since the upper levels span the die
+    foreach group [split_groups $items $::scan_tree_fanout [expr {$level == 0 ? $::scan_tree_gap : "Inf"}]] {
       # buffers and nets take different names, since a SPEF reader confuses an instance with a net of its name
       set name "${net_name}_tree_${level}_${index}"
       set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $level < 2 ? $master : $upper_master}] "${name}_buffer"]
@@ -710,8 +775,7 @@ proc build_buffer_tree {net_name} {
       set y 0.0
       foreach item $group {
         lassign $item iterm item_x item_y
-        $iterm disconnect
-        $iterm connect $net
+        move_load $iterm $net
         set x [expr {$x + $item_x}]
         set y [expr {$y + $item_y}]
       }

@@ -77,6 +77,7 @@ set scan_leaf_buffer_master {scan_en sg13g2_buf_1 scan_mode sg13g2_buf_4}
 # the tree's upper levels span the die, where a buf_4 left 3.8 ns of slew at slow
 set scan_upper_buffer_master sg13g2_buf_16
 set scan_tree_fanout 8
+set scan_tree_gap 60.0
 # a chain that ended on a synchronizer's first stage would carry an unsynchronized value to its output
 set synchronizer_first_stage *stage1*
 set bus_clock_port HCLK
@@ -112,6 +113,9 @@ set routed_hold_margin 0.11
 set hold_uncertainty 0.05
 set sram_hold_extra 0.08
 set port_hold_extra 0.02
+# percent of the slew and capacitance limits kept in hand; the flow's extraction reads about 12% less
+# capacitance at slow than sign-off's, which left a 584 um net 16 ps over the slew limit
+set design_margin 10
 
 # placement
 set place_density 0.60

@@ -764,7 +764,8 @@ proc build_buffer_tree {net_name} {
     set next {}
     set index 0
     # only the leaves keep to the gap, since the upper levels span the die
-    foreach group [split_groups $items $::scan_tree_fanout [expr {$level == 0 ? $::scan_tree_gap : "Inf"}]] {
+    set widest_gap [expr {$level == 0 && [dict exists $::scan_tree_gap $net_name] ? [dict get $::scan_tree_gap $net_name] : "Inf"}]
+    foreach group [split_groups $items $::scan_tree_fanout $widest_gap] {
       # buffers and nets take different names, since a SPEF reader confuses an instance with a net of its name
       set name "${net_name}_tree_${level}_${index}"
       set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $level < 2 ? $master : $upper_master}] "${name}_buffer"]

@@ -77,7 +77,8 @@ set scan_leaf_buffer_master {scan_en sg13g2_buf_1 scan_mode sg13g2_buf_4}
 # the tree's upper levels span the die, where a buf_4 left 3.8 ns of slew at slow
 set scan_upper_buffer_master sg13g2_buf_16
 set scan_tree_fanout 8
-set scan_tree_gap 60.0
+# scan_en's leaves span no gap wider than this; scan_mode's few loads lie far apart by design
+set scan_tree_gap {scan_en 60.0}
 # a chain that ended on a synchronizer's first stage would carry an unsynchronized value to its output
 set synchronizer_first_stage *stage1*
 set bus_clock_port HCLK

@@ -40,12 +40,30 @@ check-abstract:
 constraint-views: $(CONSTRAINT_VIEWS)
 	@$(MAKE) --no-print-directory check-views-sdc
 
+# each clock's reference register and the arrivals of its registers, as sign-off times the project's constraints
+# at slow and at fast, go into the constraints view
+CONSTRAINT_REFERENCES = $(GRADE_VIEWS)/.references_$(1)_$(2).txt
+
 $(CONSTRAINT_VIEWS): $(GRADE_VIEWS)/$(DESIGN)_%.sdc: $(FINAL) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) \
-  $(call signoff_spef,)
+  scripts/worst_slack.tcl $(call signoff_spef,)
 	$(call require_signoff_parasitics,$@)
-	@mkdir -p $(GRADE_VIEWS)
+	@$(call require,$@,$(VIEWS)/$(DESIGN).v)
+	@mkdir -p $(GRADE_VIEWS) $(LOGS)
+	@sessions=""; \
+	for corner in slow fast; do \
+	  libraries="$$([ $$corner = slow ] && echo $(LAYOUT_SLOW_LIBS) || echo $(LAYOUT_FAST_LIBS))"; \
+	  WITHOUT_PORT_DRIVERS=1 SLACK_SDC=$(call mode_sdc,$*) SLACK_NETLIST=$(VIEWS)/$(DESIGN).v SLACK_LIBS="$$libraries" \
+	  SLACK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/*$${corner}*.spef) SLACK_REFERENCES=$(call CONSTRAINT_REFERENCES,$*,$$corner) \
+	  $(STA_RUN) scripts/worst_slack.tcl > $(LOGS)/7_views_$(GRADE)_references_$*_$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	status=0; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	[ $$status -eq 0 ] || { tail -3 $(LOGS)/7_views_$(GRADE)_references_$*_*.log; exit 1; }
 	WITHOUT_PORT_DRIVERS=1 VIEW_STEP=constraints VIEW_FOLDER=$(GRADE_VIEWS) VIEW_MODE=$* SIGNOFF_SLOW_SPEF=$(call signoff_spef,slow) SIGNOFF_FAST_SPEF=$(call signoff_spef,fast) \
+	  VIEW_REFERENCES_SLOW=$(call CONSTRAINT_REFERENCES,$*,slow) VIEW_REFERENCES_FAST=$(call CONSTRAINT_REFERENCES,$*,fast) \
 	  $(call run_layout,$(FLOW_SCRIPTS)/abstract.tcl,$(LOGS)/7_views_$(GRADE)_constraints_$*.log)
+	@rm -f $(call CONSTRAINT_REFERENCES,$*,slow) $(call CONSTRAINT_REFERENCES,$*,fast)
 	@grep "^constraints:" $(LOGS)/7_views_$(GRADE)_constraints_$*.log
 
 # worst setup and hold at each corner from the hand-off constraints and from the project's own, each corner, mode

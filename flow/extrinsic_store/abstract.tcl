@@ -54,6 +54,78 @@ if {$::env(VIEW_STEP) eq "layout"} {
   set handle [open $sdc]
   set text [read $handle]
   close $handle
+
+  # Sign-off times each corner alone, picks each clock's register there, and counts a -max budget from its late
+  # arrival and a -min one from its early arrival. Its picks at slow and fast differ, and the root muxes give
+  # their late arrivals different spreads, so no one register stands for both. The budgets count from the
+  # register whose arrivals keep the steadiest gap to sign-off's at both corners, and the values take the mean
+  # gap. The arrivals come from sign-off's timer (VIEW_REFERENCES_SLOW and VIEW_REFERENCES_FAST), because this
+  # session's timer leaves the held scan_mode nets without slew and so moves the late arrivals behind the muxes.
+  set picks [dict create]
+  set arrivals [dict create]
+  foreach corner {slow fast} {
+    set handle [open $::env(VIEW_REFERENCES_[string toupper $corner])]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      set fields [split $line " "]
+      switch -- [lindex $fields 0] {
+        reference { dict set picks $corner [lindex $fields 1] [lindex $fields 2] }
+        arrival { dict set arrivals $corner [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 4] }
+      }
+    }
+    close $handle
+  }
+
+  set choices [dict create]
+  dict for {clock slow_pick} [dict get $picks slow] {
+    lassign [dict get $arrivals slow $clock $slow_pick] slow_early slow_late
+    lassign [dict get $arrivals fast $clock [dict get $picks fast $clock]] fast_early fast_late
+    set best {}
+    dict for {register times} [dict get $arrivals slow $clock] {
+      if {![dict exists $arrivals fast $clock $register]} {
+        continue
+      }
+      set late_slow [expr {[lindex $times 1] - $slow_late}]
+      set early_slow [expr {[lindex $times 0] - $slow_early}]
+      lassign [dict get $arrivals fast $clock $register] early late
+      set late_fast [expr {$late - $fast_late}]
+      set early_fast [expr {$early - $fast_early}]
+      set residual [expr {max(abs($late_slow - $late_fast), abs($early_slow - $early_fast)) / 2}]
+      if {$best eq {} || $residual < [lindex $best 3]} {
+        set best [list $register [expr {($late_slow + $late_fast) / 2}] [expr {($early_slow + $early_fast) / 2}] $residual]
+      }
+    }
+    dict set choices $clock $best
+  }
+
+  # an input budget is moved against the gap and an output budget with it
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_(input|output)_delay (\S+) (-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{)\S+(\}\].*)$} $line -> kind value head clock tail]} {
+      if {![dict exists $choices $clock]} {
+        error "sign-off's timing names no register for the budgets of $clock"
+      }
+      lassign [dict get $choices $clock] register late early
+      if {[regexp { -max } $line]} {
+        set gap $late
+      } elseif {[regexp { -min } $line]} {
+        set gap $early
+      } else {
+        error "$sdc: a port budget is neither -max nor -min: $line"
+      }
+      set value [expr {$kind eq "input" ? $value - $gap : $value + $gap}]
+      set line "set_${kind}_delay [format %.6f $value] $head$register$tail"
+    }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+  dict for {clock choice} $choices {
+    lassign $choice register late early residual
+    puts [format "constraints: %s, %s from %s, gaps of %+.2f ps (late) and %+.2f ps (early) in the values, %.2f ps left at slow and fast" \
+      $mode $clock $register [expr {$late * 1000}] [expr {$early * 1000}] [expr {$residual * 1000}]]
+  }
   if {[regexp -line {^\s*source\M|/opt/|at_mean_arrival|mean_clock_arrival|set_driving_cell} $text found]} {
     error "$sdc sources a file or names a library: $found"
   }

@@ -44,6 +44,61 @@ if {$bare ne "" || $partial != 0} {
   error "[llength $bare] drivers unannotated and $partial in part by $::env(VIEW_SPEF), which belongs to another layout"
 }
 
+# Sign-off's timer gives the nets that case analysis holds (the scan_mode and scan_en trees) the slews of their
+# drivers, and takes the arcs from held pins into the slews of the gates that they feed, such as the root clock
+# muxes and the reset bypass muxes. This timer leaves a held net without slew and those arcs out. The slews of
+# the held drivers and of the gates on their nets are therefore read with the holds lifted and assigned with
+# the holds back in place; the timer takes every later slew from these.
+set held_file [file rootname $::env(VIEW_LIBERTY)].held.sdc
+write_sdc $held_file
+set handle [open $held_file]
+set holds [regexp -all -inline -line {^set_case_analysis \S+ .*$} [read $handle]]
+close $handle
+file delete $held_file
+
+set slew_properties {slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
+proc output_slews {} {
+  set slews [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    dict set slews [get_full_name $pin] [lmap property $::slew_properties {get_property $pin $property}]
+  }
+  return $slews
+}
+set held [output_slews]
+foreach hold $holds {
+  regexp {^set_case_analysis \S+ (.*)$} $hold -> objects
+  eval unset_case_analysis $objects
+}
+set lifted [output_slews]
+foreach hold $holds {
+  eval $hold
+}
+
+set drivers {}
+dict for {name slews} $held {
+  if {[tcl::mathop::+ {*}$slews] == 0 && $slews ne [dict get $lifted $name]} {
+    lappend drivers $name
+  }
+}
+set outputs [dict create]
+foreach name $drivers {
+  dict set outputs $name 1
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+      set output [get_full_name $output]
+      if {[dict get $held $output] ne [dict get $lifted $output]} {
+        dict set outputs $output 1
+      }
+    }
+  }
+}
+dict for {name unused} $outputs {
+  foreach slew [dict get $lifted $name] options {{-max -rise} {-max -fall} {-min -rise} {-min -fall}} {
+    set_assigned_transition {*}$options $slew [get_pins $name]
+  }
+}
+puts "held nets: [llength $drivers] held drivers, slews assigned at [dict size $outputs] cell outputs"
+
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $::env(VIEW_LIBERTY)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

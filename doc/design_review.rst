@@ -298,3 +298,49 @@ S1 to S5, and are listed with the fix and the run that covers each. The runs are
      - reading of both grades' hand-off SDC: in each grade's func SDC clk_s, clk_det and clk_dec carry 0.24, 0.48 and
        0.96 ns (125 MHz) or 0.26, 0.52 and 1.04 ns (115 MHz) of setup uncertainty, HCLK 0.45 ns, every pair of the
        three core clocks the clk_s figure, and every clock 0.05 ns of hold
+
+Scan capture timing
+-------------------
+
+The plan of release 1.5, which times the capture cycle between two shifts as a third mode at both grades, was
+read by one reviewer who had no part in it, working mode changes, corners and budgets through it. Its findings
+carry the ids C1 to C3. The runs are those of release 1.5 (runs/capture.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - In capture an HCLK register drives the first flip-flop of a clk_s synchronizer, and the acknowledge and
+       status paths run back. The two trees share only the scan_clk port, so 5% OCV applies to each whole tree:
+       at fast 0.18 ns of clock-to-output against 0.095 ns of OCV and 0.05 ns of uncertainty leaves about
+       +0.035 ns less the hold time with the trees in step, and less at release 1.4's offset. Moving the HCLK
+       root's delay moves the failure to the other direction.
+     - high
+     - The tree balance stays. The crossings take hold delay cells, sized at fast and checked at slow; in func
+       they are bounded by one clk_s period with no hold check.
+     - make path-classes in capture before and after (runs/capture.rst): HCLK to the core +0.210 and +0.213 ns at
+       fast, +0.631 and +0.639 ns at slow; the core to HCLK +0.172 and +0.173 ns at fast, +0.485 and +0.504 ns at
+       slow. Release 1.4 already met them, because shift timed the same D pins. 54 and 179 hold buffers, func
+       setup +3.848 and +7.022 ns. make crossing-report after: every group met at both corners
+   * - C2
+     - The plan had the flow repair hold at fast alone. The SRAM inputs' hold binds at slow (1.05 ns against
+       0.38 ns of clock-to-output and 0.4 ns of lead), and delay cells sized for 0.10 ns at fast give about
+       0.21 ns at slow, about 0.11 ns short.
+     - high
+     - The flow repairs hold in all three modes at both corners (scenes slow, fast, shift_slow, shift_fast,
+       capture_slow and capture_fast in every timing session).
+     - sign-off slack, hold in every mode at slow and fast: +0.144 ns at fast and +0.418 ns at slow in func, shift and capture, at both levels. make path-classes, SRAM inputs in func:
+       +0.164 ns at fast and +0.435 ns at slow
+   * - C3
+     - The requirements list scan_clk for shift alone and name two modes. The plan did not say that the root muxes
+       select on scan_mode alone, nor that the locked scan_clk entry covers capture.
+     - low
+     - The plan states both, and the locked limits of both grades bind scan_clk in shift and capture.
+     - signoff lock passes; sign-off sdc passes with the capture constraints at both levels, and make
+       check-views-sdc finds the hand-off capture SDC within 0.1 ps of the project's at both corners

@@ -8,7 +8,7 @@ clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south
 resets are specified in the Extrinsic-information store specification, and its ports and registers in the
 Extrinsic-information store interface.
 
-Every figure names its source: the whole sign-off run of the layout of release 1.4 at one grade (called sign-off
+Every figure names its source: the whole sign-off run of the layout of release 1.5 at one grade (called sign-off
 below: level extrinsic_store at 115 MHz, level extrinsic_store_125 at 125 MHz, with the commit in
 runs/release.rst), a project check run on that run's parasitics, or a make target run on that layout. Figures
 that depend on the grade name it, and tables of release 1.0 say so. Running the same command on a rebuilt layout
@@ -17,16 +17,20 @@ refreshes the figure.
 Views
 =====
 
-The chip takes the views of release 1.4. Release 1.2 was the base layout before it, and release 1.3 was a
-metal-only ECO on release 1.2's layout that made CLEAR clear LAST_REFUSAL as well. Release 1.4 is a new base
+The chip takes the views of release 1.5. Release 1.2 was the base layout before release 1.4, and release 1.3
+was a metal-only ECO on release 1.2's layout that made CLEAR clear LAST_REFUSAL as well. Release 1.4 is a new base
 layout, closed at 125 MHz, with release 1.3's function. It serves two grades: the specification's, with clk_s at
-115 MHz, and the speed grade, with clk_s at 125 MHz (see Clocks). Its outline, keep-out, signal and supply pins,
+115 MHz, and the speed grade, with clk_s at 125 MHz (see Clocks). Release 1.5 has release 1.4's function and adds
+a third timing mode, capture (see Scan). Its layout is release 1.4's flow with the scan_en tree planned again
+after the clock tree and with hold repaired in all three modes, so its cells and wires differ from release
+1.4's. Its outline, keep-out, signal and supply pins,
 pin order and power stripes are those of release 1.2: ``make compare-abstract`` finds its size, pins and
 obstructions equal to the committed digest of release 1.2's abstract (doc/abstract_release_1.2.txt), so the pin
 map in doc/pin_map.rst still holds. The antenna data on the pins follow the cells inside and are written again.
-A chip that took release 1.2 or 1.3 therefore redoes its timing with the new Liberty views and SPEF, and nothing
-else. At 115 MHz the port budgets are those of release 1.2; at 125 MHz they are the same shares of the shorter
-periods (see Port timing). The figures below are release 1.4's unless a table says otherwise.
+A chip that took release 1.2, 1.3 or 1.4 therefore redoes its timing with the new Liberty views and SPEF, takes
+the new GDS and netlists, and adds the capture mode to its test timing. At 115 MHz the port budgets are those of
+release 1.2; at 125 MHz they are the same shares of the shorter periods (see Port timing). The figures below are
+release 1.5's unless a table says otherwise.
 
 The views come in two parts. Those of the layout, which both grades share, are in build/flow/views: the GDS, the
 abstract, the two netlists and the SPEF of each corner. Those of a grade are in build/flow/views/grade_125 or
@@ -68,12 +72,12 @@ grade's sign-off, and ``make compare-arcs`` compares every port arc of the grade
      - views
      - the parasitics that sign-off extracted from the one layout
      - flat chip timing, with extrinsic_store.v and the grade's SDC
-   * - extrinsic_store_func.sdc, extrinsic_store_shift.sdc
+   * - extrinsic_store_func.sdc, extrinsic_store_shift.sdc, extrinsic_store_capture.sdc
      - views/grade_125, views/grade_115
      - the block's constraints of each mode at the grade's periods, standing alone, with every port delay
-       resolved against a register clock pin. The shift constraints do not depend on the grade.
+       resolved against a register clock pin. The shift and capture constraints do not depend on the grade.
      - the block's own constraints, and the reference of its port budgets
-   * - extrinsic_store_func_slow.lib, _func_typ, _func_fast, _shift_slow, _shift_typ, _shift_fast
+   * - extrinsic_store_MODE_slow.lib, _typ, _fast for the modes func, shift and capture
      - views/grade_125, views/grade_115
      - timing model of each mode and corner, from the grade's constraints and sign-off's parasitics
      - chip timing with the block as one cell
@@ -173,7 +177,7 @@ pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liber
 clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
 delay.
 
-.. list-table:: Insertion delay in ns, release 1.4. Latest arrival at a flip-flop, latch or SRAM clock pin without
+.. list-table:: Insertion delay in ns, release 1.5. Latest arrival at a flip-flop, latch or SRAM clock pin without
    on-chip variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off,
    clocks check). The clock tree is one for both grades, and the figures come from the runs at 125 MHz. The
    limits are 2.7 ns on clk_s and 3.0 ns on clk_det and clk_dec. The HCLK tree is deeper than in releases 1.0 and
@@ -186,45 +190,45 @@ delay.
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.517
-     - 1.594
-     - 1.077
-   * - clk_s, mean arrival at the port registers
-     - 2.396
-     - 1.520
-     - 1.017
-   * - clk_det, latest arrival from the clk_s pin
-     - 2.459
-     - 1.570
-     - 1.059
-   * - clk_det, mean arrival at the port registers
-     - 2.426
-     - 1.546
-     - 1.043
-   * - clk_dec, latest arrival from the clk_s pin
-     - 2.495
-     - 1.582
-     - 1.053
-   * - clk_dec, mean arrival at the port registers
-     - 2.413
-     - 1.535
-     - 1.026
-   * - HCLK, latest arrival
-     - 1.196
-     - 0.761
-     - 0.513
-   * - HCLK, mean arrival at the port registers
-     - 1.179
-     - 0.751
-     - 0.506
-   * - scan_clk in shift, latest arrival
-     - 2.534
-     - 1.605
-     - 1.089
-   * - scan_clk in shift, mean arrival at the port registers
-     - 2.413
-     - 1.532
+     - 2.504
+     - 1.567
      - 1.031
+   * - clk_s, mean arrival at the port registers
+     - 2.365
+     - 1.487
+     - 0.984
+   * - clk_det, latest arrival from the clk_s pin
+     - 2.440
+     - 1.515
+     - 0.997
+   * - clk_det, mean arrival at the port registers
+     - 2.380
+     - 1.483
+     - 0.974
+   * - clk_dec, latest arrival from the clk_s pin
+     - 2.464
+     - 1.543
+     - 1.014
+   * - clk_dec, mean arrival at the port registers
+     - 2.349
+     - 1.472
+     - 0.969
+   * - HCLK, latest arrival
+     - 1.327
+     - 0.842
+     - 0.570
+   * - HCLK, mean arrival at the port registers
+     - 1.307
+     - 0.832
+     - 0.562
+   * - scan_clk in shift and capture, latest arrival
+     - 2.491
+     - 1.563
+     - 1.036
+   * - scan_clk in shift and capture, mean arrival at the port registers
+     - 2.347
+     - 1.481
+     - 0.987
 
 Resets
 ======
@@ -269,13 +273,17 @@ Port timing
 The input and output delay of each port is the outside's share of its clock's period, counted from the mean clock
 arrival at the block's port registers (interface, section Port timing). The budgets assume inputs driven by
 sg13g2_buf_4 and outputs loaded with 25 fF, and every port has a buffer at the boundary. The minimum delay is 0 at
-every port. In the hand-off SDC every delay names its reference with ``-reference_pin``, one register clock pin at
-the mean arrival for each clock, so the chip's timing counts each budget from that pin's clock arrival. The
+every port. In the hand-off SDC every delay names its reference with ``-reference_pin``, one register clock pin
+for each clock, so the chip's timing counts each budget from that pin's clock arrival. The block's own
+constraints count from the mean arrival, which sign-off finds anew at each corner, and no single register sits
+there at both. Each hand-off value therefore carries the chosen register's mean gap to sign-off's reference at
+slow and fast (for example 7.217 ns in place of 7.2 ns on the detector inputs at 125 MHz), and timing with the
+hand-off SDC agrees with sign-off within 0.2 ps on release 1.5's layout. The
 hand-off SDC keeps the 25 fF load and leaves the driving cell out, since the chip drives the pins with its own
 cells.
 
-.. list-table:: Port budgets of both grades. Reference pins of the hand-off SDC from ``make views`` on the layout
-   of release 1.4.
+.. list-table:: Port budgets of both grades. Reference pins of the hand-off SDC from ``make views GRADE=125`` on
+   the layout of release 1.5.
    :header-rows: 1
    :widths: 24 9 10 10 10 37
 
@@ -290,19 +298,19 @@ cells.
      - 45%
      - 7.83
      - 7.2
-     - u_detector_port.out_data[62]$_DFFE_PN0P_/CLK
+     - u_detector_port.out_data[20]$_DFFE_PN0P_/CLK
    * - dec_in_*, dec_out_*
      - clk_dec
      - 55%
      - 19.13
      - 17.6
-     - u_decoder_port.out_data[41]$_DFFE_PN0P_/CLK
+     - u_decoder_port.write_data_high[16]$_DFFE_PP_/CLK
    * - det_phase
      - clk_s
      - 45%
      - 3.91
      - 3.6
-     - bank[3].u_bank_tile.detector_entry[3].data[55]$_DFF_P_/CLK
+     - bank[7].u_bank_tile.detector_entry[4].address[7]$_DFF_P_/CLK
    * - dec_phase
      - clk_s
      - 55%
@@ -326,13 +334,14 @@ cells.
      - 35%
      - 5.30
      - 5.30
-     - u_registers.prime_index[2]$_DFFE_PN0P_/CLK
-   * - every input but the clocks, the resets and scan_mode, and every output, in shift
+     - u_registers.shadow_core[6]$_DFF_PN0_/CLK
+   * - every input but the clocks, the resets, scan_mode and scan_en, and every output, in shift and capture;
+       scan_en in capture
      - scan_clk
      - 50%
      - 20.0
      - 20.0
-     - u_decoder_port.write_data_high[7]$_DFFE_PP_/CLK
+     - u_control.slot_codeword[70]$_DFF_PN0_/CLK
 
 Each budget is the same share of its clock at both grades, and no budget of the 125 MHz grade is larger than the
 115 MHz grade's, so a neighbour that meets the budgets at 125 MHz also meets them at 115 MHz.
@@ -361,26 +370,26 @@ edges. TopMetal1 is obstructed over the whole block outside the keep-out.
      - 115 MHz
      - 125 MHz
    * - total power
-     - 22.63 mW
-     - 24.48 mW
+     - 22.22 mW
+     - 24.03 mW
    * - internal, switching and leakage power
-     - 15.98, 6.63 and 0.016 mW
-     - 17.28, 7.19 and 0.016 mW
+     - 15.68, 6.52 and 0.016 mW
+     - 16.96, 7.06 and 0.016 mW
    * - clock, sequential, combinational and SRAM power
-     - 4.66, 9.36, 4.77 and 3.83 mW
-     - 5.04, 10.12, 5.17 and 4.15 mW
+     - 4.28, 9.35, 4.76 and 3.83 mW
+     - 4.62, 10.11, 5.15 and 4.15 mW
    * - mean supply current
-     - 18.9 mA
-     - 20.4 mA
+     - 18.5 mA
+     - 20.0 mA
    * - static IR drop inside the block, VDD
-     - 0.101% (1.21 mV)
-     - 0.110% (1.32 mV)
+     - 0.087% (1.04 mV)
+     - 0.094% (1.13 mV)
    * - static IR drop inside the block, VSS
-     - 0.097% (1.17 mV)
-     - 0.106% (1.27 mV)
+     - 0.084% (1.01 mV)
+     - 0.091% (1.09 mV)
    * - share of the 3% limit left to the chip
-     - 2.90% and 2.90%
-     - 2.89% and 2.89%
+     - 2.91% and 2.92%
+     - 2.91% and 2.91%
 
 The power is an estimate. It is taken at the typical corner only, from activity of a simulation without cell
 delays, so glitch power is left out, and the SRAM power comes from the kit's models. The IR drop was computed with
@@ -500,7 +509,7 @@ starts on the HCLK tree and passes to the core tree through the block's only loc
 every chain ends on the core tree. The scan order of each chain is given by the SCD connections of the hand-off
 netlist.
 
-.. list-table:: Chains of release 1.4 (flow log of the clock tree stage, lines starting ``scan:``, and ``make
+.. list-table:: Chains of release 1.5 (flow log of the clock tree stage, lines starting ``scan:``, and ``make
    scan-sim``, which shifts through every chain). The chains are those of the one layout.
    :header-rows: 1
    :widths: 14 26 16 44
@@ -543,8 +552,53 @@ netlist.
      - 1
      - both clear their flip-flops directly in shift, so they stay inactive while the chains shift
 
-Shift timing is that of the shift SDC (see Port timing). Capture (scan_mode 1, scan_en 0) is not one of the
-block's modes and was not timed.
+Shift timing is that of the shift SDC (see Port timing).
+
+Capture
+-------
+
+Capture is the single scan_clk pulse between two shifts, with scan_mode at 1 and scan_en at 0. Both root muxes
+select on scan_mode alone, so the capture edge reaches every domain (clk_s, clk_det, clk_dec and HCLK) from
+scan_clk. The scan flip-flops take their functional data and every clock gate, the two dividing gates included,
+follows its functional enable as the chains loaded it. The capture constraints (extrinsic_store_capture.sdc)
+create scan_clk alone, so every register-to-register path is one scan_clk period of 40 ns, with the clock
+gates' gating checks on scan_clk. scan_en is timed like every other input, 20 ns outside and 0 ns minimum
+against the mean scan_clk arrival, so its change between the last shift edge, the capture edge and the first
+shift edge after it is timed to every SE pin and every clock gate's test enable.
+
+.. list-table:: Views for test
+   :header-rows: 1
+   :widths: 36 64
+
+   * - user
+     - views
+   * - test pattern generator
+     - the netlist extrinsic_store.v with the chain order of its SCD connections, and the capture SDC for the
+       clock and the held pins (scan_mode 1 by case analysis). Both grades give the same capture SDC.
+   * - chip timing of shift
+     - extrinsic_store_shift.sdc with the SPEF, or extrinsic_store_shift_CORNER.lib
+   * - chip timing of capture
+     - extrinsic_store_capture.sdc with the SPEF, or extrinsic_store_capture_CORNER.lib
+
+The capture constraints assume these rules of the tester, which the chip's test controller must keep:
+
+.. list-table:: Tester rules in capture
+   :header-rows: 1
+   :widths: 25 75
+
+   * - pin
+     - rule
+   * - scan_clk
+     - exactly one rising edge per capture, at least one period of 40 ns after the last shift edge and before the
+       next
+   * - scan_en
+     - changes only within the first 20 ns after a scan_clk edge, as any other input: it falls after the last
+       shift edge and rises after the capture edge
+   * - scan_mode
+     - held at 1 for the whole pattern, shift and capture
+   * - rst_n, HRESETn
+     - held high through shift and capture. They may change only between patterns, since in test modes they
+       clear their flip-flops directly, with a bound of half a scan_clk period and no removal check
 
 SRAM pins
 =========
@@ -593,6 +647,7 @@ What was not checked
 * Power is an estimate at the typical corner, from activity without cell delays.
 * Only the two grades' clk_s periods, 8.695 ns and 8.0 ns, were timed. A clk_s between them or faster than 125 MHz
   was not.
-* Capture in test mode was not timed, and no test patterns were generated, so the fault coverage is not known.
+* No test patterns were generated, so the fault coverage is not known. Capture was timed with its own SDC at
+  both corners, but no pattern was simulated through a capture.
 * The keep-out was checked for block shapes only. The monitor's own layout and its spacing to the block were not
   checked.

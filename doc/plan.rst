@@ -591,7 +591,8 @@ progress. The check, the committed set and the bus side of the handshakes are cl
 Modes
 =====
 
-The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_en = 1). In shift:
+The modes are func (scan_mode = 0, scan_en = 0), shift (scan_mode = 1, scan_en = 1) and, from release 1.5,
+capture (scan_mode = 1, scan_en free), the single scan_clk pulse between two shifts. In shift:
 
 * the root mux of the core tree and the root mux of the HCLK tree select scan_clk,
 * every clock gate is forced on through its test enable (SCE, driven by scan_en),
@@ -602,6 +603,13 @@ The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_e
 There are eight chains (scan_in[7:0] to scan_out[7:0]). The RTL leaves scan_in unread and ties scan_out to 0,
 and the flow stitches the chains by placement, with a lock-up latch wherever a chain passes between the HCLK
 tree and the core tree. Each mode's constraints create only that mode's clocks.
+
+In capture the root muxes, the reset bypass and A_MEN are as in shift, since all three select on scan_mode alone.
+scan_en is low at the capture edge, so the scan flip-flops take their functional data and every clock gate,
+the two dividing gates included, follows its functional enable, whose flip-flop holds what the chains loaded.
+The capture edge is a scan_clk edge in every domain. The capture constraints therefore create scan_clk alone
+and no generated clock, and every register-to-register path is one scan_clk period, across clk_s, clk_det,
+clk_dec and HCLK alike.
 
 Floorplan
 =========
@@ -1261,6 +1269,47 @@ cell area, so both grades take the speed grade's bound of 985,000 um2 with spare
    * - insertion delay
      - 2.7 ns on clk_s, 3.0 ns on clk_det and clk_dec
      - 2.7 ns on clk_s, 3.0 ns on clk_det and clk_dec
+
+Scan capture
+------------
+
+Capture is timed at both grades with the same constraints, since scan_clk does not change with the grade.
+
+.. list-table:: Capture budgets, scan_clk 40 ns, setup uncertainty 1.2 ns, hold uncertainty 0.05 ns
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - path
+     - derivation
+     - what remains
+   * - register to register, any domain
+     - 40 ns less 1.2 ns and up to 0.6 ns of skew between the HCLK and core trees
+     - over 38 ns, where func closes at 8.0 ns, so setup is not at risk
+   * - HCLK register to the core and back, hold at fast
+     - 0.18 ns clock-to-output against 0.05 ns uncertainty and 5% OCV on two whole trees of about 0.95 ns
+       (0.095 ns), which share only the scan_clk port
+     - about +0.035 ns with the trees in step, less the hold time, so these paths take delay cells
+   * - scan_en to the SE pins and test enables
+     - 20 ns outside, so 18.8 ns inside less the insertion delay of the scan_en tree to about 11,150 pins
+     - over 12 ns; hold needs the scan_en tree later than the clock tree at each leaf by the SE hold time
+   * - every other port
+     - 20 ns outside and 0 ns minimum, against the mean scan_clk arrival
+     - as in shift
+   * - rst_n, HRESETn
+     - half a scan_clk period, no removal check, as in shift, because the tester changes them only between
+       patterns
+     - over 12 ns
+
+The tree balance between the HCLK and core roots stays as it is set for shift, because a shift of the HCLK root's
+delay only moves the hold failure of the crossings to the other direction. The flow repairs hold in all three
+modes at both corners. The SRAM inputs bind at slow (up to 1.05 ns of hold against 0.38 ns of clock-to-output and
+0.4 ns of clock lead), so delay cells sized at fast alone would leave them about 0.11 ns short there.
+
+The scan_en tree is built at global placement and planned again once the clock tree stands, because the tree
+builder moves each clock gate beside its sinks, up to several hundred micrometres from the flip-flops that it
+shared a leaf with. Its leaves take at most eight enables and never span a gap of more than 60 µm between two of
+them, so the registers on the two sides of an SRAM never share a leaf. Its upper levels are sg13g2_buf_4 and
+sg13g2_buf_16, and its leaves sg13g2_buf_1.
 
 Verification plan
 =================

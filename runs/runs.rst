@@ -296,3 +296,39 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 974,431
      - release.rst
+   * - capture on release 1.4's database: capture constraints with its sign-off parasitics, both levels
+     - abbfb61
+     - routed (release 1.4's layout); --only slack, electrical and the constraint groups: slack met in capture, electrical FAIL (five scan_en leaf buffers over 300 fF in capture, worst 378 fF)
+     - +0.510 / 0 at 125 MHz, +11.344 in capture
+     - +0.122
+     - 0
+     - 0
+     - 974,431
+     - capture.rst
+   * - scan_en tree planned again after the clock tree, leaf gap of 60 um on both test controls
+     - working tree before cd7d573
+     - routed; --only timing groups: capacitance met, slew FAIL (4 pins, 2.523 against 2.507 ns at slow, a 584 um functional net)
+     - +0.492 / 0 at 125 MHz, +0.839 / 0 at 115 MHz
+     - +0.138
+     - 0
+     - not run
+     - not read
+     - capture.rst
+   * - and 10% of the slew and load limits kept in hand by repair
+     - cd7d573
+     - routed; --only timing groups passed; whole runs of both levels, stopped for the next layout before they ended: antenna FAIL (scan_mode port net, ratio 260 on Metal5), every other finished check passed but mutants
+     - +0.503 / 0 at 125 MHz, +0.851 / 0 at 115 MHz
+     - +0.141
+     - 0
+     - not read
+     - not read
+     - capture.rst
+   * - release 1.5: the leaf gap on scan_en alone, whole runs with --record of both levels
+     - 2f388b8 (recorded at 09bba17)
+     - SIGNOFF OPEN (mutants) at both levels, 28 checks passed, every goal met
+     - +0.603 / 0 at 125 MHz, +0.963 / 0 at 115 MHz
+     - +0.144
+     - 0
+     - 0
+     - 967,217
+     - capture.rst

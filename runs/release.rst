@@ -1,3 +1,71 @@
+Release 1.5
+===========
+
+Release 1.5 adds the capture mode at both grades on a layout with release 1.4's function, outline, pins, SRAMs and
+spare cells (capture.rst). The layout is that of commit 2f388b8, and the whole sign-off runs with --record of both
+levels gave SIGNOFF OPEN with mutants alone (records at commit 09bba17). It is not signed off: the mutant draw
+catches 25 of 30 at both levels against the bar of 26.
+
+Own checks
+----------
+
+On the working build at commit 09bba17, on the parasitics of those runs, every own check passed at both grades::
+
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    utilization: build/flow/final.def: utilization 59.4%, 0 nets wired in the keep-out, 0 failures
+    spare-report: PASS, 32 groups of 9 cells, every row point within 325.5 um of each kind (limit 350 um)
+    cell-kinds: PASS, 47 figures reported
+    compare-abstract: PASS, size, 509 pins (550 shapes) and 579 obstruction shapes equal those of doc/abstract_release_1.2.txt
+    at each grade (125 MHz, then 115 MHz):
+    check-abstract: PASS (build/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    check-views-sdc: capture at slow, worst setup and hold 11.9837 0.4180 from the project's constraints, 11.9836 0.4180 from the hand-off's: equal within 1 ps
+    (and equal within 1 ps in func, shift and capture at slow and fast at both grades)
+    reset-sim: PASS, all 10 control outputs known in 151 samples after reset, clk_s period 8.000 ns
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset, clk_s period 8.695 ns
+    skew: PASS, 45 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    handoff-timing: PASS, 36 figures within their limits
+    compare-arcs: PASS, 8688 arcs of 9 views within 10 ps optimistic and 50 ps pessimistic
+    port-paths: PASS, 47 figures reported
+    path-classes: PASS, 606 figures reported
+
+power-breakdown wrote its tables at both grades (24.034 mW at 125 MHz and 22.220 mW at 115 MHz).
+
+Clean clone
+-----------
+
+From a clean clone of commit 09bba17 with build/ an empty link, ``make signoff`` built the layout once from
+synthesis to GDS and signed it off at both grades side by side. The final DEF is byte for byte that of the working
+build, and ``make compare-gds`` against the clone's GDS passed (6,558,229 records equal apart from dates). Both
+levels ended, with the record check passing 19 of 19 figures::
+
+    SIGNOFF OPEN extrinsic_store_125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The checks of the layout then passed on the clone::
+
+    check-abstract: PASS (build/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    utilization: build/flow/final.def: utilization 59.4%, 0 nets wired in the keep-out, 0 failures
+    spare-report: PASS, 32 groups of 9 cells, every row point within 325.5 um of each kind (limit 350 um)
+    cell-kinds: PASS, 47 figures reported
+    compare-abstract: PASS, size, 509 pins (550 shapes) and 579 obstruction shapes equal those of doc/abstract_release_1.2.txt
+
+Every check of each grade then passed on the clone at 125 MHz and at 115 MHz: check-views-sdc equal within 1 ps
+in all three modes at both corners, reset-sim, skew (45 figures), crossing-report (20), handoff-timing (36),
+compare-arcs (8,688 arcs of 9 views), port-paths, path-classes (606 figures) and power-breakdown (24.034 and
+22.220 mW). The log of make shows no failed target.
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations at commit 09bba17 (working build, layout of commit 2f388b8)::
+
+    SIGNOFF FAIL extrinsic_store_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Mutants is the only failed check at both, as in releases 1.2 to 1.4.
+
 Release 1.4
 ===========
 

@@ -23,10 +23,13 @@ with clk_s at 125 MHz (clk_det 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz
 | 1.1 | 76d6e81 | DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database | `git checkout 76d6e81; make signoff` (release 1.0, then the ECO and its sign-off) |
 | 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `git checkout 2d0d3bd; make signoff-level` |
 | 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits to 2d0d3bd change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `git checkout 2d0d3bd; make signoff` (release 1.2, then the ECO and its sign-off) |
-| 1.4 (candidate, not signed off: mutants) | 7f2d916 (layout built at 755716c and unchanged since; later commits change documents only) | the speed grade: a new base layout closed at 125 MHz with release 1.3's function, signed off at 115 and 125 MHz; same outline, pins, SRAMs and spare cells | `make signoff` on main (the layout once, then both levels) |
+| 1.4 (candidate, not signed off: mutants) | 7f2d916 (layout built at 755716c and unchanged to b1ff345) | the speed grade: a new base layout closed at 125 MHz with release 1.3's function, signed off at 115 and 125 MHz; same outline, pins, SRAMs and spare cells | `git checkout b1ff345; make signoff` |
+| 1.5 (candidate, not signed off: mutants) | 09bba17 (layout built at 2f388b8; later commits change documents only) | scan capture timed as a third mode at both grades, scan_en timed; the scan_en tree planned again after the clock tree, hold repaired in all three modes, the hand-off views within their bounds; same function, outline, pins, SRAMs and spare cells | `make signoff` on main (the layout once, then both levels) |
 
 Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level. Releases
-1.2 and 1.3 are rebuilt and signed off from commit 2d0d3bd as the table says. The constraints take the clk_s
+1.2 and 1.3 are rebuilt and signed off from commit 2d0d3bd, and release 1.4 from commit b1ff345, as the table
+says. The modes are func, shift and capture (the capture cycle between two shifts, from release 1.5), each with
+its own SDC in constraints/. The constraints take the clk_s
 period as their one variable (CLK_S_PERIOD), from which the divided periods, the uncertainties and every port
 delay are derived. The flow builds the layout once at 8.0 ns. Sign-off, the own checks and the grade's views take
 `GRADE=125` (default) or `GRADE=115`, with the configurations signoff/extrinsic_store_125.toml and
@@ -34,37 +37,42 @@ signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was cl
 
 ## Targets and results
 
-Figures of release 1.4 come from the whole sign-off run with --record of each level on the layout built at
-commit 755716c (recorded at commit f461640), and its own checks from those runs' parasitics at commits 99fd110
-and 7f2d916.
-Figures of release 1.2 come from the whole run with --record on its layout, built at commit b32d235
-(runs/power_recovery.rst), and those of release 1.3 from the whole run with --record at commit 58b9479 on its ECO
-layout (runs/eco_refusal_clear.rst). Releases 1.0 and 1.1 are in runs/release.rst.
+Figures of release 1.5 come from the whole sign-off run with --record of each level on the layout built at commit
+2f388b8 (recorded at commit 09bba17), and its own checks from those runs' parasitics at commit 09bba17
+(runs/capture.rst). Figures of release 1.4 come from the whole runs with --record on the layout built at commit
+755716c (recorded at commit f461640), and its own checks from those runs' parasitics at commits 99fd110 and
+7f2d916. Releases 1.0 to 1.3 are in runs/release.rst.
 
-| target | limit | release 1.2 | release 1.3 | release 1.4 at 115 MHz | release 1.4 at 125 MHz | source |
+| target | limit | release 1.4 at 115 MHz | release 1.4 at 125 MHz | release 1.5 at 115 MHz | release 1.5 at 125 MHz | source |
 |---|---|---|---|---|---|---|
-| setup, func and shift, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns in func at 115 MHz | WNS +0.675 ns func, +10.97 ns shift | WNS +0.675 ns func, +10.97 ns shift | WNS +0.858 ns func | WNS +0.510 ns func | sign-off slack |
-| clk_s port paths at 8.0 ns | at least +0.21 ns | | | | +0.510 ns (scan inputs), strobes +0.621 ns | make path-classes |
-| hold, func and shift, fast | at least +0.100 ns | WNS +0.139 ns | WNS +0.139 ns | WNS +0.122 ns | WNS +0.122 ns | sign-off slack |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.29 mW | 22.29 mW | 22.63 mW | 24.48 mW | sign-off power |
-| cell area, spare cells included | release 1.2 at most 965,000 um2; release 1.4 at most 985,000 um2 (one layout, both levels) | 962,245 um2 | 962,245 um2 | 974,431 um2 | 974,431 um2 | sign-off size |
-| placed cells without fill and spares | | 37,315 | 37,315 | 38,283 | 38,283 | make cell-kinds |
-| hold buffers on scan-chain hops | release 1.2 at most 60 | 33 | 33 | 34 | 34 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.471 ns (slow) | 2.471 ns (slow) | 2.517 ns (slow) | 2.517 ns (slow) | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.426 and 2.405 ns | 2.426 and 2.405 ns | 2.459 and 2.495 ns | 2.459 and 2.495 ns | make skew |
-| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.252 ns (clk_s, slow) | 0.252 ns (clk_s, slow) | 0.219 ns (clk_s, slow); crossings 0.177 ns | 0.219 ns (clk_s, slow); crossings 0.177 ns | make skew |
-| skew between the HCLK and core trees in shift | 0.6 ns | 0.217 ns (slow) | 0.215 ns (slow) | 0.163 ns (slow) | 0.163 ns (slow) | make skew |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.858 ns | WNS +0.510 ns | WNS +0.963 ns | WNS +0.603 ns | sign-off slack |
+| setup in shift and in capture, slow | met | +11.344 ns (shift) | +11.344 ns (shift) | +11.621 ns in both | +11.621 ns in both | sign-off slack |
+| clk_s port paths at 8.0 ns | at least +0.21 ns | | +0.510 ns (scan inputs) | | +0.603 ns (strobes inputs), scan inputs +0.616 ns | make path-classes |
+| hold in func, shift and capture, fast | at least +0.100 ns | +0.122 ns (capture not timed) | +0.122 ns (capture not timed) | +0.144 ns in each mode | +0.144 ns in each mode | sign-off slack |
+| hold in every mode, slow | met | +0.370 ns | +0.370 ns | +0.418 ns in each mode | +0.418 ns in each mode | sign-off slack |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | | | +0.213 and +0.173 ns, 54 and 179 hold buffers, func setup +3.848 and +7.022 ns at 125 MHz | the same | make path-classes |
+| capture: scan_en to the SE pins and to the test enables | met | not timed | not timed | setup +15.116 and +14.735 ns, hold +0.649 and +0.815 ns at fast | the same | make path-classes |
+| slew and load of the scan_en tree | Liberty's limits | not timed | not timed | met (longest leaf net 138 um) | met | sign-off electrical |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.63 mW | 24.48 mW | 22.22 mW | 24.03 mW | sign-off power |
+| cell area, spare cells included | at most 985,000 um2 (one layout, both levels) | 974,431 um2 | 974,431 um2 | 967,217 um2 | 967,217 um2 | sign-off size |
+| placed cells without fill and spares | | 38,283 | 38,283 | 37,627 | 37,627 | make cell-kinds |
+| hold buffers on scan-chain hops | release 1.2 at most 60 | 34 | 34 | 60 | 60 | make path-classes |
+| insertion delay, clk_s | 2.7 ns | 2.517 ns (slow) | 2.517 ns (slow) | 2.504 ns (slow) | 2.504 ns (slow) | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.459 and 2.495 ns | 2.459 and 2.495 ns | 2.440 and 2.464 ns | 2.440 and 2.464 ns | make skew |
+| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.219 ns (clk_s, slow); crossings 0.177 ns | the same | 0.264 ns (clk_s, slow); crossings 0.223 ns | 0.264 ns (clk_s, slow); crossings 0.223 ns | make skew |
+| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.163 ns (slow, shift) | 0.163 ns (slow, shift) | 0.305 ns (slow, both modes) | 0.305 ns (slow, both modes) | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | met | make crossing-report |
-| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 | 3 and 2 | 3 and 2 (bench at 8.0 ns) | testbench, +test=workload |
-| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 (bench at 8.0 ns) | testbench, +test=workload |
-| coverage | 90% | lines 99.5%, branches 99.0% | lines 99.5%, branches 99.0% | lines 99.5%, branches 99.0% | lines 99.5%, branches 99.0% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30** (its own draw); 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | sign-off mutants |
-| static IR drop per rail | 3% | 0.17% | 0.17% | 0.101% | 0.110% | sign-off ir |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs |
-| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | 3,799,550 um2 | sign-off goals |
-| abstract | release 1.4 equal to release 1.2's | equal to 1.1's | equal to 1.2's | equal to 1.2's (size, 509 pins, 579 obstruction shapes) | the same abstract | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, 4,993 um2, farthest 328 um | 2 mux2 in use as the ECO lists them | 32 groups, 384 cells, 4,993 um2, farthest 325.5 um | the same | make spare-report |
-| hand-off views against flat timing | check-views-sdc within 1 ps, compare-arcs within 10 ps optimistic | met | met | **shift at slow 1.3 ps apart; one arc 13.9 ps optimistic** | **the same** | make views, compare-arcs |
+| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | 3 and 2 (bench at 8.0 ns) | testbench, +test=workload |
+| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
+| coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | the same | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | sign-off mutants |
+| static IR drop per rail | 3% | 0.101% | 0.110% | 0.087% | 0.094% | sign-off ir |
+| DRC and LVS | clean | 0 markers, LVS clean | the same | 0 markers, LVS clean | the same | sign-off drc, lvs |
+| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | the same | 3,799,550 um2 | the same | sign-off goals |
+| abstract | equal to release 1.2's | equal (size, 509 pins, 579 obstruction shapes) | the same | equal (size, 509 pins, 579 obstruction shapes) | the same | make compare-abstract |
+| spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, farthest 325.5 um | the same | 32 groups, 384 cells, farthest 325.5 um | the same | make spare-report |
+| hand-off constraints against the project's | within 1 ps in every mode and corner | **shift at slow 1.3 ps apart** | **the same** | 0.1 ps at most (func, shift and capture) | 0.1 ps at most (func, shift and capture) | make check-views-sdc |
+| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | **13.9 ps (rst_n, shift, slow)** | **the same** | 5.3 ps at most (scan_out[7] clock to output, shift, fast) | 5.3 ps at most (scan_out[7] clock to output, shift, fast) | make compare-arcs |
 
 Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path
 class in release 1.0, runs/speed_grade.rst those of release 1.4 at 125 MHz, and make path-classes those of the
@@ -72,19 +80,16 @@ current layout.
 
 ## Status
 
-No release is signed off since release 1.1: releases 1.2, 1.3 and 1.4 all miss the mutants bar alone. Release
-1.4 is the speed grade: one layout closed at 125 MHz and signed off at both grades. The whole sign-off runs with
---record gave **SIGNOFF OPEN** at 115 MHz and, before the 125 MHz level had its mutants row, SIGNOFF FAIL on the
-mutants alone at 125 MHz, with 28 checks passed at each and every goal met: setup +0.858 ns at 115 MHz and
-+0.510 ns at 125 MHz, hold +0.122 ns, power 22.63 and 24.48 mW, cell area 974,431 um2. The draw at both levels
-equals release 1.3's (survivors 1, 6, 16, 18 and 31), so both have a row in tb/pending.
-
-From a clean clone of commit 99fd110, `make signoff` built the layout once with the same final DEF as the working
+No release is signed off since release 1.1: releases 1.2 to 1.5 all miss the mutants bar alone. Release 1.5 adds
+the capture mode at both grades and times scan_en. On release 1.4's layout every timing class met in capture,
+but the scan_en tree, which case analysis had hidden, broke the capacitance limit at five leaf buffers. The flow
+now plans that tree again after the clock tree and repairs hold in all three modes (runs/capture.rst). The
+whole sign-off runs with --record on the new layout gave **SIGNOFF OPEN** (mutants) at both levels with 28
+checks passed and every goal met: setup +0.963 ns at 115 MHz and +0.603 ns at 125 MHz, hold +0.144 ns in every
+mode, power 22.22 and 24.03 mW, cell area 967,217 um2. From a clean clone of commit 09bba17, `make signoff` built the layout once with the same final DEF as the working
 build and a GDS equal apart from its header dates, and ended **SIGNOFF OPEN** (mutants) at both levels with 29
-checks passed, record included. Every own check passed there but three: power-breakdown stopped on a cell name
-that its classifier did not know (fixed in commit 7f2d916 and passed on the clone at that commit), and the two
-misses of the hand-off views listed below. The `--release` runs of both configurations at commit 7f2d916 gave
-SIGNOFF FAIL on the mutants alone (runs/release.rst). CI (`make test`) passes from a clean clone.
+checks passed, record included. Every own check of the layout and of both grades passed there, the hand-off view checks included. The `--release` runs of both configurations at commit 09bba17
+gave SIGNOFF FAIL on the mutants alone (runs/release.rst). CI (`make test`) passes from a clean clone.
 
 The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
 SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ holds release
@@ -95,14 +100,15 @@ Open and known weak:
   grades. tb/pending holds a row for each level. doc/plan.rst, section Mutants, explains the survivors, none of
   which the ports show under the specification, and runs/mutants.rst records the attempts that caught none of
   them.
-- Two checks of the hand-off views miss by picoseconds, at both grades and in shift mode, where the grades do not
-  differ. make check-views-sdc finds the hand-off SDC 1.3 ps apart from the project's constraints in shift at slow
-  (11.6747 against 11.6734 ns of setup), against its bound of 1 ps, since one reference register cannot sit at the
-  mean clock arrival at both corners. make compare-arcs finds rst_n's setup arc against scan_clk in the shift
-  Liberty at slow 13.9 ps optimistic (5.3375 against 5.3514 ns), against its bound of 10 ps, on a path with more
-  than 14 ns to spare. Release 1.2's layout met both bounds.
-- Hold is +0.122 ns, 17 ps below release 1.2's, because the flow now reads the fast corner's wires 12% lighter,
-  as sign-off does, and repairs less pessimistically.
+- The hand-off SDC cannot copy sign-off's choice of reference register at each corner, so each clock's budgets
+  count from one register with the mean gap to sign-off's choice in the values. On release 1.5's layout the worst
+  slacks agree within 0.1 ps, but the method leaves up to about 1 ps in the budgets of one clock on other
+  layouts (0.9 ps in shift on release 1.4's), close to the check's bound of 1 ps.
+- The layout tool gives nets that case analysis holds no slew, where sign-off's timer keeps their drivers'
+  slews. The Liberty views therefore take the slews of those drivers and of the gates on their nets with the
+  holds lifted, and the hand-off SDC's reference registers come from OpenROAD sessions (tools/README.rst).
+- Capture is timed, but no test pattern was generated or simulated through a capture, so the fault coverage is
+  not known. The capture constraints assume the tester rules of doc/integration.rst, section Scan.
 - Only the two grades' periods were timed. A clk_s between 115 and 125 MHz is not signed off.
 - The collisions run needs 3.3 ms of simulated time, so it has a watchdog of 4 ms where every other run keeps
   2 ms, and priority and ahb share one run (+test=priority +then=ahb) to stay within twelve runs.
@@ -114,14 +120,12 @@ Open and known weak:
   given in doc/integration.rst.
 - The block carries no metal fill, and every layer is below the kit's density minimum (doc/integration.rst,
   Metal density). Sign-off's DRC does not run the density rules; fill is left to the chip.
-- scan_en is held by case analysis in both modes, so its change between shift and capture is not timed, and no
-  capture mode is timed. No test patterns exist, so fault coverage is not known.
 - The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself,
   and time the detector and decoder ports against clk_s (doc/integration.rst).
 - The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's
   meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge ties with a clk_s edge is
   accepted either way but was never hit (runs/eco_counters.rst).
-- Each whole sign-off run takes about 45 minutes with the two levels side by side, most of it in the DRC deck.
+- Each whole sign-off run takes about 50 minutes with the two levels side by side, most of it in the DRC deck.
 
 runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures of every level.
 
@@ -137,13 +141,13 @@ grade_115:
 | extrinsic_store.lef | views | abstract, keep-out open on every layer, antenna data on every pin, supply pins on TopMetal2 |
 | extrinsic_store_{slow,typ,fast}.spef | views | the parasitics that sign-off timed |
 | extrinsic_store.v, extrinsic_store_pg.v | views | netlist without fill, and with supply connections for chip LVS |
-| extrinsic_store_{func,shift}_{slow,typ,fast}.lib | grade folder | timing model of each mode and corner at the grade |
-| extrinsic_store_{func,shift}.sdc | grade folder | the constraints of each mode at the grade, standing alone, port budgets resolved |
+| extrinsic_store_{func,shift,capture}_{slow,typ,fast}.lib | grade folder | timing model of each mode and corner at the grade |
+| extrinsic_store_{func,shift,capture}.sdc | grade folder | the constraints of each mode at the grade, standing alone, port budgets resolved |
 | extrinsic_store_crossings.rst | grade folder | the crossing report at the grade |
 
 The views need sign-off's parasitics, so `make signoff` builds them after the sign-off runs. doc/integration.rst
 says which file the chip uses for what, which grade folder goes with which clk_s, and what the chip redoes for
-release 1.4 (its timing, with the new Liberty and SPEF).
+release 1.5 (its timing with the new Liberty, SPEF and netlists, and the capture mode of its test timing).
 
 ## Use
 
@@ -198,7 +202,7 @@ passes.
 | tb/ | the self-checking testbench (twelve runs) and its pending list |
 | model/ | the Python reference model, the vector generator and the Murphi models |
 | tests/cases/ | vectors written by model/make_vectors.py |
-| constraints/ | the SDC of modes func and shift, with the clk_s period as their one variable |
+| constraints/ | the SDC of modes func, shift and capture, with the clk_s period as their one variable |
 | flow/ | the Tcl flow library and the per-stage scripts of extrinsic_store; flow/checks the own checks |
 | scripts/ | Python helpers of the flow and the checks |
 | tools/ | the tool layer: make include, synthesis script, tool notes |

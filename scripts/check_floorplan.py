@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 import tkinter
@@ -284,6 +285,14 @@ def main():
     # outline
     failures.check(abs(design.die[2] - die_width) < 0.01 and abs(design.die[3] - die_height) < 0.01,
                    f"die {design.die[2]:.2f} x {design.die[3]:.2f} differs from the settings")
+    die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    try:
+        area_limit = number("die_area_limit")
+    except tkinter.TclError:
+        area_limit = None
+    print(f"die {design.die[2] - design.die[0]:.2f} by {design.die[3] - design.die[1]:.2f} um, {die_area:.0f} um2")
+    if failures.check(area_limit is not None, "the settings give no die_area_limit"):
+        failures.check(die_area <= area_limit, f"die area {die_area:.0f} um2 exceeds the limit of {area_limit:.0f} um2")
     ratio = number("core_width") / number("core_height")
     failures.check(abs(ratio - 1.4) < 0.01, f"core aspect {ratio:.3f}, planned 1.4")
     for row in design.rows:
@@ -364,6 +373,42 @@ def main():
         if matches(name, words("south_clock_pins")):
             failures.check(abs(x - die_width / 2) < 0.05 * die_width, f"clock port {name} at {x:.1f}, away from the middle")
 
+    # pin order along each side
+    # ports are placed pattern by pattern, each pattern's ports by bus index, west and east from south to north and
+    # the three south lists one after another from west to east
+    signal_pins = [name for name, (layers, location, special) in design.pins.items() if not special]
+    planned = {}
+    for rank, (group, side) in enumerate([("west_pins", "west"), ("east_pins", "east"), ("south_west_pins", "south"),
+                                          ("south_clock_pins", "south"), ("south_east_pins", "south")]):
+        for position, pattern in enumerate(words(group)):
+            matched = [name for name in signal_pins if fnmatch.fnmatchcase(name, pattern)]
+            failures.check(matched, f"no port matches {pattern}")
+            for name in matched:
+                index = re.search(r"\[(\d+)\]$", name)
+                if failures.check(name not in planned, f"port {name} matches {pattern} and an earlier pattern"):
+                    planned[name] = (side, (rank, position, int(index.group(1)) if index else 0))
+    for side in ("west", "east", "south"):
+        along = []
+        for name, (layers, location, special) in design.pins.items():
+            if name in planned and planned[name][0] == side and location is not None:
+                x, y = location
+                placed_side = "west" if x < 1.0 else "east" if x > die_width - 1.0 else "south" if y < 1.0 else "north"
+                if placed_side == side:
+                    along.append((x if side == "south" else y, name))
+        along.sort()
+        for first, second in zip(along, along[1:]):
+            if first[0] == second[0]:
+                failures.check(False, f"ports {first[1]} and {second[1]} share {first[0]:.2f} on the {side} edge")
+        expected = sorted(along, key=lambda entry: planned[entry[1]][1])
+        wrong = next((index for index, (entry, plan) in enumerate(zip(along, expected))
+                      if planned[entry[1]][1] != planned[plan[1]][1]), None)
+        if wrong is None:
+            print(f"{side} edge: {len(along)} ports in the planned order")
+        else:
+            start = "west" if side == "south" else "south"
+            failures.check(False, f"port {along[wrong][1]} is out of order on the {side} edge: number {wrong + 1} from "
+                                  f"the {start}, at {along[wrong][0]:.2f}, where {expected[wrong][1]} is planned")
+
     # banks
     sram = value("sram_master")
     banks = {}
@@ -395,7 +440,8 @@ def main():
         columns.append(placed)
     if all(len(column) == 4 for column in columns):
         gap = columns[1][0][1] - (columns[0][0][1] + sram_width)
-        failures.check(80.0 <= gap <= 130.0, f"column gap {gap:.1f} um, planned about 100")
+        planned_gap = number("column_gap")
+        failures.check(abs(gap - planned_gap) <= number("track_pitch_x"), f"column gap {gap:.2f} um, planned {planned_gap:.2f}")
         for column in columns:
             channel_a = (column[0][2] + sram_height, column[1][2])
             channel_b = (column[2][2] + sram_height, column[3][2])

@@ -34,7 +34,7 @@ proc row_y {value} {
 set top_y [row_y $keepout_y]
 set row_positions [list $top_y]
 set row_above $top_y
-foreach gap [list $channel_height $middle_gap $channel_height] {
+foreach gap [list $channel_b_height $middle_gap $channel_a_height] {
   set y [row_y [expr {$row_above - $gap - $sram_height}]]
   set row_positions [linsert $row_positions 0 $y]
   set row_above $y
@@ -42,7 +42,7 @@ foreach gap [list $channel_height $middle_gap $channel_height] {
 
 set west_x [expr {$core_margin_x + [snap $west_region_width $track_pitch_x]}]
 set east_x [expr {$west_x + [snap [expr {$sram_width + $column_gap}] $track_pitch_x]}]
-if {$east_x + $sram_width > $keepout_x - $macro_halo} {
+if {$east_x + $sram_width > $keepout_x - $macro_halo + 1e-6} {
   error "east column reaches the keep-out"
 }
 

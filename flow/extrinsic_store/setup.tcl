@@ -3,16 +3,20 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set site CoreSite
 
 # outline
-# the core is sized from the first synthesis (696,305 um2 of cells, 1,200,819 um2 of SRAM) to 52% of the
-# core less the keep-out, at 1.4:1; widths are whole sites and heights whole rows
-set core_width 2286.24
-set core_height 1632.96
+# the chip gives the block at most 3,420,000 um2 at 1.4:1 (release 1.5: 2,286.24 by 1,632.96 um of core); the largest
+# core under that cap is 4,516 sites by 409 rows, and one more row breaks it, so the outline is fixed and the regions
+# below trade only in pairs
+set core_width 2167.68
+set core_height 1546.02
 set core_margin_x 9.60
 set core_margin_y 7.56
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set starting_utilization 0.52
-set utilization_limit 0.70
+set die_area_limit 3420000.0
+# cells and SRAMs fill about 64.5% of the core less the keep-out at global placement on this outline, and about
+# 66.4% once the tree, the repairs and the spare cells are in
+set starting_utilization 0.65
+set utilization_limit 0.72
 
 # keep-out for the process monitor, at the northeast corner of the die
 set keepout_size 300.0
@@ -26,9 +30,14 @@ set row_height 3.78
 
 # macros
 # columns of four banks; the rows of each column are listed from south to north with their orientation
-set west_region_width 290.0
-set column_gap 100.0
-set channel_height 200.0
+# the west region trades width only with the column gap (300.32 um together) and the south region height only with
+# the two channels (671.94 um together). At the 100.16 um gap of release 1.5 the wires between the channels that
+# the narrower west region no longer carried overflowed the gap by 2,774 tracks on global routes; at 140.48 um
+# 8 edges are over by one track each, as in release 1.5
+set west_region_width 159.84
+set column_gap 140.48
+set channel_a_height 186.0
+set channel_b_height 186.0
 # the middle banks stand back to back; one row between them keeps the p-well between their n-wells wider than
 # the 1.8 um of rule NW.b1, which abutting rows (1.44 um apart) broke
 set middle_gap 3.78
@@ -119,7 +128,10 @@ set port_hold_extra 0.02
 set design_margin 10
 
 # placement
-set place_density 0.60
+# cells fill about 47% of the area that the SRAMs leave free (release 1.5: 40%); at the density of 0.60 that
+# served there they spread from channel B into the gap and the north margin and split the bank tiles across
+# both channels
+set place_density 0.70
 # a shared tie cell reaches loads this far apart along its row
 set tie_reach 60.0
 

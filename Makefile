@@ -314,6 +314,20 @@ path-classes:
 	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
 	exit $$status
 
+# routing demand against capacity on the gcell edges of each floorplan region, from a global-routed database
+DEMAND_DB ?= $(GLOBAL_ROUTED)
+DEMAND_DIR ?= $(FLOW_DIR)/demand
+DEMAND_LOG ?= $(dir $(DEMAND_DB))logs/5_1_global_route.log
+.PHONY: region-demand
+region-demand:
+	@$(call require,$@,$(DEMAND_DB))
+	@mkdir -p $(DEMAND_DIR)
+	@rm -f $(DEMAND_DIR)/geometry.txt $(DEMAND_DIR)/region_demand.rst
+	@DEMAND_DB=$(DEMAND_DB) DEMAND_DUMP=$(DEMAND_DIR)/geometry.txt $(LAYOUT_RUN) -log $(DEMAND_DIR)/region_demand.log \
+	  flow/checks/region_demand.tcl > /dev/null 2>&1 || { grep -i "error" $(DEMAND_DIR)/region_demand.log | tail -3; echo "$@: FAIL"; exit 1; }
+	@$(PYTHON) scripts/region_demand.py $(DEMAND_DIR)/geometry.txt $(DEMAND_DIR)/region_demand.rst \
+	  $(if $(wildcard $(DEMAND_LOG)),--router-log $(DEMAND_LOG)) || { echo "$@: FAIL"; exit 1; }
+
 $(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
 	@mkdir -p $(@D)
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_KIND=$(call run_check,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \

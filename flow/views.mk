@@ -119,13 +119,18 @@ $(CROSSING_VIEW): $(FINAL_DEF) $(SDC_FILE) flow/checks/crossing_report.tcl flow/
 	cat $(CROSSING_WORK)/crossing_report.rst >> $@
 	@rm -rf $(CROSSING_WORK)
 
-# the abstract against an earlier one in size, pins and obstructions: a LEF given as BASE_ABSTRACT, or by default the
-# committed digest of release 1.2's abstract, which the speed grade and every later release must equal
+# the abstract against an earlier one, a LEF given as BASE_ABSTRACT or by default the committed digest of release
+# 1.5's abstract; release 1.6 has a smaller outline, so by default only the pins' names, kinds, layers, sides and order
+# along each side must match, and ABSTRACT_MATCH=exact holds size, pin shapes and obstructions equal as well
 .PHONY: compare-abstract
 BASE_ABSTRACT ?=
-BASE_ABSTRACT_DIGEST ?= doc/abstract_release_1.2.txt
+BASE_ABSTRACT_DIGEST ?= doc/abstract_release_1.5.txt
+ABSTRACT_MATCH ?= pin-order
 
 compare-abstract:
 	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
+	@case "$(ABSTRACT_MATCH)" in exact|pin-order) ;; \
+	  *) echo "$@: FAIL, ABSTRACT_MATCH is $(ABSTRACT_MATCH), not exact or pin-order"; exit 1 ;; esac
 	@$(PYTHON) scripts/compare_abstract.py --abstract $(VIEWS)/$(DESIGN).lef \
-	  $(if $(BASE_ABSTRACT),--base $(BASE_ABSTRACT),--base-digest $(BASE_ABSTRACT_DIGEST))
+	  $(if $(BASE_ABSTRACT),--base $(BASE_ABSTRACT),--base-digest $(BASE_ABSTRACT_DIGEST)) \
+	  $(if $(filter pin-order,$(ABSTRACT_MATCH)),--same-pin-order)

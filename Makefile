@@ -314,6 +314,17 @@ path-classes:
 	tail -1 $(CHECKS_DIR)/path_classes_summary.txt; \
 	exit $$status
 
+# the global routes' estimated parasitics at slow and fast with their DEF, so that the own checks can read a layout
+# before detailed routing (make path-classes CHECK_DEF=DIR/global_route.def CHECK_SPEF_DIR=DIR)
+ESTIMATE_DB ?= $(GLOBAL_ROUTED)
+ESTIMATE_DIR ?= $(FLOW_DIR)/global_route_parasitics
+.PHONY: global-route-parasitics
+global-route-parasitics:
+	@$(call require,$@,$(ESTIMATE_DB))
+	@rm -rf $(ESTIMATE_DIR) && mkdir -p $(ESTIMATE_DIR)
+	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_DIR=$(ESTIMATE_DIR) $(call run_layout,flow/checks/global_route_parasitics.tcl,$(ESTIMATE_DIR)/estimate.log)
+	@ls $(ESTIMATE_DIR)/*.spef
+
 # routing demand against capacity on the gcell edges of each floorplan region, from a global-routed database
 DEMAND_DB ?= $(GLOBAL_ROUTED)
 DEMAND_DIR ?= $(FLOW_DIR)/demand

@@ -166,11 +166,9 @@ proc hang_sram_clock {inst} {
     puts "clock: $name/A_CLK stays on its leaf"
     return
   }
+  # the new buffer takes its net before the old leaf's driver goes, since removing an unloaded driver also
+  # removes the net above it when that net is left without loads, and the chosen net can be that one
   $pin disconnect
-  set driver [driver_of $leaf]
-  if {[loads_of $leaf] eq {} && $driver ne "NULL"} {
-    remove_if_unloaded [$driver getInst]
-  }
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer_master] "sram_clock_buffer_$bank"]
   set output [odb::dbNet_create $block "sram_clock_$bank"]
@@ -179,6 +177,10 @@ proc hang_sram_clock {inst} {
   $pin connect $output
   $buffer setLocation {*}[[[driver_of $best] getInst] getLocation]
   $buffer setPlacementStatus PLACED
+  set driver [driver_of $leaf]
+  if {[loads_of $leaf] eq {} && $driver ne "NULL"} {
+    remove_if_unloaded [$driver getInst]
+  }
   puts [format "clock: %s/A_CLK behind a buffer on %s, %.3f ns from the planned lead of %.3f ns at fast" $name \
     [$best getName] $best_cost $::sram_clock_lead]
 }

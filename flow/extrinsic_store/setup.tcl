@@ -100,7 +100,9 @@ set clock_fanout 8
 # the tree builder keeps to buf_1 unless told otherwise, which gave clk_s 15 levels and 2.86 ns of insertion
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_ports {clk_s HCLK scan_clk}
-set clock_tree_skew 0.3
+# the tree builder pads the free branches up to the latest branch behind a clock gate; aimed at 0.3 ns on this
+# outline it put the whole clk_s tree 0.4 ns later (sign-off insertion 3.02 ns against the limit of 2.7 ns)
+set clock_tree_skew 0.40
 set bus_clock_mux *u_bus_mux*
 set core_clock_mux *u_core_mux*
 set scan_clock_delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}

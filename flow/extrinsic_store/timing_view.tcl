@@ -86,7 +86,9 @@ foreach name $drivers {
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
     foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
       set output [get_full_name $output]
-      if {[dict get $held $output] ne [dict get $lifted $output]} {
+      # only where the held pin has an arc to the output; an assigned slew reaches the net's loads without the
+      # wire's degradation, and a scan flip-flop's Q, which SCE does not time, lost 10 to 14 ps on a long net
+      if {[dict get $held $output] ne [dict get $lifted $output] && [get_timing_edges -from $load -to [get_pins $output]] ne ""} {
         dict set outputs $output 1
       }
     }

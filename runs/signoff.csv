@@ -3,33 +3,33 @@ extrinsic_store,bench_cycles,15116
 extrinsic_store,bench_dec_read_latency,2
 extrinsic_store,bench_det_read_latency,3
 extrinsic_store,bench_llrs_per_clk_s,4
-extrinsic_store,cell_area_um2,975643
+extrinsic_store,cell_area_um2,969040
 extrinsic_store,core_area_um2,3.35128e+06
 extrinsic_store,die_area_um2,3.41403e+06
 extrinsic_store,excepted_endpoints,6360
 extrinsic_store,exceptions,15
-extrinsic_store,hold_slack_ns,0.139086
+extrinsic_store,hold_slack_ns,0.143355
 extrinsic_store,max_delays_ns,28.695
 extrinsic_store,period_ns,8.695
-extrinsic_store,power_mw,22.9198
-extrinsic_store,setup_slack_ns,0.616584
+extrinsic_store,power_mw,22.7772
+extrinsic_store,setup_slack_ns,0.776882
 extrinsic_store,synth_cells,25837
 extrinsic_store,timed_endpoints,83020
-extrinsic_store,wire_length_um,4.35411e+06
+extrinsic_store,wire_length_um,4.30375e+06
 extrinsic_store_125,bench_cycles,15163
 extrinsic_store_125,bench_dec_read_latency,2
 extrinsic_store_125,bench_det_read_latency,3
 extrinsic_store_125,bench_llrs_per_clk_s,4
-extrinsic_store_125,cell_area_um2,975643
+extrinsic_store_125,cell_area_um2,969040
 extrinsic_store_125,core_area_um2,3.35128e+06
 extrinsic_store_125,die_area_um2,3.41403e+06
 extrinsic_store_125,excepted_endpoints,6360
 extrinsic_store_125,exceptions,15
-extrinsic_store_125,hold_slack_ns,0.139086
+extrinsic_store_125,hold_slack_ns,0.143355
 extrinsic_store_125,max_delays_ns,28
 extrinsic_store_125,period_ns,8
-extrinsic_store_125,power_mw,24.7997
-extrinsic_store_125,setup_slack_ns,0.269085
+extrinsic_store_125,power_mw,24.6453
+extrinsic_store_125,setup_slack_ns,0.429382
 extrinsic_store_125,synth_cells,25837
 extrinsic_store_125,timed_endpoints,83020
-extrinsic_store_125,wire_length_um,4.35411e+06
+extrinsic_store_125,wire_length_um,4.30375e+06

@@ -344,3 +344,57 @@ carry the ids C1 to C3. The runs are those of release 1.5 (runs/capture.rst).
      - The plan states both, and the locked limits of both grades bind scan_clk in shift and capture.
      - signoff lock passes; sign-off sdc passes with the capture constraints at both levels, and make
        check-views-sdc finds the hand-off capture SDC within 0.1 ps of the project's at both corners
+
+Smaller outline
+---------------
+
+The plan of release 1.6, which places the same block in an outline 10% smaller, was read by one reviewer who had
+no part in it, recomputing its area, track, pin, spare and timing figures against release 1.5's records. Its
+findings carry the ids O1 to O4. The runs are those of release 1.6 (runs/outline.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The plan narrowed the column gap from 100.16 to 85 µm (177 tracks on each of Metal2 and Metal4). The gap is
+       the one region that has overflowed, and the four even banks' return buses alone put 268 wires across it.
+     - high
+     - The gap is never narrowed, and the region widths are set from the demand counted on release 1.5's global
+       route, the west region's vertical wires included. Where a region overflows, it takes width from its
+       partner.
+     - make region-demand on release 1.5's global route: the gap beside the middle pair at 95% (Metal2) and
+       114% (Metal4) of the adjusted capacity, 322 vertical wires there and 372 in the west region at
+       mid-height. With the gap at 100.16 µm and the west region at 200.16 µm the gap beside the middle pair
+       overflowed by 2,913 tracks at a placement density of 0.60, and the router still counted 2,774 tracks over,
+       nearly all in the gap, at 0.70. The gap took 40.32 µm from the west region (140.48 and
+       159.84 µm). On the layout's global route the router counts 2 edges over by one track, none beyond the free
+       tracks, and make region-demand 1 and 6 tracks over on Metal2 and Metal4 in the gap beside the middle pair
+   * - O2
+     - The largest core under the cap at 1.4:1 is 4,516 sites by 409 rows (die 3,414,026 µm²), and one more row
+       gives 3,425,297 µm². The plan let the outline grow where no region had room, and the locked goal still
+       read 3,800,000 µm².
+     - high
+     - The outline is fixed at that size. The west region trades only with the gap and the south region only
+       with the channels. The locked die-area goal is 3,420,000 µm² at both levels.
+     - sign-off goals at both levels: die 3,414,026 µm², passed. The floorplan check in CI fails on a die over
+       die_area_limit and on a pin out of order
+   * - O3
+     - The plan claimed that every decoder write and return bus gets about 120 µm shorter. Most of the width
+       comes out of the west region, which neither bus crosses.
+     - low
+     - The plan claims no timing gain and names the denser channels and the south region as the risk.
+     - make global-route-parasitics, func at 8.0 ns: clk_s setup +0.326 ns against release 1.5's +0.537 ns at
+       the same stage, clk_det +2.092 against +2.742 ns. Sign-off setup +0.429 ns at 125 MHz and +0.777 ns at
+       115 MHz (release 1.5: +0.603 and +0.963 ns)
+   * - O4
+     - The same band spacing on the smaller outline gives 28 spare groups, not 32, because no row is left
+       beside the top east bank.
+     - low
+     - The 350 µm rule stays and the group count follows it.
+     - make spare-report: 28 groups of 9 cells (336 cells), every row point within 341.3 µm of each kind

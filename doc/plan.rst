@@ -614,43 +614,59 @@ clk_dec and HCLK alike.
 Floorplan
 =========
 
-The planned figures of this section stand beside the figures of the layout as built, which were measured on the
-signed-off layout (sign-off run of commit 7f272c8; placement by ``scripts/unit_placement.py`` and
-``make port-paths``, clocks by ``make skew``). Coordinates are in µm from the die's southwest corner.
+Release 1.6 places the block in an outline 10% smaller than that of releases 1.0 to 1.5, with the same
+arrangement, pins and order along each edge. Figures of the layout as built come from the layout of commit
+85fc5eb and its sign-off runs (runs/outline.rst); release 1.5's figures stand beside them. Where a subsection
+names an earlier commit, its figures are those of that release's layout. Coordinates are in µm from the die's
+southwest corner.
 
 Outline
 -------
 
+The chip gives the block at most 3,420,000 µm², 10% below release 1.5's die. The outline stays a 1.4:1
+rectangle with the 300 µm by 300 µm keep-out at its northeast corner and core margins of 9.6 µm left and right
+and 7.56 µm top and bottom. The largest core under the cap at 1.4:1 has 4,516 sites by 409 rows. One more row,
+with the width that keeps 1.4:1, gives a die of 3,425,297 µm², so the outline is fixed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 30 40 15 15
 
    * - quantity
      - derivation
-     - planned value
-   * - standard cells
-     - about 31,000 cells, as first planned
-     - about 0.8 mm²
-   * - SRAMs
-     - 8 × 784.48 µm × 191.34 µm
-     - 1.20 mm²
-   * - keep-out
-     - 300 µm × 300 µm at the northeast corner
-     - 0.09 mm²
-   * - core area
-     - cells and SRAMs fill 52% of the core less the keep-out, (0.8 + 1.20) / 0.52 + 0.09
-     - about 3.9 mm²
-   * - core outline
-     - rectangle 1.4:1 wide
-     - about 2,330 µm × 1,670 µm
-   * - core outline from the first synthesis
-     - 696,305 µm² of cells at STAGE_DEPTH 6 with clock gates and 1,200,819 µm² of SRAM, same rule
-     - 2,286.24 µm × 1,632.96 µm (3,733,338 µm²)
+     - release 1.6
+     - release 1.5
+   * - core
+     - 4,516 sites of 0.48 µm by 409 rows of 3.78 µm
+     - 2,167.68 µm × 1,546.02 µm
+     - 2,286.24 µm × 1,632.96 µm
    * - die
-     - core plus 9.6 µm left and right and 7.56 µm top and bottom
+     - core plus the margins
+     - 2,186.88 µm × 1,561.14 µm (3,414,026 µm²)
      - 2,305.44 µm × 1,648.08 µm (3,799,550 µm²)
+   * - core less the keep-out
+     - the keep-out covers 290.4 µm × 292.44 µm of the core
+     - 3,266,351 µm²
+     - 3,648,000 µm²
+   * - utilization of the core less the keep-out
+     - cells with spares and 1,200,819 µm² of SRAM
+     - about 66.4% (64.5% at global placement)
+     - 59.4%
 
-The outline was frozen with the RTL (commit c1a284a). The core runs from (9.60, 7.56) to (2,295.84, 1,640.52).
+Two constraints tie the regions together, and neither depends on the cells:
+
+* the top bank row stands beside the keep-out, so the east column ends a macro halo (8 µm) west of it. The west
+  region, two SRAM widths (1,568.96 µm), the column gap and the keep-out's part of the core (290.4 µm plus the
+  halo) fill the core width, which leaves the west region and the gap 300.32 µm together;
+* channel B lies wholly below the keep-out, so that it reaches the decoder region. The top banks snap to
+  y = 1,258.74, 2.4 µm under the keep-out's lower edge, and the south region, three SRAM heights (574.02 µm),
+  the row between the middle banks (5.22 µm) and both channels fill the rest, which leaves the south region and
+  the channels 671.94 µm together.
+
+The west region therefore trades width only with the column gap and the south region height only with the
+channels. The gap kept release 1.5's 100.16 µm in the first layout. The wires between the channels that the
+narrower west region no longer carried then overflowed it by 2,774 tracks on global routes, and it took width
+from the west region until the overflow matched release 1.5's (runs/outline.rst).
 
 Banks and channels
 ------------------
@@ -663,67 +679,110 @@ the east region. The SRAMs block Metal1 to Metal4 and leave Metal5 free, so the 
 channels and on Metal5 over the SRAMs, and wires change channels only in the gap between the columns and in the
 west and east regions.
 
-The plan had channels of about 250 µm. As built they are 201.78 µm high, which leaves the south region 355 µm
-instead of about 260 µm. Each channel then has about 480 tracks on each of Metal3 and Metal5 at the 0.42 µm
-pitch for its planned 450 east-west signals, and Metal5 over each bank row adds about 455 more, less the supply
-straps. Global routing of the signed-off layout had no overflow.
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - release 1.6
+     - release 1.5
+     - tracks in release 1.6
+   * - west region
+     - 159.84 µm
+     - 289.92 µm
+     - 333 on each of Metal2 and Metal4
+   * - column gap
+     - 140.48 µm
+     - 100.16 µm
+     - 292 on each of Metal2 and Metal4
+   * - east region below the keep-out
+     - 298.40 µm
+     - 327.20 µm
+     - 621 on each of Metal2 and Metal4
+   * - south region
+     - 298.62 µm
+     - 355.32 µm
+     - 711 on each of Metal3 and Metal5
+   * - channels A and B
+     - 186.66 µm each
+     - 201.78 µm each
+     - 444 on each of Metal3 and Metal5
+   * - north margin beside the keep-out
+     - 103.50 µm
+     - 103.50 µm
+     - 246 on each of Metal3 and Metal5
+
+Track counts are the region's width or height over the 0.48 µm (vertical) or 0.42 µm (horizontal) pitch,
+before the router's adjustments of 0.2 on Metal2 and Metal3 and 0.1 on Metal4 and Metal5. Each channel carries
+about 450 east-west signals, and Metal5 over each bank row adds about 455 tracks less the supply straps. On the
+layout's global routes the fullest cut through a channel carries 604 wires on Metal3 and Metal5 against 644
+tracks after adjustment, and the gap beside the middle pair 433 vertical wires against 452.
 
 .. list-table::
    :header-rows: 1
 
-   * - y as built (µm)
-     - planned y (µm)
+   * - y, release 1.6 (µm)
+     - y, release 1.5 (µm)
      - contents
-   * - 7.56 to 362.88
-     - 0 to 296
+   * - 7.56 to 306.18
+     - 7.56 to 362.88
      - south region: ahb_registers, half_iteration_control, clock_reset, the decoder port's address generators
-   * - 362.88 to 554.22
-     - 296 to 487
+   * - 306.18 to 497.52
+     - 362.88 to 554.22
      - bank 2 and bank 0 (MX)
-   * - 554.22 to 756.00
-     - 487 to 737
+   * - 497.52 to 684.18
+     - 554.22 to 756.00
      - channel A, even banks
-   * - 756.00 to 947.34
-     - 737 to 928
+   * - 684.18 to 875.52
+     - 756.00 to 947.34
      - bank 6 and bank 4 (R0)
-   * - 947.34 to 952.56
-     - none
+   * - 875.52 to 880.74
+     - 947.34 to 952.56
      - one empty row between the back-to-back middle banks
-   * - 952.56 to 1,143.90
-     - 928 to 1,120
+   * - 880.74 to 1,072.08
+     - 952.56 to 1,143.90
      - bank 3 and bank 1 (MX)
-   * - 1,143.90 to 1,345.68
-     - 1,120 to 1,370
+   * - 1,072.08 to 1,258.74
+     - 1,143.90 to 1,345.68
      - channel B, odd banks
-   * - 1,345.68 to 1,537.02
-     - 1,370 to 1,561
+   * - 1,258.74 to 1,450.08
+     - 1,345.68 to 1,537.02
      - bank 7 and bank 5 (R0)
-   * - 1,537.02 to 1,640.52
-     - 1,561 to 1,670
+   * - 1,450.08 to 1,553.58
+     - 1,537.02 to 1,640.52
      - north margin, 103.5 µm
 
 The middle banks stand one row (3.78 µm, 5.22 µm after rounding to rows) apart, because abutting rows left
 the p-well between their n-wells narrower than rule NW.b1 allows. The northern pair stands just below the
-keep-out, so that channel B ends 2.4 µm under the keep-out's lower edge (y = 1,348.08) and runs clear of it to
-the east edge.
+keep-out, so that channel B ends 2.4 µm under the keep-out's lower edge and runs clear of it to the east edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - x as built (µm)
+   * - x, release 1.6 (µm)
+     - x, release 1.5 (µm)
      - contents
-   * - 9.60 to 299.52
-     - west region, 289.92 µm
-   * - 299.52 to 1,084.00
+   * - 9.60 to 169.44
+     - 9.60 to 299.52
+     - west region
+   * - 169.44 to 953.92
+     - 299.52 to 1,084.00
      - west column: banks 2, 6, 3 and 7
-   * - 1,084.00 to 1,184.16
-     - column gap, 100.16 µm
-   * - 1,184.16 to 1,968.64
+   * - 953.92 to 1,094.40
+     - 1,084.00 to 1,184.16
+     - column gap
+   * - 1,094.40 to 1,878.88
+     - 1,184.16 to 1,968.64
      - east column: banks 0, 4, 1 and 5
-   * - 1,968.64 to 2,295.84
-     - east region, 327.2 µm, below the keep-out from x = 2,005.44
+   * - 1,878.88 to 2,177.28
+     - 1,968.64 to 2,295.84
+     - east region, below the keep-out from x = 1,886.88 (release 1.5: 2,005.44)
 
-The column gap beside the middle pair (y 756.00 to 1,143.90) carries a soft placement blockage. Every wire
+Cells and SRAMs fill about 47% of the area that the SRAMs, their halos and the gap blockage leave free, against
+40% in release 1.5. Global placement runs at a density of 0.70 (release 1.5: 0.60). At 0.60 the cells of channel
+B no longer fitted the channel and spread into the open part of the gap and the north margin, and the tiles of
+the middle banks split across both channels.
+
+The column gap beside the middle pair (release 1.6: y 684.18 to 1,072.08) carries a soft placement blockage. Every wire
 between channels A and B crosses there, and without the blockage the placer filled the gap with logic and
 global routing overflowed (runs/first_route.rst).
 
@@ -854,46 +913,50 @@ half_iteration_control and clock_reset sit in the southwest.
 Keep-out
 --------
 
-The 300 µm by 300 µm keep-out at the northeast corner (x 2,005.44 to 2,305.44, y 1,348.08 to 1,648.08) holds
+The 300 µm by 300 µm keep-out at the northeast corner (x 1,886.88 to 2,186.88, y 1,261.14 to 1,561.14) holds
 the chip's process monitor. It has no rows and no cells, and it carries a placement blockage and routing
 obstructions on Metal1 to Metal5. The TopMetal1 and TopMetal2 supply straps stop at its edges.
 
 Pins
 ----
 
+Pins keep their names, directions, layers, sides and order along each side from release 1.5, spread evenly
+between the same end margins of the shorter edges. ``make compare-abstract`` holds the abstract to release 1.5's
+digest in all of these, and doc/pin_map.rst gives every position.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 8 20 22
+   :widths: 10 36 8 23 23
 
    * - edge
      - pins
      - count
-     - planned span
-     - span as built
+     - span, release 1.6
+     - span, release 1.5
    * - west
      - det_in_data and det_out_data (128), the two valid and two ready signals, det_phase
      - 133
-     - full height, 1,670 µm
-     - y 39.9 to 1,608.2 on Metal3
+     - y 39.9 to 1,521.2 on Metal3, pitch 11.2 µm
+     - y 39.9 to 1,608.2, pitch 11.9 µm
    * - east
      - dec_in_data and dec_out_data (256), the two valid and two ready signals, dec_phase
      - 261
-     - below the keep-out, 1,370 µm
-     - y 29.8 to 1,318.0 on Metal3
+     - y 29.8 to 1,231.0 on Metal3 below the keep-out, pitch 4.62 µm
+     - y 29.8 to 1,318.0, pitch 4.95 µm
    * - south
      - AHB-Lite (86), div_sync and the sector strobes (4), clocks and resets (5), scan (18)
      - 113
-     - clock pins in the middle
-     - x 99.8 to 2,205.6 on Metal2, clk_s at x 1,172.6
+     - x 99.8 to 2,087.0 on Metal2, clk_s at x 1,113.6
+     - x 99.8 to 2,205.6, clk_s at x 1,172.6
    * - north
      - none
      - 0
      -
      -
 
-On the south edge the AHB-Lite pins and HRESETn run from x 99.8 to 1,092.5, the clock pins (HCLK, scan_clk,
-clk_s) stand at x 1,132.8 to 1,172.6, and rst_n, div_sync, the sector strobes and the scan pins run from
-x 1,212.5 east. The densest edge is the east one, with one pin per 4.96 µm.
+On the south edge the AHB-Lite pins and HRESETn run from x 99.8 to 1,033.4, the clock pins (HCLK, scan_clk,
+clk_s) stand at x 1,073.3 to 1,113.6, and rst_n, div_sync, the sector strobes and the scan pins run from
+x 1,153.4 east. The densest edge is the east one, with one pin per 4.62 µm, eleven Metal3 tracks.
 
 Power grid
 ----------
@@ -902,7 +965,9 @@ The grid uses Metal1 rails along the rows, stripes on TopMetal1 and TopMetal2 (2
 pitch), and Metal5 straps across each SRAM's Metal4 supply pins (VDD!, VDDARRAY! and VSS!): three pairs over
 the VDD! band along the pin edge and two VDD straps over the array, which leaves most of Metal5 over each bank
 to the channel buses. The block's supply pins are its TopMetal2 stripes. Static drop is at most 3% of the
-supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplies at the TopMetal2 pins.
+supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplies at the TopMetal2 pins on
+release 1.0's layout, and 0.070% at 115 MHz and 0.076% at 125 MHz on release 1.6's, with the same grid on
+the smaller outline (20 VDD and 21 VSS stripes on TopMetal2).
 
 Clock root
 ----------
@@ -968,6 +1033,12 @@ The buffer keeps the wire to the SRAM off the tapped net. After the tree's repai
      - 0.536 ns
      - 0.358 ns
      - 0.234 ns
+
+From release 1.6 the tree is built to a skew aim of 0.40 ns instead of 0.3 ns. The tree builder balances the
+free branches against the latest branch behind a clock gate, and on the smaller outline the 0.3 ns aim padded
+them with chains of single-load buffers, which put every clk_s arrival about 0.4 ns later (sign-off insertion
+3.022 ns at slow). With 0.40 ns the layout of commit 85fc5eb has 2.495 ns of clk_s insertion and 0.312 ns of skew
+at slow, clk_det and clk_dec 2.396 and 2.375 ns, and the crossing skews 0.167 and 0.282 ns (``make skew``).
 
 The HCLK tree is about 0.9 ns deep against 2.5 ns for the core tree. In shift both carry scan_clk, so
 scan_clk's input of the HCLK root mux carries two delay cells (sg13g2_dlygate4sd3_1), which bring the two trees

@@ -181,3 +181,10 @@ Release 1.5
 Release 1.5 changes no RTL and no testbench, so its draw is again release 1.3's. The whole sign-off runs with
 --record of both levels (commit 09bba17's records) caught 25 of 30 at 8.695 ns and at 8.0 ns, with survivors 1,
 6, 16, 18 and 31 and mutants 17 and 23 proved equivalent. The rows of tb/pending stand unchanged.
+
+Release 1.6
+-----------
+
+Release 1.6 changes no RTL and no testbench either. The whole sign-off runs with --record of both levels (commit
+d1b13fd's records) caught 25 of 30 at 8.695 ns and at 8.0 ns, with the same survivors and the same two mutants
+proved equivalent. The rows of tb/pending stand unchanged.

@@ -1,3 +1,47 @@
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's block in an outline 10% smaller (die 3,414,026 µm², outline.rst). The layout is that
+of commit 85fc5eb, and the whole sign-off runs with --record of both levels gave SIGNOFF OPEN with mutants alone
+(records at commit d1b13fd), with every goal met, the die-area goal of 3,420,000 µm² included. It is not signed
+off: the mutant draw catches 25 of 30 at both levels against the bar of 26.
+
+Own checks
+----------
+
+On the working build at commit d1b13fd, on the parasitics of those runs, every own check passed at both grades::
+
+    scan-sim: PASS, 8 chains shift 2758 bits each through 10964 scan flip-flops in all
+    utilization: build/flow/final.def: utilization 66.4%, 0 nets wired in the keep-out, 0 failures
+    spare-report: PASS, 28 groups of 9 cells, every row point within 341.3 um of each kind (limit 350 um)
+    cell-kinds: PASS, 47 figures reported
+    compare-abstract: PASS, 507 signal pins keep the names, directions, uses, layers, sides and order along each side of doc/abstract_release_1.5.txt, and 2 supply pins their kind and layers
+    at each grade (125 MHz, then 115 MHz):
+    check-abstract: PASS (build/flow/views/extrinsic_store.lef: 509 pins, 509 ports in the DEF)
+    check-views-sdc: func at slow, worst setup and hold 0.8772 0.4102 from the project's constraints, 0.8772 0.4102 from the hand-off's: equal within 1 ps
+    (and equal within 1 ps in func, shift and capture at slow and fast at both grades)
+    reset-sim: PASS, all 10 control outputs known in 151 samples after reset, clk_s period 8.000 ns
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset, clk_s period 8.695 ns
+    skew: PASS, 45 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    handoff-timing: PASS, 36 figures within their limits
+    compare-arcs: PASS, 8688 arcs of 9 views within 10 ps optimistic and 50 ps pessimistic
+    port-paths: PASS, 47 figures reported
+    path-classes: PASS, 606 figures reported
+
+power-breakdown wrote its tables at both grades (24.645 mW at 125 MHz and 22.777 mW at 115 MHz). The grade checks
+first ran while the sign-off runs were still in their DRC, and handoff-timing failed then on the runs' missing
+report.json ("9 inputs unread"). It was run again at each grade once the runs had ended, and passed.
+``make compare-abstract ABSTRACT_MATCH=exact BASE_ABSTRACT_DIGEST=doc/abstract_release_1.6.txt`` passes on the
+layout's abstract. The check of the pin order was seen to fail on a copy of release 1.5's abstract with det_phase
+moved to the north edge, and on one with HADDR[0] and HADDR[1] swapped; the floorplan check on a DEF with two west
+pins swapped, with HCLK and HRESETn swapped, and on settings with the die-area limit below the die; region-demand
+on a database without global routes.
+
+The first layout of the same floorplan (commit 6b8b012, records at commit b469bfa) also ended SIGNOFF OPEN with
+mutants alone, but failed skew (clk_s insertion 3.022 ns against 2.7 ns) and compare-arcs (12.7 ps optimistic).
+Both were fixed at their cause before the layout above (outline.rst).
+
 Release 1.5
 ===========
 

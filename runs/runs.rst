@@ -332,3 +332,39 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 967,217
      - capture.rst
+   * - release 1.6 trial T1: the plan's split (west 200.16 µm, gap 100.16 µm, channels 186.66 µm), density 0.60
+     - 6b8b012 with the plan's widths and density
+     - global route, stopped (setup missed)
+     - -0.60 / -0.60 (flow, global routes, 8.0 ns)
+     - +0.08 (flow)
+     - 1,789 edges, 2,965 tracks
+     - not routed
+     - 984,775 (global route, flow)
+     - outline.rst
+   * - release 1.6 trials T2 to T7: density 0.70, the gap widened from the west region, channel B from the south region
+     - 6b8b012 with the trial's settings
+     - global route
+     - from -1.00 to +0.27 (flow, global routes)
+     - +0.10 (flow)
+     - from 3 to 1,565 edges after repair
+     - not routed
+     - not read
+     - outline.rst
+   * - release 1.6 first layout T8: west 159.84 µm, gap 140.48 µm, density 0.70, whole runs with --record; skew (clk_s insertion 3.022 ns) and compare-arcs (12.7 ps) failed
+     - 6b8b012 (recorded at b469bfa)
+     - SIGNOFF OPEN (mutants) at both levels, 28 checks passed, every goal met, die 3,414,026 µm²
+     - +0.269 / 0 at 125 MHz, +0.617 / 0 at 115 MHz
+     - +0.139
+     - 8 edges, 8 tracks (after repair)
+     - 0
+     - 975,643
+     - outline.rst
+   * - release 1.6 layout: T8 with the clock tree aimed at 0.40 ns and the view fix, whole runs with --record of both levels
+     - 85fc5eb (recorded at d1b13fd)
+     - SIGNOFF OPEN (mutants) at both levels, 28 checks passed, every goal met, every own check passed
+     - +0.429 / 0 at 125 MHz, +0.777 / 0 at 115 MHz
+     - +0.143
+     - 2 edges, 2 tracks (after repair)
+     - 0
+     - 969,040
+     - outline.rst

@@ -8,8 +8,9 @@ clk_dec at the east edge. Eight single-port 512x64 SRAMs hold both message direc
 divided clocks are made on the block from clk_s by clock gates, software configures the store over an
 asynchronous AHB-Lite port, and the design has full scan in eight chains.
 
-It is one flat block, `extrinsic_store`, in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs,
-25,800 standard cells at synthesis and 38,300 after layout, with 384 spare cells besides. One layout serves two
+It is one flat block, `extrinsic_store`, of 2,186.88 x 1,561.14 um (3,414,026 um2, from release 1.6) in IHP
+SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, 25,800 standard cells at synthesis and 38,800 after
+layout, with 336 spare cells besides. One layout serves two
 grades: the specification's, with clk_s at 115 MHz (clk_det 57.5 MHz, clk_dec 28.75 MHz), and the speed grade,
 with clk_s at 125 MHz (clk_det 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz in both.
 
@@ -24,7 +25,8 @@ with clk_s at 125 MHz (clk_det 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz
 | 1.2 (candidate, not signed off: mutants) | aa6c029 (layout built at b32d235, unchanged since candidate 813ee50) | a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells | `git checkout 2d0d3bd; make signoff-level` |
 | 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits to 2d0d3bd change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `git checkout 2d0d3bd; make signoff` (release 1.2, then the ECO and its sign-off) |
 | 1.4 (candidate, not signed off: mutants) | 7f2d916 (layout built at 755716c and unchanged to b1ff345) | the speed grade: a new base layout closed at 125 MHz with release 1.3's function, signed off at 115 and 125 MHz; same outline, pins, SRAMs and spare cells | `git checkout b1ff345; make signoff` |
-| 1.5 (candidate, not signed off: mutants) | 09bba17 (layout built at 2f388b8; later commits change documents only) | scan capture timed as a third mode at both grades, scan_en timed; the scan_en tree planned again after the clock tree, hold repaired in all three modes, the hand-off views within their bounds; same function, outline, pins, SRAMs and spare cells | `make signoff` on main (the layout once, then both levels) |
+| 1.5 (candidate, not signed off: mutants) | 09bba17 (layout built at 2f388b8; later commits change documents only) | scan capture timed as a third mode at both grades, scan_en timed; the scan_en tree planned again after the clock tree, hold repaired in all three modes, the hand-off views within their bounds; same function, outline, pins, SRAMs and spare cells | `git checkout 140b157; make signoff` |
+| 1.6 (candidate, not signed off: mutants) | d1b13fd (layout built at 85fc5eb; later commits change documents only) | the same block in an outline 10% smaller (die 3,414,026 um2): west region 159.84 um, column gap 140.48 um, channels 186.66 um, placement density 0.70, clock tree aimed at 0.40 ns of skew; same function, constraints, pins and their order, SRAMs, modes and grades | `make signoff` on main (the layout once, then both levels) |
 
 Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level. Releases
 1.2 and 1.3 are rebuilt and signed off from commit 2d0d3bd, and release 1.4 from commit b1ff345, as the table
@@ -37,76 +39,89 @@ signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was cl
 
 ## Targets and results
 
-Figures of release 1.5 come from the whole sign-off run with --record of each level on the layout built at commit
-2f388b8 (recorded at commit 09bba17), and its own checks from those runs' parasitics at commit 09bba17
-(runs/capture.rst). Figures of release 1.4 come from the whole runs with --record on the layout built at commit
-755716c (recorded at commit f461640), and its own checks from those runs' parasitics at commits 99fd110 and
-7f2d916. Releases 1.0 to 1.3 are in runs/release.rst.
+Figures of release 1.6 come from the whole sign-off run with --record of each level on the layout built at commit
+85fc5eb (recorded at commit d1b13fd), and its own checks from those runs' parasitics on the same build
+(runs/outline.rst). Figures of release 1.5 come from the whole runs with --record on the layout built at commit
+2f388b8 (recorded at commit 09bba17) and its own checks at commit 09bba17 (runs/capture.rst). Releases 1.0 to 1.4
+are in runs/release.rst.
 
-| target | limit | release 1.4 at 115 MHz | release 1.4 at 125 MHz | release 1.5 at 115 MHz | release 1.5 at 125 MHz | source |
+| target | limit | release 1.5 at 115 MHz | release 1.5 at 125 MHz | release 1.6 at 115 MHz | release 1.6 at 125 MHz | source |
 |---|---|---|---|---|---|---|
-| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.858 ns | WNS +0.510 ns | WNS +0.963 ns | WNS +0.603 ns | sign-off slack |
-| setup in shift and in capture, slow | met | +11.344 ns (shift) | +11.344 ns (shift) | +11.621 ns in both | +11.621 ns in both | sign-off slack |
-| clk_s port paths at 8.0 ns | at least +0.21 ns | | +0.510 ns (scan inputs) | | +0.603 ns (strobes inputs), scan inputs +0.616 ns | make path-classes |
-| hold in func, shift and capture, fast | at least +0.100 ns | +0.122 ns (capture not timed) | +0.122 ns (capture not timed) | +0.144 ns in each mode | +0.144 ns in each mode | sign-off slack |
-| hold in every mode, slow | met | +0.370 ns | +0.370 ns | +0.418 ns in each mode | +0.418 ns in each mode | sign-off slack |
-| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | | | +0.213 and +0.173 ns, 54 and 179 hold buffers, func setup +3.848 and +7.022 ns at 125 MHz | the same | make path-classes |
-| capture: scan_en to the SE pins and to the test enables | met | not timed | not timed | setup +15.116 and +14.735 ns, hold +0.649 and +0.815 ns at fast | the same | make path-classes |
-| slew and load of the scan_en tree | Liberty's limits | not timed | not timed | met (longest leaf net 138 um) | met | sign-off electrical |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.63 mW | 24.48 mW | 22.22 mW | 24.03 mW | sign-off power |
-| cell area, spare cells included | at most 985,000 um2 (one layout, both levels) | 974,431 um2 | 974,431 um2 | 967,217 um2 | 967,217 um2 | sign-off size |
-| placed cells without fill and spares | | 38,283 | 38,283 | 37,627 | 37,627 | make cell-kinds |
-| hold buffers on scan-chain hops | release 1.2 at most 60 | 34 | 34 | 60 | 60 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.517 ns (slow) | 2.517 ns (slow) | 2.504 ns (slow) | 2.504 ns (slow) | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.459 and 2.495 ns | 2.459 and 2.495 ns | 2.440 and 2.464 ns | 2.440 and 2.464 ns | make skew |
-| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.219 ns (clk_s, slow); crossings 0.177 ns | the same | 0.264 ns (clk_s, slow); crossings 0.223 ns | 0.264 ns (clk_s, slow); crossings 0.223 ns | make skew |
-| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.163 ns (slow, shift) | 0.163 ns (slow, shift) | 0.305 ns (slow, both modes) | 0.305 ns (slow, both modes) | make skew |
+| die area (goal) | 3,800,000 um2 to release 1.5; 3,420,000 um2 from release 1.6 | 3,799,550 um2 | the same | 3,414,026 um2 | the same | sign-off goals |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.963 ns | WNS +0.603 ns | WNS +0.777 ns | WNS +0.429 ns | sign-off slack |
+| setup in shift and in capture, slow | met | +11.621 ns in both | +11.621 ns in both | +11.783 ns in both | +11.783 ns in both | sign-off slack |
+| clk_s port paths at 8.0 ns | at least +0.21 ns | | +0.603 ns (strobes inputs), scan inputs +0.616 ns | | +0.429 ns (scan inputs), strobes inputs +0.463 ns | make path-classes |
+| hold in func, shift and capture, fast | at least +0.100 ns | +0.144 ns in each mode | +0.144 ns in each mode | +0.143 ns in each mode | +0.143 ns in each mode | sign-off slack |
+| hold in every mode, slow | met | +0.418 ns in each mode | +0.418 ns in each mode | +0.410 ns in each mode | +0.410 ns in each mode | sign-off slack |
+| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.164 ns | the same | +0.161 ns (0.455 ns at slow) | the same | make path-classes |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.213 and +0.173 ns, 54 and 179 hold buffers | the same | +0.206 and +0.202 ns, 3 and 164 hold buffers | the same | make path-classes |
+| capture: scan_en to the SE pins and to the test enables | met | setup +15.116 and +14.735 ns, hold +0.649 and +0.815 ns at fast | the same | setup +15.090 and +14.802 ns, hold +0.615 and +0.823 ns at fast | the same | make path-classes |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.22 mW | 24.03 mW | 22.78 mW | 24.65 mW | sign-off power |
+| cell area, spare cells included | at most 985,000 um2 (one layout, both levels) | 967,217 um2 | 967,217 um2 | 969,040 um2 | 969,040 um2 | sign-off size |
+| placed cells without fill and spares | | 37,627 | 37,627 | 37,666 | 37,666 | make cell-kinds |
+| hold buffers on scan-chain hops | at most 60 | 60 | 60 | 46 | 46 | make path-classes |
+| insertion delay, clk_s | 2.7 ns | 2.504 ns (slow) | 2.504 ns (slow) | 2.495 ns (slow) | 2.495 ns (slow) | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.440 and 2.464 ns | the same | 2.396 and 2.375 ns | the same | make skew |
+| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.264 ns (clk_s, slow); crossings 0.223 ns | the same | 0.312 ns (clk_s, slow); crossings 0.282 ns | the same | make skew |
+| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.305 ns (slow, both modes) | the same | 0.231 ns (slow, both modes) | the same | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | met | make crossing-report |
 | uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | 3 and 2 (bench at 8.0 ns) | testbench, +test=workload |
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
 | coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | sign-off mutants |
-| static IR drop per rail | 3% | 0.101% | 0.110% | 0.087% | 0.094% | sign-off ir |
-| DRC and LVS | clean | 0 markers, LVS clean | the same | 0 markers, LVS clean | the same | sign-off drc, lvs |
-| die area (goal) | 3,800,000 um2 | 3,799,550 um2 | the same | 3,799,550 um2 | the same | sign-off goals |
-| abstract | equal to release 1.2's | equal (size, 509 pins, 579 obstruction shapes) | the same | equal (size, 509 pins, 579 obstruction shapes) | the same | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, farthest 325.5 um | the same | 32 groups, 384 cells, farthest 325.5 um | the same | make spare-report |
-| hand-off constraints against the project's | within 1 ps in every mode and corner | **shift at slow 1.3 ps apart** | **the same** | 0.1 ps at most (func, shift and capture) | 0.1 ps at most (func, shift and capture) | make check-views-sdc |
-| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | **13.9 ps (rst_n, shift, slow)** | **the same** | 5.3 ps at most (scan_out[7] clock to output, shift, fast) | 5.3 ps at most (scan_out[7] clock to output, shift, fast) | make compare-arcs |
+| static IR drop per rail | 3% | 0.087% | 0.094% | 0.070% | 0.076% | sign-off ir |
+| DRC, LVS and antennas | clean | 0 markers, LVS clean | the same | 0 markers, LVS clean, antennas clean | the same | sign-off drc, lvs, antenna |
+| abstract | release 1.6: release 1.5's pin names, directions, layers, sides and order | equal to release 1.2's (size, 509 pins, 579 obstruction shapes) | the same | 507 signal pins in release 1.5's order on the same sides and layers, new size and positions | the same | make compare-abstract |
+| spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, farthest 325.5 um | the same | 28 groups, 336 cells, farthest 341.3 um | the same | make spare-report |
+| utilization of the core less the keep-out | | 59.4% | the same | 66.4% | the same | make utilization |
+| hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most (func, shift and capture) | the same | 0.1 ps at most (func, shift and capture) | the same | make check-views-sdc |
+| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 5.3 ps at most | the same | 1.5 ps at most (det_out_data[22] clock to output, typical) | the same | make compare-arcs |
 
-Die 2,305.44 x 1,648.08 um, core 2,286.24 x 1,632.96 um. runs/worst_paths.rst gives the worst path of each path
-class in release 1.0, runs/speed_grade.rst those of release 1.4 at 125 MHz, and make path-classes those of the
-current layout.
+Release 1.6's die is 2,186.88 x 1,561.14 um, core 2,167.68 x 1,546.02 um. runs/worst_paths.rst gives the worst
+path of each path class in release 1.0, runs/speed_grade.rst those of release 1.4 at 125 MHz, and make
+path-classes those of the current layout.
 
 ## Status
 
-No release is signed off since release 1.1: releases 1.2 to 1.5 all miss the mutants bar alone. Release 1.5 adds
-the capture mode at both grades and times scan_en. On release 1.4's layout every timing class met in capture,
-but the scan_en tree, which case analysis had hidden, broke the capacitance limit at five leaf buffers. The flow
-now plans that tree again after the clock tree and repairs hold in all three modes (runs/capture.rst). The
-whole sign-off runs with --record on the new layout gave **SIGNOFF OPEN** (mutants) at both levels with 28
-checks passed and every goal met: setup +0.963 ns at 115 MHz and +0.603 ns at 125 MHz, hold +0.144 ns in every
-mode, power 22.22 and 24.03 mW, cell area 967,217 um2. From a clean clone of commit 09bba17, `make signoff` built the layout once with the same final DEF as the working
-build and a GDS equal apart from its header dates, and ended **SIGNOFF OPEN** (mutants) at both levels with 29
-checks passed, record included. Every own check of the layout and of both grades passed there, the hand-off view checks included. The `--release` runs of both configurations at commit 09bba17
-gave SIGNOFF FAIL on the mutants alone (runs/release.rst). CI (`make test`) passes from a clean clone.
+No release is signed off since release 1.1: releases 1.2 to 1.6 all miss the mutants bar alone. Release 1.6 is
+release 1.5's block in an outline 10% smaller, at most 3,420,000 um2 by the locked goal. The outline is fixed by
+the cap, so the regions traded width in pairs: the column gap, which release 1.5's demand count showed nearly full
+and which overflowed by 2,965 tracks when the west region narrowed, took 40.32 um from the west region (gap
+140.48 um, west region 159.84 um), and placement runs at a density of 0.70 so that channel B's cells stay in the
+channel (runs/outline.rst). On the first layout of that floorplan the clock tree came out 0.4 ns later
+(insertion 3.022 ns) and three Liberty arcs 10 to 14 ps optimistic. Both were fixed at their cause: the tree is
+aimed at 0.40 ns of skew, and the view session no longer assigns held-net slews to outputs that the held pin has
+no arc to. The whole sign-off runs with --record on the layout of commit 85fc5eb gave **SIGNOFF OPEN** (mutants)
+at both levels with 28 checks passed and every goal met, the die area included: setup +0.777 ns at 115 MHz and
++0.429 ns at 125 MHz, hold +0.143 ns in every mode, power 22.78 and 24.65 mW, cell area 969,040 um2. Every own
+check passed at both grades on those runs' parasitics. The clean-clone `make signoff` and the `--release` runs of
+release 1.6 are recorded in runs/release.rst. CI (`make test`) passes from a clean clone.
 
-The outline is frozen: die 2,305.44 x 1,648.08 um (3,799,550 um2), core 2,286.24 x 1,632.96 um (3,733,338 um2),
-SRAMs in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. rtl/ holds release
-1.3's function and is no longer locked; tb/ is locked as release 1.3's testbench.
+The outline of release 1.6: die 2,186.88 x 1,561.14 um (3,414,026 um2), core 2,167.68 x 1,546.02 um, SRAMs in two
+columns facing channels A and B, keep-out 300 x 300 um at the northeast corner, pins in release 1.5's order on the
+same sides. rtl/ holds release 1.3's function and is no longer locked; tb/ is locked as release 1.3's testbench.
 
 Open and known weak:
 - Mutants: the testbench catches 25 of 30 drawn against the bar of 26 (20 of 20 in control logic) at both
   grades. tb/pending holds a row for each level. doc/plan.rst, section Mutants, explains the survivors, none of
   which the ports show under the specification, and runs/mutants.rst records the attempts that caught none of
   them.
+- The column gap beside the middle pair is the fullest region of the smaller outline: its Metal2 and Metal4 edges
+  run at 98% and 96% of the adjusted capacity on average on global routes, and the channels' fullest cuts at 92%
+  and 94%. A change that adds wires between the channels has no region left to take room from.
+- The slow corner's setup at 125 MHz fell from +0.603 to +0.429 ns with the denser channels; clk_det's worst path
+  at global route lost 0.65 ns against release 1.5.
+- The flow's clock stage could stop when the SRAM clock buffer's chosen net was removed with an unloaded leaf
+  driver. This is fixed, but the trials that met it (runs/outline.rst) were not run again.
+- Timing by class at global route covers func only. The global-route estimate leaves the scan nets' drivers without
+  parasitics, so shift and capture are judged there by the flow's own figures.
 - The hand-off SDC cannot copy sign-off's choice of reference register at each corner, so each clock's budgets
-  count from one register with the mean gap to sign-off's choice in the values. On release 1.5's layout the worst
-  slacks agree within 0.1 ps, but the method leaves up to about 1 ps in the budgets of one clock on other
+  count from one register with the mean gap to sign-off's choice in the values. On release 1.6's layout the worst
+  slacks agree within 0.1 ps, but the method can leave up to about 1 ps in the budgets of one clock on other
   layouts (0.9 ps in shift on release 1.4's), close to the check's bound of 1 ps.
 - The layout tool gives nets that case analysis holds no slew, where sign-off's timer keeps their drivers'
-  slews. The Liberty views therefore take the slews of those drivers and of the gates on their nets with the
-  holds lifted, and the hand-off SDC's reference registers come from OpenROAD sessions (tools/README.rst).
+  slews. The Liberty views therefore take the lifted slews of those drivers and of the gate outputs that the held
+  pins have arcs to, and the hand-off SDC's reference registers come from OpenROAD sessions (tools/README.rst).
 - Capture is timed, but no test pattern was generated or simulated through a capture, so the fault coverage is
   not known. The capture constraints assume the tester rules of doc/integration.rst, section Scan.
 - Only the two grades' periods were timed. A clk_s between 115 and 125 MHz is not signed off.
@@ -125,7 +140,7 @@ Open and known weak:
 - The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's
   meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge ties with a clk_s edge is
   accepted either way but was never hit (runs/eco_counters.rst).
-- Each whole sign-off run takes about 50 minutes with the two levels side by side, most of it in the DRC deck.
+- Each whole sign-off run takes about 45 minutes with the two levels side by side, most of it in the DRC deck.
 
 runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures of every level.
 
@@ -147,7 +162,8 @@ grade_115:
 
 The views need sign-off's parasitics, so `make signoff` builds them after the sign-off runs. doc/integration.rst
 says which file the chip uses for what, which grade folder goes with which clk_s, and what the chip redoes for
-release 1.5 (its timing with the new Liberty, SPEF and netlists, and the capture mode of its test timing).
+release 1.6 (the smaller abstract with the same pins at new positions, its floorplan and supply connections, and
+its timing with the new Liberty, SPEF and netlists).
 
 ## Use
 
@@ -168,7 +184,8 @@ passes.
 | `make views` | the hand-off views of GRADE (see Hand-off views); needs that grade's sign-off run on the layout |
 | `make signoff` | the flow to GDS and the abstract, the whole sign-off runs of both grades side by side, the checks of the layout once, and each grade's views, own checks and reports |
 | `make TARGET GRADE=115` | any check, report or view below at the specification's grade; the default is GRADE=125 |
-| `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins and obstructions against an earlier abstract (BASE_ABSTRACT) or by default the committed digest of release 1.2's abstract (doc/abstract_release_1.2.txt) |
+| `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins against an earlier abstract (BASE_ABSTRACT) or by default the committed digest of release 1.5's abstract (doc/abstract_release_1.5.txt) in names, directions, layers, sides and order along each side; ABSTRACT_MATCH=exact compares size, shapes and obstructions as well |
+| `make region-demand`, `global-route-parasitics` | routing demand against capacity by floorplan region and layer on a global route, and the global routes' parasitics with the worst end of each path group |
 | `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
 | `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
@@ -207,5 +224,5 @@ passes.
 | scripts/ | Python helpers of the flow and the checks |
 | tools/ | the tool layer: make include, synthesis script, tool notes |
 | signoff/ | the sign-off configurations of both grades and the locked limits |
-| doc/ | plan.rst (the specification), interface.rst (ports and registers), integration.rst (integration notes), design_review.rst, pin_map.rst, and the digest of release 1.2's abstract |
+| doc/ | plan.rst (the specification), interface.rst (ports and registers), integration.rst (integration notes), design_review.rst, pin_map.rst, and the digests of releases 1.2, 1.5 and 1.6's abstracts |
 | runs/ | the runs table, a record of each deciding run, and the layout pictures |

@@ -2,35 +2,48 @@
 Extrinsic-information store integration notes
 ==============================================
 
-The extrinsic-information store is one flat hard block, ``extrinsic_store``, of 2,305.44 µm by 1,648.08 µm in
+The extrinsic-information store is one flat hard block, ``extrinsic_store``, of 2,186.88 µm by 1,561.14 µm in
 IHP SG13G2. The soft-output detector connects to its west edge and the LDPC decoder to its east edge, and the
 clocks, resets, sequencer strobes, AHB-Lite slave and scan pins are on its south edge. Its function, clocks and
 resets are specified in the Extrinsic-information store specification, and its ports and registers in the
 Extrinsic-information store interface.
 
-Every figure names its source: the whole sign-off run of the layout of release 1.5 at one grade (called sign-off
-below: level extrinsic_store at 115 MHz, level extrinsic_store_125 at 125 MHz, with the commit in
-runs/release.rst), a project check run on that run's parasitics, or a make target run on that layout. Figures
-that depend on the grade name it, and tables of release 1.0 say so. Running the same command on a rebuilt layout
-refreshes the figure.
+Every figure names its source: the whole sign-off run with --record of the layout of release 1.6 (commit 85fc5eb)
+at one grade, recorded with the release 1.6 records (called sign-off below: level extrinsic_store at 115 MHz,
+level extrinsic_store_125 at 125 MHz), a project check run on that run's parasitics, or a make target run on that
+layout. Figures that depend on the grade name it, and figures of an earlier release say so. Running the same
+command on a rebuilt layout refreshes the figure.
 
 Views
 =====
 
-The chip takes the views of release 1.5. Release 1.2 was the base layout before release 1.4, and release 1.3
+The chip takes the views of release 1.6. Release 1.2 was the base layout before release 1.4, and release 1.3
 was a metal-only ECO on release 1.2's layout that made CLEAR clear LAST_REFUSAL as well. Release 1.4 is a new base
 layout, closed at 125 MHz, with release 1.3's function. It serves two grades: the specification's, with clk_s at
 115 MHz, and the speed grade, with clk_s at 125 MHz (see Clocks). Release 1.5 has release 1.4's function and adds
 a third timing mode, capture (see Scan). Its layout is release 1.4's flow with the scan_en tree planned again
-after the clock tree and with hold repaired in all three modes, so its cells and wires differ from release
-1.4's. Its outline, keep-out, signal and supply pins,
-pin order and power stripes are those of release 1.2: ``make compare-abstract`` finds its size, pins and
-obstructions equal to the committed digest of release 1.2's abstract (doc/abstract_release_1.2.txt), so the pin
-map in doc/pin_map.rst still holds. The antenna data on the pins follow the cells inside and are written again.
-A chip that took release 1.2, 1.3 or 1.4 therefore redoes its timing with the new Liberty views and SPEF, takes
-the new GDS and netlists, and adds the capture mode to its test timing. At 115 MHz the port budgets are those of
-release 1.2; at 125 MHz they are the same shares of the shorter periods (see Port timing). The figures below are
-release 1.5's unless a table says otherwise.
+after the clock tree and with hold repaired in all three modes, in release 1.2's outline.
+
+Release 1.6 is the same block in a smaller outline. Its RTL, constraints, SRAMs and modes are those of release
+1.5, and it serves both grades from one layout closed at 8.0 ns. The die is 2,186.88 µm by 1,561.14 µm
+(3,414,026 µm²) in place of 2,305.44 µm by 1,648.08 µm, and the keep-out moves with the northeast corner (see
+Keep-out). Every signal pin keeps its name, direction, layer and side and its place in the order along that side,
+but sits at a new position. The largest move along a side is 86.94 µm on the west and east edges and 118.56 µm on
+the south edge (scan_out[7]). The VDD and VSS stripes keep their layer, width and pitch and also sit at new
+positions. The pin map in doc/pin_map.rst is generated from release 1.6's abstract.
+
+``make compare-abstract`` compares release 1.6's abstract with the digest of release 1.5's
+(doc/abstract_release_1.5.txt) by pin order. It requires equal names, directions, uses, layers, sides and order
+along each side, and reports the size and positions. With ``ABSTRACT_MATCH=exact
+BASE_ABSTRACT_DIGEST=doc/abstract_release_1.6.txt`` it checks the abstract exactly against release 1.6's own
+digest. The antenna data on the pins follow the cells inside and are written again.
+
+Every view of release 1.6 is new: the LEF, the GDS, the Liberty views, the SPEF and both netlists. A chip that
+took release 1.5 must connect the block's pins again at their new positions and redo its floorplan for the
+smaller block. It redoes its timing with the new Liberty views and SPEF, and its LVS and DRC with the new GDS and
+netlists. A chip that took release 1.2, 1.3 or 1.4 also adds the capture mode to its test timing. The port
+budgets are unchanged. At 115 MHz they are those of release 1.2, and at 125 MHz they are the same shares of the
+shorter periods (see Port timing). The figures below are release 1.6's unless a table says otherwise.
 
 The views come in two parts. Those of the layout, which both grades share, are in build/flow/views: the GDS, the
 abstract, the two netlists and the SPEF of each corner. Those of a grade are in build/flow/views/grade_125 or
@@ -177,7 +190,7 @@ pin plus that mean arrival. The same holds for HCLK at the AHB master. The Liber
 clock pin as min_clock_tree_path and max_clock_tree_path, which a chip tree builder can take as the pin's insertion
 delay.
 
-.. list-table:: Insertion delay in ns, release 1.5. Latest arrival at a flip-flop, latch or SRAM clock pin without
+.. list-table:: Insertion delay in ns, release 1.6. Latest arrival at a flip-flop, latch or SRAM clock pin without
    on-chip variation (``make skew`` on sign-off's parasitics), and mean arrival at the port registers (sign-off,
    clocks check). The clock tree is one for both grades, and the figures come from the runs at 125 MHz. The
    limits are 2.7 ns on clk_s and 3.0 ns on clk_det and clk_dec. The HCLK tree is deeper than in releases 1.0 and
@@ -190,45 +203,49 @@ delay.
      - typical
      - fast
    * - clk_s, latest arrival
-     - 2.504
-     - 1.567
-     - 1.031
+     - 2.495
+     - 1.568
+     - 1.045
    * - clk_s, mean arrival at the port registers
-     - 2.365
-     - 1.487
-     - 0.984
-   * - clk_det, latest arrival from the clk_s pin
-     - 2.440
-     - 1.515
-     - 0.997
-   * - clk_det, mean arrival at the port registers
-     - 2.380
-     - 1.483
+     - 2.315
+     - 1.460
      - 0.974
+   * - clk_det, latest arrival from the clk_s pin
+     - 2.396
+     - 1.497
+     - 0.993
+   * - clk_det, mean arrival at the port registers
+     - 2.339
+     - 1.470
+     - 0.975
    * - clk_dec, latest arrival from the clk_s pin
-     - 2.464
-     - 1.543
-     - 1.014
+     - 2.375
+     - 1.505
+     - 1.009
    * - clk_dec, mean arrival at the port registers
-     - 2.349
-     - 1.472
-     - 0.969
+     - 2.305
+     - 1.461
+     - 0.980
    * - HCLK, latest arrival
-     - 1.327
-     - 0.842
-     - 0.570
+     - 1.225
+     - 0.778
+     - 0.522
    * - HCLK, mean arrival at the port registers
-     - 1.307
-     - 0.832
-     - 0.562
+     - 1.208
+     - 0.767
+     - 0.515
    * - scan_clk in shift and capture, latest arrival
-     - 2.491
-     - 1.563
+     - 2.493
+     - 1.556
      - 1.036
    * - scan_clk in shift and capture, mean arrival at the port registers
-     - 2.347
-     - 1.481
-     - 0.987
+     - 2.315
+     - 1.450
+     - 0.968
+
+``make skew`` passes at both grades on release 1.6, with every figure within its limit. The skew of clk_s at slow
+is 0.312 ns against a limit of 0.6 ns. The chip's tree must bring clk_s to the neighbours' port registers at the
+mean arrival above, which is earlier at every corner than on release 1.5.
 
 Resets
 ======
@@ -277,13 +294,13 @@ every port. In the hand-off SDC every delay names its reference with ``-referenc
 for each clock, so the chip's timing counts each budget from that pin's clock arrival. The block's own
 constraints count from the mean arrival, which sign-off finds anew at each corner, and no single register sits
 there at both. Each hand-off value therefore carries the chosen register's mean gap to sign-off's reference at
-slow and fast (for example 7.217 ns in place of 7.2 ns on the detector inputs at 125 MHz), and timing with the
-hand-off SDC agrees with sign-off within 0.2 ps on release 1.5's layout. The
-hand-off SDC keeps the 25 fF load and leaves the driving cell out, since the chip drives the pins with its own
-cells.
+slow and fast (for example 7.218 ns in place of 7.2 ns on the detector inputs at 125 MHz), and timing with the
+hand-off SDC agrees with sign-off within 0.1 ps at slow and fast and within 2.5 ps at typical at both grades on
+release 1.6's layout (``make handoff-timing``). The hand-off SDC keeps the 25 fF load and leaves the driving cell
+out, since the chip drives the pins with its own cells.
 
 .. list-table:: Port budgets of both grades. Reference pins of the hand-off SDC from ``make views GRADE=125`` on
-   the layout of release 1.5.
+   the layout of release 1.6. ``make views GRADE=115`` names the same pins.
    :header-rows: 1
    :widths: 24 9 10 10 10 37
 
@@ -298,19 +315,19 @@ cells.
      - 45%
      - 7.83
      - 7.2
-     - u_detector_port.out_data[20]$_DFFE_PN0P_/CLK
+     - u_detector_port.write_beat[2]$_DFF_PN0_/CLK
    * - dec_in_*, dec_out_*
      - clk_dec
      - 55%
      - 19.13
      - 17.6
-     - u_decoder_port.write_data_high[16]$_DFFE_PP_/CLK
+     - u_decoder_port.write_data_high[27]$_DFFE_PP_/CLK
    * - det_phase
      - clk_s
      - 45%
      - 3.91
      - 3.6
-     - bank[7].u_bank_tile.detector_entry[4].address[7]$_DFF_P_/CLK
+     - bank[1].u_bank_tile.return_data[36]$_DFF_P_/CLK
    * - dec_phase
      - clk_s
      - 55%
@@ -334,14 +351,14 @@ cells.
      - 35%
      - 5.30
      - 5.30
-     - u_registers.shadow_core[6]$_DFF_PN0_/CLK
+     - u_registers.snapshot_f1[6]$_DFF_P_/CLK
    * - every input but the clocks, the resets, scan_mode and scan_en, and every output, in shift and capture;
        scan_en in capture
      - scan_clk
      - 50%
      - 20.0
      - 20.0
-     - u_control.slot_codeword[70]$_DFF_PN0_/CLK
+     - bank[1].u_bank_tile.return_data[55]$_DFF_P_/CLK
 
 Each budget is the same share of its clock at both grades, and no budget of the 125 MHz grade is larger than the
 115 MHz grade's, so a neighbour that meets the budgets at 125 MHz also meets them at 115 MHz.
@@ -352,6 +369,11 @@ unless the chip's constraints set a multicycle setup of 2 clk_s cycles on the de
 decoder port's, with the hold brought back by 1 and 3 cycles. Flat timing with the netlist, the SPEF and the
 grade's SDC needs no such exception, since the SDC defines both generated clocks at their gates.
 
+``make compare-arcs`` passes at both grades on release 1.6's views. All 8,688 arcs of the nine views are within
+10 ps optimistic and 50 ps pessimistic of flat timing. The largest optimistic difference is 1.5 ps (the minimum
+clock-to-output delay of det_out_data[22] at typical in shift and capture), and the largest pessimistic one is
+39.1 ps (the hold check of HREADY at slow in shift and capture).
+
 Power
 =====
 
@@ -361,8 +383,8 @@ whole die, so that the chip's TopMetal2 straps of the same net can run onto the 
 edges. TopMetal1 is obstructed over the whole block outside the keep-out.
 
 .. list-table:: Power on the testbench's workload run at the typical corner with each grade's clocks, and static IR
-   drop (sign-off of each grade, power and ir checks). The current is the power divided by 1.2 V. The power goals
-   are at most 25.5 mW at 115 MHz and 27.0 mW at 125 MHz, and the IR drop limit is 3% on each rail.
+   drop, release 1.6 (sign-off of each grade, power and ir checks). The current is the power divided by 1.2 V. The
+   power goals are at most 25.5 mW at 115 MHz and 27.0 mW at 125 MHz, and the IR drop limit is 3% on each rail.
    :header-rows: 1
    :widths: 40 30 30
 
@@ -370,42 +392,42 @@ edges. TopMetal1 is obstructed over the whole block outside the keep-out.
      - 115 MHz
      - 125 MHz
    * - total power
-     - 22.22 mW
-     - 24.03 mW
+     - 22.78 mW
+     - 24.65 mW
    * - internal, switching and leakage power
-     - 15.68, 6.52 and 0.016 mW
-     - 16.96, 7.06 and 0.016 mW
+     - 15.99, 6.77 and 0.016 mW
+     - 17.30, 7.33 and 0.016 mW
    * - clock, sequential, combinational and SRAM power
-     - 4.28, 9.35, 4.76 and 3.83 mW
-     - 4.62, 10.11, 5.15 and 4.15 mW
+     - 4.61, 9.42, 4.92 and 3.83 mW
+     - 4.99, 10.19, 5.33 and 4.15 mW
    * - mean supply current
-     - 18.5 mA
-     - 20.0 mA
+     - 19.0 mA
+     - 20.5 mA
    * - static IR drop inside the block, VDD
-     - 0.087% (1.04 mV)
-     - 0.094% (1.13 mV)
+     - 0.093% (1.12 mV)
+     - 0.101% (1.22 mV)
    * - static IR drop inside the block, VSS
-     - 0.084% (1.01 mV)
-     - 0.091% (1.09 mV)
+     - 0.058% (0.69 mV)
+     - 0.063% (0.75 mV)
    * - share of the 3% limit left to the chip
-     - 2.91% and 2.92%
-     - 2.91% and 2.91%
+     - 2.91% and 2.94%
+     - 2.90% and 2.94%
 
 The power is an estimate. It is taken at the typical corner only, from activity of a simulation without cell
 delays, so glitch power is left out, and the SRAM power comes from the kit's models. The IR drop was computed with
-ideal supplies on all 21 VDD and 22 VSS stripe shapes. The drops of the chip's grid and the block's add, so the
+ideal supplies on all 20 VDD and 21 VSS stripe shapes. The drops of the chip's grid and the block's add, so the
 chip's grid from the pads to the stripes must keep its own static drop within the share left to it at the grade
 that the chip runs.
 
 Keep-out
 ========
 
-The keep-out at the northeast corner, x 2,005.44 to 2,305.44 and y 1,348.08 to 1,648.08, holds the chip's process
+The keep-out at the northeast corner, x 1,886.88 to 2,186.88 and y 1,261.14 to 1,561.14, holds the chip's process
 monitor. It touches the north and east die edges. The block has no rows, cells or wires in it. The rows stop 1.92
 µm short of its west edge, because a cell's n-well and pSD reach up to 0.24 µm past its outline, which on an
 earlier layout put them 0.24 µm into the keep-out. No metal or via shape of the block lies in it. The TopMetal2
-stripes north of the keep-out end at x 2,003.44 (see the pin map), and the TopMetal1 stripes east of its west edge
-end below y 1,346.31, so no block strap enters it.
+stripes north of the keep-out end at x 1,884.88 (see the pin map), and the TopMetal1 stripes east of its west edge
+end below y 1,259.37, so no block strap enters it.
 
 The abstract obstructs Metal1 to TopMetal2, vias included, over the whole block outside the keep-out and leaves the
 keep-out open on every layer. The chip places the monitor in the keep-out and wires it from the north and east die
@@ -421,13 +443,13 @@ shapes of each layer on the GDS over the die and over the core less the keep-out
 density of the 800 µm by 800 µm windows that lie wholly on the die, stepped by 16 µm. It writes
 build/checks/grade_125/metal_density.rst, with the kit's rule values beside each layer.
 
-On release 1.4's GDS, without fill, every layer is below the kit's global minimum, and some windows of Metal1 to
+On release 1.6's GDS, without fill, every layer is below the kit's global minimum, and some windows of Metal1 to
 Metal5 are below the window minimum, so the chip's fill step must also fill the block's area on every layer. The
 global rules apply to the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window
 of the chip, so the block's figures show what the fill must add over it and are not a verdict on the block.
 
-.. list-table:: Metal density in percent, release 1.4 (``make metal-density`` on the GDS of the layout of commit
-   755716c). Windows are named by their southwest corner in µm.
+.. list-table:: Metal density in percent, release 1.6 (``make metal-density`` on the GDS of the layout of commit
+   85fc5eb). Windows are named by their southwest corner in µm.
    :header-rows: 1
    :widths: 12 9 11 17 17 17 17
 
@@ -439,51 +461,51 @@ of the chip, so the block's figures show what the fill must add over it and are 
      - global rule
      - window rule
    * - Metal1
-     - 27.1
-     - 28.2
-     - 23.1 at (1504, 848)
-     - 34.6 at (1184, 368)
+     - 28.9
+     - 30.1
+     - 24.7 at (1376, 752)
+     - 35.4 at (144, 320)
      - 35 to 60 (M1.j, M1.k)
      - 25 to 75
    * - Metal2
-     - 16.5
-     - 17.2
-     - 11.1 at (1504, 0)
-     - 29.4 at (304, 352)
+     - 18.4
+     - 19.2
+     - 14.3 at (1376, 0)
+     - 29.6 at (160, 304)
      - 35 to 60 (M2.j, M2.k)
      - 25 to 75
    * - Metal3
-     - 20.3
-     - 21.1
-     - 14.7 at (1504, 0)
-     - 35.2 at (1168, 736)
+     - 22.3
+     - 23.3
+     - 17.9 at (1376, 0)
+     - 36.0 at (160, 304)
      - 35 to 60 (M3.j, M3.k)
      - 25 to 75
    * - Metal4
-     - 20.0
-     - 20.8
-     - 12.7 at (1504, 0)
-     - 36.4 at (736, 352)
+     - 22.2
+     - 23.2
+     - 16.2 at (1376, 0)
+     - 36.3 at (144, 304)
      - 35 to 60 (M4.j, M4.k)
      - 25 to 75
    * - Metal5
-     - 10.0
-     - 10.4
-     - 7.1 at (1504, 848)
-     - 17.6 at (800, 528)
+     - 11.1
+     - 11.6
+     - 8.0 at (1376, 752)
+     - 18.3 at (656, 464)
      - 35 to 60 (M5.j, M5.k)
      - 25 to 75
    * - TopMetal1
-     - 5.6
-     - 5.9
-     - 5.0 at (1504, 848)
-     - 6.1 at (1456, 544)
+     - 5.5
+     - 5.8
+     - 5.1 at (1360, 752)
+     - 6.1 at (624, 736)
      - 25 to 70 (TM1.c, TM1.d)
      - none
    * - TopMetal2
      - 5.6
      - 5.8
-     - 5.0 at (1504, 832)
+     - 5.0 at (1376, 752)
      - 6.1 at (160, 624)
      - 25 to 70 (TM2.c, TM2.d)
      - none
@@ -492,7 +514,7 @@ Antennas
 ========
 
 Every signal pin of the abstract carries the antenna data of the block's part of its net, written again for release
-1.4 (the figures below are release 1.0's, from the abstract of ``make views`` on the layout of commit 7f272c8).
+1.6 (the figures below are release 1.0's, from the abstract of ``make views`` on the layout of commit 7f272c8).
 Inputs give ANTENNAGATEAREA, 0.18 µm² on most pins and up to 4.35 µm² on scan_en, with their partial metal areas
 and the largest area ratios inside. The 19 inputs that drive nothing (HTRANS[0] and HWDATA[31:14]) give a gate area
 of 0. Outputs give the ANTENNADIFFAREA of their port buffer, 0.63 to 0.71 µm². The block's own nets pass the
@@ -509,7 +531,7 @@ starts on the HCLK tree and passes to the core tree through the block's only loc
 every chain ends on the core tree. The scan order of each chain is given by the SCD connections of the hand-off
 netlist.
 
-.. list-table:: Chains of release 1.5 (flow log of the clock tree stage, lines starting ``scan:``, and ``make
+.. list-table:: Chains of release 1.6 (flow log of the clock tree stage, lines starting ``scan:``, and ``make
    scan-sim``, which shifts through every chain). The chains are those of the one layout.
    :header-rows: 1
    :widths: 14 26 16 44
@@ -637,8 +659,8 @@ What was not checked
   density on the GDS and is not the kit's deck.
 * Sign-off's parasitics contain no fill, so the capacitance that the chip's fill adds over the block was not
   timed.
-* The abstract was checked by the project's own script (``make check-abstract``) and by a small routing test only.
-  No chip-level route against it was made.
+* Release 1.6's abstract was checked by the project's own scripts only (``make check-abstract`` and ``make
+  compare-abstract``). No chip-level route against it was made.
 * The SRAM timing comes from the kit's Liberty models alone. The layout read a copy whose A_DOUT capacitance limit
   is stated in the right unit, and the fast corner pairs the SRAM model at -55 °C with the cells at -40 °C. LVS and
   DRC took the SRAMs as black boxes.

@@ -966,7 +966,7 @@ pitch), and Metal5 straps across each SRAM's Metal4 supply pins (VDD!, VDDARRAY!
 the VDD! band along the pin edge and two VDD straps over the array, which leaves most of Metal5 over each bank
 to the channel buses. The block's supply pins are its TopMetal2 stripes. Static drop is at most 3% of the
 supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplies at the TopMetal2 pins on
-release 1.0's layout, and 0.070% at 115 MHz and 0.076% at 125 MHz on release 1.6's, with the same grid on
+release 1.0's layout, and 0.093% at 115 MHz and 0.101% at 125 MHz on release 1.6's, with the same grid on
 the smaller outline (20 VDD and 21 VSS stripes on TopMetal2).
 
 Clock root

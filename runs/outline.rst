@@ -347,7 +347,7 @@ d1b13fd) ended at both levels::
      - 872, 46
    * - IR drop, 115 and 125 MHz
      - 0.087%, 0.094%
-     - 0.070%, 0.076%
+     - 0.093%, 0.101%
    * - spare groups, farthest row point
      - 32, 325.5 µm
      - 28, 341.3 µm

@@ -69,7 +69,7 @@ are in runs/release.rst.
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
 | coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | the same | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | sign-off mutants |
-| static IR drop per rail | 3% | 0.087% | 0.094% | 0.070% | 0.076% | sign-off ir |
+| static IR drop per rail | 3% | 0.087% | 0.094% | 0.093% | 0.101% | sign-off ir |
 | DRC, LVS and antennas | clean | 0 markers, LVS clean | the same | 0 markers, LVS clean, antennas clean | the same | sign-off drc, lvs, antenna |
 | abstract | release 1.6: release 1.5's pin names, directions, layers, sides and order | equal to release 1.2's (size, 509 pins, 579 obstruction shapes) | the same | 507 signal pins in release 1.5's order on the same sides and layers, new size and positions | the same | make compare-abstract |
 | spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, farthest 325.5 um | the same | 28 groups, 336 cells, farthest 341.3 um | the same | make spare-report |

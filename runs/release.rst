@@ -38,6 +38,31 @@ moved to the north edge, and on one with HADDR[0] and HADDR[1] swapped; the floo
 pins swapped, with HCLK and HRESETn swapped, and on settings with the die-area limit below the die; region-demand
 on a database without global routes.
 
+Clean clone
+-----------
+
+From a clean clone of commit 2aa973a with build/ an empty link, ``make signoff`` built the layout once from
+synthesis to GDS and signed it off at both grades side by side, in 92 minutes. The final DEF is byte for byte that
+of the working build, and ``make compare-gds`` against the clone's GDS passed (6,418,869 records equal apart from
+dates). Both levels ended, with the record check passing 19 of 19 figures::
+
+    SIGNOFF OPEN extrinsic_store_125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of the layout and of both grades passed there, with the figures of the working build above
+(utilization 66.4%, 28 spare groups within 341.3 um, skew, crossing-report, handoff-timing and compare-arcs at
+both grades, check-views-sdc equal within 1 ps in every mode and corner).
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations at commit d1b13fd (working build, layout of commit 85fc5eb)::
+
+    SIGNOFF FAIL extrinsic_store_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Mutants is the only failed check at both, as in releases 1.2 to 1.5.
+
 The first layout of the same floorplan (commit 6b8b012, records at commit b469bfa) also ended SIGNOFF OPEN with
 mutants alone, but failed skew (clk_s insertion 3.022 ns against 2.7 ns) and compare-arcs (12.7 ps optimistic).
 Both were fixed at their cause before the layout above (outline.rst).

@@ -94,8 +94,11 @@ aimed at 0.40 ns of skew, and the view session no longer assigns held-net slews 
 no arc to. The whole sign-off runs with --record on the layout of commit 85fc5eb gave **SIGNOFF OPEN** (mutants)
 at both levels with 28 checks passed and every goal met, the die area included: setup +0.777 ns at 115 MHz and
 +0.429 ns at 125 MHz, hold +0.143 ns in every mode, power 22.78 and 24.65 mW, cell area 969,040 um2. Every own
-check passed at both grades on those runs' parasitics. The clean-clone `make signoff` and the `--release` runs of
-release 1.6 are recorded in runs/release.rst. CI (`make test`) passes from a clean clone.
+check passed at both grades on those runs' parasitics. From a clean clone of commit 2aa973a, `make signoff` built
+the layout once with the same final DEF as the working build and a GDS equal apart from its header dates, and
+ended **SIGNOFF OPEN** (mutants) at both levels with 29 checks passed, record included, and every own check of the
+layout and of both grades passed there. The `--release` runs of both configurations at commit d1b13fd gave
+SIGNOFF FAIL on the mutants alone (runs/release.rst). CI (`make test`) passes from a clean clone.
 
 The outline of release 1.6: die 2,186.88 x 1,561.14 um (3,414,026 um2), core 2,167.68 x 1,546.02 um, SRAMs in two
 columns facing channels A and B, keep-out 300 x 300 um at the northeast corner, pins in release 1.5's order on the

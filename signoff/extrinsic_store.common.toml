@@ -1,6 +1,3 @@
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 [timing]
 # longest bound in any SDC: the resets in shift and capture (half a scan_clk period); crossings and resets in func use one
 # clk_s period (8.695 or 8.0)
@@ -16,7 +13,7 @@ reason = "in shift and capture the reset synchronizers are bypassed and both pin
 [[crossing]]
 scheme = "other"
 from = ["HRESETn"]
-to = ["u_registers.HREADYOUT", "u_registers.HRESP", "u_registers.response_state", "u_registers.HRDATA"]
+to = ["*u_registers.HREADYOUT", "*u_registers.HRESP", "*u_registers.response_state", "*u_registers.HRDATA"]
 modes = ["func"]
 reason = "HRESETn clears the AHB response registers directly so that HREADYOUT is 1 throughout the reset; the master drives HTRANS IDLE until it has seen HRESETn high at an HCLK edge, so at the edge nearest the release their inputs equal their reset values"
 
@@ -28,17 +25,17 @@ reason = "rst_n and HRESETn reach only two-flop reset synchronizers, on clk_s an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.snapshot_request", "u_registers.snapshot_acknowledge", "u_registers.status_request", "u_control.status_acknowledge", "u_registers.clear_request", "u_control.clear_acknowledge"]
+from = ["*u_control.snapshot_request", "*u_registers.snapshot_acknowledge", "*u_registers.status_request", "*u_control.status_acknowledge", "*u_registers.clear_request", "*u_control.clear_acknowledge"]
 reason = "request and acknowledge toggles of the snapshot, status and clear handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.snapshot_groups", "u_registers.snapshot_f1", "u_registers.snapshot_f2", "u_registers.snapshot_r0", "u_registers.snapshot_r1", "u_registers.snapshot_iterations", "u_registers.snapshot_committed", "u_registers.snapshot_valid"]
+from = ["*u_registers.snapshot_groups", "*u_registers.snapshot_f1", "*u_registers.snapshot_f2", "*u_registers.snapshot_r0", "*u_registers.snapshot_r1", "*u_registers.snapshot_iterations", "*u_registers.snapshot_committed", "*u_registers.snapshot_valid"]
 reason = "snapshot holding register, stable while request and acknowledge differ; the core reads it only when the synchronized acknowledge toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.status_core", "u_control.status_collisions"]
+from = ["*u_control.status_core", "*u_control.status_collisions"]
 reason = "status holding register, stable while request and acknowledge differ; the bus side copies it only when the synchronized acknowledge toggles"
 
 [[inserted]]

@@ -1,6 +1,9 @@
 include = ["signoff/extrinsic_store.limits.toml", "signoff/extrinsic_store.common.toml"]
 design = "design.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # the specification's grade, clk_s at 115 MHz, on the layout that the flow closes at the speed grade's 125 MHz
 [files]
 synth = "build/synth/extrinsic_store.v"

@@ -1,6 +1,9 @@
 include = ["signoff/extrinsic_store_125.limits.toml", "signoff/extrinsic_store.common.toml"]
 design = "design_125.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # the speed grade, clk_s at 125 MHz, on the layout that the flow closes at these constraints; its bench runs at 8.0 ns
 [files]
 synth = "build/synth/extrinsic_store.v"

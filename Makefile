@@ -1,9 +1,32 @@
-DESIGN := extrinsic_store
+# the design: the released block (eight 512x64 SRAMs, closed at the speed grade's 8.0 ns and signed off at 125 and
+# 115 MHz) or its derivative with four 1024x64 SRAMs (closed and signed off at 115 MHz alone), each in a build
+# folder of its own
+DESIGN ?= extrinsic_store
 THREADS ?= 8
 PYTHON ?= python3
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+ifeq ($(DESIGN),extrinsic_store)
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+BASE_BUILD := build
+TOP_RTL_FILES := rtl/extrinsic_store.sv
+CORE_PREFIX :=
+LAYOUT_PERIOD := 8.0
+GRADES := 125 115
+GRADE ?= 125
+else ifeq ($(DESIGN),extrinsic_store_4x1024)
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+BASE_BUILD := build/extrinsic_store_4x1024
+TOP_RTL_FILES := rtl/extrinsic_store.sv rtl/extrinsic_store_4x1024.sv
+CORE_PREFIX := u_store.
+LAYOUT_PERIOD := 8.695
+GRADES := 115
+GRADE ?= 115
+else
+$(error DESIGN is extrinsic_store or extrinsic_store_4x1024)
+endif
+DESIGNS := extrinsic_store extrinsic_store_4x1024
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef
@@ -11,26 +34,26 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_D
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-BASE_RTL_FILES := $(filter-out rtl/$(DESIGN).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(DESIGN).sv
+BASE_RTL_FILES := $(filter-out $(foreach design,$(DESIGNS),rtl/$(design).sv),$(sort $(wildcard rtl/*.sv))) $(TOP_RTL_FILES)
 RTL_FILES ?= $(BASE_RTL_FILES)
-SDC_FILE ?= constraints/$(DESIGN)_func.sdc
-SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
-CAPTURE_SDC_FILE ?= constraints/$(DESIGN)_capture.sdc
+SDC_FILE ?= constraints/extrinsic_store_func.sdc
+SHIFT_SDC_FILE ?= constraints/extrinsic_store_shift.sdc
+CAPTURE_SDC_FILE ?= constraints/extrinsic_store_capture.sdc
 # the modes and their constraints: func, shift, and capture (the capture cycle between two shifts)
 MODES := func shift capture
 mode_sdc = $(if $(filter func,$(1)),$(SDC_FILE),$(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(if $(filter capture,$(1)),$(CAPTURE_SDC_FILE),$(error no constraints for mode $(1)))))
 # the constraints source the sign-off helper that counts port delays from the mean clock arrival
 SDC_INCLUDE_DIR ?= /opt/signoff
 
-BASE_BUILD := build
 BUILD := $(BASE_BUILD)
 BASE_FLOW_DIR := $(BASE_BUILD)/flow
 
-# grades: the constraints take the clk_s period (CLK_S_PERIOD, ns) as their one variable. The flow closes one layout
-# at the speed grade's 8.0 ns (125 MHz); sign-off, the own checks and the grade's views take GRADE, 125 or 115
-# (the specification's 8.695 ns), each with its sign-off configuration
-LAYOUT_PERIOD := 8.0
-GRADE ?= 125
+# grades: the constraints take the clk_s period (CLK_S_PERIOD, ns) as their one variable. The flow closes each
+# layout at LAYOUT_PERIOD; sign-off, the own checks and the grade's views take GRADE, 125 or 115 (the
+# specification's 8.695 ns), each with its sign-off configuration
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error $(DESIGN) has the grades $(GRADES), not $(GRADE))
+endif
 ifeq ($(GRADE),125)
 GRADE_PERIOD := 8.0
 SIGNOFF_NAME := $(DESIGN)_125
@@ -49,21 +72,25 @@ FLOW_DIR := $(BUILD)/flow
 SIGNATURES := $(FLOW_DIR)/signatures
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
-FLOW_SCRIPTS := flow/$(DESIGN)
+# the stage scripts serve both designs; each design has its own settings and macro placement
+FLOW_SCRIPTS := flow/extrinsic_store
+DESIGN_SCRIPTS := flow/$(DESIGN)
+FLOW_SETUP := $(DESIGN_SCRIPTS)/setup.tcl
+MACRO_SCRIPT := $(DESIGN_SCRIPTS)/macros.tcl
 
 # layout reads a copy of the SRAM views with a usable output capacitance limit
 LAYOUT_LIBRARIES := $(FLOW_DIR)/liberty
 LAYOUT_SLOW_LIBS := $(firstword $(SLOW_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_slow_1p08V_125C.lib
 LAYOUT_FAST_LIBS := $(firstword $(FAST_LIBS)) $(LAYOUT_LIBRARIES)/$(SRAM)_fast_1p32V_m55C.lib
 
-COMMON_SCRIPTS := flow/common.tcl $(FLOW_SCRIPTS)/setup.tcl
+COMMON_SCRIPTS := flow/common.tcl $(sort $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SETUP))
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN := $(FLOW_DIR)/1_floorplan.odb
 GLOBAL := $(FLOW_DIR)/2_global.odb
 PLACED := $(FLOW_DIR)/3_placed.odb
 
-export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS FLOW_SETUP MACRO_SCRIPT
 export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
 export RTL_FILES SDC_FILE SHIFT_SDC_FILE CAPTURE_SDC_FILE SDC_INCLUDE_DIR SYNTH_DIR FLOW_DIR REPORTS
 
@@ -89,7 +116,7 @@ $(SIGNATURES)/synth.sig: FORCE
 
 $(SIGNATURES)/floorplan.sig: $(NETLIST) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(COMMON_SCRIPTS) \
-	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
+	  $(FLOW_SCRIPTS)/floorplan.tcl $(MACRO_SCRIPT) $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pdn.tcl $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/global.sig: $(FLOORPLAN) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(FLOORPLAN) $(SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
@@ -135,7 +162,7 @@ runs/placed.png: $(FLOW_DIR)/3_placed.def scripts/picture.tcl
 $(FLOW_DIR)/3_placed.def: $(PLACED)
 
 check: $(FLOW_DIR)/3_placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_SCRIPTS)/setup.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_SETUP) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS)
 
 # continuous integration: synthesis through global placement, held to the constraints and the floorplan
 ci: $(GLOBAL)
@@ -145,7 +172,7 @@ ci: $(GLOBAL)
 	  grep "^check:" $(LOGS)/ci_$$mode.log || status=1; \
 	  $(PYTHON) scripts/check_log.py $(LOGS)/ci_$$mode.log || status=1; \
 	done; \
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/2_global_legal.def --settings $(FLOW_SCRIPTS)/setup.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/2_global_legal.def --settings $(FLOW_SETUP) \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) || status=1; \
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=2_global || status=1; \
 	exit $$status
@@ -214,7 +241,7 @@ own-checks:
 scan-sim:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_NETLIST))
-	@masters=$$(echo 'source $(FLOW_SCRIPTS)/setup.tcl; puts [join [dict values $$scan_flop_map] |]' | tclsh); \
+	@masters=$$(echo 'source $(FLOW_SETUP); puts [join [dict values $$scan_flop_map] |]' | tclsh); \
 	flops=$$(grep -E "^\s*($$masters)\s" $(CHECK_NETLIST) | grep -cv "^\s*[^ ]* spare_"); \
 	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) flow/checks/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
 
@@ -225,7 +252,7 @@ reset-sim:
 utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_DEF))
-	@$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(FLOW_SCRIPTS)/setup.tcl \
+	@$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(FLOW_SETUP) \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) > $(CHECKS_DIR)/utilization.txt; \
 	status=$$?; \
 	if [ $$status -ne 0 ]; then grep "^FAIL" $(CHECKS_DIR)/utilization.txt; fi; \
@@ -288,7 +315,7 @@ power-breakdown:
 	@$(call require,$@,$(CHECK_NETLIST))
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
-	  --netlist $(CHECK_NETLIST) --global-def $(BASE_FLOW_DIR)/2_global.def \
+	  --netlist $(CHECK_NETLIST) $(if $(CORE_PREFIX),--core-prefix $(CORE_PREFIX)) --global-def $(BASE_FLOW_DIR)/2_global.def \
 	  --output $(CHECKS_DIR)/power_breakdown.txt --table $(CHECKS_DIR)/power_breakdown.rst
 
 # every spare cell by place and kind, and how far each point of the rows lies from the nearest spare of every kind;
@@ -296,7 +323,7 @@ power-breakdown:
 spare-report:
 	@$(call require,$@,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_DEF=$(CHECK_DEF) FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SPARE_SCRIPT=$(FLOW_SCRIPTS)/spares.tcl \
+	@CHECK_DEF=$(CHECK_DEF) FLOW_SETUP=$(FLOW_SETUP) SPARE_SCRIPT=$(FLOW_SCRIPTS)/spares.tcl \
 	SPARE_USED=$(SPARE_USED) SPARE_BASE_DEF=$(SPARE_BASE_DEF) \
 	CHECK_RESULT=$(CHECKS_DIR)/spare_report.txt SPARE_LIST=$(CHECKS_DIR)/spares.txt $(STA_RUN) flow/checks/spare_report.tcl \
 	  > $(CHECKS_DIR)/spare_report.log 2>&1 || { echo "$@: FAIL, the session failed:"; tail -3 $(CHECKS_DIR)/spare_report.log; exit 1; }
@@ -344,7 +371,7 @@ $(SKEW_RUNS) $(CROSSING_RUNS) $(PORT_RUNS) $(PATH_RUNS): %.txt: FORCE
 	@CHECK_MODE=$(call run_mode,$(*F)) CHECK_CORNER=$(call run_corner,$(*F)) CHECK_KIND=$(call run_check,$(*F)) CHECK_LIBS="$(call corner_libs,$(call run_corner,$(*F)))" \
 	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SPEF="$(call corner_spef,$(call run_corner,$(*F)))" \
 	CHECK_RESULT=$@ CHECK_DETAILS=$(@:.txt=.details) SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
-	FLOW_SETUP=$(FLOW_SCRIPTS)/setup.tcl SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	FLOW_SETUP=$(FLOW_SETUP) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) DIVIDED_INSERTION_LIMIT=$(DIVIDED_INSERTION_LIMIT) \
 	$(STA_RUN) $(CHECK_SCRIPT) > $(@:.txt=.log) 2>&1 || { rm -f $@; echo "$(*F): the timing session failed:"; grep -i "error" $(@:.txt=.log) | tail -3; exit 1; }
 

@@ -9,7 +9,7 @@ metal-density:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/metal_density.rst
 	@$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $(DENSITY_GDS) --map $(PLATFORM_DIR)/sg13g2.map \
-	  --rules $(DENSITY_RULES) --settings $(FLOW_SCRIPTS)/setup.tcl --threads $(CHECK_THREADS) \
+	  --rules $(DENSITY_RULES) --settings $(FLOW_SETUP) --threads $(CHECK_THREADS) \
 	  --output $(CHECKS_DIR)/metal_density.rst
 	@cat $(CHECKS_DIR)/metal_density.rst
 

@@ -23,7 +23,7 @@ $(LAYOUT_VIEWS) &: $(FINAL) $(FINAL_DEF) $(FLOW_SCRIPTS)/abstract.tcl $(COMMON_S
 	@mkdir -p $(VIEWS)
 	VIEW_STEP=layout $(call run_layout,$(FLOW_SCRIPTS)/abstract.tcl,$(LOGS)/7_views_abstract.log)
 	$(PYTHON) scripts/rewrite_abstract.py --abstract $(VIEWS)/$(DESIGN).tool.lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
-	  --lef $(CELL_LEF) --lef $(MACRO_LEFS) --settings $(FLOW_SCRIPTS)/setup.tcl --output $(VIEWS)/$(DESIGN).lef
+	  --lef $(CELL_LEF) --lef $(MACRO_LEFS) --settings $(FLOW_SETUP) --output $(VIEWS)/$(DESIGN).lef
 	@rm -f $(VIEWS)/$(DESIGN).tool.lef
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
@@ -33,7 +33,7 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 check-abstract:
 	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
 	@$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
-	  --settings $(FLOW_SCRIPTS)/setup.tcl
+	  --settings $(FLOW_SETUP)
 
 # constraints of each mode with the port delays resolved, then held to the project's own; the outside drivers are
 # left out, since they name the slow library and the chip drives the ports with its own cells

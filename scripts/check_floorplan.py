@@ -417,7 +417,12 @@ def main():
             match = re.search(r"bank\[(\d+)\]", name)
             if failures.check(match is not None, f"SRAM {name} names no bank"):
                 banks[int(match.group(1))] = (x, y, orient, status, name)
-    failures.check(len(banks) == 8, f"{len(banks)} banks placed, planned 8")
+    try:
+        arrangement = value("bank_arrangement")
+    except tkinter.TclError:
+        arrangement = None
+    planned_banks = 8 if arrangement is None else 4
+    failures.check(len(banks) == planned_banks, f"{len(banks)} banks placed, planned {planned_banks}")
     sram_width, sram_height = sizes.get(sram, (0.0, 0.0))
     columns = []
     for column in ("west_column", "east_column"):
@@ -438,7 +443,24 @@ def main():
         failures.check([y for bank, x, y in placed] == sorted(y for bank, x, y in placed),
                        f"{column} is not in the planned order from south to north")
         columns.append(placed)
-    if all(len(column) == 4 for column in columns):
+    if arrangement is not None and all(len(column) == 2 for column in columns):
+        # the derivative: two rows of two, one channel between them
+        gap = columns[1][0][1] - (columns[0][0][1] + sram_width)
+        planned_gap = number("column_gap")
+        failures.check(abs(gap - planned_gap) <= number("track_pitch_x"), f"column gap {gap:.2f} um, planned {planned_gap:.2f}")
+        failures.check(columns[0][0][2] == columns[1][0][2] and columns[0][1][2] == columns[1][1][2], "the banks stand in no two rows")
+        channel = columns[0][1][2] - (columns[0][0][2] + sram_height)
+        planned_channel = number("channel_height")
+        failures.check(abs(channel - planned_channel) <= number("row_height"), f"channel {channel:.2f} um, planned {planned_channel:.2f}")
+        upper_top = columns[0][1][2] + sram_height
+        if arrangement == "north":
+            failures.check(core[3] - upper_top < number("row_height"), f"upper row ends {core[3] - upper_top:.2f} um below the north edge")
+            failures.check(columns[1][0][1] + sram_width <= keepout[0] - number("macro_halo") + 1e-6, "the east column reaches the keep-out")
+        elif failures.check(arrangement == "below_keepout", f"bank arrangement {arrangement}, planned north or below_keepout"):
+            failures.check(upper_top <= keepout[1] - number("macro_halo") + 1e-6, "the upper row reaches the keep-out")
+        print(f"banks: {arrangement}, channel {channel:.2f} um, south region {columns[0][0][2] - core[1]:.2f} um, "
+              f"column gap {gap:.2f} um")
+    elif arrangement is None and all(len(column) == 4 for column in columns):
         gap = columns[1][0][1] - (columns[0][0][1] + sram_width)
         planned_gap = number("column_gap")
         failures.check(abs(gap - planned_gap) <= number("track_pitch_x"), f"column gap {gap:.2f} um, planned {planned_gap:.2f}")

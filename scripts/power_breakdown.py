@@ -53,7 +53,9 @@ UNITS = [
 ]
 
 
-def unit_of(name):
+def unit_of(name, prefix=""):
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
     for pattern, unit in UNITS:
         if re.match(pattern, name):
             return unit
@@ -96,6 +98,7 @@ def main():
     parser.add_argument("--activity", required=True, help="per-pin activity that the sign-off run annotated")
     parser.add_argument("--netlist", required=True, help="netlist of the same layout")
     parser.add_argument("--global-def", help="global placement DEF: a rebuffer cell absent from it is setup repair's")
+    parser.add_argument("--core-prefix", default="", help="instance path of the core, such as the derivative's u_store.")
     parser.add_argument("--detector-gate", default="u_clock_reset.u_detector_gate.u_cell")
     parser.add_argument("--decoder-gate", default="u_clock_reset.u_decoder_gate.u_cell")
     parser.add_argument("--hold-fraction", type=float, default=0.9,
@@ -144,7 +147,7 @@ def main():
                 driver[net] = (name, pin)
 
     # trace a clock pin's net up to its source; returns (domain, gates on the way)
-    gate_domain = {args.detector_gate: "clk_det", args.decoder_gate: "clk_dec"}
+    gate_domain = {args.core_prefix + args.detector_gate: "clk_det", args.core_prefix + args.decoder_gate: "clk_dec"}
     trace_cache = {}
 
     def trace(net):
@@ -228,7 +231,7 @@ def main():
         label = f"{domain}, {'behind a clock gate' if gated else 'free-running'}"
         add("registers by clock domain (count)", label, 1)
         add("registers by clock domain (mW)", label, whole * 1e3)
-        add("register power by unit (mW)", unit_of(name), whole * 1e3)
+        add("register power by unit (mW)", unit_of(name, args.core_prefix), whole * 1e3)
         if edges > 0 and holding >= args.hold_fraction:
             add("registers clocked while their data holds (count)", label, 1)
             add("registers clocked while their data holds (mW)", label, whole * 1e3)
@@ -248,7 +251,7 @@ def main():
 
     def unit_forward(name, depth=0):
         if "." in name:
-            return unit_of(name)
+            return unit_of(name, args.core_prefix)
         if name in forward:
             return forward[name]
         if depth > 200:

@@ -186,8 +186,10 @@ def cluster(values, tolerance):
 
 def floorplan(dump):
     banks = [m for m in dump["macros"] if m["master"] == dump["sram_master"]]
+    if len(banks) == 4:
+        return derivative_floorplan(dump, banks)
     if len(banks) != 8:
-        raise DumpError(f"expected eight SRAM banks, found {len(banks)}")
+        raise DumpError(f"expected eight SRAM banks, or four in the derivative, found {len(banks)}")
     tolerance = dump["dbu"]
     columns = cluster([b["box"][0] for b in banks], tolerance)
     rows = cluster([b["box"][1] for b in banks], tolerance)
@@ -222,8 +224,50 @@ def floorplan(dump):
         ("east below keep-out", [(ex1, cy0, cx1, keepout[1])]),
     ]
     over_rows = [(f"over row {i}", row_boxes[i]) for i in range(4)]
+    cut = (ry[1][0], ry[2][1], "between channel A and channel B beside the middle pair")
     return {"regions": regions, "over_rows": over_rows, "keepout": keepout, "west": (wx0, wx1), "east": (ex0, ex1),
-            "rows": ry, "core": dump["core"], "die": dump["die"]}
+            "rows": ry, "core": dump["core"], "die": dump["die"], "cut": cut}
+
+
+def derivative_floorplan(dump, banks):
+    """Two columns of two banks with one channel between the rows."""
+    tolerance = dump["dbu"]
+    columns = cluster([b["box"][0] for b in banks], tolerance)
+    rows = cluster([b["box"][1] for b in banks], tolerance)
+    if len(columns) != 2 or len(rows) != 2:
+        raise DumpError(f"banks stand in {len(columns)} columns and {len(rows)} rows, not 2 by 2")
+    col = lambda b: 0 if b["box"][0] <= columns[0][-1] else 1
+    row = lambda b: 0 if b["box"][1] <= rows[0][-1] else 1
+    west = [b["box"] for b in banks if col(b) == 0]
+    east = [b["box"] for b in banks if col(b) == 1]
+    row_boxes = [[b["box"] for b in banks if row(b) == i] for i in range(2)]
+    if any(len(r) != 2 for r in row_boxes) or len(west) != 2:
+        raise DumpError("every row must hold one bank of each column")
+    wx0, wx1 = min(b[0] for b in west), max(b[2] for b in west)
+    ex0, ex1 = min(b[0] for b in east), max(b[2] for b in east)
+    ry = [(min(b[1] for b in r), max(b[3] for b in r)) for r in row_boxes]
+    cx0, cy0, cx1, cy1 = dump["core"]
+    dx0, dy0, dx1, dy1 = dump["die"]
+    size = round(dump["keepout_size"] * dump["dbu"])
+    keepout = (dx1 - size, dy1 - size, dx1, dy1)
+    if not any(tuple(o[1:]) == keepout for o in dump["obs"]):
+        print(f"note: no obstruction matches the keep-out {keepout}", file=sys.stderr)
+    if not (wx1 < ex0 and ry[0][1] < ry[1][0]):
+        raise DumpError("banks overlap; columns or rows are not as expected")
+    regions = [
+        ("west", [(cx0, cy0, wx0, cy1)]),
+        ("column gap", [(wx1, ry[0][0], ex0, ry[1][1])]),
+        ("channel", [(wx0, ry[0][1], ex1, ry[1][0])]),
+        ("south", [(cx0, cy0, cx1, ry[0][0])]),
+        ("east below keep-out", [(ex1, cy0, cx1, min(cy1, keepout[1]))]),
+    ]
+    # a strip north of the upper row, where the upper row stands below the keep-out
+    if cy1 - ry[1][1] > 20 * dump["dbu"]:
+        regions.append(("north strip", [(cx0, ry[1][1], min(cx1, keepout[0]), cy1)]))
+    over_rows = [(f"over row {i}", row_boxes[i]) for i in range(2)]
+    cut = (ry[0][0], ry[0][1], "between the south region and the channel beside the lower row")
+    return {"regions": regions, "over_rows": over_rows, "keepout": keepout, "west": (wx0, wx1), "east": (ex0, ex1),
+            "rows": ry, "core": dump["core"], "die": dump["die"], "cut": cut}
 
 
 def centres(dump):
@@ -411,12 +455,13 @@ def main():
             table(["channel", "layers", "rows", "x of most", "demand", "capacity", "use %", "x of fullest",
                    "demand", "capacity", "use %", "mean demand"], rows), ""]
 
-    # vertical wires between the channels beside the middle pair, through a horizontal cut at mid-height
+    # vertical wires beside a pair of banks (between the two channels, or in the derivative between the south
+    # region and the channel), through a horizontal cut at mid-height
     vertical = [l for l in signal if not horizontal[l]]
     gy = dump["gridy"]
-    y_mid = (plan["rows"][1][0] + plan["rows"][2][1]) / 2.0
+    y_lo, y_hi, cut_title = plan["cut"]
+    y_mid = (y_lo + y_hi) / 2.0
     cut = int(np.argmin(np.abs(gy[1:] - y_mid)))
-    y_lo, y_hi = plan["rows"][1][0], plan["rows"][2][1]
     cut_range = np.nonzero((gy[1:] >= y_lo) & (gy[1:] < y_hi))[0]
     wx0, wx1 = plan["west"]
     ex0, ex1 = plan["east"]
@@ -436,7 +481,7 @@ def main():
             rows.append([name, label, int(columns.sum()), um(x1 - x0, dbu), int(d), int(c),
                          percent(100.0 * d / c) if c else "-", um(gy[1:][cut_range[busiest]], dbu),
                          int(dd[busiest]), int(cc[busiest])])
-    out += [f"Vertical wires between channel A and channel B beside the middle pair: horizontal cut at "
+    out += [f"Vertical wires {cut_title}: horizontal cut at "
             f"y = {um(gy[1:][cut], dbu)} um (mid-height {y_mid / dbu:.2f} um), and the busiest cut from "
             f"{um(y_lo, dbu)} to {um(y_hi, dbu)} um:", "",
             table(["region", "layers", "columns", "width", "demand", "capacity", "use %", "busiest y", "demand",

@@ -40,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--macro", default="RM_IHPSG13_1P_512x64_c2_bm_bist")
+    parser.add_argument("--core-prefix", default="", help="instance path of the core, such as the derivative's u_store.")
     arguments = parser.parse_args()
     cells, blockages = read_def(arguments.def_file)
 
@@ -53,6 +54,8 @@ def main():
     for name, master, x, y, orientation in cells:
         if master == arguments.macro or master.startswith("sg13g2_fill") or "." not in name:
             continue
+        if arguments.core_prefix and name.startswith(arguments.core_prefix):
+            name = name[len(arguments.core_prefix):]
         groups.setdefault(name.split(".")[0], []).append((x, y))
     print("unit | cells | x mean | x 10% | x 90% | y mean | y 10% | y 90%")
     for unit in sorted(groups):

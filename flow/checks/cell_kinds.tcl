@@ -1,3 +1,5 @@
+source $::env(FLOW_SETUP)
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -105,7 +107,7 @@ proc chain_end {net} {
 }
 
 set classes {
-  "SRAM inputs" {memory\.memory/A_}
+  "SRAM inputs" {memory\.depth_[0-9]+\.memory/A_}
   "staging FIFO entries" {u_bank_tile\.(detector|decoder)_entry}
   "read data registers" {u_bank_tile\.return_data}
   "other bank tile registers" {u_bank_tile\.}
@@ -117,6 +119,8 @@ set classes {
   "clock_reset" {^u_clock_reset\.}
   "output ports" {^(output[0-9]+|scan_out_buffer_)}
 }
+# the derivative's units stand under its wrapper
+set classes [string map [list ^u_ "^[string map {. \\.} $core_prefix]u_"] $classes]
 set held [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {

@@ -99,6 +99,8 @@ set unit_patterns {
   decoder_staging {\.u_bank_tile\.decoder_entry\[}
   reset_synchronizers {\.u_[a-z_]*reset[a-z_]*_sync\.}
 }
+# the derivative's units stand under its wrapper
+set unit_patterns [string map [list ^u_ "^[string map {. \\.} $core_prefix]u_"] $unit_patterns]
 set units [dict create]
 set instances [lsort -unique [concat [dict keys $clock_pins] [dict keys $data_pins]]]
 foreach {unit pattern} $unit_patterns {

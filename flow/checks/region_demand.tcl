@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/extrinsic_store/setup.tcl
+source $::env(FLOW_SETUP)
 
 foreach name {DEMAND_DB DEMAND_DUMP} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/extrinsic_store/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/extrinsic_store/scan.tcl
 source flow/extrinsic_store/spares.tcl
 
@@ -127,7 +127,7 @@ proc hang_sram_clock {inst} {
   set name [$inst getName]
   regexp {bank\\?\[(\d+)\\?\]} $name -> bank
   foreach scene {slow fast} {
-    set bank_mean($scene) [mean [dict values [dict filter $::core_latencies($scene) key "bank\\\[$bank\\\].*"]]]
+    set bank_mean($scene) [mean [dict values [dict filter $::core_latencies($scene) key "${::core_prefix}bank\\\[$bank\\\].*"]]]
   }
   set tree [string range [$leaf getName] [string last __ [$leaf getName]] end]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -350,7 +350,7 @@ foreach scene {slow fast} {
   }
   foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $sram_master"] -filter "name == A_CLK"] {
     regexp {bank\\?\[(\d+)\\?\]} [get_full_name $pin] -> bank
-    set bank_mean [mean [dict values [dict filter $latencies(clk_s) key "bank\\\[$bank\\\].*"]]]
+    set bank_mean [mean [dict values [dict filter $latencies(clk_s) key "${::core_prefix}bank\\\[$bank\\\].*"]]]
     set sram [pin_latency $pin clk_s $scene]
     puts $figures [format "%-5s bank %d  A_CLK %.3f ns  bank registers %.3f ns  lead %.3f ns" $scene $bank $sram $bank_mean [expr {$bank_mean - $sram}]]
   }

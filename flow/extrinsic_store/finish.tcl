@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/extrinsic_store/setup.tcl
+source $::env(FLOW_SETUP)
 
 load_stage 5_route
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/extrinsic_store/setup.tcl
+source $::env(FLOW_SETUP)
 source flow/extrinsic_store/scan.tcl
 
 load_stage 1_floorplan

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/extrinsic_store/setup.tcl
+source $::env(FLOW_SETUP)
 
 load_stage 2_global
 read_constraints func

@@ -760,7 +760,8 @@ proc build_buffer_tree {net_name} {
   set level 0
   set buffers 0
   set tree_nets [list $root]
-  while {[llength $items] > $::scan_tree_fanout} {
+  # one level at least, so that the port drives a buffer alone and port buffering leaves the net as it is
+  while {[llength $items] > $::scan_tree_fanout || $level == 0} {
     set next {}
     set index 0
     # only the leaves keep to the gap, since the upper levels span the die

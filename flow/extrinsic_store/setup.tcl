@@ -1,4 +1,6 @@
 set design extrinsic_store
+# the core's instance path in the netlist: the derivative wraps the core
+set core_prefix ""
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set site CoreSite
 

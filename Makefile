@@ -10,6 +10,7 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 BASE_BUILD := build
 TOP_RTL_FILES := rtl/extrinsic_store.sv
 CORE_PREFIX :=
+PICTURE_SUFFIX :=
 LAYOUT_PERIOD := 8.0
 GRADES := 125 115
 GRADE ?= 125
@@ -18,6 +19,7 @@ SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 BASE_BUILD := build/extrinsic_store_4x1024
 TOP_RTL_FILES := rtl/extrinsic_store.sv rtl/extrinsic_store_4x1024.sv
 CORE_PREFIX := u_store.
+PICTURE_SUFFIX := _4x1024
 LAYOUT_PERIOD := 8.695
 GRADES := 115
 GRADE ?= 115
@@ -65,7 +67,8 @@ $(error GRADE is 125 or 115)
 endif
 export CLK_S_PERIOD := $(GRADE_PERIOD)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-SIGNOFF_DIR := $(BASE_BUILD)/signoff/$(SIGNOFF_NAME)
+# sign-off writes its runs under the project's build folder, whatever the design's build folder
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -147,15 +150,15 @@ $(PLACED): $(SIGNATURES)/place.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/place.tcl,$(LOGS)/3_place.log)
 
 # reports on the placed design
-report: $(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) runs/placed.png
+report: $(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) runs/placed$(PICTURE_SUFFIX).png
 
 $(REPORTS)/3_placed_%.txt: $(PLACED) flow/report.tcl
 	REPORT_STAGE=3_placed REPORT_MODE=$* $(call run_layout,flow/report.tcl,$(LOGS)/report_$*.log)
 	@cat $@
 
-picture: runs/placed.png
+picture: runs/placed$(PICTURE_SUFFIX).png
 
-runs/placed.png: $(FLOW_DIR)/3_placed.def scripts/picture.tcl
+runs/placed$(PICTURE_SUFFIX).png: $(FLOW_DIR)/3_placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(FLOW_DIR)/placed_full.png openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/placed_full.png $@ 300000
 
@@ -452,9 +455,9 @@ include flow/views.mk flow/timing_views.mk
 include flow/integration.mk
 
 # routed picture
-routed-picture: runs/routed.png
+routed-picture: runs/routed$(PICTURE_SUFFIX).png
 
-runs/routed.png: $(FINAL_DEF) scripts/picture.tcl
+runs/routed$(PICTURE_SUFFIX).png: $(FINAL_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(FLOW_DIR)/routed_full.png openroad -no_init -no_splash -exit scripts/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/routed_full.png $@ 300000
 
@@ -463,25 +466,38 @@ TIMING_SIGNOFF_OUT ?= $(FLOW_DIR)/so_timing
 timing-signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(TIMING_SIGNOFF_OUT)
 
-# every stage from synthesis to GDS once, then at each grade the whole sign-off run (the two side by side, each in
-# build/signoff/NAME with its log in build/signoff/grade_GRADE.log), the grade's views that take sign-off's
-# parasitics, and the own checks and reports; the checks of the layout alone run once
-GRADES := 125 115
+# every stage of each design from synthesis to GDS once, then at each grade the whole sign-off run (side by side,
+# each in build/signoff/NAME with its log in build/signoff/NAME.log), the grade's views that take sign-off's
+# parasitics, and the own checks and reports; the checks of each layout alone run once. The two designs go side
+# by side, each with its log in build/signoff/DESIGN.log
 LAYOUT_CHECKS := scan-sim utilization spare-report cell-kinds metal-density compare-abstract
 GRADE_CHECKS := reset-sim skew crossing-report handoff-timing compare-arcs port-paths path-classes power-breakdown
-.PHONY: signoff signoff-run grade-checks layout-checks
+.PHONY: signoff signoff-design signoff-run grade-checks layout-checks
 
 signoff:
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for design in $(DESIGNS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$design signoff-design > build/signoff/$$design.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for design in $(DESIGNS); do \
+	  echo "$$design:"; grep -v "^ *note:" build/signoff/$$design.log | tail -60; \
+	done; \
+	exit $$status
+
+signoff-design:
 	$(MAKE) --no-print-directory gds abstract-views routed-picture
-	@mkdir -p $(BASE_BUILD)/signoff
+	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-run > $(BASE_BUILD)/signoff/grade_$$grade.log 2>&1 & \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-run > build/signoff/$(DESIGN)_grade_$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do \
-	  echo "sign-off at grade $$grade:"; grep -v "^ *note:" $(BASE_BUILD)/signoff/grade_$$grade.log | tail -45; \
+	  echo "sign-off of $(DESIGN) at grade $$grade:"; grep -v "^ *note:" build/signoff/$(DESIGN)_grade_$$grade.log | tail -45; \
 	done; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade grade-checks || status=1; done; \

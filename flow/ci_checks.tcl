@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/$::env(DESIGN)/setup.tcl
+source $::env(FLOW_SETUP)
 
 set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)

@@ -120,12 +120,12 @@ $(CROSSING_VIEW): $(FINAL_DEF) $(SDC_FILE) flow/checks/crossing_report.tcl flow/
 	@rm -rf $(CROSSING_WORK)
 
 # the abstract against an earlier one, a LEF given as BASE_ABSTRACT or by default the committed digest of release
-# 1.5's abstract; release 1.6 has a smaller outline, so by default only the pins' names, kinds, layers, sides and order
-# along each side must match, and ABSTRACT_MATCH=exact holds size, pin shapes and obstructions equal as well
+# 1.6's abstract: the released block's must equal it (size, pin shapes and obstructions), and the derivative's must
+# have its pins' names, kinds, layers, sides and order along each side (ABSTRACT_MATCH=pin-order)
 .PHONY: compare-abstract
 BASE_ABSTRACT ?=
-BASE_ABSTRACT_DIGEST ?= doc/abstract_release_1.5.txt
-ABSTRACT_MATCH ?= pin-order
+BASE_ABSTRACT_DIGEST ?= doc/abstract_release_1.6.txt
+ABSTRACT_MATCH ?= $(if $(filter extrinsic_store,$(DESIGN)),exact,pin-order)
 
 compare-abstract:
 	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)

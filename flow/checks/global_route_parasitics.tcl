@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/$::env(DESIGN)/setup.tcl
+source $::env(FLOW_SETUP)
 
 read_libraries
 read_db $::env(ESTIMATE_DB)

@@ -3,41 +3,57 @@ source $::env(FLOW_SETUP)
 source flow/extrinsic_store/scan.tcl
 source flow/extrinsic_store/spares.tcl
 
-# one more delay cell ahead of the scan_clk input of one side's root mux
+# a side's root mux and the copies of it that the tree builder made, which share its inputs
+proc side_muxes {side} {
+  set pattern [expr {$side eq "bus" ? $::bus_clock_mux : $::core_clock_mux}]
+  set muxes [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+  if {$muxes eq {}} {
+    error "no instance matches $pattern"
+  }
+  set net [[[lindex $muxes 0] findITerm A1] getNet]
+  foreach mux $muxes {
+    if {[[$mux findITerm A1] getNet] ne $net} {
+      error "[$mux getName] takes another scan clock than [[lindex $muxes 0] getName]"
+    }
+  }
+  return $muxes
+}
+
+# one more delay cell ahead of the scan_clk input of one side's root mux and its copies
 proc delay_scan_clock {side master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set pattern [expr {$side eq "bus" ? $::bus_clock_mux : $::core_clock_mux}]
-  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
-  if {$mux eq ""} {
-    error "no instance matches $pattern"
-  }
+  set muxes [side_muxes $side]
   set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ${side}_scan_clock_delay_*]]
-  set pin [$mux findITerm A1]
-  set net [$pin getNet]
+  set net [[[lindex $muxes 0] findITerm A1] getNet]
   set cell [odb::dbInst_create $block $master "${side}_scan_clock_delay_$index"]
   set output [odb::dbNet_create $block "${side}_scan_clock_delayed_$index"]
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $output
-  set location [$mux getLocation]
+  set location [[lindex $muxes 0] getLocation]
   $cell setLocation [lindex $location 0] [lindex $location 1]
   $cell setPlacementStatus PLACED
-  $pin disconnect
-  $pin connect $output
+  foreach mux $muxes {
+    set pin [$mux findITerm A1]
+    $pin disconnect
+    $pin connect $output
+  }
 }
 
-# the delay cell next to the mux goes again
+# the delay cell next to the muxes goes again
 proc remove_scan_clock_delay {side} {
-  set pattern [expr {$side eq "bus" ? $::bus_clock_mux : $::core_clock_mux}]
-  set mux [lindex [lmap inst [instances_of sg13g2_mux2_*] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
-  set pin [$mux findITerm A1]
-  set output [$pin getNet]
+  set muxes [side_muxes $side]
+  set output [[[lindex $muxes 0] findITerm A1] getNet]
   set cell [[driver_of $output] getInst]
   set input [[$cell findITerm A] getNet]
-  $pin disconnect
+  foreach mux $muxes {
+    [$mux findITerm A1] disconnect
+  }
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
-  $pin connect $input
+  foreach mux $muxes {
+    [$mux findITerm A1] connect $input
+  }
 }
 
 # latency of a rising clock edge at a pin, midway between early and late
@@ -195,15 +211,23 @@ proc clock_mux_to_root {pattern} {
     error "no instance matches $pattern"
   }
   set loads [loads_of [[$mux findITerm X] getNet]]
-  if {[llength $loads] != 1} {
-    error "[$mux getName] drives [llength $loads] pins, not its root buffer alone"
+  if {[llength $loads] == 0} {
+    error "[$mux getName] drives no pin"
   }
-  set root [[lindex $loads 0] getInst]
+  # where the tree builder copied a gate beside the root buffer, the mux drives both and goes to their middle
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   lassign [$mux getLocation] old_x old_y
-  lassign [$root getLocation] x y
   $mux setLocation $x $y
-  puts [format "clock: %s from %.1f %.1f to its root buffer %s at %.1f %.1f" [$mux getName] [microns $old_x] \
-    [microns $old_y] [$root getName] [microns $x] [microns $y]]
+  puts [format "clock: %s from %.1f %.1f to %.1f %.1f, beside %s" [$mux getName] [microns $old_x] \
+    [microns $old_y] [microns $x] [microns $y] [join [lmap load $loads {[$load getInst] getName}] ", "]]
 }
 
 load_stage 3_placed

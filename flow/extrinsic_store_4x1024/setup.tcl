@@ -11,7 +11,8 @@ set core_height 1447.74
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set die_area_limit 3000000.0
-set starting_utilization 0.60
+# cells and SRAMs fill about 58% of the core less the keep-out at global placement
+set starting_utilization 0.59
 set utilization_limit 0.72
 
 # macros
@@ -21,7 +22,9 @@ set utilization_limit 0.72
 set bank_arrangement north
 set west_region_width 140.16
 set column_gap 20.16
-set channel_height 370.0
+# sized from the cells that stand next to the banks' pins: at 370 um and the placement density of 0.70 the
+# staging FIFOs spilled into the south region, and at 420 um every tile stays in the channel under its bank
+set channel_height 420.0
 set west_column {2 MX 0 R0}
 set east_column {3 MX 1 R0}
 

@@ -15,6 +15,11 @@ differs from release 1.0 only in DONE_COUNT and ERROR_COUNT: they saturate at 25
 release 1.0 lets them wrap and clears them by rst_n alone. The places that differ name the earlier releases'
 behaviour beside the new one.
 
+The derivative with four 1024 by 64 SRAMs (level extrinsic_store_4x1024, described under Derivative with four
+1024x64 SRAMs in the specification) has exactly these ports, with its pins on the same sides and in the same order
+along each side, and the same registers. This document applies to it as written, except for COLLISIONS_4 to
+COLLISIONS_7 (see Registers).
+
 Ports
 =====
 
@@ -476,9 +481,12 @@ The registers are 32 bits wide and are accessed as words only. HADDR[11:0] selec
      - [15:0]
      - 0
      - clk_s cycles in which bank b had two or more requests waiting (among its two read request registers
-       and two write FIFOs), saturating at 0xFFFF
+       and two write FIFOs), saturating at 0xFFFF. The derivative has banks 0 to 3 only, and its COLLISIONS_4
+       to COLLISIONS_7 always read 0.
 
-Bits not listed are reserved. They read 0 and writes to them are ignored.
+Bits not listed are reserved. They read 0 and writes to them are ignored. In the derivative a write to
+COLLISIONS_4 to COLLISIONS_7 is ignored, as for any read-only register (see Bus transfers), and CLEAR leaves them
+at 0.
 
 .. list-table:: CONFIG_STATUS
    :header-rows: 1

@@ -27,7 +27,8 @@ the codeword keeps that snapshot until it leaves.
 The block is one flat level, ``extrinsic_store``, in IHP SG13G2, with eight RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMs and about 27,000 standard cells. clk_s runs at 115 MHz, clk_det and clk_dec are divided from it on the
 block by clock gates, and HCLK (66 MHz) is asynchronous to all three. A speed grade with clk_s at 125 MHz runs on
-the same layout (see Timing budgets). The design has full scan in eight chains.
+the same layout (see Timing budgets). A derivative with four 1024 by 64 SRAMs is a level of its own, with its own
+layout (see Derivative with four 1024x64 SRAMs). The design has full scan in eight chains.
 Ports, registers and the outcome of every conflict seen from outside are given in the Extrinsic-information
 store interface.
 
@@ -1047,6 +1048,98 @@ corner. scan_clk's port buffer is a buf_16, and its nets to both muxes are kept 
 buf_1 port buffer that repair buffered after the balancing left the trees 0.855 ns apart (runs/closure.rst).
 Functional HCLK keeps its short tree.
 
+Derivative
+----------
+
+The derivative (section Derivative with four 1024x64 SRAMs) keeps the 1.4:1 rectangle, the 300 µm by 300 µm
+keep-out at the northeast corner, the core margins, the pin sides and the order of the pins along each edge, in
+a die of at most 3,000,000 µm². Figures of the layout as built come from the layout of commit f382fe1
+(runs/derivative.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - quantity
+     - derivation
+     - derivative
+   * - core
+     - 4,227 sites by 383 rows, the largest 1.4:1 core under the cap
+     - 2,028.96 µm × 1,447.74 µm
+   * - die
+     - core plus the margins
+     - 2,048.16 µm × 1,462.86 µm (2,996,171 µm²)
+   * - core less the keep-out
+     - the keep-out covers 290.4 µm × 292.44 µm of the core
+     - 2,852,482 µm²
+   * - utilization of the core less the keep-out
+     - cells with spares and 1,055,785 µm² of SRAM
+     - 59.5% (58.2% at global placement)
+
+The four banks stand in two columns of two with one channel between the rows. The upper row is R0, its pins on
+its bottom edge facing down, and the lower row is MX, its pins facing up into the same channel. Banks 0 and 1 form
+the upper row and banks 2 and 3 the lower, with the even banks in the west column. Each row turns its back to the
+south region or to the north edge, so the channel is the only place next to the banks' pins, and it is sized from
+the cells that must stand there: the four tiles (about 66,000 µm² of named cells each after placement) and both
+reorder buffers (about 100,000 µm²), about 430,000 µm² with their gates. At 370 µm, the height that the plan
+derived at the placement density of 0.70, the staging FIFOs spilled into the south region, and at a density of
+0.80 they still did. At 420 µm (423.32 µm once the rows snap) each tile stands in the channel under its bank's
+pins, the read data registers beside A_DOUT, and the reorder entries of each bank in the channel's upper half
+between its bank's tiles and the middle.
+
+Two arrangements were placed and globally routed with a 370 µm channel (runs/derivative.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - quantity
+     - banks up to the north edge
+     - upper row below the keep-out
+   * - east region
+     - 299.84 µm beside the keep-out
+     - 299.84 µm
+   * - south region
+     - 400.68 µm
+     - 102.06 µm
+   * - north strip
+     - 3.74 µm
+     - 302.36 µm
+   * - demand, all layers (tracks)
+     - 368,885
+     - 331,340
+   * - demand in the channel (tracks)
+     - 118,474
+     - 224,195
+   * - channel Metal3 and Metal5, mean use
+     - 20.1% and 32.2%
+     - 49.5% and 58.0%
+   * - tracks over capacity
+     - 2
+     - 1,303, of which 1,300 on edges that the SRAMs close
+   * - slow setup and fast hold at global route, 8.695 ns
+     - +0.602 and +0.125 ns
+     - +0.710 and +0.100 ns
+
+Below the keep-out the south region holds only 102 µm, so the AHB registers, control and clock_reset crowd the
+channel, which doubles its demand, and the wires between the south pins and the channel cross the lower banks.
+The banks therefore reach the north edge. The east column ends 9.44 µm west of the keep-out, so the east region is
+299.84 µm wide over its whole height and holds the decoder port, and the west region of 140.16 µm the detector
+port. With the channel at 420 µm the south region is 347.76 µm high and holds the AHB registers, control and
+clock_reset.
+
+The vertical wires between the south region and the channel pass beside the lower row. On the layout's global
+route 135 of them cross the west region, 61 the column gap and 75 the east region at mid-height of the lower
+row. The gap is 20.00 µm between the banks, the two macro halos of 8 µm and 4 µm between them, so it was not
+narrowed further. A hard placement blockage keeps cells out of it, and its
+Metal2 and Metal4 tracks are about 97% used at the busiest cut. Whole-die demand on that global route is
+334,941 tracks, 16.1% of the adjusted capacity, with 33 tracks over on 33 edges.
+
+The pins keep the released names, sides and order. The east edge carries its 261 pins from 30 µm to 30 µm below
+the keep-out, a pitch of 4.24 µm (ten Metal3 tracks). The power grid keeps its layers, stripe widths and pitch,
+and each SRAM its Metal5 straps (the 1024x64 has the same supply pins along its pin edge as the 512x64). Spare
+cells keep the 350 µm rule, which gives 20 groups of nine cells (180 cells) on this outline.
+
 Power
 =====
 
@@ -1381,6 +1474,275 @@ builder moves each clock gate beside its sinks, up to several hundred micrometre
 shared a leaf with. Its leaves take at most eight enables and never span a gap of more than 60 µm between two of
 them, so the registers on the two sides of an SRAM never share a leaf. Its upper levels are sg13g2_buf_4 and
 sg13g2_buf_16, and its leaves sg13g2_buf_1.
+
+Derivative with four 1024x64 SRAMs
+==================================
+
+From release 1.7 the store has a derivative for a lower-cost read channel. It holds the messages in four
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs (784.48 µm by 336.46 µm each) in place of eight 512 by 64 SRAMs, and it
+runs at the specification's grade of 115 MHz alone. The capacity is the same, 2 slots by 2 regions by 1,024
+groups, and the macros cover 1,055,785 µm² against 1,200,819 µm². The released block keeps both grades and release
+1.6's layout.
+
+Levels and tops
+---------------
+
+The bank count and the bank depth are parameters of the core, ``extrinsic_store``, as NUM_BANKS (8 or 4) and
+BANK_WORDS (512 or 1,024). Elaboration fails on any other pair. The SRAM wrapper sram_bank chooses the
+macro by depth. Each level has its own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 24 16
+
+   * - sign-off level
+     - top module
+     - NUM_BANKS, BANK_WORDS
+     - SRAM
+     - clk_s
+   * - extrinsic_store
+     - extrinsic_store
+     - 8, 512
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 115 MHz
+   * - extrinsic_store_125
+     - extrinsic_store
+     - 8, 512
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 125 MHz
+   * - extrinsic_store_4x1024
+     - extrinsic_store_4x1024
+     - 4, 1,024
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 115 MHz
+
+The defaults, 8 and 512, give the released block. Its synthesized netlist is release 1.6's, except that each
+SRAM instance is now named bank[b].u_bank_tile.memory.depth_512.memory. The derivative's top,
+``extrinsic_store_4x1024``, has exactly the released top's ports and holds the core, with NUM_BANKS 4 and
+BANK_WORDS 1,024, as the instance u_store. Every internal name in the derivative's netlist therefore carries
+the prefix u_store (u_store.bank[1].u_bank_tile.return_data, for example).
+
+The derivative keeps the function, the ports, the register map, the clocks, the modes, the port budgets and the
+read latencies of the released block. STAGE_DEPTH stays 6, because each tile takes twice the traffic of a
+released tile, and the reorder buffers keep their 8 detector and 16 decoder entries, so that the buffered beats
+still come out back to back after an engine stalls its out-stream. The fixed priority of the arbiter is
+unchanged.
+
+Banks and memory map
+--------------------
+
+Natural group g is stored in bank g mod 4, given by bits 1 to 0 of g. Each bank holds 1,024 words, so its word
+address has 10 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - field
+     - released block (9 address bits)
+     - derivative (10 address bits)
+   * - bank number
+     - group bits 2 to 0
+     - group bits 1 to 0
+   * - slot
+     - address bit 8
+     - address bit 9
+   * - region (0 detector-to-decoder, 1 decoder-to-detector)
+     - address bit 7
+     - address bit 8
+   * - group
+     - bits 9 to 3 in address bits 6 to 0
+     - bits 9 to 2 in address bits 7 to 0
+
+The ports send a request's word address as the slot and the group bits above the bank number (9 bits in the
+derivative), and the bank tile inserts the region below the slot bit, as in the released block. Detector beat k
+thus goes to bank k mod 4 at word {slot, k[9:2]}, and interleaved group i to bank π(i) mod 4 at word
+{slot, π(i)[9:2]}. At N = 8,192 the four banks are full, since 2 slots times 2 regions times 1,024 groups
+is 4,096 words, and a shorter codeword uses the first M/4 words of each slot and region in every bank.
+
+Interleave with four banks
+--------------------------
+
+N is a multiple of 128, so M is a multiple of 16 and in particular of 8. For any i,
+
+   π(i+4) - π(i) = 4·f1 + 8·f2·i + 16·f2,
+
+which is a multiple of 4, and the reduction modulo M keeps it one because 4 divides M. π(i) mod 4 therefore
+depends only on i mod 4. f1 is odd and f2 even, so π(0) = 0, π(2) = 2·f1 + 4·f2 ≡ 2, π(1) = f1 + f2 is odd and
+π(3) = 3·f1 + 9·f2 ≡ π(1) + 2, all modulo 4. The four residues are 0, 2 and the two odd values, so π(i) mod 4 is a
+permutation of 0 to 3, and it follows that:
+
+* every four consecutive interleaved groups 4w to 4w+3, which are decoder beats 2w and 2w+1, visit each bank
+  once,
+* π(2j) is even and π(2j+1) odd, so the low half of a decoder beat lies in bank 0 or 2 and the high half in
+  bank 1 or 3, on the same low and high buses as in the released block,
+* the low halves of decoder beats j and j+1 are groups 2j and 2j+2, which differ by 2 modulo 4, so they lie in
+  different banks, and so do the high halves. Two consecutive decoder beats therefore never share a bank,
+* consecutive detector groups k and k+1 lie in different banks.
+
+The space flag that a port checks for its next beat is therefore not made stale by the beat before it, as in
+the released block. The commit check depends on M alone and is unchanged.
+
+Arbitration and latencies
+-------------------------
+
+The detector reads and writes one group per clk_det cycle and visits the four banks in turn. The decoder moves
+one beat per clk_dec cycle, and its low half alternates between banks 0 and 2 and its high half between banks 1
+and 3. Each stream thus visits a given bank once in 8 clk_s cycles, and each bank sees one access of each of the
+four streams every 8 clk_s cycles, which is half its capacity (the released bank sees two).
+
+The priority stays detector read, decoder read, detector write, decoder write. A detector read is never delayed
+and is granted at edge 2. A decoder read can lose one arbitration, to a detector read waiting in the same bank
+in the same cycle, and it is then granted at the next edge, because the detector returns to that bank only
+8 clk_s cycles later. Its entry is written at edge 5, in time for the output register at edge 8, so the
+latencies of 3 clk_det cycles and 2 clk_dec cycles hold.
+
+Writes wait more often than in the released block, since twice as many reads stand ahead of them in each bank.
+The bank pipeline model is run again with four banks, and it must give the deepest staging occupancy and show
+that no in-ready falls at the stated rate. Collisions are more frequent as well, and COLLISIONS_0 to
+COLLISIONS_3 count them as before.
+
+Reorder entries and credits
+---------------------------
+
+In the released block each bank writes only its own reorder entries, because the 8 outstanding detector beats
+and each window of four decoder beats visit every bank once. With four banks that no longer holds. Detector
+beats k and k+4 share a bank, and so do two beats of a window of four decoder beats, so two outstanding reads of
+one stream can target one entry indexed by bank alone, and the later read overwrites a beat that has not been
+delivered (finding D1 of the design review). With det_out_ready low at detector edges 4 to 9, beat 5 is written
+into bank 1's entry at clk_s edge 14 while that entry still holds beat 1. At the register defaults (M = 1,024,
+f1 = 31, f2 = 64) decoder beats 1 and 3 both read banks 2 and 1, and with dec_out_ready low at decoder edges 3
+and 4 beat 3 overwrites beat 1's entries at clk_s edge 16. A workload without stalls does not show the fault.
+
+Each entry is therefore indexed by its bank and a sequence tag. The read request carries the tag to the bank tile,
+and the bank's return bus brings it back with the data in a tag field (return_parity) of 4 - log2(NUM_BANKS) bits.
+Entry e takes the data of bank e mod NUM_BANKS alone, and in a buffer with more entries than banks only when the
+returned tag equals e / NUM_BANKS, so the buffers still need no write crossbar. With four banks the tag field has
+two bits and carries the detector's tag after a detector read (in bit 0) and the decoder's tag after a decoder
+read, while return_detector and return_decoder say which buffer takes the data, as before. The detector's request
+bus needs no tag field, because its tag is the lowest bit of the request's word address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - released block, 8 banks
+     - derivative, 4 banks
+   * - detector entry of beat k
+     - k mod 8, the bank
+     - k mod 8, {tag, bank}
+   * - detector tag
+     - none
+     - beat bit 2
+   * - decoder window (NUM_BANKS/2 beats)
+     - 4 beats
+     - 2 beats
+   * - decoder tag (window count mod 16/NUM_BANKS)
+     - 1 bit, the window parity
+     - 2 bits
+   * - decoder entry of a half
+     - {tag, bank}, 16 entries
+     - {tag, bank}, 16 entries
+   * - tag field of each return bus
+     - 1 bit
+     - 2 bits
+   * - decoder windows in flight
+     - 2
+     - 4
+   * - beats in flight on each port, at most
+     - 8
+     - 8
+
+The credit rule is restated for these entries. A beat is issued only when the entry that it will use has been
+consumed, that is, when the port's output register has loaded the beat that last held it. The ports implement
+it as follows.
+
+* The detector port keeps at most 8 beats issued and not yet loaded, so beat k+8, which reuses entry k mod 8, is
+  issued only after beat k has been loaded. This is the released rule.
+* The decoder port issues window w only while w is at most the window of its next beat to load plus
+  16/NUM_BANKS - 1, that is, once window w - 16/NUM_BANKS, whose entries it reuses, has been consumed. Two
+  windows of four beats are in flight with eight banks, and four windows of two beats with four banks.
+
+With eight banks every width and index is the released block's. The detector has no tag, the decoder's tag is
+the window parity and the return bus carries one tag bit.
+
+The bank pipeline model is run with four banks and the ports' own credit rule, with the engines stalling their
+out-streams, and it must show that no entry is written while it holds an undelivered beat. The testbench must
+include, on the derivative, a run that stalls an out-stream until an entry would otherwise be reused.
+
+Registers
+---------
+
+The register map is unchanged. The derivative has banks 0 to 3 only. The collision counters of banks 4 to 7 are
+constant zero, so COLLISIONS_4 to COLLISIONS_7 read 0, and banks 4 to 7 count as drained at the swap barrier.
+Software written for the released block therefore runs on the derivative without change. The outcome of a write
+to these registers is given in the interface specification.
+
+SRAM read timing
+----------------
+
+The 1024x64 macro takes about 0.87 ns longer than the 512x64 from A_CLK to A_DOUT. The table reads both macros'
+Liberty at the slow corner (1.08 V, 125 °C) at an A_CLK slew of 0.192 ns and a load of 5.1 fF, both index points
+of their delay tables, and applies the 5% derate. Over the whole table the 1024x64's delay lies between 7.274
+and 7.580 ns for a rising output and between 7.165 and 7.442 ns for a falling one (512x64: 6.417 to 6.725 ns
+and 6.307 to 6.587 ns).
+
+.. list-table:: SRAM read budget at 8.695 ns, slow corner
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - released block, 512x64 (ns)
+     - derivative, 1024x64 (ns)
+   * - A_CLK to A_DOUT, rising output
+     - 6.482
+     - 7.350
+   * - A_CLK to A_DOUT, falling output
+     - 6.369
+     - 7.237
+   * - rising output with 5% derate
+     - 6.806
+     - 7.717
+   * - falling output with 5% derate
+     - 6.687
+     - 7.599
+   * - period less 0.26 ns setup uncertainty
+     - 8.435
+     - 8.435
+   * - setup of the read data register
+     - 0.3
+     - 0.3
+   * - left for wire and skew before the SRAM clock's lead, rising output
+     - about 1.33
+     - about 0.42
+   * - the same, falling output
+     - about 1.45
+     - about 0.54
+
+The setup allowance is that of the scan flip-flop sg13g2_sdfrbpq_1, which the read data register becomes when the
+chains are inserted. The slow standard-cell Liberty gives it 0.32 ns for a rising and 0.34 ns for a falling D at
+the first point of its table (0.0186 ns on both slews), and the plain sg13g2_dfrbpq_1 0.19 and 0.18 ns at the
+same point. At the first point of the SRAM's table the derated access is 7.64 ns and about 0.5 ns remains.
+
+The rising output is the slower edge and leaves about 0.42 ns, against about 1.3 ns in the released block. The
+read data register therefore abuts A_DOUT, as in the released block. The SRAM's clock lead is set as in the
+released block, by a buffer of its own aimed at 0.35 ns at the fast corner and kept within 0.70 ns at slow. It
+adds to this budget and is paid in setup at the SRAM inputs.
+
+The derivative has no 125 MHz grade. At 8.0 ns the same budget is 8.0 ns less 0.24 ns, 7.72 ns and 0.3 ns, about
+0.26 ns short before the clock lead. Release 1.4's worst SRAM read path had +0.937 ns at 8.0 ns (6.795 ns of
+derated macro delay, no wire, the SRAM clock 0.226 ns ahead of the register). With the derated access 0.90 to
+0.91 ns longer, the same path would be near +0.03 to +0.04 ns at 8.0 ns and about +0.7 ns at 8.695 ns. The
+derivative's flow therefore builds and repairs at 8.695 ns.
+
+Every figure in this subsection rests on Liberty values alone and on release 1.4's path, and is an estimate until
+the derivative's layout is timed with extracted parasitics.
+
+Floorplan of the derivative
+---------------------------
+
+The derivative's floorplan is derived in the section Floorplan, subsection Derivative.
 
 Verification plan
 =================
@@ -1751,6 +2113,62 @@ elsewhere. It also requires det_out_valid to rise 3 clk_det cycles and dec_out_v
 after edge 0, dec_out_valid to stay high until the last beat, and every det_out and dec_out beat to carry the
 expected data in order.
 
+Four banks
+----------
+
+The bank count is a constant of the model (NUM_BANKS), and ``make model`` runs it with 8 and with 4 banks. With 4
+banks the model is bank 0 of the derivative, which sees each of the four streams once in 8 clk_s cycles. Detector
+beats k and k+4 both read this bank, and the bank takes the low half of one beat in each decoder window of two
+beats. Its reorder entries are indexed by bank and tag, two for the detector (tags 0 and 1) and four for the
+decoder (tags 0 to 3), and the tag travels with the read request and comes back on the return bus. The ports are
+modelled with their own credit counters rather than with this bank's entries. The detector issues a read at every
+clk_det edge at which fewer than 8 beats are issued and not loaded. The decoder issues the next beat of window w at
+every clk_dec edge at which w is at most the load window plus 3. Each port loads its beats in order, at most one
+per engine edge, and may stall its out-stream at any engine edge.
+
+The four-bank run keeps every check and bound of the eight-bank run and adds one at the ports: when the beat that a
+port loads next lies in this bank and the data of every bank has had time to return (3 clk_det cycles after a
+detector read was issued, 2 clk_dec cycles after a decoder read), this bank's entry must be full. The check that
+finding D1 of the design review asks for is that no reorder entry is written while it holds a beat that the port
+has not loaded, and that no entry is written in the cycle in which its consume is applied.
+
+The model's writer had to decide these points.
+
+* The other three banks are not modelled. A port takes their part of a beat as present 3 clk_det or 2 clk_dec
+  cycles after issue, which is the latest time that the model allows for this bank's part.
+* The ports issue at every engine edge that their credit allows, as the RTL does, so the read streams pause only
+  when an out-stream stall has used up the credit. Read streams that may also pause at will, as in the eight-bank
+  run, gave more than 58 million states with one more bit of sequence number, and that search was stopped
+  unfinished after 11 minutes on four threads.
+* The beat of each decoder window that holds this bank's half is chosen freely, and separately for reads and
+  writes, which covers more than the permutation gives.
+* Sequence numbers are no wider than the tags. A beat left over from the previous use of a tag would then be
+  reported as an entry written while full rather than as a beat out of order. With one more bit the run also passed
+  but took 308 s on four threads (34,808,656 states), which is past the five-minute limit.
+
+The four-bank run leaves out the other banks, the start and end of a half-iteration (the streams begin together
+from empty pipelines, at every offset of the detector's streams, and never run out of beats), the SRAM contents,
+addresses and lane rotation, the collision counter, resets and phase_hold.
+
+No reorder entry is written while full, so the tags remove the fault of finding D1. In-ready never falls, no
+staging FIFO holds more than one entry, and the waits are those of the eight-bank run: the detector read is granted
+at edge 2, a decoder read waits at most one edge (entry written by edge 5, output register at edge 8), a detector
+write at most two edges and a decoder write at most three. Each bound is reached, because a copy with any one of
+them lowered by one fails within 12 clk_s edges. The model needs two staging entries although it fills only one.
+With one entry, dec_in_ready falls even when this bank's half is in the same beat of every window, as the
+permutation gives. A decoder write that loses to both reads is granted only at the clk_dec edge that registers in-
+ready for this bank's next half, and the space flag still counts it. STAGE_DEPTH of 6 covers this.
+
+A copy with the released block's indexing (detector entries by bank alone, decoder entries by bank and window
+parity) is rejected with "detector reorder entry written while full" after 14 clk_s edges. The detector issues
+beats 0 to 4 at consecutive clk_det edges while det_out_ready is low, and beat 4 reaches the bank's single entry at
+its edge 4 while beat 0 is still undelivered. A copy in which only the decoder's entries follow the released
+indexing is rejected with "decoder reorder entry written while full" after 24 edges. The decoder issues windows 0
+to 2 at consecutive clk_dec edges while dec_out_ready is low, and this bank's half of window 2 (beat 4) is written
+into the entry that still holds its half of window 0 (beat 1). Both traces are cases of the derivative's stalled-
+out-stream test. ``make model-released-indexing`` builds the two copies and passes only when each stops on its own
+fault.
+
 Results
 -------
 
@@ -1758,19 +2176,40 @@ Results
    :header-rows: 1
 
    * - model
+     - banks
      - states
      - rules fired
      - check time
      - result
    * - sector_protocol
+     -
      - 666,512
      - 5,163,587
-     - 24 s
+     - 23 s
      - no error
    * - bank_pipeline
+     - 8
      - 5,750,800
      - 20,056,600
-     - 108 s
+     - 100 s
      - no error
+   * - bank_pipeline
+     - 4
+     - 8,798,536
+     - 20,513,208
+     - 154 s
+     - no error
+   * - released indexing
+     - 4
+     - 5,294
+     - 6,358
+     - 1 s
+     - detector reorder entry written while full (14 edges)
+   * - decoder entries by window parity
+     - 4
+     - 109,984
+     - 159,792
+     - 2 s
+     - decoder reorder entry written while full (24 edges)
 
-``make model`` takes about 2 minutes 20 seconds, code generation and compilation included.
+``make model`` takes about 4 minutes 50 seconds, code generation and compilation included.

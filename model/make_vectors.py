@@ -18,6 +18,9 @@ DETECTOR_READ = 4
 DECODER_READ = 5
 CONFIG_RULE = 6
 SCHEDULE = 7
+COLLISION_COUNT = 8
+MEETING = 9
+DET_OUT_LOW = 10
 END = 255
 
 SAMPLE_CODEWORD = 5
@@ -43,7 +46,13 @@ CASES = {
     "config_d": ref.Parameters(7808, 3, 122, 2, 1, 1),
     "ahb": ref.Parameters(1024, 21, 18, 2, 1, 1),
     "priority": ref.Parameters(1024, 35, 42, 5, 3, 1),
+    "reuse": ref.Parameters(8192, 31, 64, 0, 1, 2),
+    "step_wrap": ref.Parameters(1152, 13, 30, 2, 5, 1),
 }
+
+# the priority case of the derivative with four banks: f1 + f2 is 3 modulo 4, because with 1 the detector's beats 5 and
+# 7 meet decoder beats 0 and 1 before any pause can come
+PRIORITY_FOUR = ref.Parameters(1024, 35, 40, 5, 3, 1)
 
 # parameter sets that the config run programs, invalid ones first
 PROGRAMMED_RULES = [
@@ -100,6 +109,21 @@ def case_words(params):
     return words
 
 
+def priority_words(params, banks):
+    found = ref.priority_case(params, banks)
+    if found is None:
+        sys.exit(f"no det_out stall gives one meeting with {banks} banks for {params}")
+    words = case_words(params)[:-1]
+    for bank in range(8):
+        count = found["collisions"][bank] if bank < banks else 0
+        words.append(word(COLLISION_COUNT, 0, bank, count))
+    words.append(word(MEETING, 0, found["bank"], (found["detector_beat"] << 16) | found["decoder_beat"]))
+    for edge in found["det_out_low"]:
+        words.append(word(DET_OUT_LOW, 0, edge, 0))
+    words.append(word(END, 0, 0, 0))
+    return words
+
+
 def rule_words():
     rng = random.Random(11)
     rows = [(rule, 1) for rule in PROGRAMMED_RULES]
@@ -145,7 +169,7 @@ def write(name, words):
 
 
 def main():
-    problems = ref.self_check()
+    problems = ref.self_check() + ref.self_check(banks=4)
     if problems:
         for line in problems:
             print(line)
@@ -155,6 +179,7 @@ def main():
         if not ref.check_configuration(params.length, params.f1, params.f2, params.iterations)["valid"]:
             sys.exit(f"case {name} is not a valid configuration")
         write(name, case_words(params))
+    write("priority_four", priority_words(PRIORITY_FOUR, 4))
     write("config_rules", rule_words())
     write("schedule_workload", schedule_words())
 

@@ -76,14 +76,23 @@ def is_permutation(groups, f1, f2):
     return len({permutation(i, f1, f2, groups) for i in range(groups)}) == groups
 
 
-# memory map
+# memory map: eight banks of 512 words, or four of 1,024 in the derivative
 
-def bank_of(group):
-    return group & 7
+BANK_COUNTS = (8, 4)
 
 
-def bank_address(group, slot, region):
-    return (slot << 8) | (region << 7) | (group >> 3)
+def bank_bits(banks):
+    return banks.bit_length() - 1
+
+
+def bank_of(group, banks=8):
+    return group % banks
+
+
+def bank_address(group, slot, region, banks=8):
+    # {slot, region, group bits 9 to log2(banks)}
+    rest = 10 - bank_bits(banks)
+    return (slot << (rest + 1)) | (region << rest) | (group >> bank_bits(banks))
 
 
 # configuration check
@@ -336,7 +345,7 @@ class SectorModel:
 
 # bank schedule at the stated rate
 
-def bank_schedule(params, decoder_offset=0, stage_depth=4):
+def bank_schedule(params, decoder_offset=0, stage_depth=4, banks=8):
     # one half-iteration with both engines at full rate: detector edges every 2 clk_s cycles,
     # decoder edges every 4; fixed priority detector read, decoder read, detector write, decoder write
     groups = params.groups
@@ -347,19 +356,19 @@ def bank_schedule(params, decoder_offset=0, stage_depth=4):
         requests.setdefault(cycle, []).append((bank, kind))
 
     for k in range(groups):
-        add(2 + 2 * k, bank_of(k), 0)
-        add(2 + 2 * k + 4, bank_of(k), 2)
+        add(2 + 2 * k, bank_of(k, banks), 0)
+        add(2 + 2 * k + 4, bank_of(k, banks), 2)
     for j in range(groups // 2):
         edge = 2 + decoder_offset + 4 * j
         for i in (2 * j, 2 * j + 1):
-            add(edge, bank_of(pi[i]), 1)
-            add(edge + 6, bank_of(pi[i]), 3)
+            add(edge, bank_of(pi[i], banks), 1)
+            add(edge + 6, bank_of(pi[i], banks), 3)
 
-    reads = [[] for _ in range(8)]
-    writes = [[[], []] for _ in range(8)]
+    reads = [[] for _ in range(banks)]
+    writes = [[[], []] for _ in range(banks)]
     deepest = 0
     worst_read_wait = 0
-    collisions = [0] * 8
+    collisions = [0] * banks
     last = max(requests) + 64
     for cycle in range(last):
         for bank, kind in requests.get(cycle, []):
@@ -368,7 +377,7 @@ def bank_schedule(params, decoder_offset=0, stage_depth=4):
             else:
                 writes[bank][kind - 2].append(cycle)
                 deepest = max(deepest, len(writes[bank][kind - 2]))
-        for bank in range(8):
+        for bank in range(banks):
             waiting = len(reads[bank]) + len(writes[bank][0]) + len(writes[bank][1])
             if waiting >= 2:
                 collisions[bank] += 1
@@ -384,7 +393,97 @@ def bank_schedule(params, decoder_offset=0, stage_depth=4):
             "collisions": collisions, "fits": deepest <= stage_depth}
 
 
-def staging_search(seed=2, offsets=8):
+def priority_schedule(params, banks, det_out_low, decoder_offset=5):
+    # the half-iteration of the priority case, reads alone because both in-streams are held: detector edge e is clk_s
+    # edge 2e and decoder edge j is detector edge decoder_offset + 2j. det_out_ready is low at the detector edges in
+    # det_out_low, and dec_out_ready is always high. A read waits from the clk_s cycle after its engine edge.
+    groups = params.groups
+    beats = groups // 2
+    pi = permutation_table(groups, params.f1, params.f2)
+    waiting = {}
+
+    def book(cycle, bank, engine, beat):
+        waiting.setdefault((bank, cycle), {})[engine] = beat
+
+    # detector: a read per edge while fewer than 8 are outstanding, a beat loaded 3 edges after its read at the
+    # earliest and only into an empty or moving output register
+    issued = loaded = outstanding = 0
+    issue_edges = []
+    out_valid = False
+    edge = 0
+    while loaded < groups:
+        ready = edge not in det_out_low
+        issue = issued < groups and outstanding != 8
+        load = loaded < issued and issue_edges[loaded] <= edge - 3 and (not out_valid or ready)
+        if issue:
+            book(2 * edge + 1, bank_of(issued, banks), "detector", issued)
+            issue_edges.append(edge)
+            issued += 1
+        out_valid = load or (out_valid and not ready)
+        outstanding += int(issue) - int(load)
+        loaded += int(load)
+        edge += 1
+
+    # decoder: a read per edge while its window is within 16 / banks - 1 windows of the one being delivered
+    window = banks // 2
+    ahead = 16 // banks - 1
+    issued = loaded = 0
+    issue_edges = []
+    edge = 0
+    while loaded < beats:
+        issue = issued < beats and issued // window <= loaded // window + ahead
+        load = loaded < issued and issue_edges[loaded] <= edge - 2
+        if issue:
+            for i in (2 * issued, 2 * issued + 1):
+                book(2 * decoder_offset + 4 * edge + 1, bank_of(pi[i], banks), "decoder", issued)
+            issue_edges.append(edge)
+            issued += 1
+        loaded += int(load)
+        edge += 1
+
+    # fixed priority: a decoder read that meets a detector read waits one cycle
+    collisions = [0] * banks
+    meetings = []
+    for bank in range(banks):
+        pending = None
+        for cycle in range(max(c for _, c in waiting) + 4):
+            now = waiting.get((bank, cycle), {})
+            if "decoder" in now:
+                if pending is not None:
+                    raise ValueError(f"bank {bank}: decoder read of beat {now['decoder']} while one still waits")
+                pending = now["decoder"]
+            if "detector" in now and pending is not None:
+                collisions[bank] += 1
+                meetings.append((cycle, bank, now["detector"], pending))
+            elif pending is not None:
+                pending = None
+    return {"collisions": collisions, "meetings": sorted(meetings)}
+
+
+def priority_case(params, banks):
+    # the fewest det_out stall edges, as one window and at most one more edge after it, that make the high half of a
+    # decoder beat (bank (f1 + f2) mod banks) meet a detector read and leave that meeting the only one
+    target = (params.f1 + params.f2) % banks
+    best = None
+    for first in range(3, 16):
+        for last in range(first, 24):
+            for extra in [None] + list(range(last + 2, last + 6)):
+                low = set(range(first, last + 1)) | (set() if extra is None else {extra})
+                result = priority_schedule(params, banks, low)
+                if sum(result["collisions"]) != 1 or result["collisions"][target] != 1:
+                    continue
+                key = (result["meetings"][0][0], len(low))
+                if best is None or key < best[0]:
+                    best = (key, sorted(low), result)
+    if best is None:
+        return None
+    _, low, result = best
+    cycle, bank, detector_beat, decoder_beat = result["meetings"][0]
+    return {"det_out_low": low, "bank": bank, "detector_beat": detector_beat, "decoder_beat": decoder_beat,
+            "cycle": cycle, "collisions": result["collisions"]}
+
+
+def staging_search(seed=2, offsets=8, banks=8):
     # deepest staging FIFO over every legal N, one valid set for each class of f1 modulo 4, and decoder offsets
     rng = __import__("random").Random(seed)
     deepest = 0
@@ -400,7 +499,7 @@ def staging_search(seed=2, offsets=8):
             else:
                 continue
             for offset in range(offsets):
-                result = bank_schedule(Parameters(length, f1, f2, 0, 1, 1), offset)
+                result = bank_schedule(Parameters(length, f1, f2, 0, 1, 1), offset, banks=banks)
                 deepest = max(deepest, result["deepest_fifo"])
                 schedules += 1
     return deepest, schedules
@@ -408,7 +507,7 @@ def staging_search(seed=2, offsets=8):
 
 # self-check
 
-def self_check(samples_per_length=40, seed=1):
+def self_check(samples_per_length=40, seed=1, banks=8):
     import random
     rng = random.Random(seed)
     failures = []
@@ -431,10 +530,23 @@ def self_check(samples_per_length=40, seed=1):
                     if table[i] % 2 != i % 2:
                         failures.append(f"parity of pi({i}) at N={length} f1={f1} f2={f2}")
                         break
-                for w in range(groups // 8):
-                    if sorted(bank_of(table[8 * w + k]) for k in range(8)) != list(range(8)):
+                for w in range(groups // banks):
+                    if sorted(bank_of(table[banks * w + k], banks) for k in range(banks)) != list(range(banks)):
                         failures.append(f"window {w} repeats a bank at N={length} f1={f1} f2={f2}")
                         break
+                if banks != 8:
+                    # pi(i) mod banks follows i mod banks alone, and two consecutive decoder beats share no bank
+                    for i in range(groups):
+                        if table[i] % banks != table[i % banks] % banks:
+                            failures.append(f"pi({i}) mod {banks} differs from pi({i % banks}) mod {banks} at "
+                                            f"N={length} f1={f1} f2={f2}")
+                            break
+                    for j in range(groups // 2 - 1):
+                        if {table[2 * j] % banks, table[2 * j + 1] % banks} & \
+                                {table[2 * j + 2] % banks, table[2 * j + 3] % banks}:
+                            failures.append(f"decoder beats {j} and {j + 1} share a bank at N={length} f1={f1} "
+                                            f"f2={f2}")
+                            break
 
     params = Parameters(1152, 5, 12, 3, 5, 2)
     natural = natural_messages(7, 1, FROM_DECODER, params.groups)
@@ -471,29 +583,43 @@ def self_check(samples_per_length=40, seed=1):
     for slot in (0, 1):
         for region in (DETECTOR_TO_DECODER, DECODER_TO_DETECTOR):
             for g in range(1024):
-                addresses.add((bank_of(g), bank_address(g, slot, region)))
-    if len(addresses) != 8 * 512:
-        failures.append("memory map does not fill the eight banks exactly")
+                addresses.add((bank_of(g, banks), bank_address(g, slot, region, banks)))
+    words = 4096 // banks
+    if len(addresses) != 4096 or any(not 0 <= address < words for _, address in addresses):
+        failures.append(f"memory map does not fill the {banks} banks of {words} words exactly")
+
+    # the priority case of the released block: detector beat 5 and decoder beat 0 meet in bank 5 alone
+    if banks == 8:
+        released = priority_schedule(Parameters(1024, 35, 42, 5, 3, 1), 8, set(range(4, 10)))
+        if released["meetings"] != [(11, 5, 5, 0)] or released["collisions"] != [0, 0, 0, 0, 0, 1, 0, 0]:
+            failures.append(f"priority case of the released block: {released}")
 
     return failures
 
 
-if __name__ == "__main__":
-    import sys
-    problems = self_check()
+def report(banks):
+    problems = self_check(banks=banks)
     for line in problems:
         print(line)
     for params in (Parameters(8192, 31, 64, 0, 1, 4), Parameters(1152, 5, 12, 0, 1, 2),
                    Parameters(2048, 45, 14, 6, 7, 2)):
         for offset in range(4):
-            result = bank_schedule(params, offset)
-            print(f"{params} decoder offset {offset}: deepest staging FIFO {result['deepest_fifo']}, "
-                  f"worst read wait {result['worst_read_wait']}")
+            result = bank_schedule(params, offset, banks=banks)
+            print(f"{banks} banks, {params} decoder offset {offset}: deepest staging FIFO {result['deepest_fifo']}, "
+                  f"worst read wait {result['worst_read_wait']}, collision cycles by bank {result['collisions']}")
             if not result["fits"]:
                 problems.append("staging FIFO overflow")
-    deepest, schedules = staging_search()
-    print(f"deepest staging FIFO over {schedules} half-iterations of every legal N: {deepest}")
+    deepest, schedules = staging_search(banks=banks)
+    print(f"{banks} banks: deepest staging FIFO over {schedules} half-iterations of every legal N: {deepest}")
     if deepest > 1:
-        problems.append("a staging FIFO holds more than one entry at the stated rate")
+        problems.append(f"{banks} banks: a staging FIFO holds more than one entry at the stated rate")
+    return problems
+
+
+if __name__ == "__main__":
+    import sys
+    problems = []
+    for banks in BANK_COUNTS:
+        problems += report(banks)
     print("model self-check " + ("failed" if problems else "passed"))
     sys.exit(1 if problems else 0)

@@ -27,6 +27,7 @@ else
 $(error DESIGN is extrinsic_store or extrinsic_store_4x1024)
 endif
 DESIGNS := extrinsic_store extrinsic_store_4x1024
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -191,6 +192,19 @@ EQUIVALENCE_STAGE ?= 3_placed
 equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(call run_equivalence,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(FLOW_DIR)/equivalence/$(EQUIVALENCE_STAGE))
 
+# the synthesized netlist against an earlier commit's RTL (EQUIVALENCE_BASE), which git writes out; for the released
+# block the base is release 1.6, whose RTL had no bank parameters
+EQUIVALENCE_BASE ?= 3c13b1a
+BASE_RTL_DIR := $(BUILD)/equivalence_base/source
+.PHONY: equivalence-base equivalence-base-run
+equivalence-base: $(NETLIST)
+	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)/rtl
+	for file in $(BASE_RTL_FILES); do git show $(EQUIVALENCE_BASE):$$file > $(BASE_RTL_DIR)/$$file || exit 1; done
+	$(MAKE) --no-print-directory equivalence-base-run RTL_FILES="$(addprefix $(BASE_RTL_DIR)/,$(BASE_RTL_FILES))"
+
+equivalence-base-run:
+	$(call run_equivalence,$(NETLIST),$(BUILD)/equivalence_base/run)
+
 # unbounded equivalence of the clock-gated modules with the ungated RTL of release 1.1; GATING_DROP=GATE:TERM
 # checks a copy of the gate's module whose enable lacks that term instead, which must fail
 GATING_BASE ?= b44e2fa
@@ -225,7 +239,8 @@ CLOCK_SKEW_LIMIT ?= 0.6
 CORE_INSERTION_LIMIT ?= 2.7
 DIVIDED_INSERTION_LIMIT ?= 3.0
 STA_RUN := openroad -no_init -no_splash -threads 1 -exit
-SIMULATION_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PLATFORM_DIR)/verilog/$(SRAM).v \
+# the wrapper names both SRAMs, and the simulator resolves the macro of the depth that is not built too
+SIMULATION_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/verilog/$(sram).v) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OWN_CHECKS := scan-sim reset-sim skew utilization crossing-report spare-report
 

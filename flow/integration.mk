@@ -16,4 +16,4 @@ metal-density:
 # pin map of the integration notes, from the abstract in the views
 pin-map:
 	@$(call require,$@,$(VIEWS)/$(DESIGN).lef)
-	@$(PYTHON) scripts/pin_map.py --lef $(VIEWS)/$(DESIGN).lef --output doc/pin_map.rst
+	@$(PYTHON) scripts/pin_map.py --lef $(VIEWS)/$(DESIGN).lef --output doc/pin_map$(PICTURE_SUFFIX).rst

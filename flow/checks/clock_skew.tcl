@@ -130,20 +130,21 @@ if {$mode eq "func"} {
       [apart $core_arrivals $divided_arrivals] $skew_limit
   }
 } else {
-  # the bus side is what the bus root mux drives through buffers, inverters and delay cells
+  # the bus side is what the bus root mux and the tree builder's copies of it drive through buffers, inverters and
+  # delay cells
   set sink_pins [dict get $registers scan_clk]
   set sink_names [dict create]
   foreach pin $sink_pins {
     dict set sink_names [get_full_name $pin] 1
   }
-  set mux [lindex [lmap inst [[ord::get_db_block] getInsts] {
+  set muxes [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match $bus_clock_mux [$inst getName]] && [string match sg13g2_mux2_* [[$inst getMaster] getName]] ? $inst : [continue]}
-  }] 0]
-  if {$mux eq ""} {
+  }]
+  if {$muxes eq {}} {
     error "no instance matches $bus_clock_mux"
   }
   set bus_sinks [dict create]
-  set nets [list [[$mux findITerm X] getNet]]
+  set nets [lmap mux $muxes {[$mux findITerm X] getNet}]
   set seen [dict create]
   while {$nets ne {}} {
     set net [lindex $nets 0]

@@ -110,10 +110,11 @@ foreach {unit pattern} $unit_patterns {
   }
 }
 
-# the bus side is what the bus root mux reaches through the tree's buffers, inverters, delay cells and gates
+# the bus side is what the bus root mux and the tree builder's copies of it reach through the tree's buffers,
+# inverters, delay cells and gates
 set mux [get_cells -quiet $bus_clock_mux]
-if {[llength $mux] != 1} {
-  error "expected one instance for $bus_clock_mux, found [llength $mux]"
+if {[llength $mux] == 0} {
+  error "no instance matches $bus_clock_mux"
 }
 set bus_side [dict create]
 set drivers [get_pins -of_objects $mux -filter "direction == output"]

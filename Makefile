@@ -261,11 +261,13 @@ scan-sim:
 	@$(call require,$@,$(CHECK_NETLIST))
 	@masters=$$(echo 'source $(FLOW_SETUP); puts [join [dict values $$scan_flop_map] |]' | tclsh); \
 	flops=$$(grep -E "^\s*($$masters)\s" $(CHECK_NETLIST) | grep -cv "^\s*[^ ]* spare_"); \
-	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) flow/checks/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
+	sed 's/^  extrinsic_store dut /  $(DESIGN) dut /' flow/checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift_tb.sv; \
+	$(call run_simulation,scan_shift_tb,$(SIMULATION_MODELS) $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift_tb.sv,+flops=$$flops,$(CHECKS_DIR)/scan_sim.log,$@)
 
 reset-sim:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv,+period_ns=$(GRADE_PERIOD),$(CHECKS_DIR)/reset_sim.log,$@)
+	@sed 's/^  extrinsic_store dut /  $(DESIGN) dut /' flow/checks/reset_tb.sv > $(CHECKS_DIR)/reset_tb.sv
+	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) $(CHECKS_DIR)/reset_tb.sv,+period_ns=$(GRADE_PERIOD),$(CHECKS_DIR)/reset_sim.log,$@)
 
 utilization:
 	@mkdir -p $(CHECKS_DIR)

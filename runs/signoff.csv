@@ -33,3 +33,20 @@ extrinsic_store_125,setup_slack_ns,0.429382
 extrinsic_store_125,synth_cells,25837
 extrinsic_store_125,timed_endpoints,83020
 extrinsic_store_125,wire_length_um,4.30375e+06
+extrinsic_store_4x1024,bench_cycles,15116
+extrinsic_store_4x1024,bench_dec_read_latency,2
+extrinsic_store_4x1024,bench_det_read_latency,3
+extrinsic_store_4x1024,bench_llrs_per_clk_s,4
+extrinsic_store_4x1024,cell_area_um2,641113
+extrinsic_store_4x1024,core_area_um2,2.93741e+06
+extrinsic_store_4x1024,die_area_um2,2.99617e+06
+extrinsic_store_4x1024,excepted_endpoints,5624
+extrinsic_store_4x1024,exceptions,15
+extrinsic_store_4x1024,hold_slack_ns,0.130924
+extrinsic_store_4x1024,max_delays_ns,28.695
+extrinsic_store_4x1024,period_ns,8.695
+extrinsic_store_4x1024,power_mw,22.265
+extrinsic_store_4x1024,setup_slack_ns,0.769589
+extrinsic_store_4x1024,synth_cells,18161
+extrinsic_store_4x1024,timed_endpoints,54459
+extrinsic_store_4x1024,wire_length_um,2.44517e+06

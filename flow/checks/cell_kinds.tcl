@@ -21,6 +21,7 @@ set kinds {
   "port buffers" {^(input|output)[0-9]+$|_port_buffer[0-9]*$|^scan_out_buffer_} name
   "scan_en and scan_mode trees" {^scan_(en|mode)_tree_} name
   "clock tree buffers" {^clkbuf_|^sram_clock_buffer_|^clkgate_enable[0-9]+$} name
+  "copies of clock muxes" {^clone_[0-9]+_} name
   "shift clock delay cells" {^(bus|core)_scan_clock_delay_} name
   "placement repair (timing-driven placement)" {^rebuffer[0-9]+$} name
   "electrical repair (fanout, slew, capacitance)" {^(fanout|load_slew|max_cap|max_length|wire)[0-9]+} name

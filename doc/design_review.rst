@@ -398,3 +398,57 @@ findings carry the ids O1 to O4. The runs are those of release 1.6 (runs/outline
      - low
      - The 350 µm rule stays and the group count follows it.
      - make spare-report: 28 groups of 9 cells (336 cells), every row point within 341.3 µm of each kind
+
+Derivative with four 1024x64 SRAMs
+----------------------------------
+
+The plan of release 1.7's derivative, which holds the messages in four 1024x64 SRAMs, was read by one reviewer who
+had no part in it, working operation, stalls, register defaults and budgets through it against the released
+block's records. Its findings carry the ids D1 to D3. The runs are those of release 1.7 (runs/derivative.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The reorder entries stayed indexed by bank. With four banks detector beats k and k+4 share a bank while the
+       port keeps 8 reads outstanding, so with det_out_ready low at detector edges 4 to 9 beat 5 overwrites beat 1
+       in bank 1's entry. At the register defaults decoder beats 1 and 3 of one window share banks 2 and 1, and
+       with dec_out_ready low at decoder edges 3 and 4 beat 3 overwrites beat 1. The workload without stalls
+       passes.
+     - high
+     - Entries are indexed by bank and a sequence tag that the request carries and the return bus brings back:
+       the detector beat's bit 2, and the decoder's window count modulo 16/NUM_BANKS with windows of NUM_BANKS/2
+       beats. Capacity stays 8 and 16 entries, and window w issues only once window w - 16/NUM_BANKS has been
+       consumed. With eight banks every width and index is the released block's.
+     - make model: the bank pipeline at four banks with the ports' credit counters and stalled out-streams, 8,798,536
+       states, no entry written while it holds an undelivered beat; the released indexing fails after 14 clk_s
+       edges (make model-released-indexing). +test=small +then=reuse on the derivative stalls each out-stream
+       until an entry would be reused, and fails on an RTL copy with the released indexing
+   * - D2
+     - A channel of about 200 µm holds about 410,000 µm², less than the four tiles and both reorder buffers need
+       with their gates, and each bank row turns its back to the south region or the north strip.
+     - high
+     - The channel is sized from its cells, and both arrangements are globally routed before one is kept, with
+       the vertical wires between the south region and the channel counted.
+     - make region-demand on both arrangements: below the keep-out the channel's demand doubled and 1,303 tracks
+       were over, with the banks at the north edge 2. At 370 µm the staging FIFOs spilled into the south region,
+       and at 420 µm (423.32 µm) every tile stands in the channel under its bank; 136, 62 and 73 vertical wires in
+       the west region, gap and east region
+   * - D3
+     - The released priority case meets detector beat 5 and decoder beat 0 in bank 5 and expects COLLISIONS_5 = 1.
+       With four banks its parameters put the meeting in bank 1, and a second meeting in bank 3 comes before the
+       pause.
+     - low
+     - The case is derived again for four banks, meeting in bank (f1 + f2) mod 4 with a pause that keeps the
+       meeting the only one, and its counts come from the model with the top's bank count. The released case is
+       unchanged.
+     - +test=priority +then=ahb on both levels. On the derivative N = 1,024, f1 = 35, f2 = 40, det_out_ready low
+       at detector edges 5 to 10 and 13: detector beat 11 and decoder beat 4 meet in bank 3 and COLLISIONS_3 reads
+       1, the others 0. With f1 + f2 of 1 modulo 4 detector beats 5 and 7 meet decoder beats 0 and 1 before any
+       pause can come, so the meeting is not at decoder beat 0

@@ -652,6 +652,82 @@ Each of the eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs is wired by the wrapper 
 
 The arrays are therefore reached only through the engine ports in func. Neither scan nor a BIST port tests them.
 
+Derivative with four 1024x64 SRAMs
+==================================
+
+The derivative, ``extrinsic_store_4x1024``, is a second hard block for a lower-cost read channel. It has the
+released block's ports, registers, clocks, modes and port budgets, and holds the messages in four
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. Software written for the released block runs on it unchanged, and
+COLLISIONS_4 to COLLISIONS_7 read 0. Figures in this section come from the derivative's whole sign-off run with
+--record on the layout of commit f382fe1 and from the project's checks on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - released block
+     - derivative
+   * - abstract
+     - 2,186.88 µm × 1,561.14 µm
+     - 2,048.16 µm × 1,462.86 µm
+   * - keep-out, open on every layer
+     - x 1,886.88 to 2,186.88, y 1,261.14 to 1,561.14
+     - x 1,748.16 to 2,048.16, y 1,162.86 to 1,462.86
+   * - grades
+     - 115 MHz and 125 MHz
+     - 115 MHz alone
+   * - views
+     - build/flow/views and its grade folders
+     - build/extrinsic_store_4x1024/flow/views and grade_115
+   * - pin map
+     - doc/pin_map.rst
+     - doc/pin_map_4x1024.rst
+
+Every signal pin keeps its name, direction, layer, side and place in the order along that side, at new
+positions: ``make compare-abstract DESIGN=extrinsic_store_4x1024`` holds the derivative's abstract to release
+1.6's digest by pin order, and reports moves along a side of up to 98.28 µm on the west and east edges and
+138.72 µm on the south edge (scan_out[7]). The east edge carries its 261 pins at a mean pitch of 4.24 µm. The
+VDD and VSS stripes keep their layer, width and pitch on TopMetal2.
+
+The derivative is timed at clk_s 8.695 ns alone, because its SRAM's slower access leaves about 0.04 ns on the
+read path at 8.0 ns. Its views are those of the released block in kind: GDS, LEF, netlists, SPEF at three
+corners, Liberty and SDC of func, shift and capture, and the crossing report, all from ``make signoff`` or ``make
+views DESIGN=extrinsic_store_4x1024``. Internal names carry the prefix u_store, which matters only where the chip
+names the block's internals (none of the views needs that).
+
+.. list-table:: Clock arrival of the derivative at its registers, ns (make skew)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - clk_s insertion
+     - 2.546
+     - 1.605
+     - 1.063
+   * - clk_det insertion
+     - 2.507
+     - 1.583
+     - 1.051
+   * - clk_dec insertion
+     - 2.430
+     - 1.552
+     - 1.044
+   * - HCLK insertion
+     - 1.200
+     - 0.760
+     - 0.508
+   * - scan_clk insertion in shift and capture
+     - 2.092
+     - 1.327
+     - 0.888
+
+The port budgets are the released block's, so the chip's timing of the ports carries over, with the derivative's
+own Liberty for the arcs. Power on the workload at typical is 22.27 mW, and static IR drop with ideal supplies at
+the TopMetal2 stripes is 0.058%. The SRAM pins are wired as in the released block (section SRAM pins).
+
 What was not checked
 ====================
 

@@ -1116,24 +1116,24 @@ Two arrangements were placed and globally routed with a 370 µm channel (runs/de
      - 49.5% and 58.0%
    * - tracks over capacity
      - 2
-     - 1,303, of which 1,300 on edges that the SRAMs close
+     - 1,303, of which 1,300 on edges without capacity
    * - slow setup and fast hold at global route, 8.695 ns
      - +0.602 and +0.125 ns
      - +0.710 and +0.100 ns
 
-Below the keep-out the south region holds only 102 µm, so the AHB registers, control and clock_reset crowd the
-channel, which doubles its demand, and the wires between the south pins and the channel cross the lower banks.
-The banks therefore reach the north edge. The east column ends 9.44 µm west of the keep-out, so the east region is
+With the upper row below the keep-out the south region holds only 102 µm, so control and the AHB registers spread
+beside the lower banks and into the channel, whose demand doubles, and the router's guides put 1,300 tracks on
+edges without capacity. The banks therefore reach the north edge. The east column ends 9.44 µm west of the keep-out, so the east region is
 299.84 µm wide over its whole height and holds the decoder port, and the west region of 140.16 µm the detector
 port. With the channel at 420 µm the south region is 347.76 µm high and holds the AHB registers, control and
 clock_reset.
 
 The vertical wires between the south region and the channel pass beside the lower row. On the layout's global
-route 135 of them cross the west region, 61 the column gap and 75 the east region at mid-height of the lower
+route 136 of them cross the west region, 62 the column gap and 73 the east region at mid-height of the lower
 row. The gap is 20.00 µm between the banks, the two macro halos of 8 µm and 4 µm between them, so it was not
 narrowed further. A hard placement blockage keeps cells out of it, and its
-Metal2 and Metal4 tracks are about 97% used at the busiest cut. Whole-die demand on that global route is
-334,941 tracks, 16.1% of the adjusted capacity, with 33 tracks over on 33 edges.
+Metal2 and Metal4 tracks are 98% used at mid-height. Whole-die demand on that global route is 333,991 tracks,
+16.1% of the adjusted capacity, with 30 tracks over, 27 of them on edges without capacity.
 
 The pins keep the released names, sides and order. The east edge carries its 261 pins from 30 µm to 30 µm below
 the keep-out, a pitch of 4.24 µm (ten Metal3 tracks). The power grid keeps its layers, stripe widths and pitch,

@@ -368,3 +368,48 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 969,040
      - outline.rst
+   * - derivative trial A: banks to the north edge, channel 370 µm, density 0.70
+     - e562d61
+     - global route
+     - +0.602 / 0 at 8.695 ns (flow)
+     - +0.125
+     - 2 tracks (make region-demand)
+     - 
+     - 
+     - derivative.rst
+   * - derivative trial B: upper row below the keep-out, channel 370 µm
+     - e562d61
+     - global route
+     - +0.710 / 0 (flow)
+     - +0.100
+     - 1,303 tracks, 1,300 on edges without capacity
+     - 
+     - 
+     - derivative.rst
+   * - derivative trial A3: A at density 0.80
+     - e562d61
+     - placement (tiles split between channel and south region)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - derivative.rst
+   * - derivative trial A2: A with a 420 µm channel
+     - e562d61
+     - global route
+     - +0.705 / 0 (flow)
+     - +0.101
+     - 33 tracks
+     - 
+     - 
+     - derivative.rst
+   * - derivative, first routed layout of A2
+     - e562d61
+     - routed (flow)
+     - +0.789 / 0 (flow)
+     - +0.083; capture -0.591 at slow
+     - 
+     - 0
+     - 
+     - derivative.rst

@@ -38,7 +38,8 @@ FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_D
 TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 BASE_RTL_FILES := $(filter-out $(foreach design,$(DESIGNS),rtl/$(design).sv),$(sort $(wildcard rtl/*.sv))) $(TOP_RTL_FILES)
-RTL_FILES ?= $(BASE_RTL_FILES)
+# set here and not from the environment, since make signoff calls make again for each design
+RTL_FILES := $(BASE_RTL_FILES)
 SDC_FILE ?= constraints/extrinsic_store_func.sdc
 SHIFT_SDC_FILE ?= constraints/extrinsic_store_shift.sdc
 CAPTURE_SDC_FILE ?= constraints/extrinsic_store_capture.sdc

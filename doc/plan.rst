@@ -1819,6 +1819,20 @@ Testbench runs
        decoder edge; CLEAR and rst_n in mid-traffic; then three codewords paced on the odd banks
      - every out-beat and answer, each even bank's COLLISIONS_b rising to 0xFFFF and holding there, restart
        from 0 after CLEAR and rst_n, the alignment of the booked reads (at least 90% of decoder edges)
+   * - reuse (derivative only, run after small in the run +test=small +then=reuse)
+     - det_out_ready and dec_out_ready held low at engine edges until, with the released indexing, a reorder entry
+       would be written again before its beat is delivered; then scan_clk held low in test mode after HRESETn
+       and an AHB read
+     - every delivered beat in order against the reference model, det_out_valid and dec_out_valid held until the
+       last beat; HREADYOUT, HRESP and HRDATA at their reset values. Fails on an RTL copy with the released
+       indexing (the reorder buffer's no_overwrite assertion in the first stall window)
+
+The testbench takes its top and bank count from the level's include folder (tb/store_top.svh for the released
+levels, tb/four_banks for the derivative). With four banks the priority run meets detector beat 11 and decoder
+beat 4 in bank 3 = (f1 + f2) mod 4 (N = 1,024, f1 = 35, f2 = 40, det_out_ready low at detector edges 5 to 10 and
+13), expects COLLISIONS_3 = 1 and the others 0 from the reference model run with four banks, and the collisions
+run paces the two even banks. Every read of the collision counters checks COLLISIONS_4 to COLLISIONS_7 at 0 on
+the derivative.
 
 Other checks
 ------------

@@ -14,7 +14,12 @@ layout, with 336 spare cells besides. One layout serves two
 grades: the specification's, with clk_s at 115 MHz (clk_det 57.5 MHz, clk_dec 28.75 MHz), and the speed grade,
 with clk_s at 125 MHz (clk_det 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz in both.
 
-<img src="runs/routed.png" width="420" alt="routed layout">
+A derivative for a lower-cost read channel, `extrinsic_store_4x1024` (from release 1.7), has the same ports,
+registers, clocks, modes and port budgets with four RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in a die of
+2,048.16 x 1,462.86 um (2,996,171 um2), 18,200 standard cells at synthesis, at 115 MHz alone. The core takes the
+bank count and depth as parameters (NUM_BANKS 8 or 4, BANK_WORDS 512 or 1024), and the derivative's top sets them.
+
+<img src="runs/routed.png" width="420" alt="routed layout of the released block"> <img src="runs/routed_4x1024.png" width="390" alt="routed layout of the derivative">
 
 ## Releases
 
@@ -26,9 +31,13 @@ with clk_s at 125 MHz (clk_det 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz
 | 1.3 (candidate, not signed off: mutants) | a4fefbd (the ECO on release 1.2's layout; later commits to 2d0d3bd change documents only) | CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3) | `git checkout 2d0d3bd; make signoff` (release 1.2, then the ECO and its sign-off) |
 | 1.4 (candidate, not signed off: mutants) | 7f2d916 (layout built at 755716c and unchanged to b1ff345) | the speed grade: a new base layout closed at 125 MHz with release 1.3's function, signed off at 115 and 125 MHz; same outline, pins, SRAMs and spare cells | `git checkout b1ff345; make signoff` |
 | 1.5 (candidate, not signed off: mutants) | 09bba17 (layout built at 2f388b8; later commits change documents only) | scan capture timed as a third mode at both grades, scan_en timed; the scan_en tree planned again after the clock tree, hold repaired in all three modes, the hand-off views within their bounds; same function, outline, pins, SRAMs and spare cells | `git checkout 140b157; make signoff` |
-| 1.6 (candidate, not signed off: mutants) | d1b13fd (layout built at 85fc5eb; later commits change documents only) | the same block in an outline 10% smaller (die 3,414,026 um2): west region 159.84 um, column gap 140.48 um, channels 186.66 um, placement density 0.70, clock tree aimed at 0.40 ns of skew; same function, constraints, pins and their order, SRAMs, modes and grades | `make signoff` on main (the layout once, then both levels) |
+| 1.6 (candidate, not signed off: mutants) | d1b13fd (layout built at 85fc5eb; later commits change documents only) | the same block in an outline 10% smaller (die 3,414,026 um2): west region 159.84 um, column gap 140.48 um, channels 186.66 um, placement density 0.70, clock tree aimed at 0.40 ns of skew; same function, constraints, pins and their order, SRAMs, modes and grades | `git checkout d1b13fd; make signoff` |
+| 1.7 (released block: candidate, not signed off: mutants; derivative: signed off) | 1b4de38 (layouts built at f382fe1; later commits change documents and own checks only) | the derivative extrinsic_store_4x1024 with four 1024x64 SRAMs at 115 MHz; the core parameterized by bank count and depth, reorder entries tagged; the released block's netlist and layout unchanged apart from the SRAM instance names, and signed off again | `make signoff` on main (both layouts, then all three levels) |
 
-Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level. Releases
+Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level, and the
+derivative beside it: `make TARGET DESIGN=extrinsic_store_4x1024` builds and checks the derivative in
+build/extrinsic_store_4x1024, with its settings in flow/extrinsic_store_4x1024 and its sign-off configuration
+signoff/extrinsic_store_4x1024.toml. Its layout is closed at 8.695 ns, and it has no speed grade. Releases
 1.2 and 1.3 are rebuilt and signed off from commit 2d0d3bd, and release 1.4 from commit b1ff345, as the table
 says. The modes are func, shift and capture (the capture cycle between two shifts, from release 1.5), each with
 its own SDC in constraints/. The constraints take the clk_s
@@ -39,76 +48,93 @@ signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was cl
 
 ## Targets and results
 
-Figures of release 1.6 come from the whole sign-off run with --record of each level on the layout built at commit
-85fc5eb (recorded at commit d1b13fd), and its own checks from those runs' parasitics on the same build
-(runs/outline.rst). Figures of release 1.5 come from the whole runs with --record on the layout built at commit
-2f388b8 (recorded at commit 09bba17) and its own checks at commit 09bba17 (runs/capture.rst). Releases 1.0 to 1.4
-are in runs/release.rst.
+Figures of release 1.7 come from the whole sign-off runs with --record of each level at commit 0550c25 (recorded
+at commit 1b4de38) on the layouts built at commit f382fe1, and the own checks from those runs' parasitics on the
+same build (runs/derivative.rst). The released block's layout is release 1.6's (the same DEF apart from the eight
+SRAM instance names), so its figures equal release 1.6's (runs/outline.rst). Earlier releases are in
+runs/release.rst.
 
-| target | limit | release 1.5 at 115 MHz | release 1.5 at 125 MHz | release 1.6 at 115 MHz | release 1.6 at 125 MHz | source |
-|---|---|---|---|---|---|---|
-| die area (goal) | 3,800,000 um2 to release 1.5; 3,420,000 um2 from release 1.6 | 3,799,550 um2 | the same | 3,414,026 um2 | the same | sign-off goals |
-| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.963 ns | WNS +0.603 ns | WNS +0.777 ns | WNS +0.429 ns | sign-off slack |
-| setup in shift and in capture, slow | met | +11.621 ns in both | +11.621 ns in both | +11.783 ns in both | +11.783 ns in both | sign-off slack |
-| clk_s port paths at 8.0 ns | at least +0.21 ns | | +0.603 ns (strobes inputs), scan inputs +0.616 ns | | +0.429 ns (scan inputs), strobes inputs +0.463 ns | make path-classes |
-| hold in func, shift and capture, fast | at least +0.100 ns | +0.144 ns in each mode | +0.144 ns in each mode | +0.143 ns in each mode | +0.143 ns in each mode | sign-off slack |
-| hold in every mode, slow | met | +0.418 ns in each mode | +0.418 ns in each mode | +0.410 ns in each mode | +0.410 ns in each mode | sign-off slack |
-| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.164 ns | the same | +0.161 ns (0.455 ns at slow) | the same | make path-classes |
-| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.213 and +0.173 ns, 54 and 179 hold buffers | the same | +0.206 and +0.202 ns, 3 and 164 hold buffers | the same | make path-classes |
-| capture: scan_en to the SE pins and to the test enables | met | setup +15.116 and +14.735 ns, hold +0.649 and +0.815 ns at fast | the same | setup +15.090 and +14.802 ns, hold +0.615 and +0.823 ns at fast | the same | make path-classes |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.22 mW | 24.03 mW | 22.78 mW | 24.65 mW | sign-off power |
-| cell area, spare cells included | at most 985,000 um2 (one layout, both levels) | 967,217 um2 | 967,217 um2 | 969,040 um2 | 969,040 um2 | sign-off size |
-| placed cells without fill and spares | | 37,627 | 37,627 | 37,666 | 37,666 | make cell-kinds |
-| hold buffers on scan-chain hops | at most 60 | 60 | 60 | 46 | 46 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.504 ns (slow) | 2.504 ns (slow) | 2.495 ns (slow) | 2.495 ns (slow) | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.440 and 2.464 ns | the same | 2.396 and 2.375 ns | the same | make skew |
-| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.264 ns (clk_s, slow); crossings 0.223 ns | the same | 0.312 ns (clk_s, slow); crossings 0.282 ns | the same | make skew |
-| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.305 ns (slow, both modes) | the same | 0.231 ns (slow, both modes) | the same | make skew |
-| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | met | make crossing-report |
-| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | 3 and 2 (bench at 8.0 ns) | testbench, +test=workload |
-| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
-| coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | the same | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | sign-off mutants |
-| static IR drop per rail | 3% | 0.087% | 0.094% | 0.093% | 0.101% | sign-off ir |
-| DRC, LVS and antennas | clean | 0 markers, LVS clean | the same | 0 markers, LVS clean, antennas clean | the same | sign-off drc, lvs, antenna |
-| abstract | release 1.6: release 1.5's pin names, directions, layers, sides and order | equal to release 1.2's (size, 509 pins, 579 obstruction shapes) | the same | 507 signal pins in release 1.5's order on the same sides and layers, new size and positions | the same | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | 32 groups, 384 cells, farthest 325.5 um | the same | 28 groups, 336 cells, farthest 341.3 um | the same | make spare-report |
-| utilization of the core less the keep-out | | 59.4% | the same | 66.4% | the same | make utilization |
-| hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most (func, shift and capture) | the same | 0.1 ps at most (func, shift and capture) | the same | make check-views-sdc |
-| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 5.3 ps at most | the same | 1.5 ps at most (det_out_data[22] clock to output, typical) | the same | make compare-arcs |
+| target | limit | released block at 115 MHz | released block at 125 MHz | derivative at 115 MHz | source |
+|---|---|---|---|---|---|
+| die area (goal) | 3,420,000 um2; derivative 3,000,000 um2 | 3,414,026 um2 | the same | 2,996,171 um2 | sign-off goals |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.777 ns | WNS +0.429 ns | WNS +0.770 ns (SRAM read) | sign-off slack |
+| setup in shift and in capture, slow | met | +11.783 ns in both | +11.783 ns in both | +10.061 ns in both | sign-off slack |
+| clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.429 ns (scan inputs) | +0.781 ns (scan inputs), strobes +0.802 ns | make path-classes |
+| hold in func, shift and capture, fast | at least +0.100 ns | +0.143 ns in each mode | +0.143 ns in each mode | +0.131 ns in each mode | sign-off slack |
+| hold in every mode, slow | met | +0.410 ns in each mode | the same | +0.396 ns in each mode | sign-off slack |
+| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.455 ns at slow) | the same | +0.152 ns (0.435 ns at slow) | make path-classes |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.206 and +0.202 ns | the same | +0.196 and +0.188 ns | make path-classes |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.78 mW | 24.65 mW | 22.27 mW | sign-off power |
+| cell area, spare cells included | at most 985,000 um2 (released block); derivative recorded against the plan's 700,000 um2 | 969,040 um2 | 969,040 um2 | 641,113 um2 | sign-off size |
+| cells at synthesis | derivative planned at about 18,000 | 25,837 | 25,837 | 18,161 | sign-off size |
+| hold buffers on scan-chain hops | at most 60 | 46 | 46 | 17 | make path-classes |
+| insertion delay, clk_s | 2.7 ns | 2.495 ns (slow) | the same | 2.546 ns (slow) | make skew |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.396 and 2.375 ns | the same | 2.507 and 2.430 ns | make skew |
+| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.312 ns (clk_s, slow); crossings 0.282 ns | the same | 0.216 ns (clk_s, slow); crossings 0.192 ns | make skew |
+| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.231 ns (slow, both modes) | the same | 0.160 ns (slow, both modes) | make skew |
+| crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
+| uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | testbench, +test=workload |
+| LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
+| coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | sign-off coverage |
+| mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | 26 of 30; 19 of 20 | sign-off mutants |
+| static IR drop per rail | 3% | 0.093% | 0.101% | 0.058% | sign-off ir |
+| DRC, LVS and antennas | clean | 0 markers, LVS clean, antennas clean | the same | the same | sign-off drc, lvs, antenna |
+| abstract | release 1.6's pin names, directions, layers, sides and order | equal to release 1.6's | the same | 507 signal pins in release 1.6's order on the same sides and layers, new size and positions | make compare-abstract |
+| spare cells | every row point within 350 um of each kind | 28 groups, 336 cells, farthest 341.3 um | the same | 20 groups, 180 cells, farthest 338.3 um | make spare-report |
+| utilization of the core less the keep-out | | 66.4% | the same | 59.5% | make utilization |
+| hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most | the same | 0.1 ps at most | make check-views-sdc |
+| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 1.5 ps at most | the same | 1.3 ps at most | make compare-arcs |
 
-Release 1.6's die is 2,186.88 x 1,561.14 um, core 2,167.68 x 1,546.02 um. runs/worst_paths.rst gives the worst
-path of each path class in release 1.0, runs/speed_grade.rst those of release 1.4 at 125 MHz, and make
-path-classes those of the current layout.
+The released block's die is 2,186.88 x 1,561.14 um, core 2,167.68 x 1,546.02 um; the derivative's die is
+2,048.16 x 1,462.86 um, core 2,028.96 x 1,447.74 um. runs/worst_paths.rst gives the worst path of each path class
+in release 1.0, runs/speed_grade.rst those of release 1.4 at 125 MHz, and make path-classes those of the current
+layouts.
 
 ## Status
 
-No release is signed off since release 1.1: releases 1.2 to 1.6 all miss the mutants bar alone. Release 1.6 is
-release 1.5's block in an outline 10% smaller, at most 3,420,000 um2 by the locked goal. The outline is fixed by
-the cap, so the regions traded width in pairs: the column gap, which release 1.5's demand count showed nearly full
-and which overflowed by 2,965 tracks when the west region narrowed, took 40.32 um from the west region (gap
-140.48 um, west region 159.84 um), and placement runs at a density of 0.70 so that channel B's cells stay in the
-channel (runs/outline.rst). On the first layout of that floorplan the clock tree came out 0.4 ns later
-(insertion 3.022 ns) and three Liberty arcs 10 to 14 ps optimistic. Both were fixed at their cause: the tree is
-aimed at 0.40 ns of skew, and the view session no longer assigns held-net slews to outputs that the held pin has
-no arc to. The whole sign-off runs with --record on the layout of commit 85fc5eb gave **SIGNOFF OPEN** (mutants)
-at both levels with 28 checks passed and every goal met, the die area included: setup +0.777 ns at 115 MHz and
-+0.429 ns at 125 MHz, hold +0.143 ns in every mode, power 22.78 and 24.65 mW, cell area 969,040 um2. Every own
-check passed at both grades on those runs' parasitics. From a clean clone of commit 2aa973a, `make signoff` built
-the layout once with the same final DEF as the working build and a GDS equal apart from its header dates, and
-ended **SIGNOFF OPEN** (mutants) at both levels with 29 checks passed, record included, and every own check of the
-layout and of both grades passed there. The `--release` runs of both configurations at commit d1b13fd gave
-SIGNOFF FAIL on the mutants alone (runs/release.rst). CI (`make test`) passes from a clean clone.
+The derivative `extrinsic_store_4x1024` is signed off: its whole sign-off run with --record at commit 0550c25 gave
+**SIGNOFF PASS** with 29 checks passed and every goal met, and every own check passed on that run's parasitics.
+The released block is not signed off since release 1.1: releases 1.2 to 1.7 all miss the mutants bar alone.
 
-The outline of release 1.6: die 2,186.88 x 1,561.14 um (3,414,026 um2), core 2,167.68 x 1,546.02 um, SRAMs in two
-columns facing channels A and B, keep-out 300 x 300 um at the northeast corner, pins in release 1.5's order on the
-same sides. rtl/ holds release 1.3's function and is no longer locked; tb/ is locked as release 1.3's testbench.
+Release 1.7 adds the derivative. The core takes NUM_BANKS and BANK_WORDS, and with eight banks its synthesized
+netlist is release 1.6's byte for byte apart from the eight SRAM instances, which the depth-choosing wrapper
+names bank[b].u_bank_tile.memory.depth_512.memory. `make equivalence-base` proves that netlist equivalent to
+release 1.6's RTL, and the released layout rebuilds with release 1.6's DEF apart from those names. The names
+change the DEF, so the released levels were signed off again: both **SIGNOFF OPEN** (mutants) with 28 checks
+passed and release 1.6's figures, mutant draw and verdicts. With four banks the reorder entries are indexed by
+bank and a sequence tag (review finding D1), which the four-bank pipeline model and a stalled-out-stream run on
+the derivative check. The derivative's channel was sized from its cells at 420 um after the plan's 370 um let
+the staging FIFOs spill into the south region, and its banks reach the north edge, since the arrangement below
+the keep-out doubled the channel's demand (runs/derivative.rst). The `--release` runs and the clean-clone `make
+signoff` of release 1.7 are in runs/release.rst.
+
+The outline of the released block: die 2,186.88 x 1,561.14 um (3,414,026 um2), core 2,167.68 x 1,546.02 um, SRAMs
+in two columns facing channels A and B, keep-out 300 x 300 um at the northeast corner. The derivative: die
+2,048.16 x 1,462.86 um (2,996,171 um2), two columns of two banks with one channel of 423.32 um between the rows,
+the banks up to the north edge, the same keep-out, pins in the released order on the same sides.
 
 Open and known weak:
-- Mutants: the testbench catches 25 of 30 drawn against the bar of 26 (20 of 20 in control logic) at both
-  grades. tb/pending holds a row for each level. doc/plan.rst, section Mutants, explains the survivors, none of
-  which the ports show under the specification, and runs/mutants.rst records the attempts that caught none of
-  them.
+- The released block's mutants: the testbench catches 25 of 30 drawn against the bar of 26 (20 of 20 in control
+  logic) at both grades, unchanged from release 1.6. The derivative catches 26 of 30 and 19 of 20; its survivors
+  12, 15, 24 and 30 change nothing at the stated rate or for any accepted parameter set (runs/mutants.rst).
+- The derivative's reuse run fails on an RTL copy with the released indexing through the reorder buffer's
+  assertion and a det_out_valid that falls at beat 1020, not through a data mismatch, because the derivative's
+  first detector half-iterations carry zeros; the decoder-side overwrite is shown by the pipeline model, not
+  separately by the bench.
+- The derivative's four-bank priority case cannot meet at decoder beat 0: with f1 + f2 of 1 modulo 4 detector
+  beats 5 and 7 meet decoder beats 0 and 1 before any pause, so it meets at decoder beat 4 in bank 3, and the
+  first decoder read never loses an arbitration there.
+- The four-bank pipeline model was cut to stay under five minutes: its sequence numbers are no wider than the
+  tags, the read streams pause only when their credit is used up, and the other three banks are assumed to
+  return in time (doc/plan.rst, Bank pipeline).
+- The derivative's column gap is 20 um, its halos and 4 um, and carries 62 vertical wires between the south
+  region and the channel at 98% of its tracks on global routes; its south region is 347.76 um high at 4 to 11%
+  use, the height that the 1.4:1 outline leaves.
+- The tree builder copies the derivative's HCLK root mux four times, which left the first routed layout 0.591 ns
+  short of capture hold. The scan clock's delay cells now go ahead of every copy; the released block has none.
+- tb/pending holds a mutants row for each released level. doc/plan.rst, section Mutants, explains the
+  survivors, none of which the ports show under the specification, and runs/mutants.rst records the attempts
+  that caught none of them.
 - The column gap beside the middle pair is the fullest region of the smaller outline: its Metal2 and Metal4 edges
   run at 98% and 96% of the adjusted capacity on average on global routes, and the channels' fullest cuts at 92%
   and 94%. A change that adds wires between the channels has no region left to take room from.
@@ -116,8 +142,10 @@ Open and known weak:
   at global route lost 0.65 ns against release 1.5.
 - The flow's clock stage could stop when the SRAM clock buffer's chosen net was removed with an unloaded leaf
   driver. This is fixed, but the trials that met it (runs/outline.rst) were not run again.
-- Timing by class at global route covers func only. The global-route estimate leaves the scan nets' drivers without
-  parasitics, so shift and capture are judged there by the flow's own figures.
+- Timing by class at global route covers func only on the released block, and nothing on the derivative: the
+  global-route estimate leaves the scan nets' drivers without parasitics (and 1,557 drivers of the derivative in
+  func), which make path-classes refuses. The derivative's global-route timing is given by path group from make
+  global-route-parasitics (runs/derivative.rst).
 - The hand-off SDC cannot copy sign-off's choice of reference register at each corner, so each clock's budgets
   count from one register with the mean gap to sign-off's choice in the values. On release 1.6's layout the worst
   slacks agree within 0.1 ps, but the method can leave up to about 1 ps in the budgets of one clock on other
@@ -143,7 +171,8 @@ Open and known weak:
 - The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's
   meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge ties with a clk_s edge is
   accepted either way but was never hit (runs/eco_counters.rst).
-- Each whole sign-off run takes about 45 minutes with the two levels side by side, most of it in the DRC deck.
+- Each whole sign-off run takes about 35 to 45 minutes with the three levels side by side, most of it in gate-level
+  simulation and the DRC deck.
 
 runs/runs.rst lists every deciding run; runs/signoff.csv holds the recorded figures of every level.
 
@@ -168,6 +197,10 @@ says which file the chip uses for what, which grade folder goes with which clk_s
 release 1.6 (the smaller abstract with the same pins at new positions, its floorplan and supply connections, and
 its timing with the new Liberty, SPEF and netlists).
 
+`make views DESIGN=extrinsic_store_4x1024` writes the derivative's views, named extrinsic_store_4x1024 in place of
+extrinsic_store, to build/extrinsic_store_4x1024/flow/views and its grade_115 folder; doc/integration.rst,
+section Derivative with four 1024x64 SRAMs, covers them, and doc/pin_map_4x1024.rst is its pin map.
+
 ## Use
 
 The test command, which CI runs from a clean clone (`.ci/run`):
@@ -175,17 +208,19 @@ The test command, which CI runs from a clean clone (`.ci/run`):
     make test
 
 It runs the reference model's self-check, holds the committed vectors in tests/cases to their generator, runs
-the sign-off command's function groups (lock, design, bench, coverage, mutants) at 115 MHz and lock, design and
-bench at 125 MHz, the flow from synthesis through global placement with its constraint, floorplan and equivalence
-checks, placement with the floorplan and scan check, and the early sign-off run on the placed design at both
-grades. It ends with a line that counts passed and failed steps. The mutants step reports its open row and
+the sign-off command's function groups (lock, design, bench, coverage, mutants) at 115 MHz on the released block
+and on the derivative and lock, design and bench at 125 MHz, each design's flow from synthesis through global
+placement with its constraint, floorplan and equivalence checks, placement with the floorplan and scan check, and
+the early sign-off run on each placed design at every level. It ends with a line that counts passed and failed steps. The mutants step reports its open row and
 passes.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
 | `make views` | the hand-off views of GRADE (see Hand-off views); needs that grade's sign-off run on the layout |
-| `make signoff` | the flow to GDS and the abstract, the whole sign-off runs of both grades side by side, the checks of the layout once, and each grade's views, own checks and reports |
+| `make signoff` | both designs side by side: each flow to GDS and the abstract, the whole sign-off runs of every level side by side, the checks of each layout once, and each grade's views, own checks and reports |
+| `make TARGET DESIGN=extrinsic_store_4x1024` | any stage, check, report or view of the derivative, in build/extrinsic_store_4x1024, at its one grade (115 MHz) |
+| `make equivalence-base` | the synthesized netlist proved against an earlier commit's RTL (EQUIVALENCE_BASE, default release 1.6's 3c13b1a) |
 | `make TARGET GRADE=115` | any check, report or view below at the specification's grade; the default is GRADE=125 |
 | `make handoff-timing`, `compare-arcs`, `check-abstract`, `compare-abstract` | checks of the views: the handed-off files timed alone against sign-off, port arcs against flat timing, the abstract read back, and its pins against an earlier abstract (BASE_ABSTRACT) or by default the committed digest of release 1.5's abstract (doc/abstract_release_1.5.txt) in names, directions, layers, sides and order along each side; ABSTRACT_MATCH=exact compares size, shapes and obstructions as well |
 | `make region-demand`, `global-route-parasitics` | routing demand against capacity by floorplan region and layer on a global route, and the global routes' parasitics with the worst end of each path group |
@@ -193,7 +228,7 @@ passes.
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
 | `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
 | `make gating-equivalence` | unbounded proof of the clock-gated modules against release 1.1's RTL; `GATING_DROP=GATE:TERM` checks a copy with one enable term removed, which must fail |
-| `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
+| `make model` | the two Murphi protocol models, the bank pipeline at eight and four banks (needs Debian's `rumur`); `make model-released-indexing` holds copies with the released reorder indexing to their faults |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
 
 `THREADS` sets the thread count of every layout step (default 8). build/ can be a link to a cache folder.

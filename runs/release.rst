@@ -1,3 +1,77 @@
+Release 1.7
+===========
+
+Release 1.7 adds the derivative ``extrinsic_store_4x1024`` (derivative.rst) beside the released block, whose
+netlist and layout are release 1.6's apart from the eight SRAM instance names. The layouts are those of commit
+f382fe1, and the whole sign-off runs with --record of every level ran at commit 0550c25 (records at commit
+1b4de38): the derivative gave SIGNOFF PASS with 29 checks passed, and both released levels SIGNOFF OPEN with
+mutants alone and release 1.6's figures.
+
+Released block
+--------------
+
+``make equivalence-base`` proves the synthesized netlist of commit 0550c25 equal to release 1.6's RTL (commit
+3c13b1a), with the eight SRAMs compared at their pins::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ... boxes, compared
+    at their pins alone: 8
+
+The netlist differs from release 1.6's only in the eight SRAM instance names, and the final DEF, after those
+names are mapped back, is byte-equal to release 1.6's. The GDS holds the same records apart from the eight
+placements that carry the names. Because the DEF is not release 1.6's, both released levels were signed off
+again on it.
+
+Own checks
+----------
+
+On the working build, on the parasitics of the runs with --record, every own check passed at every level: for
+the released block at 125 MHz and at 115 MHz the same figures as release 1.6 (skew 45 figures, crossing report 20,
+handoff-timing 36, compare-arcs 8,688 arcs, port-paths 47, path-classes 606, check-views-sdc within 1 ps in every
+mode and corner), scan-sim, utilization 66.4%, spare-report (28 groups, 341.3 µm), cell-kinds, metal-density and
+``make compare-abstract``, which now holds the released abstract exactly to release 1.6's digest::
+
+    compare-abstract: PASS, size, 509 pins (548 shapes) and 578 obstruction shapes equal those of doc/abstract_release_1.6.txt
+
+and for the derivative::
+
+    scan-sim: PASS, 8 chains shift 1784 bits each through 7069 scan flip-flops in all
+    utilization: build/extrinsic_store_4x1024/flow/final.def: utilization 59.5%, 0 nets wired in the keep-out, 0 failures
+    spare-report: PASS, 20 groups of 9 cells, every row point within 338.3 um of each kind (limit 350 um)
+    compare-abstract: PASS, 507 signal pins keep the names, directions, uses, layers, sides and order along each side of doc/abstract_release_1.6.txt, and 2 supply pins their kind and layers
+    check-views-sdc: func at slow, worst setup and hold 0.7696 0.3956 from the project's constraints, 0.7696 0.3956 from the hand-off's: equal within 1 ps
+    reset-sim: PASS, all 10 control outputs known in 156 samples after reset, clk_s period 8.695 ns
+    skew: PASS, 45 figures within their limits
+    crossing-report: PASS, 20 figures within their limits
+    handoff-timing: PASS, 36 figures within their limits
+    compare-arcs: PASS, 8688 arcs of 9 views within 10 ps optimistic and 50 ps pessimistic
+    port-paths: PASS, 47 figures reported
+    path-classes: PASS, 606 figures reported
+
+The first run of the derivative's own checks found four faults of the checks themselves, all fixed before these
+runs: reset-sim and scan-sim built the eight-bank top (the benches named extrinsic_store), the simulator needed
+both SRAM models, path-classes and skew took one instance of the HCLK root mux where the tree builder had made
+five, and cell-kinds and power-breakdown had no kind for the tree builder's copies and their buffers. The
+derivative's floorplan check was seen to fail on settings that call the arrangement below_keepout ("the upper
+row reaches the keep-out"), on a channel of 370 µm ("channel 423.32 um, planned 370.00") and on a die-area limit
+of 2,990,000 µm².
+
+Release runs
+------------
+
+``signoff run CONFIG --release`` at commit d148928 on the working build::
+
+    SIGNOFF PASS extrinsic_store_4x1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL extrinsic_store_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The derivative is signed off. The released block fails on its mutants alone, 25 of 30 against 26, as in release
+1.6.
+
+Clean clone
+-----------
+
+CLEAN_CLONE_RESULT
+
 Release 1.6
 ===========
 

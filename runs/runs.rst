@@ -413,3 +413,21 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 
      - derivative.rst
+   * - derivative extrinsic_store_4x1024, whole run with --record
+     - f382fe1 (recorded at 1b4de38)
+     - SIGNOFF PASS, 29 checks passed, every goal met, every own check passed; --release SIGNOFF PASS
+     - +0.770 / 0 at 115 MHz
+     - +0.131
+     - 30 tracks (make region-demand, 27 on edges without capacity)
+     - 0
+     - 641,113
+     - derivative.rst
+   * - released block on the parameterized RTL (release 1.6's DEF apart from the SRAM names), whole runs with --record
+     - f382fe1 (recorded at 1b4de38)
+     - SIGNOFF OPEN (mutants) at both levels, 28 checks passed, release 1.6's figures; --release fails on mutants alone
+     - +0.429 / 0 at 125 MHz, +0.777 / 0 at 115 MHz
+     - +0.143
+     - as release 1.6
+     - 0
+     - 969,040
+     - release.rst

@@ -1598,8 +1598,8 @@ in the same cycle, and it is then granted at the next edge, because the detector
 latencies of 3 clk_det cycles and 2 clk_dec cycles hold.
 
 Writes wait more often than in the released block, since twice as many reads stand ahead of them in each bank.
-The bank pipeline model is run again with four banks, and it must give the deepest staging occupancy and show
-that no in-ready falls at the stated rate. Collisions are more frequent as well, and COLLISIONS_0 to
+The bank pipeline model, run again with four banks, fills one staging entry at most (two are needed) and shows
+that no in-ready falls at the stated rate (section Bank pipeline, Four banks). Collisions are more frequent as well, and COLLISIONS_0 to
 COLLISIONS_3 count them as before.
 
 Reorder entries and credits
@@ -1667,9 +1667,10 @@ it as follows.
 With eight banks every width and index is the released block's. The detector has no tag, the decoder's tag is
 the window parity and the return bus carries one tag bit.
 
-The bank pipeline model is run with four banks and the ports' own credit rule, with the engines stalling their
-out-streams, and it must show that no entry is written while it holds an undelivered beat. The testbench must
-include, on the derivative, a run that stalls an out-stream until an entry would otherwise be reused.
+The bank pipeline model, run with four banks and the ports' own credit rule with the engines stalling their
+out-streams, shows that no entry is written while it holds an undelivered beat, and a copy with the released
+indexing fails after 14 clk_s edges. On the derivative the testbench's reuse run stalls each out-stream until an
+entry would otherwise be reused (section Testbench runs).
 
 Registers
 ---------
@@ -1678,6 +1679,15 @@ The register map is unchanged. The derivative has banks 0 to 3 only. The collisi
 constant zero, so COLLISIONS_4 to COLLISIONS_7 read 0, and banks 4 to 7 count as drained at the swap barrier.
 Software written for the released block therefore runs on the derivative without change. The outcome of a write
 to these registers is given in the interface specification.
+
+Size
+----
+
+The staging FIFOs are about 7,000 of the released block's 10,964 registers, and the derivative has half of them.
+The derivative was planned at about 18,000 cells at synthesis and about 700,000 µm² of cells after layout.
+Synthesis at 8.695 ns gives 18,161 cells (16,908 without buffers and ties), 7,069 registers and 456,493 µm², and
+the layout 641,113 µm² with spare cells by sign-off's size check (layout of commit f382fe1), 8% under the plan's
+estimate, so the planned size stands. Sign-off's size setting is twice the plan, 36,000 cells.
 
 SRAM read timing
 ----------------

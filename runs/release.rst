@@ -70,7 +70,22 @@ The derivative is signed off. The released block fails on its mutants alone, 25 
 Clean clone
 -----------
 
-CLEAN_CLONE_RESULT
+From a clean clone of commit 3da5084 with build/ an empty link, ``make signoff`` built both layouts and signed
+off all three levels, the two designs side by side, in about 100 minutes with the --release runs beside it. Each
+final DEF is byte-equal to the working build's, each GDS holds the same records apart from its dates
+(6,418,869 records for the released block, 4,301,799 for the derivative), the routed pictures are the committed
+ones, and make ended with exit 0::
+
+    SIGNOFF PASS extrinsic_store_4x1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN extrinsic_store_125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN extrinsic_store (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of both layouts and of every grade passed there, with the working build's figures (scan-sim,
+utilization, spare-report, cell-kinds, metal-density, compare-abstract; check-abstract, check-views-sdc,
+reset-sim, skew, crossing-report, handoff-timing, compare-arcs, port-paths, path-classes and power-breakdown at
+each grade). The first clean clone, of commit d148928, stopped in the derivative's synthesis: the recursive make
+for the derivative took the released RTL list from the environment. Commit 449744b sets the list in the
+makefile, and the run above is the second.
 
 Release 1.6
 ===========

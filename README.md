@@ -106,8 +106,11 @@ bank and a sequence tag (review finding D1), which the four-bank pipeline model 
 the derivative check. The derivative's channel was sized from its cells at 420 um after the plan's 370 um let
 the staging FIFOs spill into the south region, and its banks reach the north edge, since the arrangement below
 the keep-out doubled the channel's demand (runs/derivative.rst). At commit d148928 `--release` gave SIGNOFF PASS for
-the derivative (30 checks) and SIGNOFF FAIL on the mutants alone for both released levels (29 passed). The
-clean-clone `make signoff` of release 1.7 is recorded in runs/release.rst. CI (`make test`) passes from a clean
+the derivative (30 checks) and SIGNOFF FAIL on the mutants alone for both released levels (29 passed). From a
+clean clone of commit 3da5084, `make signoff` built both layouts with the working build's DEFs and signed off all
+three levels with exit 0: the derivative SIGNOFF PASS (30 checks, record included), both released levels SIGNOFF
+OPEN on mutants alone (29 passed), and every own check of both layouts and every grade passed
+(runs/release.rst). CI (`make test`) passes from a clean
 clone of commit 3da5084 with an empty HOME: 12 of 12 steps in 8 min 54 s.
 
 The outline of the released block: die 2,186.88 x 1,561.14 um (3,414,026 um2), core 2,167.68 x 1,546.02 um, SRAMs

@@ -71,7 +71,7 @@ Clean clone
 -----------
 
 From a clean clone of commit 3da5084 with build/ an empty link, ``make signoff`` built both layouts and signed
-off all three levels, the two designs side by side, in about 100 minutes with the --release runs beside it. Each
+off all three levels, the two designs side by side, in about 90 minutes with the --release runs beside it. Each
 final DEF is byte-equal to the working build's, each GDS holds the same records apart from its dates
 (6,418,869 records for the released block, 4,301,799 for the derivative), the routed pictures are the committed
 ones, and make ended with exit 0::

@@ -731,8 +731,9 @@ the TopMetal2 stripes is 0.058%. The SRAM pins are wired as in the released bloc
 What was not checked
 ====================
 
-* The kit's density rules were not run by sign-off, and no fill is drawn. ``make metal-density`` measures drawn
-  density on the GDS and is not the kit's deck.
+* The kit's density rules were not run by sign-off, and no fill is drawn. Every layer is below the kit's density
+  minimum (see Metal density), and fill is left to the chip. ``make metal-density`` measures drawn density on the
+  GDS and is not the kit's deck.
 * Sign-off's parasitics contain no fill, so the capacitance that the chip's fill adds over the block was not
   timed.
 * Release 1.6's abstract was checked by the project's own scripts only (``make check-abstract`` and ``make
@@ -741,11 +742,70 @@ What was not checked
   is stated in the right unit, and the fast corner pairs the SRAM model at -55 °C with the cells at -40 °C. LVS and
   DRC took the SRAMs as black boxes.
 * IR drop is static only, with ideal supplies at the block's TopMetal2 stripes. Dynamic drop and electromigration
-  were not analysed.
+  were not analysed. The chip's share of the 3% limit is given in Power.
 * Power is an estimate at the typical corner, from activity without cell delays.
 * Only the two grades' clk_s periods, 8.695 ns and 8.0 ns, were timed. A clk_s between them or faster than 125 MHz
   was not.
 * No test patterns were generated, so the fault coverage is not known. Capture was timed with its own SDC at
-  both corners, but no pattern was simulated through a capture.
+  both corners, but no pattern was simulated through a capture. The capture constraints assume the tester rules
+  given in Capture.
 * The keep-out was checked for block shapes only. The monitor's own layout and its spacing to the block were not
   checked.
+* The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself,
+  and time the detector and decoder ports against clk_s (see Port timing).
+* The hand-off SDC cannot copy sign-off's choice of reference register at each corner, so each clock's budgets
+  count from one register with the mean gap to sign-off's choice in the values. On release 1.6's layout the worst
+  slacks agree within 0.1 ps, but the method can leave up to about 1 ps in the budgets of one clock on other
+  layouts (0.9 ps in shift on release 1.4's), close to the 1 ps bound of ``make check-views-sdc``.
+* The layout tool gives nets that case analysis holds no slew, where sign-off's timer keeps their drivers' slews.
+  The Liberty views therefore take the lifted slews of those drivers and of the gate outputs that the held pins
+  have arcs to, and the hand-off SDC's reference registers come from OpenROAD sessions (tools/README.rst).
+
+The block's own verification and flow leave these points open:
+
+* The released block's testbench catches 25 of 30 drawn mutants against the bar of 26 (20 of 20 in control
+  logic) at both grades, unchanged from release 1.6. The derivative's catches 26 of 30 and 19 of 20, and its
+  survivors 12, 15, 24 and 30 change nothing at the stated rate or for any accepted parameter set
+  (runs/mutants.rst).
+* tb/pending holds a mutants row for each released level. The specification, section Mutants, explains the
+  survivors, none of which the ports show under the specification, and runs/mutants.rst records the attempts that
+  caught none of them.
+* The derivative's reuse run fails on an RTL copy with the released indexing through the reorder buffer's
+  assertion and a det_out_valid that falls at beat 1020, not through a data mismatch, because the derivative's
+  first detector half-iterations carry zeros. The decoder-side overwrite is shown by the pipeline model, not
+  separately by the bench.
+* The derivative's four-bank priority case cannot meet at decoder beat 0. With f1 + f2 of 1 modulo 4, detector
+  beats 5 and 7 meet decoder beats 0 and 1 before any pause, so the case meets at decoder beat 4 in bank 3, and
+  the first decoder read never loses an arbitration there.
+* The four-bank pipeline model was cut to stay under five minutes. Its sequence numbers are no wider than the
+  tags, the read streams pause only when their credit is used up, and the other three banks are assumed to
+  return in time (specification, section Bank pipeline).
+* The derivative's column gap is 20 µm, its two halos and 4 µm between them, and carries 62 vertical wires
+  between the south region and the channel at 98% of its tracks on global routes. Its south region is 347.76 µm
+  high at 4 to 11% use, the height that the 1.4:1 outline leaves.
+* The tree builder copies the derivative's HCLK root mux four times, which left the first routed layout 0.591 ns
+  short of capture hold. The scan clock's delay cells now go ahead of every copy. The released block has no
+  copies.
+* The column gap beside the middle pair is the fullest region of the released block's smaller outline. Its Metal2
+  and Metal4 edges run at 98% and 96% of the adjusted capacity on average on global routes, and the channels'
+  fullest cuts at 92% and 94%. A change that adds wires between the channels has no region left to take room
+  from.
+* The slow corner's setup at 125 MHz fell from +0.603 to +0.429 ns with the denser channels, and clk_det's worst
+  path at global route lost 0.65 ns against release 1.5.
+* The flow's clock stage could stop when the SRAM clock buffer's chosen net was removed with an unloaded leaf
+  driver. This is fixed, but the trials that met it (runs/outline.rst) were not run again.
+* Timing by class at global route covers func only on the released block, and nothing on the derivative. The
+  global-route estimate leaves the scan nets' drivers without parasitics (and 1,557 drivers of the derivative in
+  func), which ``make path-classes`` refuses. The derivative's global-route timing is given by path group from
+  ``make global-route-parasitics`` (runs/derivative.rst).
+* The collisions run needs 3.3 ms of simulated time, so it has a watchdog of 4 ms where every other run keeps
+  2 ms, and priority and ahb share one run (``+test=priority +then=ahb``) to stay within twelve runs.
+* ``make gating-equivalence`` takes what a reset's release does at a clock edge as settled, since the gates in
+  front of reset registers are also open during reset. Sign-off's recovery and removal checks cover that edge.
+* HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry
+  for it is of scheme other, which the sign-off command takes on its reason and does not verify.
+* The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's
+  meeting cases are placed at one clock phase each, and a CLEAR whose HCLK edge ties with a clk_s edge is
+  accepted either way but was never hit (runs/eco_counters.rst).
+* Each whole sign-off run takes about 35 to 45 minutes with the three levels side by side, most of it in
+  gate-level simulation and the DRC deck.

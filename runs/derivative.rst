@@ -132,6 +132,11 @@ them.
      - +0.394 ns
      - 1
 
+.. figure:: routed_4x1024.png
+   :width: 420px
+
+   The derivative's routed layout (commit f382fe1).
+
 Timing by path group
 --------------------
 

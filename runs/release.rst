@@ -1,3 +1,59 @@
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - release
+     - commit
+     - what changed
+     - rebuild and sign off there
+   * - 1.0
+     - 1a95ca9
+     - the design as frozen: RTL at c1a284a, layout built by the flow at 7f272c8
+     - ``git checkout 1a95ca9; make signoff``
+   * - 1.1
+     - 76d6e81
+     - DONE_COUNT and ERROR_COUNT saturate at 255 and are cleared by CLEAR, made as an ECO on release 1.0's database
+     - ``git checkout 76d6e81; make signoff`` (release 1.0, then the ECO and its sign-off)
+   * - 1.2 (candidate, not signed off: mutants)
+     - aa6c029 (layout built at b32d235, unchanged since candidate 813ee50)
+     - a new base layout with release 1.1's function: clock gates over held registers, scan chains by clock-tree leaf, shared ties, the SRAM clock lead set at fast, spare cells
+     - ``git checkout 2d0d3bd; make signoff-level``
+   * - 1.3 (candidate, not signed off: mutants)
+     - a4fefbd (the ECO on release 1.2's layout; later commits to 2d0d3bd change documents only)
+     - CLEAR also clears LAST_REFUSAL, as a metal-only ECO on release 1.2's database (two spare multiplexers, Metal1 to Metal3)
+     - ``git checkout 2d0d3bd; make signoff`` (release 1.2, then the ECO and its sign-off)
+   * - 1.4 (candidate, not signed off: mutants)
+     - 7f2d916 (layout built at 755716c and unchanged to b1ff345)
+     - the speed grade: a new base layout closed at 125 MHz with release 1.3's function, signed off at 115 and 125 MHz; same outline, pins, SRAMs and spare cells
+     - ``git checkout b1ff345; make signoff``
+   * - 1.5 (candidate, not signed off: mutants)
+     - 09bba17 (layout built at 2f388b8; later commits change documents only)
+     - scan capture timed as a third mode at both grades, scan_en timed; the scan_en tree planned again after the clock tree, hold repaired in all three modes, the hand-off views within their bounds; same function, outline, pins, SRAMs and spare cells
+     - ``git checkout 140b157; make signoff``
+   * - 1.6 (candidate, not signed off: mutants)
+     - d1b13fd (layout built at 85fc5eb; later commits change documents only)
+     - the same block in an outline 10% smaller (die 3,414,026 um2): west region 159.84 um, column gap 140.48 um, channels 186.66 um, placement density 0.70, clock tree aimed at 0.40 ns of skew; same function, constraints, pins and their order, SRAMs, modes and grades
+     - ``git checkout d1b13fd; make signoff``
+   * - 1.7 (released block: candidate, not signed off: mutants; derivative: signed off)
+     - 1b4de38 (layouts built at f382fe1; later commits change documents and own checks only)
+     - the derivative extrinsic_store_4x1024 with four 1024x64 SRAMs at 115 MHz; the core parameterized by bank count and depth, reorder entries tagged; the released block's netlist and layout unchanged apart from the SRAM instance names, and signed off again
+     - ``make signoff`` on main (both layouts, then all three levels)
+
+Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level, and the
+derivative beside it: ``make TARGET DESIGN=extrinsic_store_4x1024`` builds and checks the derivative in
+build/extrinsic_store_4x1024, with its settings in flow/extrinsic_store_4x1024 and its sign-off configuration
+signoff/extrinsic_store_4x1024.toml. Its layout is closed at 8.695 ns, and it has no speed grade. Releases 1.2 and
+1.3 are rebuilt and signed off from commit 2d0d3bd, and release 1.4 from commit b1ff345, as the table says. The
+modes are func, shift and capture (the capture cycle between two shifts, from release 1.5), each with its own SDC
+in constraints/. The constraints take the clk_s period as their one variable (CLK_S_PERIOD), from which the divided
+periods, the uncertainties and every port delay are derived. The flow builds the layout once at 8.0 ns. Sign-off,
+the own checks and the grade's views take ``GRADE=125`` (default) or ``GRADE=115``, with the configurations
+signoff/extrinsic_store_125.toml and signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was
+closed at 125 MHz.
+
 Release 1.7
 ===========
 
@@ -442,8 +498,8 @@ must: a release counts the locked testbench without the directed bench, and allo
 Every other check of the release passed, the record included. The release run leaves out the DRC deck's extra
 rules, and the whole runs on the same layout ran them and passed.
 
-Releases
-========
+Releases 1.1 and 1.0
+====================
 
 Release 1.1
 -----------

@@ -274,7 +274,7 @@ utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call require,$@,$(CHECK_DEF))
 	@$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(FLOW_SETUP) \
-	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) > $(CHECKS_DIR)/utilization.txt; \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) --fill-pin-clearance $(FILL_PIN_CLEARANCE) > $(CHECKS_DIR)/utilization.txt; \
 	status=$$?; \
 	if [ $$status -ne 0 ]; then grep "^FAIL" $(CHECKS_DIR)/utilization.txt; fi; \
 	echo "$@: $$(tail -1 $(CHECKS_DIR)/utilization.txt)"; \
@@ -408,6 +408,9 @@ test:
 CLOCKED := $(FLOW_DIR)/4_cts.odb
 GLOBAL_ROUTED := $(FLOW_DIR)/5_1_global_route.odb
 ROUTED := $(FLOW_DIR)/5_route.odb
+FINISHED := $(FLOW_DIR)/6_finish.odb
+# metal fill keeps this far from the block's signal pins (um)
+FILL_PIN_CLEARANCE := 5.0
 FINAL := $(FLOW_DIR)/final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
@@ -421,14 +424,15 @@ CORNERS := slow typ fast
 EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-export EXTRACTION_RULES
+export EXTRACTION_RULES FILL_PIN_CLEARANCE
 
-.PHONY: cts global_route route finish gds views signoff timing-signoff routed-picture
+.PHONY: cts global_route route finish fill gds views signoff timing-signoff routed-picture
 
 cts: $(CLOCKED)
 global_route: $(GLOBAL_ROUTED)
 route: $(ROUTED)
-finish: $(FINAL)
+finish: $(FINISHED)
+fill: $(FINAL)
 gds: $(FINAL_GDS)
 views: abstract-views timing-views
 
@@ -448,6 +452,9 @@ $(SIGNATURES)/finish.sig: $(ROUTED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
+$(SIGNATURES)/fill.sig: $(FINISHED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(FINISHED) $(COMMON_SCRIPTS) $(FLOW_SCRIPTS)/fill.tcl THREADS=$(THREADS) FILL_PIN_CLEARANCE=$(FILL_PIN_CLEARANCE)
+
 $(CLOCKED): $(SIGNATURES)/cts.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/clock.tcl,$(LOGS)/4_cts.log)
 
@@ -457,9 +464,12 @@ $(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
 $(ROUTED): $(SIGNATURES)/route.sig
 	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
 
-# the final DEF is written before any extraction, which drops the router's patches
-$(FINAL): $(SIGNATURES)/finish.sig
+$(FINISHED): $(SIGNATURES)/finish.sig
 	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
+
+# metal fill; the final DEF is written before any extraction, which drops the router's patches
+$(FINAL): $(SIGNATURES)/fill.sig
+	$(call run_layout,$(FLOW_SCRIPTS)/fill.tcl,$(LOGS)/6_fill.log)
 
 $(FINAL_DEF): $(FINAL) ;
 
@@ -471,6 +481,34 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 # hand-off views
 include flow/views.mk flow/timing_views.mk
 include flow/integration.mk
+
+# parasitics with the fill as grounded metal: sign-off's extraction and rules on the final layout, with each fill
+# shape made a shape of VSS, and each corner's capacitance spread as sign-off applies it
+FILL_PARASITICS := $(FLOW_DIR)/fill_parasitics
+FILL_SPEF := $(FILL_PARASITICS)/grounded.spef
+FILL_CORNERS := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+.PHONY: fill-parasitics fill-timing
+
+fill-parasitics: $(FILL_SPEF)
+
+$(FILL_SPEF): $(FINAL_DEF) flow/checks/fill_parasitics.tcl
+	@mkdir -p $(@D)
+	@rm -f $(FILL_PARASITICS)/*.spef
+	FILL_AS_GROUND=1 CHECK_DEF=$(FINAL_DEF) FILL_SPEF=$@.raw openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+	  flow/checks/fill_parasitics.tcl > $(FILL_PARASITICS)/extraction.log 2>&1 || { tail -5 $(FILL_PARASITICS)/extraction.log; exit 1; }
+	@grep -q "^\*C_UNIT 1 PF" $@.raw || { echo "$@: no capacitance unit of 1 PF in the extraction"; exit 1; }
+	@for entry in $(FILL_CORNERS); do \
+	  sed "s/^\*C_UNIT 1 PF/*C_UNIT $${entry#*:} PF/" $@.raw > $(FILL_PARASITICS)/$${entry%%:*}.spef; \
+	done
+	@mv $@.raw $@
+
+# the own timing checks on those parasitics, beside the same checks on sign-off's
+fill-timing: $(FILL_SPEF)
+	@status=0; \
+	for target in path-classes skew crossing-report port-paths; do \
+	  $(MAKE) --no-print-directory $$target CHECK_SPEF_DIR=$(FILL_PARASITICS) CHECKS_DIR=$(CHECKS_DIR)/with_fill || status=1; \
+	done; \
+	exit $$status
 
 # routed picture
 routed-picture: runs/routed$(PICTURE_SUFFIX).png
@@ -537,5 +575,5 @@ grade-checks:
 	exit $$status
 
 # the layout's stages, its CI checks and its shared views take the layout's period, whatever GRADE says
-$(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
+$(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(FINISHED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
 $(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) ci: export CLK_S_PERIOD := $(LAYOUT_PERIOD)

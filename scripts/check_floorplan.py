@@ -43,6 +43,8 @@ def read_lef_sizes(paths):
     sizes = {}
     kinds = {}
     widths = {}
+    pitches = {}
+    macro_layers = collections.defaultdict(set)
     for path in paths:
         name = None
         layer = None
@@ -57,15 +59,19 @@ def read_lef_sizes(paths):
                     sizes[name] = (float(fields[1]), float(fields[3]))
                 elif name and fields[0] == "CLASS" and name not in kinds:
                     kinds[name] = " ".join(field for field in fields[1:] if field != ";")
+                elif name and fields[0] == "LAYER" and len(fields) > 1:
+                    macro_layers[name].add(fields[1])
                 elif name and fields[0] == "END" and len(fields) > 1 and fields[1] == name:
                     name = None
                 elif not name and fields[0] == "LAYER" and len(fields) == 2:
                     layer = fields[1]
                 elif layer and fields[0] == "WIDTH" and layer not in widths:
                     widths[layer] = float(fields[1])
+                elif layer and fields[0] == "PITCH" and layer not in pitches:
+                    pitches[layer] = float(fields[1])
                 elif layer and fields[0] == "END" and len(fields) > 1 and fields[1] == layer:
                     layer = None
-    return sizes, kinds, widths
+    return sizes, kinds, widths, pitches, macro_layers
 
 
 def statements(text):
@@ -109,6 +115,7 @@ class Design:
                 self.components[unescape(name)] = (master, None, None, None, "UNPLACED")
 
         self.pins = {}
+        self.pin_boxes = []
         for statement in statements(section(text, "PINS")):
             name = statement.split()[1]
             layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
@@ -116,6 +123,20 @@ class Design:
             special = "+ SPECIAL" in statement
             location = (int(placed.group(2)) / self.scale, int(placed.group(3)) / self.scale) if placed else None
             self.pins[unescape(name)] = ([layer[0] for layer in layers], location, special)
+            orientation = re.search(r"\+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) (\S+)", statement)
+            if location and not special:
+                for layer, x1, y1, x2, y2 in layers:
+                    corners = [int(value) / self.scale for value in (x1, y1, x2, y2)]
+                    if orientation.group(1) != "N":
+                        sys.exit(f"pin {name} is placed {orientation.group(1)}; only N is read")
+                    self.pin_boxes.append((unescape(name), layer, (location[0] + corners[0], location[1] + corners[1],
+                                                                    location[0] + corners[2], location[1] + corners[3])))
+
+        self.fills = []
+        for statement in statements(section(text, "FILLS")):
+            layer = statement.split()[2]
+            for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                self.fills.append((layer, tuple(int(value) / self.scale for value in corners)))
 
         self.blockages = []
         for statement in statements(section(text, "BLOCKAGES")):
@@ -270,10 +291,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--fill-pin-clearance", type=float, help="least distance of metal fill from a signal pin, um")
+    parser.add_argument("--fill-spacing", type=float, default=3.0, help="fill's spacing from the TopMetal2 supply bands, um")
     arguments = parser.parse_args()
 
     value, number, words = read_settings(arguments.settings)
-    sizes, kinds, widths = read_lef_sizes(arguments.lef)
+    sizes, kinds, widths, pitches, macro_layers = read_lef_sizes(arguments.lef)
     design = Design(arguments.def_file)
     failures = Failures()
 
@@ -504,6 +527,37 @@ def main():
     outside = [box for layer, box, shape in design.supply_shapes if layer == "Metal5" and shape == "STRIPE" and not any(covers(
         (m[0] - 3, m[1] - 3, m[2] + 3, m[3] + 3), box) for m in macro_boxes)]
     failures.check(not outside, f"{len(outside)} Metal5 supply wires lie off the SRAMs")
+
+    # metal fill: inside the core, clear of the keep-out, the SRAMs' own layers, the signal pins and the TopMetal2
+    # supply bands that the abstract leaves open
+    if design.fills:
+        if failures.check(arguments.fill_pin_clearance is not None, "the layout has fill and no pin clearance was given"):
+            clearance = arguments.fill_pin_clearance
+            sram_layers = macro_layers[value("sram_master")]
+            band = pitches.get("TopMetal2", 0.0) + arguments.fill_spacing
+            stripes = [box for layer, box, shape in design.supply_shapes if layer == "TopMetal2" and shape == "STRIPE"]
+            bands = [(box[0], box[1] - band, box[2], box[3] + band) if box[2] - box[0] >= box[3] - box[1]
+                     else (box[0] - band, box[1], box[2] + band, box[3]) for box in stripes]
+            failures.check(bool(stripes), "no TopMetal2 supply stripe found")
+            faults = collections.Counter()
+            for layer, box in design.fills:
+                if not covers(core, box):
+                    faults["outside the core"] += 1
+                if overlaps(box, keepout):
+                    faults["in the keep-out"] += 1
+                if layer in sram_layers and any(overlaps(box, macro) for macro in macro_boxes):
+                    faults[f"over an SRAM on {layer}"] += 1
+                if layer == "TopMetal2" and any(overlaps(box, open_band) for open_band in bands):
+                    faults["in a TopMetal2 supply band"] += 1
+                if min(box[0], box[1], die_width - box[2], die_height - box[3]) < clearance + 10.0:
+                    for name, pin_layer, pin in design.pin_boxes:
+                        if overlaps(box, (pin[0] - clearance, pin[1] - clearance, pin[2] + clearance, pin[3] + clearance)):
+                            faults[f"within {clearance:g} um of a pin"] += 1
+                            break
+            for fault, count in sorted(faults.items()):
+                failures.check(False, f"{count} fill shapes {fault}")
+            print(f"fill: {len(design.fills)} shapes on {len(set(layer for layer, box in design.fills))} layers, "
+                  f"{sum(faults.values())} misplaced")
 
     print(f"{arguments.def_file}: utilization {100 * utilization:.1f}%, {len(intruders)} nets wired in the keep-out, "
           f"{failures.count} failures")

@@ -22,4 +22,4 @@ close $handle
 report_design_area
 
 # database, DEF and netlist
-save_stage final
+save_stage 6_finish

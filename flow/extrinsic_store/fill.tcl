@@ -1,0 +1,172 @@
+source flow/common.tcl
+source $::env(FLOW_SETUP)
+
+load_stage 6_finish
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# fill squares by layer, largest first, with their spacing to each other and to the layer's other metal (um).
+# The kit allows 1 to 5 um on Metal1 to Metal5 at 0.42 um from other metal and fill, and 5 to 10 um on the top
+# metals at 3 um. 0.6 um is the widest spacing tried that leaves Metal2 over 2 points above its global minimum.
+set fill_rules {
+  Metal1 {gds 8 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
+  Metal2 {gds 10 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
+  Metal3 {gds 30 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
+  Metal4 {gds 50 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
+  Metal5 {gds 67 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
+  TopMetal1 {gds 126 sizes {10.0 8.0 6.0 5.0} spacing 3.0}
+  TopMetal2 {gds 134 sizes {10.0 8.0 6.0 5.0} spacing 3.0}
+}
+set fill_layers [dict keys $fill_rules]
+set fill_spacing [dict create]
+set entries {}
+foreach layer $fill_layers {
+  set rule [dict get $fill_rules $layer]
+  set spacing [dict get $rule spacing]
+  dict set fill_spacing $layer $spacing
+  set sizes [join [dict get $rule sizes] ", "]
+  lappend entries "\"$layer\": {\"layer\": [dict get $rule gds], \"datatype\": 0, \"name\": \"$layer\", \"space_to_outline\": 0,\
+ \"non-opc\": {\"datatype\": 22, \"width\": \[$sizes\], \"height\": \[$sizes\], \"space_to_fill\": $spacing, \"space_to_non_fill\": $spacing}}"
+}
+set rules_file [report_file fill_rules.json]
+set handle [open $rules_file w]
+puts $handle "{\"layers\": {\n[join $entries ",\n"]\n}}"
+close $handle
+
+# areas each layer's fill stays out of, as {xmin ymin xmax ymax} in database units
+set excluded [dict create]
+foreach layer $fill_layers {
+  dict set excluded $layer {}
+}
+
+# the keep-out holds the chip's process monitor, whose metal may reach its edges
+set keepout_x [expr {$die_width - $keepout_size}]
+set keepout_y [expr {$die_height - $keepout_size}]
+foreach layer $fill_layers {
+  set space [dict get $fill_spacing $layer]
+  dict lappend excluded $layer [list [dbu [expr {$keepout_x - $space}]] [dbu [expr {$keepout_y - $space}]] \
+    [dbu [expr {$die_width + $space}]] [dbu [expr {$die_height + $space}]]]
+}
+
+# SRAMs, on each layer that the macro draws
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $sram_master} continue
+  set used {}
+  foreach obstruction [$master getObstructions] {
+    dict set used [[$obstruction getTechLayer] getName] 1
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        dict set used [[$geometry getTechLayer] getName] 1
+      }
+    }
+  }
+  set box [$inst getBBox]
+  foreach layer [dict keys $used] {
+    if {[lsearch $fill_layers $layer] < 0} continue
+    set space [dbu [dict get $fill_spacing $layer]]
+    dict lappend excluded $layer [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+      [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+  }
+}
+
+# signal pins, on every layer, so that the chip's wires reach them freely; only fill near the die edge is tested
+set clearance [dbu $::env(FILL_PIN_CLEARANCE)]
+set pin_areas {}
+set edge_band 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_areas [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+      set edge_band [expr {max($edge_band, max([$box getDX], [$box getDY]) + $clearance)}]
+    }
+  }
+}
+set die [$block getDieArea]
+
+# the abstract leaves a band of one pitch open on each side of a TopMetal2 supply stripe, where the chip's
+# stripe of the same net may run; fill keeps its spacing from the whole band
+set stripe_layer [$tech findLayer TopMetal2]
+set band [expr {[$stripe_layer getPitch] + [dbu [dict get $fill_spacing TopMetal2]]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] ne $stripe_layer} continue
+      if {[$sbox getDX] >= [$sbox getDY]} {
+        dict lappend excluded TopMetal2 [list [$sbox xMin] [expr {[$sbox yMin] - $band}] [$sbox xMax] [expr {[$sbox yMax] + $band}]]
+      } else {
+        dict lappend excluded TopMetal2 [list [expr {[$sbox xMin] - $band}] [$sbox yMin] [expr {[$sbox xMax] + $band}] [$sbox yMax]]
+      }
+    }
+  }
+}
+
+# metal fill over the core. The fill avoids other metal by its spacing, so each area stands in as a temporary
+# special wire shrunk by that spacing, which also packs the fill up to the area's edge.
+set keepclear [odb::dbNet_create $block fill_keepclear]
+set keepclear_wire [odb::dbSWire_create $keepclear ROUTED]
+foreach layer $fill_layers {
+  set space [dbu [dict get $fill_spacing $layer]]
+  foreach area [concat [dict get $excluded $layer] $pin_areas] {
+    lassign $area ax0 ay0 ax1 ay1
+    odb::dbSBox_create $keepclear_wire [$tech findLayer $layer] [expr {$ax0 + $space}] [expr {$ay0 + $space}] \
+      [expr {$ax1 - $space}] [expr {$ay1 - $space}] STRIPE
+  }
+}
+density_fill -rules $rules_file
+odb::dbNet_destroy $keepclear
+
+# any fill left in an area is removed and counted
+set removed [dict create]
+set kept [dict create]
+foreach layer $fill_layers {
+  dict set removed $layer 0
+  dict set kept $layer 0
+}
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  set rect [$fill getRect]
+  set x0 [$rect xMin]
+  set y0 [$rect yMin]
+  set x1 [$rect xMax]
+  set y1 [$rect yMax]
+  set areas [dict get $excluded $layer]
+  if {$x0 - [$die xMin] < $edge_band || $y0 - [$die yMin] < $edge_band || [$die xMax] - $x1 < $edge_band || [$die yMax] - $y1 < $edge_band} {
+    set areas [concat $areas $pin_areas]
+  }
+  set inside 0
+  foreach area $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    odb::dbFill_destroy $fill
+    dict incr removed $layer
+  } else {
+    dict incr kept $layer
+  }
+}
+foreach layer $fill_layers {
+  puts [format "fill %-10s %8d shapes, %6d removed" $layer [dict get $kept $layer] [dict get $removed $layer]]
+}
+
+# router's check with the fill in place
+set markers [report_file 6_fill_drc.rpt]
+detailed_route -check_only -output_drc $markers
+set handle [open $markers]
+set count [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set handle [open [report_file 6_fill.txt] w]
+puts $handle "router_violations $count"
+puts $handle "wiring_faults [check_wiring]"
+close $handle
+
+save_stage final

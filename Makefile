@@ -487,7 +487,7 @@ include flow/integration.mk
 FILL_PARASITICS := $(FLOW_DIR)/fill_parasitics
 FILL_SPEF := $(FILL_PARASITICS)/grounded.spef
 FILL_CORNERS := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
-.PHONY: fill-parasitics fill-timing
+.PHONY: fill-parasitics fill-checks fill-power
 
 fill-parasitics: $(FILL_SPEF)
 
@@ -502,13 +502,23 @@ $(FILL_SPEF): $(FINAL_DEF) flow/checks/fill_parasitics.tcl
 	done
 	@mv $@.raw $@
 
-# the own timing checks on those parasitics, beside the same checks on sign-off's
-fill-timing: $(FILL_SPEF)
+# the own timing checks on those parasitics, beside the same checks on sign-off's, and the switching power that
+# the fill adds on sign-off's workload
+fill-checks: $(FILL_SPEF)
 	@status=0; \
-	for target in path-classes skew crossing-report port-paths; do \
+	for target in path-classes skew crossing-report port-paths fill-power; do \
 	  $(MAKE) --no-print-directory $$target CHECK_SPEF_DIR=$(FILL_PARASITICS) CHECKS_DIR=$(CHECKS_DIR)/with_fill || status=1; \
 	done; \
 	exit $$status
+
+fill-power:
+	@$(call require,$@,$(SIGNOFF_DIR)/activity/activity.tcl)
+	@$(call require,$@,$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef)
+	@$(call require,$@,$(FILL_PARASITICS)/typ_1p20V_25C.spef)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/fill_power.py --base $(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef --filled $(FILL_PARASITICS)/typ_1p20V_25C.spef \
+	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --voltage 1.2 > $(CHECKS_DIR)/fill_power.txt || { cat $(CHECKS_DIR)/fill_power.txt; echo "$@: FAIL"; exit 1; }
+	@echo "$@: $$(tail -1 $(CHECKS_DIR)/fill_power.txt) at grade $(GRADE)"
 
 # routed picture
 routed-picture: runs/routed$(PICTURE_SUFFIX).png

@@ -5,28 +5,30 @@ load_stage 6_finish
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# fill squares by layer, largest first, with their spacing to each other and to the layer's other metal (um).
-# The kit allows 1 to 5 um on Metal1 to Metal5 at 0.42 um from other metal and fill, and 5 to 10 um on the top
-# metals at 3 um. 0.6 um is the widest spacing tried that leaves Metal2 over 2 points above its global minimum.
-set fill_rules {
-  Metal1 {gds 8 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
-  Metal2 {gds 10 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
-  Metal3 {gds 30 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
-  Metal4 {gds 50 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
-  Metal5 {gds 67 sizes {5.0 3.0 2.0 1.0} spacing 0.6}
-  TopMetal1 {gds 126 sizes {10.0 8.0 6.0 5.0} spacing 3.0}
-  TopMetal2 {gds 134 sizes {10.0 8.0 6.0 5.0} spacing 3.0}
-}
+# fill shapes by layer, as width and height in um, tried in this order, with their spacing to each other and to
+# the layer's other metal. The kit allows 1 to 5 um on Metal1 to Metal5, at least 0.42 um from other metal; 0.6 um
+# between fill shapes is the larger of the kit's two stated values. The top metals take 5 to 10 um at 3 um.
+set lower_sizes {{5.0 5.0} {3.0 3.0} {5.0 2.0} {2.0 5.0} {2.0 2.0} {5.0 1.0} {1.0 5.0} {1.0 1.0}}
+set upper_sizes {{10.0 10.0} {8.0 8.0} {6.0 6.0} {5.0 5.0}}
+set fill_rules [dict create \
+  Metal1 [list gds 8 sizes $lower_sizes fill_space 0.6 metal_space 0.42] \
+  Metal2 [list gds 10 sizes $lower_sizes fill_space 0.6 metal_space 0.42] \
+  Metal3 [list gds 30 sizes $lower_sizes fill_space 0.6 metal_space 0.42] \
+  Metal4 [list gds 50 sizes $lower_sizes fill_space 0.6 metal_space 0.42] \
+  Metal5 [list gds 67 sizes $lower_sizes fill_space 0.6 metal_space 0.42] \
+  TopMetal1 [list gds 126 sizes $upper_sizes fill_space 3.0 metal_space 3.0] \
+  TopMetal2 [list gds 134 sizes $upper_sizes fill_space 3.0 metal_space 3.0]]
 set fill_layers [dict keys $fill_rules]
 set fill_spacing [dict create]
 set entries {}
 foreach layer $fill_layers {
   set rule [dict get $fill_rules $layer]
-  set spacing [dict get $rule spacing]
-  dict set fill_spacing $layer $spacing
-  set sizes [join [dict get $rule sizes] ", "]
+  dict set fill_spacing $layer [dict get $rule metal_space]
+  set widths [join [lmap size [dict get $rule sizes] {lindex $size 0}] ", "]
+  set heights [join [lmap size [dict get $rule sizes] {lindex $size 1}] ", "]
   lappend entries "\"$layer\": {\"layer\": [dict get $rule gds], \"datatype\": 0, \"name\": \"$layer\", \"space_to_outline\": 0,\
- \"non-opc\": {\"datatype\": 22, \"width\": \[$sizes\], \"height\": \[$sizes\], \"space_to_fill\": $spacing, \"space_to_non_fill\": $spacing}}"
+ \"non-opc\": {\"datatype\": 22, \"width\": \[$widths\], \"height\": \[$heights\],\
+ \"space_to_fill\": [dict get $rule fill_space], \"space_to_non_fill\": [dict get $rule metal_space]}}"
 }
 set rules_file [report_file fill_rules.json]
 set handle [open $rules_file w]
@@ -106,6 +108,35 @@ foreach net [$block getNets] {
   }
 }
 
+# clock nets: fill near a clock wire, on its layer or the layers above and below, adds to the tree's insertion
+# delay and to the port budgets that follow it
+set clock_fill_clearance 2.0
+set levels [dict create]
+foreach layer $fill_layers {
+  dict set levels [[$tech findLayer $layer] getRoutingLevel] $layer
+}
+set clock_areas [dict create]
+foreach layer $fill_layers {
+  dict set clock_areas $layer {}
+}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    set level [[$shape getTechLayer] getRoutingLevel]
+    foreach neighbour [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+      if {![dict exists $levels $neighbour]} continue
+      set layer [dict get $levels $neighbour]
+      set grow [dbu [expr {max(0.0, $clock_fill_clearance - [dict get $fill_spacing $layer])}]]
+      dict lappend clock_areas $layer [list [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+    }
+  }
+}
+
 # metal fill over the core. The fill avoids other metal by its spacing, so each area stands in as a temporary
 # special wire shrunk by that spacing, which also packs the fill up to the area's edge.
 set keepclear [odb::dbNet_create $block fill_keepclear]
@@ -116,6 +147,9 @@ foreach layer $fill_layers {
     lassign $area ax0 ay0 ax1 ay1
     odb::dbSBox_create $keepclear_wire [$tech findLayer $layer] [expr {$ax0 + $space}] [expr {$ay0 + $space}] \
       [expr {$ax1 - $space}] [expr {$ay1 - $space}] STRIPE
+  }
+  foreach area [dict get $clock_areas $layer] {
+    odb::dbSBox_create $keepclear_wire [$tech findLayer $layer] {*}$area STRIPE
   }
 }
 density_fill -rules $rules_file

@@ -10,6 +10,10 @@ synth = "build/synth/extrinsic_store.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# the GDS is fill-complete, so DRC also runs the kit's density rules
+[decks]
+density = true
+
 # the constraints take the clk_s period as their one variable
 [[mode]]
 name = "func"

@@ -10,6 +10,10 @@ synth = "build/extrinsic_store_4x1024/synth/extrinsic_store_4x1024.v"
 def = "build/extrinsic_store_4x1024/flow/final.def"
 gds = "build/extrinsic_store_4x1024/flow/final.gds"
 
+# the GDS is fill-complete, so DRC also runs the kit's density rules
+[decks]
+density = true
+
 # the constraints take the clk_s period as their one variable
 [[mode]]
 name = "func"

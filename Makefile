@@ -473,10 +473,17 @@ $(FINAL): $(SIGNATURES)/fill.sig
 
 $(FINAL_DEF): $(FINAL) ;
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+# the database streamed with the cells' and SRAM's layouts, then Activ filler in the free space, which the
+# database has no layer for
+MERGED_GDS := $(FLOW_DIR)/merged.gds
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/frontend_fill.py scripts/metal_density.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEFS) \
-	  --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --output $@ $(GDS_FILES) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
-	@tail -3 $(LOGS)/6_gds.log
+	  --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --output $(MERGED_GDS) $(GDS_FILES) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/frontend_fill.py --gds $(MERGED_GDS) --output $@ --settings $(FLOW_SETUP) --rules $(DENSITY_RULES) \
+	  --threads $(CHECK_THREADS) >> $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@rm -f $(MERGED_GDS)
+	@tail -4 $(LOGS)/6_gds.log
 
 # hand-off views
 include flow/views.mk flow/timing_views.mk

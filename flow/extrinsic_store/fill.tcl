@@ -2,8 +2,78 @@ source flow/common.tcl
 source $::env(FLOW_SETUP)
 
 load_stage 6_finish
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Activ: the filler cells and SRAMs leave Activ under the kit's global minimum. A decap cell holds more Activ than
+# the filler cell of its width, so fill_4 becomes decap_4 and fill_8 becomes decap_8 beside a fill_1, wherever no
+# routed Metal1 comes within the Metal1 spacing of the cell; beside routed Metal1 a decap cell breaks M1.b.
+set decap_swaps {sg13g2_fill_4 {sg13g2_decap_4} sg13g2_fill_8 {sg13g2_decap_8 sg13g2_fill_1}}
+set metal1 [$tech findLayer Metal1]
+set metal1_clearance [dbu 0.2]
+set row_height_dbu [dbu $row_height]
+set routed_metal1 [dict create]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} continue
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      if {[[$shape getTechVia] getBottomLayer] ne $metal1} continue
+    } elseif {[$shape getTechLayer] ne $metal1} {
+      continue
+    }
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    for {set row [expr {[$shape yMin] / $row_height_dbu}]} {$row <= [$shape yMax] / $row_height_dbu} {incr row} {
+      dict lappend routed_metal1 $row $box
+    }
+  }
+}
+set swapped [dict create sg13g2_fill_4 0 sg13g2_fill_8 0]
+set kept_fillers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $decap_swaps $master]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $metal1_clearance}]
+  set y0 [expr {[$box yMin] - $metal1_clearance}]
+  set x1 [expr {[$box xMax] + $metal1_clearance}]
+  set y1 [expr {[$box yMax] + $metal1_clearance}]
+  set near 0
+  for {set row [expr {$y0 / $row_height_dbu}]} {$row <= $y1 / $row_height_dbu && !$near} {incr row} {
+    if {![dict exists $routed_metal1 $row]} continue
+    foreach wire [dict get $routed_metal1 $row] {
+      lassign $wire wx0 wy0 wx1 wy1
+      if {$wx0 < $x1 && $wx1 > $x0 && $wy0 < $y1 && $wy1 > $y0} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    incr kept_fillers
+    continue
+  }
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set part 0
+  foreach cell [dict get $decap_swaps $master] {
+    set new [odb::dbInst_create $block [$db findMaster $cell] ${name}_$part]
+    $new setOrient $orientation
+    $new setLocation $x $y
+    $new setPlacementStatus $status
+    set x [expr {$x + [[$db findMaster $cell] getWidth]}]
+    incr part
+  }
+  dict incr swapped $master
+}
+global_connect
+puts "decap cells: [dict get $swapped sg13g2_fill_4] fill_4 and [dict get $swapped sg13g2_fill_8] fill_8 replaced, $kept_fillers kept beside routed Metal1"
 
 # fill shapes by layer, as width and height in um, tried in this order, with their spacing to each other and to
 # the layer's other metal. The kit allows 1 to 5 um on Metal1 to Metal5, at least 0.42 um from other metal; 0.6 um

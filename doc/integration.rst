@@ -437,78 +437,83 @@ there only along the supply stripes.
 Metal density
 =============
 
-The block carries no metal fill, and fill is left to the chip. The GDS holds no fill shape on any metal layer, and
-sign-off's DRC did not run the kit's density rules. ``make metal-density`` measures the density of the merged drawn
-shapes of each layer on the GDS over the die and over the core less the keep-out, and the lowest and highest
-density of the 800 µm by 800 µm windows that lie wholly on the die, stepped by 16 µm. It writes
-build/checks/grade_125/metal_density.rst, with the kit's rule values beside each layer.
+From release 1.8 both layouts are fill-complete. The GDS carries metal fill on Metal1 to TopMetal2 and Activ
+filler, on the kit's filler datatype (22) in the block's top cell, and decap cells stand in most of the row
+space, so that every layer meets the kit's density rules over the block's area. Sign-off's DRC runs the kit's
+density deck on both layouts and finds no violation, global or in an 800 µm window (runs/fill.rst). The fill
+stays out of the keep-out on every layer, off the SRAMs on Metal1 to Metal4, 5 µm from every signal pin and 3 µm
+from the TopMetal2 bands that the abstract leaves open along the supply stripes (doc/plan.rst, Metal fill).
 
-On release 1.6's GDS, without fill, every layer is below the kit's global minimum, and some windows of Metal1 to
-Metal5 are below the window minimum, so the chip's fill step must also fill the block's area on every layer. The
-global rules apply to the whole chip and the window rules (MFil.h and MFil.k on Metal1 to Metal5) to every window
-of the chip, so the block's figures show what the fill must add over it and are not a verdict on the block.
+The chip's fill must exclude the block's area apart from the keep-out. The block gives the chip's global density
+the figures below over its area. The keep-out is the chip's to fill or to leave to the process monitor, and its
+300 µm by 300 µm carries no block shape on any layer.
 
-.. list-table:: Metal density in percent, release 1.6 (``make metal-density`` on the GDS of the layout of commit
-   85fc5eb). Windows are named by their southwest corner in µm.
+.. list-table:: Density over the die in percent, release 1.8 (``make metal-density`` on the GDS of the layouts
+   built at commit 1a62601; the kit's density deck in sign-off reads the same). The last column is the lowest
+   800 µm window on the die.
    :header-rows: 1
-   :widths: 12 9 11 17 17 17 17
+   :widths: 16 16 16 18 34
 
    * - layer
-     - die
-     - core less keep-out
-     - lowest window
-     - highest window
-     - global rule
-     - window rule
+     - released block
+     - derivative
+     - lowest window (released, derivative)
+     - kit's rule (global; window)
+   * - Activ
+     - 36.6
+     - 35.8
+     - 32.4, 33.1
+     - 35 to 55; 25 to 65
+   * - GatPoly
+     - 21.8
+     - 23.5
+     - 19.1, 19.0
+     - 15 or more
    * - Metal1
-     - 28.9
-     - 30.1
-     - 24.7 at (1376, 752)
-     - 35.4 at (144, 320)
-     - 35 to 60 (M1.j, M1.k)
-     - 25 to 75
+     - 39.4
+     - 38.8
+     - 35.5, 35.2
+     - 35 to 60; 25 to 75
    * - Metal2
-     - 18.4
-     - 19.2
-     - 14.3 at (1376, 0)
-     - 29.6 at (160, 304)
-     - 35 to 60 (M2.j, M2.k)
-     - 25 to 75
+     - 36.1
+     - 42.0
+     - 28.5, 27.6
+     - 35 to 60; 25 to 75
    * - Metal3
-     - 22.3
-     - 23.3
-     - 17.9 at (1376, 0)
-     - 36.0 at (160, 304)
-     - 35 to 60 (M3.j, M3.k)
-     - 25 to 75
+     - 37.2
+     - 41.6
+     - 29.2, 29.7
+     - 35 to 60; 25 to 75
    * - Metal4
-     - 22.2
-     - 23.2
-     - 16.2 at (1376, 0)
-     - 36.3 at (144, 304)
-     - 35 to 60 (M4.j, M4.k)
-     - 25 to 75
+     - 37.9
+     - 43.0
+     - 29.3, 29.0
+     - 35 to 60; 25 to 75
    * - Metal5
-     - 11.1
-     - 11.6
-     - 8.0 at (1376, 752)
-     - 18.3 at (656, 464)
-     - 35 to 60 (M5.j, M5.k)
-     - 25 to 75
+     - 49.7
+     - 55.4
+     - 40.0, 42.3
+     - 35 to 60; 25 to 75
    * - TopMetal1
-     - 5.5
-     - 5.8
-     - 5.1 at (1360, 752)
-     - 6.1 at (624, 736)
-     - 25 to 70 (TM1.c, TM1.d)
-     - none
+     - 33.7
+     - 36.3
+     - 27.4, 27.2
+     - 25 to 70
    * - TopMetal2
-     - 5.6
-     - 5.8
-     - 5.0 at (1376, 752)
-     - 6.1 at (160, 624)
-     - 25 to 70 (TM2.c, TM2.d)
-     - none
+     - 36.4
+     - 36.4
+     - 33.2, 32.5
+     - 25 to 70
+
+TopMetal1 is filled between the supply stripes over the whole block outside the keep-out, and TopMetal2 between
+the open bands. The chip had no route over the block on either layer before the fill, since the abstract
+obstructs both apart from those bands, so the fill takes nothing from it. The bands themselves stay free for the
+chip's TopMetal2 straps.
+
+The timing views and the hand-off parasitics are sign-off's, whose extraction reads no fill. Timed with the fill
+as grounded metal, the upper bound, setup falls by up to 0.21 ns (the derivative's scan inputs), clk_s insertion
+rises by up to 24 ps, hold gets no worse, and power rises by about 0.2 mW (runs/fill.rst). Every target holds with
+the fill. A chip timing the block from the views should allow for those differences.
 
 Antennas
 ========
@@ -731,11 +736,12 @@ the TopMetal2 stripes is 0.058%. The SRAM pins are wired as in the released bloc
 What was not checked
 ====================
 
-* The kit's density rules were not run by sign-off, and no fill is drawn. Every layer is below the kit's density
-  minimum (see Metal density), and fill is left to the chip. ``make metal-density`` measures drawn density on the
-  GDS and is not the kit's deck.
-* Sign-off's parasitics contain no fill, so the capacitance that the chip's fill adds over the block was not
-  timed.
+* Sign-off's parasitics, and the hand-off views made from them, contain no fill. The fill was timed by the
+  project's own extraction as grounded metal (runs/fill.rst), not by sign-off, and floating fill was not
+  modelled.
+* The released block's Metal2, at 36.1% over the die, is 1.1 points above the kit's minimum, and the derivative's
+  Activ, at 35.8%, 0.8 points. A change to either layout's routing or rows needs the density measured again.
+* The Activ filler and the decap cells were checked by sign-off's DRC and LVS and the kit's density deck alone.
 * Release 1.6's abstract was checked by the project's own scripts only (``make check-abstract`` and ``make
   compare-abstract``). No chip-level route against it was made.
 * The SRAM timing comes from the kit's Liberty models alone. The layout read a copy whose A_DOUT capacitance limit

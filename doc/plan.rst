@@ -970,6 +970,52 @@ supply on each rail (36 mV at 1.2 V). Sign-off measured 0.10% with ideal supplie
 release 1.0's layout, and 0.093% at 115 MHz and 0.101% at 125 MHz on release 1.6's, with the same grid on
 the smaller outline (20 VDD and 21 VSS stripes on TopMetal2).
 
+Metal fill
+----------
+
+The block is handed over fill-complete, because the chip's fill treats it as a black box. The fill stage runs
+after routing on the database, so that sign-off's routing trace sees it, and the GDS carries it in the top cell
+on the kit's filler datatype (22). Fill lies in the core alone and follows these rules.
+
+.. list-table:: Fill rules
+   :header-rows: 1
+   :widths: 28 72
+
+   * - rule
+     - reason
+   * - Metal1 to Metal5: squares and rectangles of 1 to 5 µm (5 x 5, 3 x 3, 5 x 2, 2 x 5, 2 x 2, 5 x 1, 1 x 5,
+       1 x 1 in that order), 0.6 µm apart
+     - The kit allows 1 to 5 µm (MFil.a1, MFil.a2). Its rule values give 0.42 and 0.6 µm between fill shapes,
+       and the larger is taken. The rectangles fill the gaps between wires that a square misses.
+   * - TopMetal1 and TopMetal2: squares of 10, 8, 6 and 5 µm, 3 µm apart and 3 µm from other metal
+     - The kit's TM1Fil and TM2Fil rules. The fill lies between the supply stripes.
+   * - 0.42 µm from signal metal on Metal1 to Metal5
+     - The kit's spacing from other metal (MFil.c). At 0.6 µm Metal2 stayed under 35% once the clock nets
+       kept their clearance.
+   * - 2 µm from clock wires, on the wire's layer and the layers above and below
+     - With fill 0.6 µm from every wire, the derivative's clk_s insertion rose from 2.546 to 2.692 ns at slow
+       (limit 2.7 ns) and its scan-input budget, which follows the tree, fell from +0.781 to +0.435 ns.
+       With the clearance the insertion is 2.570 ns and the budget +0.562 ns.
+   * - none in the keep-out, on any layer, and the layer's spacing from its edge
+     - The process monitor brings its own layout, which may reach the keep-out's edges.
+   * - none over an SRAM on the layers that it draws (Metal1 to Metal4)
+     - The macro's obstruction covers its own metal. Metal5 and the top metals over the SRAMs are filled.
+   * - none within 5 µm of a signal pin, and none between the core and the die edge
+     - The abstract leaves a notch of one pitch round each pin. The clearance keeps the fill's spacing from a
+       chip wire that fills the notch, and the core margin keeps fill at least 6.8 µm from every pin.
+   * - none on TopMetal2 within 3 µm of the band that the abstract leaves open along each supply stripe
+     - The chip's TopMetal2 straps of the same net run onto the stripes in those bands, up to their full
+       height.
+
+The filler cells and SRAMs leave Activ under the kit's global minimum of 35% (32.4% of the released die, 31.1%
+of the derivative's). A decap cell holds more Activ than the filler cell of its width, so the fill stage puts
+sg13g2_decap_4 in place of sg13g2_fill_4 and sg13g2_decap_8 with sg13g2_fill_1 in place of sg13g2_fill_8,
+except where routed Metal1 lies within 0.2 µm of the cell, since a decap cell beside routed Metal1 breaks
+M1.b. The GDS target then adds Activ filler (1/22) in the free space of the core, 0.42 µm from Activ, 1.1 µm
+from Cont and GatPoly and 1 µm from NWell (AFil.c, AFil.c1, AFil.d), outside the keep-out, the SRAMs and 5 µm
+round the pins, in squares of 3.4 µm and smaller rectangles. GatPoly is above its minimum of 15% without fill.
+The resulting densities are in runs/fill.rst.
+
 Clock root
 ----------
 

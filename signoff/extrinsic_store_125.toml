@@ -1,5 +1,8 @@
 include = ["signoff/extrinsic_store_125.limits.toml", "signoff/extrinsic_store.common.toml"]
 design = "design_125.json"
+# the three levels run side by side: under that load a gate-level collisions run and a mutant's config run
+# once missed their time limits
+patience = 2
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

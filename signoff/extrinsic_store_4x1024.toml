@@ -1,5 +1,8 @@
 include = ["signoff/extrinsic_store_4x1024.limits.toml", "signoff/extrinsic_store.common.toml"]
 design = "design_4x1024.json"
+# the three levels run side by side: under that load a gate-level collisions run and a mutant's config run
+# once missed their time limits
+patience = 2
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

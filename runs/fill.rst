@@ -278,7 +278,8 @@ Power
 ``make fill-power`` adds to each net the capacitance that the fill gives it, at the toggle rate of its driver on
 sign-off's workload. Wire capacitance grows by 6.6% on the released block and 6.2% on the derivative.
 
-.. list-table:: Workload power at typical (sign-off, without fill) and the switching power that the fill adds
+.. list-table:: Workload power at typical: sign-off's on the filled layouts (without the fill's capacitance, with
+   the decap cells' leakage), and the switching power that the fill adds
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -287,18 +288,19 @@ sign-off's workload. Wire capacitance grows by 6.6% on the released block and 6.
      - fill adds
      - with fill
    * - released block, 115 MHz (goal 25.5 mW)
-     - 22.78 mW
+     - 22.83 mW
      - 0.210 mW
-     - 22.99 mW
+     - 23.04 mW
    * - released block, 125 MHz (goal 27.0 mW)
-     - 24.65 mW
+     - 24.70 mW
      - 0.227 mW
-     - 24.88 mW
+     - 24.92 mW
    * - derivative, 115 MHz (goal 25.5 mW)
-     - 22.27 mW
+     - 22.32 mW
      - 0.212 mW
-     - 22.48 mW
+     - 22.53 mW
 
+Release 1.7's sign-off gave 22.78, 24.65 and 22.27 mW. The 0.05 mW between the two is the decap cells' leakage.
 The internal power that slower edges add is left out. IR drop is sign-off's (fill carries no current).
 
 What failed and what was not checked

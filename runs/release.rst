@@ -41,6 +41,10 @@ Releases
      - 1b4de38 (layouts built at f382fe1; later commits change documents and own checks only)
      - the derivative extrinsic_store_4x1024 with four 1024x64 SRAMs at 115 MHz; the core parameterized by bank count and depth, reorder entries tagged; the released block's netlist and layout unchanged apart from the SRAM instance names, and signed off again
      - ``make signoff`` on main (both layouts, then all three levels)
+   * - 1.8 (released block: candidate, not signed off: mutants; derivative: signed off)
+     - 815c7f3 (layouts built at 1a62601; later commits change documents only)
+     - both layouts fill-complete: metal fill on Metal1 to TopMetal2, decap cells in most filler places and Activ filler, the kit's density rules in every level's DRC, timing and power with the fill from the project's own extraction; netlists, placement and routing unchanged
+     - ``make signoff`` on main (both layouts, then all three levels)
 
 Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level, and the
 derivative beside it: ``make TARGET DESIGN=extrinsic_store_4x1024`` builds and checks the derivative in
@@ -53,6 +57,62 @@ periods, the uncertainties and every port delay are derived. The flow builds the
 the own checks and the grade's views take ``GRADE=125`` (default) or ``GRADE=115``, with the configurations
 signoff/extrinsic_store_125.toml and signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was
 closed at 125 MHz.
+
+Release 1.8
+===========
+
+Release 1.8 makes both layouts fill-complete (fill.rst): metal fill on Metal1 to TopMetal2, decap cells in place
+of most filler cells of widths 4 and 8, and Activ filler in the GDS. Every level's sign-off configuration runs the
+kit's density rules in its DRC. The netlists, placement and routing are release 1.7's. The layouts were built at
+commit 1a62601, and the whole sign-off runs with --record of every level ran at commit 815c7f3.
+
+.. list-table:: Whole sign-off runs of release 1.8
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - run
+     - extrinsic_store (115 MHz)
+     - extrinsic_store_125 (125 MHz)
+     - extrinsic_store_4x1024 (115 MHz)
+   * - --record at 815c7f3
+     - ended by the out-of-memory killer after 25 checks had passed; the gate-level collisions run had given no
+       verdict within 20 minutes
+     - SIGNOFF OPEN (mutants), 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - --release at e2c89ae (patience 2)
+     - not run, for lack of time once the out-of-memory kills had been run again
+     - SIGNOFF FAIL on mutants alone (25 of 30 caught, mutant 1 among the survivors), 29 passed
+     - SIGNOFF PASS, 30 passed (at 815c7f3)
+   * - ``make signoff`` in a clean clone of 815c7f3
+     - ended by the out-of-memory killer; run again in the clone at e2c89ae: SIGNOFF OPEN (mutants), 29 passed
+     - SIGNOFF FAIL on mutants alone, 29 passed: mutant 1's config run hung under the load, which counts it as
+       caught, so nothing failed under the pending row
+     - SIGNOFF PASS, 30 passed, every own check passed
+   * - DRC with the density rules
+     - 3,498 s (clone)
+     - 4,560 s (record), 3,903 s (clone)
+     - 3,129 s (record), 3,051 s (clone), 2,004 s (--release, without the extra rules); release 1.7's record run
+       took 1,599 s
+
+The runs went three and four side by side with a clean-clone build, which took the 47 GB of memory. The
+out-of-memory killer ended two whole runs, and under that load one gate-level run and one mutant run missed
+their time limits. Commit e2c89ae sets patience 2 at every level. Mutant 1 survived in the record run, as in
+every release since 1.3, so the pending rows stay.
+
+Sign-off's extraction reads no fill, and the decap cells carry no signal, so sign-off's timing figures are release
+1.7's. Power rises by the decap cells' leakage, 0.05 mW on each layout. Timing and power with the fill come from
+the project's own extraction (fill.rst).
+
+Unchanged design
+----------------
+
+The final netlists (written from the databases) equal release 1.7's apart from the filler and decap cells. The
+final DEFs equal release 1.7's in every section apart from FILLS and the filler and decap components, and the
+38,010 and 26,275 other components are placed as before. ``make compare-gds`` against release 1.7's GDS reports
+the fill records on the eight filler layers and the filler cells that the decap cells replaced (67,003 removed and
+126,118 added on the released block), and nothing else. In the clean clone, ``make compare-abstract`` found the released
+block's abstract equal to release 1.6's digest (size, 509 pins, 578 obstruction shapes), and the derivative's 507
+signal pins in release 1.6's names, directions, layers, sides and order.
 
 Release 1.7
 ===========

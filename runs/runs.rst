@@ -431,3 +431,39 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0
      - 969,040
      - release.rst
+   * - fill 1: 0.6 µm from all metal, squares, grounded-fill timing of the derivative
+     - 0cbc51f
+     - fill stage, own extraction
+     - +0.435 / 0 with fill (flow); clk_s insertion 2.692 ns
+     - +0.132 with fill (flow)
+     - 
+     - not run
+     - 641,113
+     - fill.rst
+   * - fill 2: 2 µm from clock wires
+     - 9105fbd
+     - fill stage, own extraction
+     - +0.602 / 0 with fill (flow); released Metal2 34.9%
+     - +0.132 with fill (flow)
+     - 
+     - not run
+     - 641,113
+     - fill.rst
+   * - fill 3: kit's 0.42 µm from signal metal, rectangles, decap cells and Activ filler
+     - 1a62601
+     - GDS, own extraction
+     - +0.562 / 0 (derivative), +0.709 / 0 (released, 115 MHz), +0.361 / 0 (125 MHz), all with fill (flow)
+     - +0.132 and +0.144 with fill (flow)
+     - 
+     - 0 with the density rules
+     - 641,113 and 969,040
+     - fill.rst
+   * - release 1.8, whole runs with --record
+     - 1a62601 (runs at 815c7f3)
+     - sign-off
+     - +0.777 / 0 (115 MHz), +0.429 / 0 (125 MHz), +0.770 / 0 (derivative), all without the fill
+     - +0.131 and +0.143
+     - 
+     - 0 with the density rules
+     - 641,113 and 969,040
+     - release.rst

@@ -28,7 +28,7 @@ extrinsic_store_125,exceptions,15
 extrinsic_store_125,hold_slack_ns,0.143355
 extrinsic_store_125,max_delays_ns,28
 extrinsic_store_125,period_ns,8
-extrinsic_store_125,power_mw,24.6453
+extrinsic_store_125,power_mw,24.6952
 extrinsic_store_125,setup_slack_ns,0.429382
 extrinsic_store_125,synth_cells,25837
 extrinsic_store_125,timed_endpoints,83020
@@ -45,7 +45,7 @@ extrinsic_store_4x1024,exceptions,15
 extrinsic_store_4x1024,hold_slack_ns,0.130924
 extrinsic_store_4x1024,max_delays_ns,28.695
 extrinsic_store_4x1024,period_ns,8.695
-extrinsic_store_4x1024,power_mw,22.265
+extrinsic_store_4x1024,power_mw,22.3211
 extrinsic_store_4x1024,setup_slack_ns,0.769589
 extrinsic_store_4x1024,synth_cells,18161
 extrinsic_store_4x1024,timed_endpoints,54459

@@ -21,28 +21,28 @@ bank count and depth as parameters (NUM_BANKS 8 or 4, BANK_WORDS 512 or 1024), a
 
 ## Targets and results
 
-Figures of release 1.7 come from the whole sign-off runs with --record of each level at commit 0550c25 (recorded
-at commit 1b4de38) on the layouts built at commit f382fe1, and the own checks from those runs' parasitics on the
-same build (runs/derivative.rst). The released block's layout is release 1.6's (the same DEF apart from the eight
-SRAM instance names), so its figures equal release 1.6's (runs/outline.rst). Earlier releases are in
-runs/release.rst.
+Figures of release 1.8 come from the whole sign-off runs of each level on the layouts built at commit 1a62601
+(whole runs with --record at commit 815c7f3 for extrinsic_store_125 and extrinsic_store_4x1024, and for
+extrinsic_store the whole run in a clean clone at commit e2c89ae, since the out-of-memory killer ended its record run), the own checks from those runs' parasitics, and the figures with fill from `make fill-checks` on
+the same build (runs/fill.rst). Sign-off's extraction reads no fill, and the fill changed no wire or signal cell,
+so sign-off's timing figures are release 1.7's. Earlier releases are in runs/release.rst.
 
 | target | limit | extrinsic_store, 115 MHz | extrinsic_store_125, 125 MHz | extrinsic_store_4x1024, 115 MHz | source |
 |---|---|---|---|---|---|
 | die area (goal) | 3,420,000 um2; derivative 3,000,000 um2 | 3,414,026 um2 | the same | 2,996,171 um2 | sign-off goals |
-| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.777 ns | WNS +0.429 ns | WNS +0.770 ns (SRAM read) | sign-off slack |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.777 ns; +0.709 ns with fill | WNS +0.429 ns; +0.361 ns with fill | WNS +0.770 ns (SRAM read); +0.562 ns with fill (scan inputs) | sign-off slack; make fill-checks |
 | setup in shift and in capture, slow | met | +11.783 ns in both | +11.783 ns in both | +10.061 ns in both | sign-off slack |
 | clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.429 ns (scan inputs) | +0.781 ns (scan inputs), strobes +0.802 ns | make path-classes |
-| hold in func, shift and capture, fast | at least +0.100 ns | +0.143 ns in each mode | +0.143 ns in each mode | +0.131 ns in each mode | sign-off slack |
+| hold in func, shift and capture, fast | at least +0.100 ns | +0.143 ns in each mode; +0.144 ns with fill | the same | +0.131 ns in each mode; +0.132 ns with fill | sign-off slack; make fill-checks |
 | hold in every mode, slow | met | +0.410 ns in each mode | the same | +0.396 ns in each mode | sign-off slack |
-| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.455 ns at slow) | the same | +0.152 ns (0.435 ns at slow) | make path-classes |
-| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.206 and +0.202 ns | the same | +0.196 and +0.188 ns | make path-classes |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.78 mW | 24.65 mW | 22.27 mW | sign-off power |
+| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.455 ns at slow); +0.169 ns with fill | the same | +0.152 ns (0.435 ns at slow); +0.164 ns with fill | make path-classes; make fill-checks |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.206 and +0.202 ns; +0.207 and +0.215 ns with fill | the same | +0.196 and +0.188 ns; +0.206 and +0.176 ns with fill | make path-classes; make fill-checks |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.83 mW; 23.04 mW with fill | 24.70 mW; 24.92 mW with fill | 22.32 mW; 22.53 mW with fill | sign-off power; make fill-checks |
 | cell area, spare cells included | at most 985,000 um2 (released block); derivative recorded against the plan's 700,000 um2 | 969,040 um2 | 969,040 um2 | 641,113 um2 | sign-off size |
 | cells at synthesis | derivative planned at about 18,000 | 25,837 | 25,837 | 18,161 | sign-off size |
 | hold buffers on scan-chain hops | at most 60 | 46 | 46 | 17 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.495 ns (slow) | the same | 2.546 ns (slow) | make skew |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.396 and 2.375 ns | the same | 2.507 and 2.430 ns | make skew |
+| insertion delay, clk_s | 2.7 ns | 2.495 ns (slow); 2.504 ns with fill | the same | 2.546 ns (slow); 2.570 ns with fill | make skew; make fill-checks |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.396 and 2.375 ns; 2.403 and 2.381 ns with fill | the same | 2.507 and 2.430 ns; 2.532 and 2.456 ns with fill | make skew; make fill-checks |
 | skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.312 ns (clk_s, slow); crossings 0.282 ns | the same | 0.216 ns (clk_s, slow); crossings 0.192 ns | make skew |
 | skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.231 ns (slow, both modes) | the same | 0.160 ns (slow, both modes) | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
@@ -50,8 +50,9 @@ runs/release.rst.
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
 | coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | 26 of 30; 19 of 20 | sign-off mutants |
-| static IR drop per rail | 3% | 0.093% | 0.101% | 0.058% | sign-off ir |
-| DRC, LVS and antennas | clean | 0 markers, LVS clean, antennas clean | the same | the same | sign-off drc, lvs, antenna |
+| static IR drop per rail | 3% | 0.070% (VDD), 0.062% (VSS) | 0.077% (VDD), 0.067% (VSS) | 0.064% (VDD), 0.050% (VSS) | sign-off ir |
+| DRC with the kit's density rules, LVS and antennas | clean | 0 markers, LVS clean, antennas clean | the same | the same | sign-off drc, lvs, antenna |
+| density, the kit's rules over the die and in every 800 um window | Activ 35 to 55% (windows 25 to 65%), GatPoly at least 15%, Metal1 to Metal5 35 to 60% (windows 25 to 75%), top metals 25 to 70% | met, fill-complete; closest Metal2 36.1% and Activ 36.6% | the same | met, fill-complete; closest Activ 35.8% | sign-off drc (the kit's density deck); make metal-density |
 | abstract | release 1.6's pin names, directions, layers, sides and order | equal to release 1.6's | the same | 507 signal pins in release 1.6's order on the same sides and layers, new size and positions | make compare-abstract |
 | spare cells | every row point within 350 um of each kind | 28 groups, 336 cells, farthest 341.3 um | the same | 20 groups, 180 cells, farthest 338.3 um | make spare-report |
 | utilization of the core less the keep-out | | 66.4% | the same | 59.5% | make utilization |
@@ -64,22 +65,26 @@ each path class is given in runs/worst_paths.rst for release 1.0, in runs/speed_
 
 ## Status
 
-The latest release is 1.7 (commit 1b4de38). runs/release.rst, section Releases, lists every release with its
-commit and the command that rebuilds and signs it off.
+The latest release is 1.8 (commit 815c7f3, layouts built at commit 1a62601), which makes both layouts
+fill-complete (runs/fill.rst). runs/release.rst, section Releases, lists every release with its commit and the
+command that rebuilds and signs it off.
 
-The derivative `extrinsic_store_4x1024` is signed off. Its whole sign-off run with --record at commit 0550c25 gave
-**SIGNOFF PASS** with 29 checks passed and every goal met, every own check passed on that run's parasitics, and
-`--release` at commit d148928 gave SIGNOFF PASS (30 checks). The released block is not signed off since release
-1.1, because releases 1.2 to 1.7 all miss the mutants bar alone. The SRAM instance names of release 1.7 change its
-DEF, so both released levels were signed off again and gave **SIGNOFF OPEN** (mutants) with 28 checks passed and
-release 1.6's figures, mutant draw and verdicts. `--release` at commit d148928 gave SIGNOFF FAIL for both on the
-mutants alone (29 passed).
+The derivative `extrinsic_store_4x1024` is signed off. Its whole sign-off run with --record at commit 815c7f3 gave
+**SIGNOFF PASS** with 29 checks passed, the kit's density rules included, and `--release` at the same commit gave
+SIGNOFF PASS (30 checks). The released block is not signed off since release 1.1, because releases 1.2 to 1.8 all
+miss the mutants bar alone. In release 1.8 extrinsic_store_125 gave **SIGNOFF OPEN** (mutants) with 28 checks
+passed in its record run, and `--release` at commit e2c89ae gave SIGNOFF FAIL on the mutants alone (25 of 30, 29
+checks passed). extrinsic_store gave **SIGNOFF OPEN** (mutants) with 29 checks passed in a clean clone at commit
+e2c89ae. Its record run and `--release` were not completed (runs/release.rst).
 
-From a clean clone of commit 3da5084, `make signoff` built both layouts with the working build's DEFs and signed
-off all three levels with exit 0: the derivative SIGNOFF PASS (30 checks, record included), both released levels
-SIGNOFF OPEN on mutants alone (29 passed), and every own check of both layouts and every grade passed
-(runs/release.rst). CI (`make test`) passes from a clean clone of commit 3da5084 with an empty HOME: 12 of 12
-steps in 8 min 54 s.
+From a clean clone of commit 815c7f3, `make signoff` built both layouts with DEFs equal to the working build's
+and GDS records equal apart from dates, and gave the derivative SIGNOFF PASS (30 checks, record included) with
+every own check passed. It exited 1. Under the load of the runs side by side, extrinsic_store_125 gave SIGNOFF FAIL
+on the mutants alone, because one mutant's bench run hung and counted as caught, which left its pending row
+without a failure, and the out-of-memory killer ended extrinsic_store's run. That level was run again in the clone
+after commit e2c89ae (patience 2) and gave SIGNOFF OPEN (mutants, 29 passed), and its own checks were run after
+it (runs/release.rst). CI (`make test`) passes from a clean clone of commit e2c89ae with an empty HOME: 12 of 12
+steps in about 11 minutes.
 
 The open and weak points below are given in full in doc/integration.rst, section What was not checked, with
 further detail in the documents named in brackets.
@@ -103,7 +108,8 @@ further detail in the documents named in brackets.
 - make gating-equivalence takes what a reset's release does at a clock edge as settled.
 - The crossing entry for HRESETn's clear of the AHB response registers is of scheme other and not verified.
 - IR drop is judged with ideal supplies at the block's own TopMetal2 pins.
-- The block carries no metal fill, and every layer is below the kit's density minimum.
+- Sign-off's extraction reads no fill, so sign-off and the hand-off views time the layouts without it. The project's own extraction times the fill as grounded metal (runs/fill.rst).
+- The released block's Metal2 density (36.1%) and the derivative's Activ (35.8%) lie about one point above the kit's minimum (runs/fill.rst).
 - The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself.
 - A CLEAR whose HCLK edge ties with a clk_s edge was never hit by the counters run (runs/eco_counters.rst).
 - Each whole sign-off run takes about 35 to 45 minutes with the three levels side by side.
@@ -123,7 +129,8 @@ steps. The mutants step reports its open row and passes.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `fill`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
+| `make fill-checks` | the own timing checks and the fill's switching power on parasitics with the fill as grounded metal (`make fill-parasitics`), into build/checks/grade_G/with_fill |
 | `make views` | the hand-off views of GRADE (doc/integration.rst, section Views); needs that grade's sign-off run on the layout |
 | `make signoff` | both designs side by side: each flow to GDS and the abstract, the whole sign-off runs of every level side by side, the checks of each layout once, and each grade's views, own checks and reports |
 | `make TARGET DESIGN=extrinsic_store_4x1024` | any stage, check, report or view of the derivative, in build/extrinsic_store_4x1024, at its one grade (115 MHz) |

@@ -135,7 +135,7 @@ them.
 .. figure:: routed_4x1024.png
    :width: 420px
 
-   The derivative's routed layout (commit f382fe1).
+   The derivative's routed layout, routed at commit f382fe1 and filled at commit 1a62601 (fill in grey).
 
 Timing by path group
 --------------------

@@ -17,7 +17,7 @@ registers, clocks, modes and port budgets with four RM_IHPSG13_1P_1024x64_c2_bm_
 2,048.16 x 1,462.86 um (2,996,171 um2), 18,200 standard cells at synthesis, at 115 MHz alone. The core takes the
 bank count and depth as parameters (NUM_BANKS 8 or 4, BANK_WORDS 512 or 1024), and the derivative's top sets them.
 
-<img src="runs/routed.png" width="420" alt="routed layout of the released block">
+<img src="runs/routed.png" width="420" alt="routed and filled layout of the released block">
 
 ## Targets and results
 

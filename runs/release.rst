@@ -94,6 +94,11 @@ commit 1a62601, and the whole sign-off runs with --record of every level ran at 
      - 3,129 s (record), 3,051 s (clone), 2,004 s (--release, without the extra rules); release 1.7's record run
        took 1,599 s
 
+In the clone, the layout checks of both layouts and every grade check of extrinsic_store_125 and the derivative
+passed in ``make signoff``. The grade checks of extrinsic_store failed there, since its run had been ended, and
+``make grade-checks GRADE=115`` after the rerun passed every check (views, reset-sim, skew, crossing-report,
+handoff-timing, compare-arcs, port-paths, path-classes, power-breakdown).
+
 The runs went three and four side by side with a clean-clone build, which took the 47 GB of memory. The
 out-of-memory killer ended two whole runs, and under that load one gate-level run and one mutant run missed
 their time limits. Commit e2c89ae sets patience 2 at every level. Mutant 1 survived in the record run, as in

@@ -121,13 +121,15 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # resets
 # rst_n and HRESETn are asynchronous. They clear the reset synchronizers (HRESETn also the AHB response
-# registers), which release two edges later, so one clk_s period is a safe bound on their spread.
+# registers) or enter the first stage of those that the handshakes use. One clk_s period bounds their spread,
+# and it also keeps each handshake's copy of a reset ahead of any toggle that the reset moves on the other side,
+# which has one synchronizer stage more to pass.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n HRESETn}]
 # asynchronous pins have no removal check, since the synchronizers decide when the release is seen
 set_false_path -hold -from [get_ports {rst_n HRESETn}]
 
 # bus crossings
-# HCLK is asynchronous to the core clocks. Every crossing is a toggle into a two-flop synchronizer or a held word
+# HCLK is asynchronous to the core clocks. Every crossing is a toggle into a three-flop synchronizer or a held word
 # that is read only after its toggle has passed the synchronizer, so each path is bounded by one clk_s period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks HCLK] -to [get_clocks clk_s]
 # no hold check between asynchronous clocks

@@ -14,17 +14,17 @@ import time
 MODULES = {
     "bank_tile": {
         "clock": "clock",
-        "resets": ["reset_n"],
+        "resets": ["reset_n", "count_reset_n"],
         "held": ["scan_mode"],
     },
     "half_iteration_control": {
         "clock": "core_clock",
-        "resets": ["core_reset_n", "bus_reset_in_core_n"],
+        "resets": ["core_reset_n", "core_reset_handshake_n", "bus_reset_in_core_n"],
         "held": [],
     },
     "ahb_registers": {
         "clock": "bus_clock",
-        "resets": ["HRESETn", "bus_reset_n", "core_reset_in_bus_n"],
+        "resets": ["HRESETn", "bus_reset_n", "bus_reset_handshake_n", "core_reset_in_bus_n"],
         "held": [],
     },
 }

@@ -21,12 +21,13 @@ reason = "HRESETn clears the AHB response registers directly so that HREADYOUT i
 scheme = "reset"
 from = ["rst_n", "HRESETn"]
 modes = ["func"]
-reason = "rst_n and HRESETn reach only two-flop reset synchronizers, on clk_s and on HCLK, which release them synchronously"
+reason = "rst_n and HRESETn reach only two-flop reset synchronizers, on clk_s and on HCLK. Those of the core and the bus registers assert at once and release at an edge, and the four that reset the handshakes on each side assert and release at an edge of that side's clock. The flip-flops that a reset clears at once feed the other reset's flip-flops only through a handshake toggle, which passes three stages and so arrives after that side's copy of the reset has cleared the handshake (the constraints bound each pin's path by one clk_s period), or through a holding register that no reset changes. The sign-off command does not judge reset-domain crossings, so the bench asserts that each handshake reset changes only at an edge of its own clock (test reset_crossing)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_control.snapshot_request", "*u_registers.snapshot_acknowledge", "*u_registers.status_request", "*u_control.status_acknowledge", "*u_registers.clear_request", "*u_control.clear_acknowledge"]
-reason = "request and acknowledge toggles of the snapshot, status and clear handshakes, each through a two-flop synchronizer"
+stages = 3
+reason = "request and acknowledge toggles of the snapshot, status and clear handshakes, each through a three-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -36,7 +37,7 @@ reason = "snapshot holding register, stable while request and acknowledge differ
 [[crossing]]
 scheme = "qualified"
 from = ["*u_control.status_core", "*u_control.status_collisions"]
-reason = "status holding register, stable while request and acknowledge differ; the bus side copies it only when the synchronized acknowledge toggles"
+reason = "status holding register, which has no reset and is stable while request and acknowledge differ; the bus side copies it only when the synchronized acknowledge toggles"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -57,3 +58,13 @@ reason = "the slave treats SEQ like NONSEQ, and no register has a bit above 13"
 
 # no [[timing.macro_pin]]: the SRAM's input slew limit (0.38 ns at fast, 0.60 at slow) and its 64 fF output load are
 # within reach of the kit's cells
+
+# a reset copy asserted between edges, and collision counters cleared by a phase fault, each caught by its own
+# bench run
+[[fault]]
+patch = "tests/faults/reset_copies_at_once.patch"
+fails = "bench:run/test=reset_crossing"
+
+[[fault]]
+patch = "tests/faults/phase_clears_collisions.patch"
+fails = "bench:run/test=phase_counts"

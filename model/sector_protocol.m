@@ -10,7 +10,7 @@ type
   iterations_t: 1..2;
   half_t: 0..4;
   toggle_t: 0..1;
-  configuration_t: enum { Missing, Invalid, Valid };
+  configuration_t: enum { Missing, Invalid, Valid, Corrupted };
   answer_t: enum { Success, RefusedPending, RefusedMissing, RefusedInvalid, PhaseFault };
   barrier_t: enum { BarrierIdle, Running, Releasing };
   port_state_t: enum { PortIdle, PortRunning, PortFinished };
@@ -65,11 +65,30 @@ type
   end;
 
 var
-  -- resets, each seen in both domains
+  -- rst_n: the pin, the core, and the handshake copies on clk_s and HCLK
+  rst_n_asserted: boolean;
   core_reset: boolean;
+  core_reset_handshake: boolean;
   core_reset_bus: boolean;
+
+  -- HRESETn: the pin, the bus registers, and the handshake copies on HCLK
+  -- and clk_s
+  HRESETn_asserted: boolean;
   bus_reset: boolean;
+  bus_reset_handshake: boolean;
   bus_reset_core: boolean;
+
+  -- toggles made after a reset pin falls are held back until the far side's
+  -- copy of the reset has acted, so the far side can see only the value from
+  -- before the fall, while its synchronizer or the sender still holds it
+  request_frozen: boolean;
+  request_at_reset: toggle_t;
+  request_in_synchronizer: boolean;
+  request_kept: boolean;
+  acknowledge_frozen: boolean;
+  acknowledge_at_reset: toggle_t;
+  acknowledge_in_synchronizer: boolean;
+  acknowledge_kept: boolean;
 
   -- HCLK side
   committed: configuration_t;
@@ -120,6 +139,96 @@ end;
 function other(engine: engine_t): engine_t;
 begin
   if engine = Detector then return Decoder; else return Detector; end;
+end;
+
+function request_sent(): toggle_t;
+begin
+  if !request_frozen then
+    return request;
+  elsif request_in_synchronizer | request_kept then
+    return request_at_reset;
+  else
+    return request_seen;
+  end;
+end;
+
+function acknowledge_sent(): toggle_t;
+begin
+  if !acknowledge_frozen then
+    return acknowledge;
+  elsif acknowledge_in_synchronizer | acknowledge_kept then
+    return acknowledge_at_reset;
+  else
+    return acknowledge_seen;
+  end;
+end;
+
+function snapshot_load_enabled(): boolean;
+begin
+  return !bus_reset_handshake & !core_reset_bus & request_seen != acknowledge;
+end;
+
+procedure set_request(value: toggle_t);
+begin
+  if value != request then
+    request_kept := false;
+  end;
+  request := value;
+end;
+
+procedure set_acknowledge(value: toggle_t);
+begin
+  if value != acknowledge then
+    acknowledge_kept := false;
+  end;
+  acknowledge := value;
+end;
+
+procedure freeze_request();
+begin
+  request_frozen := true;
+  request_at_reset := request;
+  request_in_synchronizer := !bus_reset_handshake;
+  request_kept := true;
+end;
+
+procedure thaw_request();
+begin
+  request_frozen := false;
+  undefine request_at_reset;
+  request_in_synchronizer := false;
+  request_kept := false;
+end;
+
+procedure freeze_acknowledge();
+begin
+  acknowledge_frozen := true;
+  acknowledge_at_reset := acknowledge;
+  acknowledge_in_synchronizer := !core_reset_handshake;
+  acknowledge_kept := true;
+end;
+
+procedure thaw_acknowledge();
+begin
+  acknowledge_frozen := false;
+  undefine acknowledge_at_reset;
+  acknowledge_in_synchronizer := false;
+  acknowledge_kept := false;
+end;
+
+-- a copy of either reset clears its own side's toggle and synchronizer
+procedure clear_core_handshake();
+begin
+  set_request(0);
+  acknowledge_seen := 0;
+  acknowledge_in_synchronizer := false;
+end;
+
+procedure clear_bus_handshake();
+begin
+  set_acknowledge(0);
+  request_seen := 0;
+  request_in_synchronizer := false;
 end;
 
 procedure clear_tag(var tag: tag_t);
@@ -272,12 +381,65 @@ begin
   end;
 end;
 
+procedure clear_core();
+begin
+  clear_pending();
+  for s: engine_t do
+    clear_slot(s);
+  end;
+  phase_hold := false;
+  for c: codeword_t do
+    clear_start(c);
+  end;
+  clear_datapath();
+end;
+
+procedure HRESETn_falls();
+begin
+  HRESETn_asserted := true;
+  bus_reset := true;
+  committed := Missing;
+  undefine committed_iterations;
+  check_busy := false;
+  if !bus_reset_core then
+    freeze_acknowledge();
+  end;
+end;
+
+-- the holding register is not read again, so it is undefined here to keep
+-- the state space small
+procedure take_snapshot();
+begin
+  assert !isundefined(holding) "snapshot taken from a holding register that no request loaded";
+  assert holding != Corrupted "snapshot taken from a corrupted holding register";
+  switch holding
+  case Missing:
+    answer(pending.codeword, RefusedMissing);
+    clear_pending();
+  case Invalid:
+    answer(pending.codeword, RefusedInvalid);
+    clear_pending();
+  case Valid:
+    pending.state := Ready;
+    pending.iterations := holding_iterations;
+    starts[pending.codeword].iterations := holding_iterations;
+  end;
+  undefine holding;
+  undefine holding_iterations;
+end;
+
 startstate "both resets held"
 begin
+  rst_n_asserted := true;
   core_reset := true;
+  core_reset_handshake := true;
   core_reset_bus := true;
+  HRESETn_asserted := true;
   bus_reset := true;
+  bus_reset_handshake := true;
   bus_reset_core := true;
+  thaw_request();
+  thaw_acknowledge();
 
   committed := Missing;
   undefine committed_iterations;
@@ -289,23 +451,17 @@ begin
 
   request := 0;
   acknowledge_seen := 0;
-  clear_pending();
-  for s: engine_t do
-    clear_slot(s);
-  end;
-  phase_hold := false;
-  for c: codeword_t do
-    clear_start(c);
-  end;
-  clear_datapath();
+  clear_core();
   finishing := false;
 end;
 
 -- sequencer
 
+-- start_enable rises several clk_s edges after the handshake's copy of
+-- rst_n is released
 ruleset c: codeword_t do
   rule "sector_start"
-    !finishing & !core_reset & !starts[c].outstanding
+    !finishing & !core_reset & !core_reset_handshake & !starts[c].outstanding
   ==>
   begin
     starts[c].outstanding := true;
@@ -316,7 +472,7 @@ ruleset c: codeword_t do
     else
       pending.state := Snapshot;
       pending.codeword := c;
-      request := 1 - request;
+      set_request(1 - request);
     end;
   end;
 end;
@@ -356,74 +512,132 @@ end;
 -- resets
 
 rule "rst_n asserted"
-  !finishing
+  !finishing & !rst_n_asserted
 ==>
 begin
+  rst_n_asserted := true;
   core_reset := true;
+  if !core_reset_bus then
+    freeze_request();
+  end;
+  clear_core();
+end;
+
+rule "rst_n reaches the clk_s handshake"
+  rst_n_asserted & !core_reset_handshake
+==>
+begin
+  core_reset_handshake := true;
+  clear_core_handshake();
+end;
+
+rule "rst_n reaches HCLK"
+  rst_n_asserted & !core_reset_bus
+==>
+begin
   core_reset_bus := true;
-  request := 0;
-  acknowledge_seen := 0;
-  request_seen := 0;
-  acknowledge := 0;
-  undefine holding;
-  undefine holding_iterations;
-  clear_pending();
-  for s: engine_t do
-    clear_slot(s);
-  end;
-  phase_hold := false;
-  for c: codeword_t do
-    clear_start(c);
-  end;
-  clear_datapath();
+  clear_bus_handshake();
+  thaw_request();
+end;
+
+-- the minimum lengths let every copy of a reset act before its pin rises
+rule "rst_n released"
+  rst_n_asserted & core_reset_handshake & core_reset_bus
+==>
+begin
+  rst_n_asserted := false;
 end;
 
 rule "core reset ends"
-  core_reset
+  !rst_n_asserted & core_reset
 ==>
 begin
   core_reset := false;
 end;
 
+rule "core reset ends in the clk_s handshake"
+  !rst_n_asserted & core_reset_handshake
+==>
+begin
+  core_reset_handshake := false;
+end;
+
 rule "core reset ends on HCLK"
-  core_reset_bus
+  !rst_n_asserted & core_reset_bus
 ==>
 begin
   core_reset_bus := false;
 end;
 
--- the snapshot in progress is dropped in the same step because control
--- checks the bus reset before it looks at the acknowledge
 rule "HRESETn asserted"
-  !finishing
+  !finishing & !HRESETn_asserted
 ==>
 begin
-  bus_reset := true;
+  HRESETn_falls();
+end;
+
+-- a snapshot load at the HCLK edge where HRESETn falls can catch the
+-- committed set half cleared, and its acknowledge may toggle or not
+ruleset toggled: boolean do
+  rule "HRESETn asserted during a snapshot load"
+    !finishing & !HRESETn_asserted & snapshot_load_enabled()
+  ==>
+  begin
+    HRESETn_falls();
+    holding := Corrupted;
+    undefine holding_iterations;
+    if toggled then
+      set_acknowledge(request_seen);
+    end;
+  end;
+end;
+
+-- bus_running falls two clk_s edges later and abandons a snapshot in
+-- progress, which can no longer see an acknowledge by then
+rule "HRESETn reaches clk_s"
+  HRESETn_asserted & !bus_reset_core
+==>
+begin
   bus_reset_core := true;
-  committed := Missing;
-  undefine committed_iterations;
-  check_busy := false;
-  request_seen := 0;
-  acknowledge := 0;
-  undefine holding;
-  undefine holding_iterations;
-  request := 0;
-  acknowledge_seen := 0;
+  clear_core_handshake();
+  thaw_acknowledge();
   if pending.state = Snapshot then
     answer(pending.codeword, RefusedMissing);
     clear_pending();
   end;
 end;
 
+rule "HRESETn reaches the HCLK handshake"
+  HRESETn_asserted & !bus_reset_handshake
+==>
+begin
+  bus_reset_handshake := true;
+  clear_bus_handshake();
+end;
+
+rule "HRESETn released"
+  HRESETn_asserted & bus_reset_handshake & bus_reset_core
+==>
+begin
+  HRESETn_asserted := false;
+end;
+
 rule "bus reset ends"
-  bus_reset
+  !HRESETn_asserted & bus_reset
 ==>
 begin
   bus_reset := false;
 end;
 
+rule "bus reset ends in the HCLK handshake"
+  !HRESETn_asserted & bus_reset_handshake
+==>
+begin
+  bus_reset_handshake := false;
+end;
+
 rule "bus reset ends on clk_s"
-  bus_reset_core
+  !HRESETn_asserted & bus_reset_core
 ==>
 begin
   bus_reset_core := false;
@@ -432,14 +646,14 @@ end;
 -- snapshot handshake
 
 rule "request reaches HCLK"
-  !bus_reset & !core_reset_bus & request_seen != request
+  !bus_reset_handshake & !core_reset_bus & request_seen != request_sent()
 ==>
 begin
-  request_seen := request;
+  request_seen := request_sent();
 end;
 
 rule "HCLK copies committed set"
-  !bus_reset & !core_reset_bus & request_seen != acknowledge & !check_busy
+  snapshot_load_enabled() & !check_busy
 ==>
 begin
   holding := committed;
@@ -448,36 +662,18 @@ begin
   else
     undefine holding_iterations;
   end;
-  acknowledge := request_seen;
+  set_acknowledge(request_seen);
 end;
 
+-- control takes any toggle of the acknowledge as the answer to its request
 rule "acknowledge reaches clk_s"
-  !core_reset & !bus_reset_core & acknowledge_seen != acknowledge
+  !core_reset_handshake & !bus_reset_core & acknowledge_seen != acknowledge_sent()
 ==>
 begin
-  acknowledge_seen := acknowledge;
-end;
-
--- the holding register is not read again, so it is undefined here to keep
--- the state space small
-rule "control takes snapshot"
-  !core_reset & !bus_reset_core & pending.state = Snapshot & acknowledge_seen = request
-==>
-begin
-  switch holding
-  case Missing:
-    answer(pending.codeword, RefusedMissing);
-    clear_pending();
-  case Invalid:
-    answer(pending.codeword, RefusedInvalid);
-    clear_pending();
-  case Valid:
-    pending.state := Ready;
-    pending.iterations := holding_iterations;
-    starts[pending.codeword].iterations := holding_iterations;
+  acknowledge_seen := acknowledge_sent();
+  if pending.state = Snapshot then
+    take_snapshot();
   end;
-  undefine holding;
-  undefine holding_iterations;
 end;
 
 -- half_iteration_control
@@ -703,7 +899,8 @@ invariant "codewords in flight are outstanding"
   end;
 
 liveness "every start answered and the store idle"
-  finishing & !core_reset & !core_reset_bus & !bus_reset & !bus_reset_core & !phase_hold
+  finishing & !rst_n_asserted & !core_reset & !core_reset_handshake & !core_reset_bus
+  & !HRESETn_asserted & !bus_reset & !bus_reset_handshake & !bus_reset_core & !phase_hold
   & barrier = BarrierIdle & pending.state = NoPending
   & (forall c: codeword_t do !starts[c].outstanding end)
   & (forall e: engine_t do

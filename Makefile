@@ -104,7 +104,7 @@ include model/model.mk
 
 .PHONY: all synth floorplan global place report check ci early equivalence picture clean FORCE
 .PHONY: own-checks scan-sim reset-sim skew utilization crossing-report port-paths cell-kinds path-classes
-.PHONY: power-breakdown spare-report
+.PHONY: power-breakdown spare-report reset-crossing-sim
 .DELETE_ON_ERROR:
 
 all: place
@@ -269,6 +269,13 @@ reset-sim:
 	@mkdir -p $(CHECKS_DIR)
 	@sed 's/^  extrinsic_store dut /  $(DESIGN) dut /' flow/checks/reset_tb.sv > $(CHECKS_DIR)/reset_tb.sv
 	@$(call run_simulation,reset_tb,$(SIMULATION_MODELS) $(RTL_FILES) $(CHECKS_DIR)/reset_tb.sv,+period_ns=$(GRADE_PERIOD),$(CHECKS_DIR)/reset_sim.log,$@)
+
+# the bench's reset-crossing test with its assertions on the handshakes' reset copies, which reach into the core
+reset-crossing-sim:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_simulation,extrinsic_store_tb,$(if $(filter extrinsic_store_4x1024,$(DESIGN)),+incdir+tb/four_banks) \
+	  +incdir+tb +define+STORE_CORE=$(patsubst %.,%,dut.$(CORE_PREFIX)) $(SIMULATION_MODELS) $(RTL_FILES) \
+	  tb/extrinsic_store_tb.sv,+test=reset_crossing +period_ns=$(GRADE_PERIOD) +verdict=$@,$(CHECKS_DIR)/reset_crossing_sim.log,$@)
 
 utilization:
 	@mkdir -p $(CHECKS_DIR)
@@ -544,7 +551,7 @@ timing-signoff: $(FINAL_DEF)
 # parasitics, and the own checks and reports; the checks of each layout alone run once. The two designs go side
 # by side, each with its log in build/signoff/DESIGN.log
 LAYOUT_CHECKS := scan-sim utilization spare-report cell-kinds metal-density compare-abstract
-GRADE_CHECKS := reset-sim skew crossing-report handoff-timing compare-arcs port-paths path-classes power-breakdown
+GRADE_CHECKS := reset-sim reset-crossing-sim skew crossing-report handoff-timing compare-arcs port-paths path-classes power-breakdown
 .PHONY: signoff signoff-design signoff-run grade-checks layout-checks
 
 signoff:

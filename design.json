@@ -57,8 +57,8 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=phase",
-      "+test=resets",
+      "+test=phase +then=phase_counts",
+      "+test=resets +then=reset_crossing",
       "+test=admission",
       "+test=config",
       "+test=stalls +seed=1",

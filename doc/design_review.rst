@@ -175,8 +175,9 @@ state, so the invariant holds again only after rst_n, which every functional sta
        and the check block has its else if (check_busy) branch back.
      - make gating-equivalence
    * - G4
-     - The reset terms are redundant in silicon, since every gated register has an asynchronous reset. The
-       reset asserts asynchronously to the gate's clock, so the latch can resolve late, but the gated
+     - The reset terms are redundant in silicon, since every register behind a gate with a reset term has an
+       asynchronous reset (the two holding registers of the crossings have neither). The core and bus
+       resets assert asynchronously to the gate's clock, so the latch can resolve late, but the gated
        registers are held by the same reset at that time. Every release is made by a register on the gate's
        own clock. In scan mode the synchronizers are bypassed and the enables see rst_n and HRESETn, which is
        harmless in shift (test enable open) and in capture (the reset holds the registers).

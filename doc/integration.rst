@@ -250,9 +250,11 @@ mean arrival above, which is earlier at every corner than on release 1.5.
 Resets
 ======
 
-Both resets are asserted asynchronously and released through two-flop synchronizers. The release, the state each
-reset clears and the minimum lengths are derived in the specification, section Resets, and their outcome at the
-ports in the interface, sections Sector strobes and Resets at the ports.
+Both resets act at once on most of their flip-flops and are released through two-flop synchronizers. The
+handshakes between HCLK and clk_s take each reset through a two-flop synchronizer on each clock, which asserts and
+releases it at an edge. The release, the state each reset clears and the minimum lengths are derived in the
+specification, section Resets, and their outcome at the ports in the interface, sections Sector strobes and
+Resets at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -266,23 +268,24 @@ ports in the interface, sections Sector strobes and Resets at the ports.
      - 8 clk_s cycles (69.6 ns at 115 MHz, 64.0 ns at 125 MHz), with div_sync high at one or more clk_s edges
        inside the pulse
      - core at the first edge after the synchronizer at which both divided clocks rise, the 3rd to 6th clk_s edge
-       after the pin rises. Bus side of the handshakes after the 2nd HCLK edge.
+       after the pin rises. Handshakes after the 2nd clk_s edge on the core side and the 2nd HCLK edge on the
+       bus side.
      - sector_start is ignored at the first seven clk_s edges after rst_n rises and taken from the 8th. Every
        engine port's ready and valid stay low until the core is released.
    * - HRESETn
      - 4 HCLK cycles (60.6 ns)
      - bus side after the 2nd HCLK edge after the pin rises. Core side after the 2nd clk_s edge.
-     - an address phase is taken from the 1st HCLK edge and its data phase is held with HREADYOUT low until the
-       2nd, so a write has two wait states and a read three. COMMITTED is 0, so every start is refused until
-       software commits a parameter set again.
+     - an address phase is taken from the 1st HCLK edge, and the first transfers have extra wait states
+       (interface, Resets at the ports). COMMITTED is 0, so every start is refused until software commits a
+       parameter set again.
 
-Edges are counted from the first edge that samples the pin high. clk_s must run through every rst_n pulse and HCLK
-through every HRESETn pulse, since the lengths are counted in their edges. The master drives HTRANS IDLE while
-HRESETn is low. The two resets are independent, so either may be applied alone, and the outcomes of both together
-are those of each. rst_n alone keeps the committed parameter set, so the next codeword runs without software
-writing it again. Inside the block the reset pins are bounded by one clk_s period (8.695 or 8.0 ns by grade) to the
-synchronizers and carry no removal check, so the chip's reset distribution needs no timing relation to a clock. In
-shift both pins clear their flip-flops directly (see Scan).
+Edges are counted from the first edge that samples the pin high. clk_s and HCLK must both run through every pulse
+of either reset, since the lengths are counted in their edges and each reset reaches the handshakes at edges of
+both clocks. The master drives HTRANS IDLE while HRESETn is low. The two resets are independent, so either may be
+applied alone, and the outcomes of both together are those of each. rst_n alone keeps the committed parameter
+set, so the next codeword runs without software writing it again. Inside the block the reset pins are bounded by
+one clk_s period (8.695 or 8.0 ns by grade) to the synchronizers and carry no removal check, so the chip's reset
+distribution needs no timing relation to a clock. In shift both pins clear their flip-flops directly (see Scan).
 
 Port timing
 ===========

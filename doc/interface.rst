@@ -76,7 +76,7 @@ Ports
      - out
      - 1
      - clk_s
-     - high with sector_done when the answer is an error
+     - high with sector_done when the answer is an error, low otherwise
    * - det_in_data
      - in
      - 64
@@ -322,11 +322,9 @@ edges from edge 0:
 * in-ready is high from edge 0, so the first in-beat can move at edge 1,
 * out-valid rises at edge 3 on the detector port and at edge 2 on the decoder port (the read latency), so the
   first out-beat can move at the next edge,
-* once out-valid is high it stays high until the last out-beat has moved, and beats buffered while the engine
-  held out-ready low follow back to back,
-* in-ready stays high until the last in-beat has moved. It may fall earlier only if the engine has left an
-  out-beat untaken (out-valid high and out-ready low) at some edge of this half-iteration, and it rises again
-  after the engine has resumed taking out-beats,
+* once out-valid is high it stays high until the last out-beat has moved, and out-data keeps its beat while
+  out-ready is low. Beats buffered while the engine held out-ready low follow back to back,
+* in-ready stays high until the last in-beat has moved,
 * after the last beat of a direction, its ready or valid stays low until edge 0 of the next half-iteration.
 
 The latencies hold in every half-iteration, whatever the other engine does. The store does not require the
@@ -538,14 +536,16 @@ and VALID is 0 whenever any of bits 3 to 6 is set. r0 and r1 may take any value.
      - slot 1 holds a codeword in flight
    * - 3
      - DETECTOR_SLOT
-     - the slot that the detector works on
+     - the slot that the detector works on. A phase fault leaves it unchanged, unless a swap falls at the
+       fault's edge, which toggles it as usual.
    * - 4
      - PHASE_ERROR
      - sticky, set by a phase fault, cleared by CLEAR and by rst_n
    * - 10:8
      - LAST_REFUSAL
      - reason of the latest refusal or phase fault, set when it is decided: 0 none, 1 start already pending,
-       2 configuration missing, 3 configuration invalid, 4 phase fault; cleared by CLEAR and by rst_n
+       2 configuration missing, 3 configuration invalid, 4 phase fault; cleared by CLEAR and by rst_n. A
+       refusal and a phase fault decided at one edge leave 4.
    * - 23:16
      - DONE_COUNT
      - success answers, saturating at 255, cleared by CLEAR and by rst_n
@@ -575,15 +575,18 @@ Status and counters
 CORE_STATUS and COLLISIONS_0 to COLLISIONS_7 are a shadow that the core refreshes continuously. The nine words
 of one refresh come from the same clk_s cycle, and a read returns values at most 32 HCLK cycles old. A CLEAR
 takes effect in the core within 32 HCLK cycles of its write, so a read whose address phase comes 64 or more HCLK
-cycles after the CLEAR write shows it. After HRESETn the shadow reads 0 until its first refresh, at most 32 HCLK
-cycles after the internal bus reset ends.
+cycles after the CLEAR write shows it. After HRESETn or rst_n the shadow is loaded only by a refresh that the bus
+side requested after the reset, and it reads 0 until then. That refresh comes at most 32 HCLK cycles after the
+internal bus reset ends, or after the bus side's copy of rst_n is released.
 
-The request of a CLEAR toggles at the HCLK edge that ends the write's data phase and passes a two-flop
-synchronizer. The CLEAR takes effect at the third rising clk_s edge after that HCLK edge, or at the fourth when
-the two edges lie too close for the synchronizer to resolve in one cycle. PHASE_ERROR, LAST_REFUSAL, DONE_COUNT
-and ERROR_COUNT are cleared at that edge, and the collision counters one clk_s cycle later. A CLEAR written while
-an earlier one is still in its handshake is held until the earlier one is acknowledged. An answer is counted at
-the clk_s edge after which sector_done is high.
+The request of a CLEAR toggles at the HCLK edge that ends the write's data phase, unless the CLEAR is held, and
+passes a three-stage synchronizer. The CLEAR takes effect at the fourth or the fifth rising clk_s edge after the
+HCLK edge of the toggle, and which one is not defined. PHASE_ERROR, LAST_REFUSAL, DONE_COUNT and ERROR_COUNT are
+cleared at that edge, and the collision counters one clk_s cycle later. A CLEAR whose write ends 1 to 4 HCLK
+cycles after the edge at which the request of an earlier CLEAR toggled is held until that one is acknowledged,
+one that ends 5 or 6 cycles after it may be held, and a later one is not. A held CLEAR's request toggles at the
+HCLK edge after the acknowledge arrives, and CLEARs held together take effect once, within 32 HCLK cycles of their
+own writes. An answer is counted at the clk_s edge after which sector_done is high.
 
 Bus transfers
 -------------
@@ -630,20 +633,27 @@ specification.
        dec_out_data fall to 0 at once, so a beat that has not moved by then is not taken. Every outstanding
        codeword and start ends without an answer. det_phase and dec_phase keep running.
    * - while rst_n is low
-     - AHB transfers work normally, including COMMIT. CORE_STATUS and COLLISIONS_b read 0 for every read
-       whose address phase comes after rst_n falls, until the core leaves reset.
+     - AHB transfers work normally, including COMMIT. A read of CORE_STATUS or COLLISIONS_b whose address phase is
+       taken at the third or a later HCLK edge after rst_n falls returns 0, until the core leaves reset. One taken
+       at the first or second edge returns either the value from before the reset or 0, never a mix. A read whose
+       data is loaded at the first edge after the fall (its address phase taken at the edge before) returns the
+       value from before the reset. A CLEAR written while rst_n is low has no effect. If its write ends at the
+       first or second HCLK edge after rst_n falls, its request may still toggle, but the bus side's copy of
+       rst_n, asserted at the second or third edge, drops it before the core can take it.
    * - rst_n rises
      - sector_start is taken as given under Sector strobes. The next codeword runs on the committed set that
        was in place before the reset.
    * - HRESETn falls
      - HRDATA and HRESP fall to 0 and HREADYOUT rises to 1 at once, and a transfer in progress has no effect.
        The engine ports and the codewords in flight or pending carry on. A start whose snapshot is in progress
-       is refused with configuration missing, and so is every later start until a new COMMIT, unless it is
-       refused first because another start is pending.
+       is refused with configuration missing, unless its acknowledge meets the reset (see Concurrent requests),
+       and so is every later start until a new COMMIT, unless it is refused first because another start is
+       pending.
    * - HRESETn rises
      - An address phase is taken from the first HCLK edge after HRESETn rises. While the internal bus reset
        is still active, up to the second edge, its data phase is held with HREADYOUT low, and then it completes
-       as a normal transfer. A write has two wait states in all and a read three.
+       as a normal transfer. A write has two wait states in all and a read three. An address phase at the
+       second edge is held one cycle, so a write has one wait state and a read two.
    * - both resets
      - both sets of outcomes
    * - scan_mode changes
@@ -668,6 +678,8 @@ Concurrent requests
      - cannot meet in a half-iteration, because the four streams use four regions. The swap puts every write
        before the reads of the next half-iteration.
    * - sector_start while another start is pending or taking its snapshot
+     - refused with start already pending
+   * - sector_start at the div_sync edge of a phase fault that drops a pending codeword
      - refused with start already pending
    * - sector_start shortly before a swap
      - a codeword enters only at a swap, or at once when none is in flight, and only once its snapshot is
@@ -700,7 +712,8 @@ Concurrent requests
    * - an answer while its count stands at 255
      - the count stays at 255 (release 1.0: it wraps to 0)
    * - CLEAR cut by HRESETn
-     - may or may not take effect
+     - takes effect on every count or on none. One due at the first or second clk_s edge after HRESETn falls
+       takes effect.
    * - realigning div_sync with a codeword in flight or pending
      - phase fault
    * - realigning div_sync with nothing in flight or pending
@@ -711,6 +724,9 @@ Concurrent requests
      - handled as usual. A codeword that becomes pending enters after the hold.
    * - HRESETn against a snapshot's acknowledge
      - if HRESETn comes first the start is refused with configuration missing, if the acknowledge comes first
-       the codeword runs, and when they meet either is correct
+       the start is handled on its snapshot, and when they meet either is correct. An acknowledge taken at the
+       first or second clk_s edge after HRESETn falls still runs the codeword, because the core's copy of
+       HRESETn is asserted at the 2nd or 3rd edge (see Resets in the specification). The start is never dropped
+       or answered twice, and its snapshot is never partly loaded.
    * - in-valid or out-ready while the store holds ready or valid low
      - nothing moves

@@ -106,13 +106,13 @@ A start that is taken (see Sector strobes in the interface specification) is che
 
 1. If another start is pending or still taking its snapshot, the new start is refused at once (start already
    pending).
-2. If the bus side is in reset (HRESETn low, or its copy on clk_s not yet released), it is refused at once
+2. If the bus side is in reset as the core sees it through its copy of HRESETn, the start is refused at once
    (configuration missing).
 3. Otherwise the core requests a snapshot of the committed set through one request and acknowledge handshake.
-   If HRESETn is asserted before the acknowledge arrives, the snapshot is abandoned and the start is refused
-   (configuration missing). If the snapshot holds no committed set it is refused for the same reason, and if
-   the committed set failed its check it is refused (configuration invalid). Otherwise the codeword becomes
-   pending with its snapshot.
+   If the core's copy of HRESETn is asserted before the acknowledge arrives, the snapshot is abandoned and the
+   start is refused (configuration missing). If the snapshot holds no committed set it is refused for the same
+   reason, and if the committed set failed its check it is refused (configuration invalid). Otherwise the
+   codeword becomes pending with its snapshot.
 
 A pending codeword enters the detector's slot at the first swap after which that slot is empty, or at once if no
 codeword is in flight. It never takes a slot that a codeword in flight still needs. It then runs ``iterations``
@@ -352,7 +352,7 @@ go, waits for done to fall, updates the slots and counts, and raises go for the 
 Crossings between HCLK and clk_s
 --------------------------------
 
-Three toggle handshakes cross between the clock domains, each toggle through a 2-flop synchronizer.
+Three toggle handshakes cross between the clock domains, each toggle through a three-stage synchronizer.
 
 * Snapshot. The core toggles snapshot_request. The bus side waits while CHECK_BUSY is set, copies the committed
   set (N, f1, f2, r0, r1, iterations and the committed and valid flags) into a holding register and toggles
@@ -363,8 +363,18 @@ Three toggle handshakes cross between the clock domains, each toggle through a 2
 * Clear. The bus side toggles clear_request on CONTROL.CLEAR, and the core applies it once and toggles
   clear_acknowledge.
 
-Each handshake is reset from both sides, with each reset synchronized into the other domain, so either reset
-alone leaves it idle.
+The two holding registers have no reset, so that no reset changes one while the other side copies it.
+
+Each side of the handshakes is cleared by both resets, through copies that a two-flop synchronizer on that side's
+clock asserts and releases at an edge, with the pin entering the first stage as data. The core side is cleared by
+core_reset_handshake_n and bus_reset_in_core_n, and the bus side by bus_reset_handshake_n and
+core_reset_in_bus_n. A copy is asserted at the 2nd or 3rd edge after its pin falls and released at the 2nd edge
+that samples the pin high. Both pins reach their synchronizers within one clk_s period, and a toggle passes one
+stage more than a copy. A toggle that a reset moved on one side, or that one side made at or after the pin fell,
+therefore leaves the other side's three stages no earlier than the edge at which that side's copy of the reset is
+asserted, and it is never acted on. Either reset alone leaves every handshake idle, with status_request at 1 and
+every other toggle at 0. The shadow is then loaded only from a holding register that the core loaded after the
+reset.
 
 Staging and credits
 ===================
@@ -385,9 +395,8 @@ entry at the stated rate. The pipeline model must show this.
 Reads are prefetched up to the reorder capacity. The detector port keeps at most 8 reads outstanding, and beat k
 uses entry k mod 8. The decoder port issues beat j of window w = j/4 only when every beat before 4(w-1) has been
 delivered, which frees the entries of window w-2 that window w reuses. After the engine stalls its out-stream,
-the buffered beats therefore come out back to back. The store lowers in-ready in mid-stream only after the
-engine has stalled its own out-stream long enough to fill the buffers. Otherwise it never holds back a beat of
-either stream.
+the buffered beats therefore come out back to back. In-ready does not fall in mid-stream at the stated rate
+(section Bank pipeline), so the store holds back no beat of either stream.
 
 Clocks
 ======
@@ -479,8 +488,8 @@ register that captures a clk_s signal samples it at its own edges and needs no q
 Every path among clk_s, clk_det and clk_dec is timed with one clk_s period or its own clock's period, without a
 false path or multicycle path between them. HCLK and clk_s are asynchronous. Every path between them ends at the
 first flip-flop of a synchronizer or at a register that copies a holding register, and both kinds are limited to
-one clk_s period of datapath delay. A holding register is stable for at least two periods of the receiving clock
-before it is copied, so that limit leaves margin in both directions.
+one clk_s period of datapath delay. A holding register is stable for at least three periods of the receiving
+clock before it is copied, so that limit leaves margin in both directions.
 
 div_sync
 --------
@@ -518,13 +527,15 @@ Phase faults
 
 A realigning div_sync while a codeword is in flight or pending is a phase fault, because the short divided cycle
 would break the paths timed at 17.39 ns and 34.78 ns. From that same edge the datapath reset (phase_hold) holds
-both ports, all bank tiles and both reorder buffers, with any read data still returning, so no divided-clock
-register takes a value at the end of the short cycle and no stale entry survives. half_iteration_control, which
-runs on clk_s alone, answers every outstanding codeword (in flight or pending) with an error, one per cycle, sets
-PHASE_ERROR and empties both slots. It releases phase_hold at an edge where both divided clocks rise, at least 8
-clk_s cycles after it was raised. Eight cycles is the depth of the decoder read pipeline, so no read issued before
-the fault is still moving at the release. A start whose snapshot is in progress is not affected, and it enters
-after the release. A realigning div_sync with nothing in flight or pending is harmless.
+both ports, the bank tiles but for their collision counters and both reorder buffers, with any read data still
+returning, so no divided-clock register takes a value at the end of the short cycle and no stale entry survives.
+half_iteration_control, which runs on clk_s alone, answers every outstanding codeword (in flight or pending) with
+an error, one per cycle, sets PHASE_ERROR and empties both slots. The fault leaves the collision counters,
+DONE_COUNT and ERROR_COUNT as they are, and its errors are counted as usual. It releases phase_hold at an edge
+where both divided clocks rise, at least 8 clk_s cycles after it was raised. Eight cycles is the depth of the
+decoder read pipeline, so no read issued before the fault is still moving at the release. A start whose snapshot
+is in progress is not affected, and it enters after the release. A realigning div_sync with nothing in flight or
+pending is harmless.
 
 Resets
 ======
@@ -538,21 +549,25 @@ Resets
      - release
      - minimum length
    * - rst_n
-     - asynchronous, at once for every core flip-flop on clk_s, clk_det and clk_dec, and for the bus side of
-       the handshakes through a synchronizer on HCLK
+     - asynchronous, at once for every core flip-flop on clk_s, clk_det and clk_dec but the core side of the
+       handshakes and the status holding register. Both sides of the handshakes, the status shadow included,
+       are cleared at the 2nd or 3rd edge of their own clock after the pin falls.
      - 2-flop synchronizer on clk_s, then at the next edge where both divided clocks rise, which is one of the
-       3rd to 6th clk_s edges after the pin rises. The bus side is released after the 2nd HCLK edge.
+       3rd to 6th clk_s edges after the pin rises. The handshakes are released after the 2nd clk_s edge on the
+       core side and the 2nd HCLK edge on the bus side.
      - 8 clk_s cycles (69.6 ns), with div_sync high at one or more clk_s edges inside
    * - HRESETn
-     - asynchronous, at once for every HCLK flip-flop except the address-phase register, and for the core side
-       of the handshakes through a synchronizer on clk_s
-     - 2-flop synchronizer on HCLK, inactive after the 2nd HCLK edge after the pin rises. The core side is
-       released after the 2nd clk_s edge.
+     - asynchronous, at once for every HCLK flip-flop but the address-phase register, the snapshot holding
+       register and the bus side of the handshakes. Both sides of the handshakes, the status shadow included,
+       are cleared at the 2nd or 3rd edge of their own clock after the pin falls.
+     - 2-flop synchronizer on HCLK, inactive after the 2nd HCLK edge after the pin rises. The handshakes are
+       released after the 2nd HCLK edge on the bus side and the 2nd clk_s edge on the core side.
      - 4 HCLK cycles (60.6 ns)
 
 In the speed grade of 125 MHz, which runs on the same layout, 8 clk_s cycles are 64.0 ns. Edges after a reset pin
 rises are counted from the first edge that samples it high, so a rise inside the recovery window of an edge counts
-from the next one.
+from the next one. A copy asserted at an edge is asserted at the 2nd edge after the fall when the first edge
+after it samples the pin low, and at the 3rd when the fall reaches the synchronizer too late for the first.
 
 rst_n alone drops both codewords and the pending start without answers and clears the core: slots, pending
 start, iteration and answer bookkeeping, DONE_COUNT, ERROR_COUNT, LAST_REFUSAL, PHASE_ERROR, the collision
@@ -570,8 +585,10 @@ specification.
 Minimum lengths
 ---------------
 
-Both resets clear their flip-flops as they are asserted, without a clock edge, so the minimum lengths are set by
-the state that is not reset and by what needs clock edges.
+Both resets clear most of their flip-flops as they are asserted, without a clock edge. The handshakes and the
+status shadow need edges, because their copies of each reset are asserted at the 2nd or 3rd edge of their own
+clock after the pin falls, so clk_s and HCLK must both run through a pulse of either reset. The minimum lengths
+are set by these copies, by the state that is not reset and by what else needs clock edges.
 
 rst_n needs edges for the divider. div_sync loads the counter at one edge, the short cycle of a realignment ends
 at the next, and one whole clk_dec period (4 clk_s cycles) in the new phase then passes while the core is still
@@ -580,14 +597,18 @@ periods, 8 cycles. A later div_sync is also safe, because the core release waits
 for an edge where both divided clocks rise, so the same sequence still falls inside the core reset. The read
 pipeline and the staging FIFOs are emptied by clearing their valid and full flags. An SRAM access cut by the
 assertion may leave its word undefined, which is harmless because every word is written before it is read
-again. The bus side of the three handshakes and the status shadow are cleared through the synchronizer at once.
+again. The core side's copy of rst_n is asserted by the 3rd of the eight clk_s edges. The pulse also holds at
+least four HCLK edges (69.6/15.15 = 4.59, and 64.0/15.15 = 4.22 in the speed grade), so the bus side's copy,
+which clears the bus side of the three handshakes and the status shadow, is asserted by the 3rd of them.
 
 HRESETn needs an HCLK edge for the address-phase register, which has no reset so that a transfer in the first
 cycle after the release is taken. The master drives HTRANS IDLE during the reset, and the first HCLK edge inside
 it replaces an address phase that the assertion cut off, so that the cut transfer is not performed after the
-release. Four HCLK cycles give at least three such edges. They also span at least six clk_s edges, so the
-core's copy of the bus reset is active at six or more of them and half_iteration_control abandons a snapshot in
-progress. The check, the committed set and the bus side of the handshakes are cleared at once.
+release. Four HCLK cycles give at least three such edges, and the bus side's copy of HRESETn, which clears the
+bus side of the handshakes and the status shadow, is asserted by the 3rd HCLK edge. They also span at least six
+clk_s edges (60.6/8.695 = 6.97, and 7.58 at 8.0 ns), so the core's copy is asserted by the 3rd of them and stays
+asserted until the 2nd clk_s edge that samples the pin high. That is long enough for half_iteration_control to
+abandon a snapshot in progress. The check and the committed set are cleared at once.
 
 Modes
 =====
@@ -2057,9 +2078,9 @@ The ordering rules of the store are checked in two Murphi models. The first foll
 Sector and swap protocol
 ------------------------
 
-The model (model/sector_protocol.m) has two slots, one pending start and four codeword identities, which is the smallest size at which a start can meet two codewords in flight, a pending codeword and a refusal at once. A codeword runs one or two iterations, as its snapshot says. Each engine moves one in-beat and one out-beat per half-iteration, and each in-beat passes through the write bus and a staging entry before it reaches the bank. The environment may at any step take a start, commit a valid or an invalid set, raise a realigning div_sync, assert HRESETn or assert rst_n. Each reset reaches its two domains at once and is released in each domain separately, in either order.
+The model (model/sector_protocol.m) has two slots, one pending start and four codeword identities, which is the smallest size at which a start can meet two codewords in flight, a pending codeword and a refusal at once. A codeword runs one or two iterations, as its snapshot says. Each engine moves one in-beat and one out-beat per half-iteration, and each in-beat passes through the write bus and a staging entry before it reaches the bank. The environment may at any step take a start, commit a valid or an invalid set, raise a realigning div_sync, assert HRESETn or assert rst_n. A reset pin clears its own side at once (rst_n the core and every start, HRESETn the committed set and the check), and its copies that clear the handshakes on each side are asserted and released in steps of their own. Between the pin and a copy the handshakes run on, and an HRESETn that cuts a snapshot load may leave the holding register partly loaded, with or without the acknowledge toggling. A toggle that a reset moved, or that one side made after the pin fell, reaches the other side only after that side's copy of the reset is asserted, which is what the three-stage synchronizers give. The pin rises only once both its copies are asserted.
 
-Go and done are modelled as messages that the receiver takes one at a time. A go that a busy port receives, a done or done low that control does not wait for, and a second message sent before the first one is taken are errors. The snapshot request and acknowledge are toggles, and each is copied into the other domain in one step. A sector_done is given at the moment the model decides it, and each start carries an identity so that a second answer, or an answer to nothing, is caught.
+Go and done are modelled as messages that the receiver takes one at a time. A go that a busy port receives, a done or done low that control does not wait for, and a second message sent before the first one is taken are errors. The snapshot request and acknowledge are toggles, and each is copied into the other domain in one step. Control takes the acknowledge on its toggle. A sector_done is given at the moment the model decides it, and each start carries an identity so that a second answer, or an answer to nothing, is caught.
 
 The model checks the following.
 
@@ -2067,13 +2088,15 @@ The model checks the following.
 * A pending codeword enters only an empty detector slot, at the first swap after which the detector's slot is empty, or at once when nothing is in flight.
 * Each engine port sees a codeword in detector and decoder half-iterations by turns, starting with the detector, and the codeword leaves after exactly its snapshot's number of pairs. The first-pass flag is set only on its first detector half-iteration.
 * Every read returns the messages that the other engine wrote for the same codeword in the half-iteration before, and no region is read in a half-iteration that writes it.
+* Control never takes a snapshot from a partly loaded holding register, nor on a toggle that no request caused.
 * From every reachable state, with no further start, commit, reset or phase fault, every start is answered and the store comes back to idle. This liveness property is also the deadlock check, since the environment can always act and no state is ever stuck.
 
 The model's writer had to decide these points, and the RTL follows them.
 
 * A port raises done only after its last in-beat's write has entered the staging FIFO, so that the barrier's drained flags cover every write of the half-iteration.
 * Control drops go and waits for done to fall before it raises go for the next half-iteration.
-* A reset clears both snapshot toggles to equal values without an acknowledge. Control therefore abandons a snapshot in progress when HRESETn reaches clk_s, before it looks at the acknowledge, and both halves of the handshake are reset by either reset.
+* A reset clears both snapshot toggles to equal values without an acknowledge. Control therefore abandons a snapshot in progress when its copy of HRESETn is asserted, and takes an acknowledge given before HRESETn fell only until then. Both halves of the handshake are reset by either reset.
+* A start is taken only after the core side's copy of rst_n is released. In the RTL this follows from the eighth clk_s edge after rst_n rises coming after that copy's release at the second.
 * A pending codeword does not enter while phase_hold is asserted. It enters at once when phase_hold is released. Entering during phase_hold was checked too and is also safe, because go is a level that the port samples when its reset ends.
 
 The model leaves out the time between events. It has no clk_s cycle, so the rule that at most one answer goes out per cycle with success first, the wait of eight clk_s edges after rst_n, the length of phase_hold, the synchronizer delays and the time that control samples done before it trusts the drained flags are left to the testbench. The status and clear handshakes, the collision counters and LAST_REFUSAL are not modelled.
@@ -2236,8 +2259,11 @@ its edge 4 while beat 0 is still undelivered. A copy in which only the decoder's
 indexing is rejected with "decoder reorder entry written while full" after 24 edges. The decoder issues windows 0
 to 2 at consecutive clk_dec edges while dec_out_ready is low, and this bank's half of window 2 (beat 4) is written
 into the entry that still holds its half of window 0 (beat 1). Both traces are cases of the derivative's stalled-
-out-stream test. ``make model-released-indexing`` builds the two copies and passes only when each stops on its own
-fault.
+out-stream test. ``make model-released-indexing`` builds the two copies, and a copy of the sector protocol model
+in which a toggle may reach the other side before that side's copy of the reset (as with two-stage
+synchronizers), and passes only when each stops on its own fault. The sector protocol copy runs on one thread, so
+that its search is breadth first and stops on the corrupted holding register, which it reaches after 11 steps
+(start, request at HCLK, HRESETn cutting the load while the acknowledge toggles, acknowledge at clk_s).
 
 Results
 -------
@@ -2253,9 +2279,9 @@ Results
      - result
    * - sector_protocol
      -
-     - 666,512
-     - 5,163,587
-     - 23 s
+     - 2,273,618
+     - 17,716,496
+     - 115 s
      - no error
    * - bank_pipeline
      - 8
@@ -2281,5 +2307,11 @@ Results
      - 159,792
      - 2 s
      - decoder reorder entry written while full (24 edges)
+   * - sector_protocol without the reset ordering
+     -
+     - 1,004
+     - 5,359
+     - 1 s
+     - snapshot taken from a corrupted holding register (11 steps)
 
 ``make model`` takes about 4 minutes 50 seconds, code generation and compilation included.

@@ -59,12 +59,18 @@ reason = "the slave treats SEQ like NONSEQ, and no register has a bit above 13"
 # no [[timing.macro_pin]]: the SRAM's input slew limit (0.38 ns at fast, 0.60 at slow) and its 64 fF output load are
 # within reach of the kit's cells
 
-# a reset copy asserted between edges, and collision counters cleared by a phase fault, each caught by its own
-# bench run
+# a reset copy asserted between edges, caught by the bench at the ports and by the edge assertions of
+# make reset-crossing-sim, and collision counters cleared by a phase fault
 [[fault]]
 patch = "tests/faults/reset_copies_at_once.patch"
-fails = "bench:run/test=reset_crossing"
+fails = "bench:run/test=resets,then=reset_crossing"
+
+[[fault]]
+name = "reset_copies_between_edges"
+patch = "tests/faults/reset_copies_at_once.patch"
+command = "make reset-crossing-sim"
+says = "went to 0"
 
 [[fault]]
 patch = "tests/faults/phase_clears_collisions.patch"
-fails = "bench:run/test=phase_counts"
+fails = "bench:run/test=phase,then=phase_counts"

@@ -742,7 +742,7 @@ What was not checked
 * Sign-off's parasitics, and the hand-off views made from them, contain no fill. The fill was timed by the
   project's own extraction as grounded metal (runs/fill.rst), not by sign-off, and floating fill was not
   modelled.
-* The released block's Metal2, at 36.1% over the die, is 1.1 points above the kit's minimum, and the derivative's
+* The released block's Metal2, at 35.7% over the die, is 0.7 points above the kit's minimum, and the derivative's
   Activ, at 35.8%, 0.8 points. A change to either layout's routing or rows needs the density measured again.
 * The Activ filler and the decap cells were checked by sign-off's DRC and LVS and the kit's density deck alone.
 * Release 1.6's abstract was checked by the project's own scripts only (``make check-abstract`` and ``make
@@ -761,7 +761,13 @@ What was not checked
 * The keep-out was checked for block shapes only. The monitor's own layout and its spacing to the block were not
   checked.
 * The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself,
-  and time the detector and decoder ports against clk_s (see Port timing).
+  and time the detector and decoder ports against clk_s (see Port timing). Inside the block that bound is also
+  what keeps each handshake's copy of a reset ahead of the toggles that the reset moves (specification, Crossings
+  between HCLK and clk_s).
+* The order of the handshakes' reset copies against the toggles was shown by the reasoning in the specification,
+  by the protocol model and by zero-delay simulation at chosen offsets. No simulation with delays or
+  metastability was run, and the block has no check of its own on reset-domain crossings beyond the bench's
+  assertions that each copy changes only at an edge of its clock (``make reset-crossing-sim``).
 * The hand-off SDC cannot copy sign-off's choice of reference register at each corner, so each clock's budgets
   count from one register with the mean gap to sign-off's choice in the values. On release 1.6's layout the worst
   slacks agree within 0.1 ps, but the method can leave up to about 1 ps in the budgets of one clock on other
@@ -772,10 +778,8 @@ What was not checked
 
 The block's own verification and flow leave these points open:
 
-* The released block's testbench catches 25 of 30 drawn mutants against the bar of 26 (20 of 20 in control
-  logic) at both grades, unchanged from release 1.6. The derivative's catches 26 of 30 and 19 of 20, and its
-  survivors 12, 15, 24 and 30 change nothing at the stated rate or for any accepted parameter set
-  (runs/mutants.rst).
+* The released block's testbench catches 24 of 30 drawn mutants against the bar of 26 (20 of 20 in control
+  logic) at 115 MHz and at 125 MHz. The derivative's catches 27 of 30 and 19 of 20 (runs/mutants.rst).
 * tb/pending holds a mutants row for each released level. The specification, section Mutants, explains the
   survivors, none of which the ports show under the specification, and runs/mutants.rst records the attempts that
   caught none of them.
@@ -811,6 +815,12 @@ The block's own verification and flow leave these points open:
   2 ms, and priority and ahb share one run (``+test=priority +then=ahb``) to stay within twelve runs.
 * ``make gating-equivalence`` takes what a reset's release does at a clock edge as settled, since the gates in
   front of reset registers are also open during reset. Sign-off's recovery and removal checks cover that edge.
+  Its ungated reference is release 1.1's RTL, whose handshake resets and status holding register differ from the
+  present RTL, so it was not run on this RTL.
+* The derivative's clk_s tree misses two of the plan's budgets at the slow corner: insertion 2.796 ns against
+  2.7 ns (2.820 ns with fill), and 0.631 ns between the scan clock's bus and core sides in shift and capture
+  against 0.6 ns. Its latest sinks are staging and reorder entries behind their clock gates. Every hold and setup
+  check of sign-off is met, and the views carry the real insertion.
 * HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry
   for it is of scheme other, which the sign-off command takes on its reason and does not verify.
 * The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's

@@ -1849,6 +1849,10 @@ Testbench runs
        dec_out stalled so that the decoder reorder buffer is full, followed by a new codeword
      - det_phase and dec_phase against the divided clocks, phase-fault answers and status, hold length, and that
        the next codeword receives only its own data
+   * - phase_counts (run after phase, in the run +test=phase +then=phase_counts)
+     - N = 2,048 with 2 iterations, both engines at full rate with the detector's first in-beat at edge 7, then a
+       phase fault after 100 detector in-beats
+     - COLLISIONS_b nonzero before the fault and not lower after it
    * - resets
      - rst_n alone, HRESETn alone and both, at their minimum lengths, from a random start state, in mid-traffic
        and in each cycle of each handshake between HCLK and clk_s. A sector after rst_n without rewriting the
@@ -1860,13 +1864,22 @@ Testbench runs
      - the effects of each reset, no transfer accepted during reset, one answer per taken start, phase outputs
        through rst_n, the first AHB transfer after HRESETn, sector_start taken from the 8th clk_s edge, the
        iterations that a codeword runs after a COMMIT next to a reset, power-up state after test mode
+   * - reset_crossing (run after resets, in the run +test=resets +then=reset_crossing)
+     - HRESETn alone at random offsets from three clk_s rises before a snapshot's acknowledge edge to one after,
+       and around a CLEAR's clearing edge; rst_n alone at eight places around CORE_STATUS and COLLISIONS reads
+     - one answer per start, on its own snapshot or refused with configuration missing, an acknowledge or CLEAR
+       taken at the first or second clk_s edge after HRESETn still acting, a CLEAR cut by HRESETn clearing every
+       count or none, a read meeting rst_n returning the old value or 0. Built with STORE_CORE (make
+       reset-crossing-sim), also that each handshake's copy of the other reset changes only at an edge of its
+       own clock
    * - admission
      - sector_start in every phase of zero, one and two codewords in flight, with a start pending, and next to a
        swap
      - the entry rule, one answer per start, answer order and LAST_REFUSAL
    * - config
      - valid and invalid sets for all 57 legal lengths and for illegal ones, parameter writes with and without
-       commit around sector_start, a commit during the check and next to a snapshot
+       commit around sector_start, a commit during the check and next to a snapshot, and a start at each clk_s
+       edge from the 8th to the 16th after rst_n rises against a COMMIT of another set that ends just before it
      - CONFIG_STATUS, refusals, and the set that each codeword runs with
    * - stalls
      - random stalls on all four streams, one engine idle
@@ -2058,6 +2071,17 @@ A fourth attempt was written for it, in the resets run. A minimum-length rst_n, 
 each of sixteen consecutive clk_s offsets into the detector's in-stream, so that every bank's staging FIFO is
 cut while a write waits, and the next codeword checks every word it reads. It passes on both releases and does
 not catch mutant 31.
+
+The handshake resets of release 1.9 change the draw again. The testbench catches 24 of 30, with twenty of twenty
+in control logic. Mutants 1, 16 and 18 survive as above, 7 is the old 6, and 23 is the lost reset of
+committed_iterations above. One is new:
+
+* 6, the lost reset of the middle stage of the core's status request synchronizer. Either reset also sets the bus
+  side's status request to 1, so a stale 1 in that stage only lets the core answer the first request after the
+  reset one clk_s edge earlier, with the values of that cycle, which the shadow's bound on age allows. The shadow
+  reads 0 until that refresh either way.
+
+The derivative's bench catches 27 of 30 of its own draw and 19 of 20 in control logic (runs/mutants.rst).
 
 Reference model
 ---------------

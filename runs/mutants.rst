@@ -230,3 +230,37 @@ and 25 proved equivalent) and 19 of 20 in control logic, both bars met.
    * - 106 (control)
      - the core reset's bus-side synchronizer stage 2 stuck at 1
      - not analysed further, since the control bar is met
+
+Release 1.9
+-----------
+
+The three-stage synchronizers and the handshake resets of release 1.9 move the draw of both designs. With the
+bench of commit 2999a37 the released block's bench catches 24 of 30 at both grades (mutant 17 proved equivalent) and 20 of
+20 in control logic (99, 100 and 101 proved equivalent), against the bar of 26. Its survivors are 1, 6, 7, 16, 18
+and 23; doc/plan.rst, section Mutants, gives the answer to each, and 6 (the middle stage of the status request
+synchronizer never reset) is the one new to the draw. In the record runs at commit 2d8ccfd mutant 22 (snapshot_request
+inverted where its flip-flop drives it) also survived at 8.0 ns, where the bench's config run let the unrequested
+snapshot that it causes after a reset pass unnoticed. The config run then gained a start right after rst_n
+against a COMMIT that ends just before it, which catches mutant 22 at both grades. The derivative's bench catches
+27 of 30 (12 and 27 proved equivalent) and 19 of 20 in control logic, both bars met.
+
+.. list-table:: Survivors of the derivative in release 1.9
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 13
+     - bank 0's decoder_count - 1, bit 1 stuck at 0
+     - as release 1.7's mutant 12
+   * - 16
+     - next_even_bank takes write_even[0] as 0 without a transfer
+     - the same line as release 1.7's mutant 15: a wrong space flag matters only while a staging FIFO is full
+   * - 25
+     - write_even_step bit 0 forced to 1 at a transfer
+     - as release 1.7's mutant 24
+   * - 109 (control)
+     - bank 1's detector_push stuck at 1 in the select of entry e
+     - not analysed further, since the control bar is met
+

@@ -45,6 +45,10 @@ Releases
      - 815c7f3 (layouts built at 1a62601; later commits change documents only)
      - both layouts fill-complete: metal fill on Metal1 to TopMetal2, decap cells in most filler places and Activ filler, the kit's density rules in every level's DRC, timing and power with the fill from the project's own extraction; netlists, placement and routing unchanged
      - ``make signoff`` on main (both layouts, then all three levels)
+   * - 1.9 (released block: candidate, not signed off: mutants; derivative: signed off)
+     - RELEASE_COMMIT (layouts built from the sources of 0d7ab02; record runs at 2d8ccfd, function groups at 2999a37)
+     - the handshakes between HCLK and clk_s cleared by copies of both resets asserted at a clock edge, three-stage toggle synchronizers, the status holding register without reset; collision counters kept by a phase fault; both layouts built again from synthesis
+     - ``make signoff`` on main (both layouts, then all three levels), two levels at a time on a 47 GB machine
 
 Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level, and the
 derivative beside it: ``make TARGET DESIGN=extrinsic_store_4x1024`` builds and checks the derivative in
@@ -57,6 +61,38 @@ periods, the uncertainties and every port delay are derived. The flow builds the
 the own checks and the grade's views take ``GRADE=125`` (default) or ``GRADE=115``, with the configurations
 signoff/extrinsic_store_125.toml and signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was
 closed at 125 MHz.
+
+Release 1.9
+===========
+
+Release 1.9 mends two faults of the shared RTL (reset_mend.rst): a reset applied alone could meet a handshake
+between HCLK and clk_s, and a phase fault cleared the collision counters. Both layouts were built again from
+synthesis with the flow unchanged, from the sources of commit 0d7ab02 (RTL and constraints as committed there).
+
+.. list-table:: Sign-off runs of release 1.9
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - run
+     - extrinsic_store (115 MHz)
+     - extrinsic_store_125 (125 MHz)
+     - extrinsic_store_4x1024 (115 MHz)
+   * - whole, --record at 2d8ccfd
+     - SIGNOFF OPEN (mutants, 24 of 30), 29 passed
+     - SIGNOFF OPEN (mutants, 23 of 30), 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - function groups, --record at 2999a37
+     - mutants open alone (24 of 30), 6 passed
+     - mutants open alone (24 of 30), 6 passed
+     - 7 passed
+
+The whole runs of extrinsic_store and the derivative went side by side, and extrinsic_store_125's after them. At
+2999a37 the config run gained points that catch mutant 22 at 8.0 ns, so the function groups (lock, design, bench,
+coverage, mutants, gate-level simulation, faults) were run again with --record at every level. On the same build
+every own check passed at every level (views, reset-sim, reset-crossing-sim, crossing-report, handoff-timing,
+compare-arcs, port-paths, path-classes, power-breakdown, scan-sim, spare-report, cell-kinds, metal-density,
+compare-abstract, utilization) but make skew on the derivative, which misses its clk_s insertion and the skew
+between the scan clock's two sides (reset_mend.rst). make fill-checks gave the same result.
 
 Release 1.8
 ===========

@@ -467,3 +467,21 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0 with the density rules
      - 641,113 and 969,040
      - release.rst
+   * - reset mend, first layouts (collision_clear still on the handshake reset)
+     - working tree before 0d7ab02
+     - GDS, flow only
+     - +0.647 / 0 at 8.0 ns (released), +0.841 / 0 (derivative) (flow)
+     - +0.138 and +0.142 (flow)
+     - 0
+     - not run
+     - not measured
+     - reset_mend.rst
+   * - release 1.9, whole runs with --record
+     - 0d7ab02 (runs at 2d8ccfd)
+     - sign-off
+     - +0.819 / 0 (115 MHz), +0.472 / 0 (125 MHz), +0.796 / 0 (derivative), all without the fill
+     - +0.124 and +0.128
+     - 
+     - 0 with the density rules
+     - 646,855 and 978,589
+     - release.rst

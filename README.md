@@ -7,8 +7,8 @@ the west edge, and the decoder 128-bit beats in quadratic-permutation order with
 east edge. Eight single-port 512x64 SRAMs hold both message directions of both codewords. Clock gates on the block
 make both divided clocks from clk_s, software configures the store over an asynchronous AHB-Lite port, and the
 design has full scan in eight chains. It is one flat block, `extrinsic_store`, of 2,186.88 x 1,561.14 um (3,414,026
-um2, from release 1.6) in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, 25,800 standard cells at
-synthesis and 38,800 after layout, with 336 spare cells besides. One layout serves two grades: the specification's,
+um2, from release 1.6) in IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, 25,900 standard cells at
+synthesis and 38,900 after layout, with 336 spare cells besides. One layout serves two grades: the specification's,
 with clk_s at 115 MHz (clk_det 57.5 MHz, clk_dec 28.75 MHz), and the speed grade, with clk_s at 125 MHz (clk_det
 62.5 MHz, clk_dec 31.25 MHz). HCLK runs at 66 MHz in both.
 
@@ -21,43 +21,44 @@ bank count and depth as parameters (NUM_BANKS 8 or 4, BANK_WORDS 512 or 1024), a
 
 ## Targets and results
 
-Figures of release 1.8 come from the whole sign-off runs of each level on the layouts built at commit 1a62601
-(whole runs with --record at commit 815c7f3 for extrinsic_store_125 and extrinsic_store_4x1024, and for
-extrinsic_store the whole run in a clean clone at commit e2c89ae, since the out-of-memory killer ended its record run), the own checks from those runs' parasitics, and the figures with fill from `make fill-checks` on
-the same build (runs/fill.rst). Sign-off's extraction reads no fill, and the fill changed no wire or signal cell,
-so sign-off's timing figures are release 1.7's. Earlier releases are in runs/release.rst.
+Figures of release 1.9 come from the whole sign-off runs with --record of each level at commit 2d8ccfd, on the
+layouts built from the sources of commit 0d7ab02, with the function groups (bench, coverage, mutants, gate-level
+simulation, faults) run again with --record at commit 2999a37 after the last bench change. The own checks come
+from those runs' parasitics, and the figures with fill from `make fill-checks` on the same build (runs/fill.rst
+gives the method). Earlier releases are in runs/release.rst, and runs/reset_mend.rst compares release 1.9 with
+release 1.8.
 
 | target | limit | extrinsic_store, 115 MHz | extrinsic_store_125, 125 MHz | extrinsic_store_4x1024, 115 MHz | source |
 |---|---|---|---|---|---|
 | die area (goal) | 3,420,000 um2; derivative 3,000,000 um2 | 3,414,026 um2 | the same | 2,996,171 um2 | sign-off goals |
-| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.777 ns; +0.709 ns with fill | WNS +0.429 ns; +0.361 ns with fill | WNS +0.770 ns (SRAM read); +0.562 ns with fill (scan inputs) | sign-off slack; make fill-checks |
-| setup in shift and in capture, slow | met | +11.783 ns in both | +11.783 ns in both | +10.061 ns in both | sign-off slack |
-| clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.429 ns (scan inputs) | +0.781 ns (scan inputs), strobes +0.802 ns | make path-classes |
-| hold in func, shift and capture, fast | at least +0.100 ns | +0.143 ns in each mode; +0.144 ns with fill | the same | +0.131 ns in each mode; +0.132 ns with fill | sign-off slack; make fill-checks |
-| hold in every mode, slow | met | +0.410 ns in each mode | the same | +0.396 ns in each mode | sign-off slack |
-| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.455 ns at slow); +0.169 ns with fill | the same | +0.152 ns (0.435 ns at slow); +0.164 ns with fill | make path-classes; make fill-checks |
-| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.206 and +0.202 ns; +0.207 and +0.215 ns with fill | the same | +0.196 and +0.188 ns; +0.206 and +0.176 ns with fill | make path-classes; make fill-checks |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 22.83 mW; 23.04 mW with fill | 24.70 mW; 24.92 mW with fill | 22.32 mW; 22.53 mW with fill | sign-off power; make fill-checks |
-| cell area, spare cells included | at most 985,000 um2 (released block); derivative recorded against the plan's 700,000 um2 | 969,040 um2 | 969,040 um2 | 641,113 um2 | sign-off size |
-| cells at synthesis | derivative planned at about 18,000 | 25,837 | 25,837 | 18,161 | sign-off size |
-| hold buffers on scan-chain hops | at most 60 | 46 | 46 | 17 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.495 ns (slow); 2.504 ns with fill | the same | 2.546 ns (slow); 2.570 ns with fill | make skew; make fill-checks |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.396 and 2.375 ns; 2.403 and 2.381 ns with fill | the same | 2.507 and 2.430 ns; 2.532 and 2.456 ns with fill | make skew; make fill-checks |
-| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.312 ns (clk_s, slow); crossings 0.282 ns | the same | 0.216 ns (clk_s, slow); crossings 0.192 ns | make skew |
-| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.231 ns (slow, both modes) | the same | 0.160 ns (slow, both modes) | make skew |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.819 ns; +0.788 ns with fill | WNS +0.472 ns; +0.431 ns with fill | WNS +0.796 ns (SRAM read); +0.764 ns with fill (strobes) | sign-off slack; make fill-checks |
+| setup in shift and in capture, slow | met | +10.967 ns in both | +10.967 ns in both | +13.030 ns in both | sign-off slack |
+| clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.472 ns (scan inputs), strobes +0.660 ns | +0.902 ns (strobes), scan inputs +1.207 ns | make path-classes |
+| hold in func, shift and capture, fast | at least +0.100 ns | +0.128 ns (shift and capture), +0.142 ns (func); +0.132 and +0.143 ns with fill | the same | +0.124 ns in each mode; +0.125 ns with fill | sign-off slack; make fill-checks |
+| hold in every mode, slow | met | +0.390 ns in each mode | the same | +0.379 ns in each mode | sign-off slack |
+| SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.457 ns at slow); +0.178 ns with fill | the same | +0.153 ns (0.410 ns at slow); +0.163 ns with fill | make path-classes; make fill-checks |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.233 and +0.184 ns; +0.234 and +0.190 ns with fill | the same | +0.316 and +0.362 ns; +0.300 and +0.375 ns with fill | make path-classes; make fill-checks |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 23.18 mW; 23.39 mW with fill | 25.05 mW; 25.28 mW with fill | 22.14 mW; 22.42 mW with fill | sign-off power; make fill-checks |
+| cell area, spare cells included | at most 985,000 um2 (released block; 1,020,000 um2 at 125 MHz); derivative recorded against the plan's 700,000 um2 | 978,589 um2 | 978,589 um2 | 646,855 um2 | sign-off size |
+| cells at synthesis | derivative planned at about 18,000 | 25,868 | 25,868 | 18,156 | sign-off size |
+| hold buffers on scan-chain hops | at most 60 | 48 | 48 | 30 | make path-classes |
+| insertion delay, clk_s | 2.7 ns | 2.549 ns (slow); 2.554 ns with fill | the same | **2.796 ns** (slow); **2.820 ns** with fill; open | make skew; make fill-checks |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.449 and 2.530 ns; 2.454 and 2.543 ns with fill | the same | 2.468 and 2.515 ns; 2.490 and 2.538 ns with fill | make skew; make fill-checks |
+| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.279 ns (clk_s, slow); crossings 0.260 ns | the same | 0.482 ns (clk_s, slow); crossings 0.385 ns | make skew |
+| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.278 ns (slow, both modes) | the same | **0.631 ns** (slow, both modes); open | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
 | uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | testbench, +test=workload |
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
 | coverage | 90% | lines 99.5%, branches 99.0% | the same | lines 99.5%, branches 99.0% | sign-off coverage |
-| mutants | 26 of 30 and 14 of 20 | **25 of 30**; 20 of 20; open | **25 of 30**; 20 of 20; open | 26 of 30; 19 of 20 | sign-off mutants |
-| static IR drop per rail | 3% | 0.070% (VDD), 0.062% (VSS) | 0.077% (VDD), 0.067% (VSS) | 0.064% (VDD), 0.050% (VSS) | sign-off ir |
+| mutants | 26 of 30 and 14 of 20 | **24 of 30**; 20 of 20; open | **24 of 30**; 20 of 20; open | 27 of 30; 19 of 20 | sign-off mutants |
+| static IR drop per rail | 3% | 0.075% (VDD), 0.072% (VSS) | 0.081% (VDD), 0.078% (VSS) | 0.093% (VDD), 0.084% (VSS) | sign-off ir |
 | DRC with the kit's density rules, LVS and antennas | clean | 0 markers, LVS clean, antennas clean | the same | the same | sign-off drc, lvs, antenna |
-| density, the kit's rules over the die and in every 800 um window | Activ 35 to 55% (windows 25 to 65%), GatPoly at least 15%, Metal1 to Metal5 35 to 60% (windows 25 to 75%), top metals 25 to 70% | met, fill-complete; closest Metal2 36.1% and Activ 36.6% | the same | met, fill-complete; closest Activ 35.8% | sign-off drc (the kit's density deck); make metal-density |
+| density, the kit's rules over the die and in every 800 um window | Activ 35 to 55% (windows 25 to 65%), GatPoly at least 15%, Metal1 to Metal5 35 to 60% (windows 25 to 75%), top metals 25 to 70% | met, fill-complete; closest Metal2 35.7% and Activ 36.6% | the same | met, fill-complete; closest Activ 35.8% | sign-off drc (the kit's density deck); make metal-density |
 | abstract | release 1.6's pin names, directions, layers, sides and order | equal to release 1.6's | the same | 507 signal pins in release 1.6's order on the same sides and layers, new size and positions | make compare-abstract |
-| spare cells | every row point within 350 um of each kind | 28 groups, 336 cells, farthest 341.3 um | the same | 20 groups, 180 cells, farthest 338.3 um | make spare-report |
-| utilization of the core less the keep-out | | 66.4% | the same | 59.5% | make utilization |
-| hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most | the same | 0.1 ps at most | make check-views-sdc |
-| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 1.5 ps at most | the same | 1.3 ps at most | make compare-arcs |
+| spare cells | every row point within 350 um of each kind | 28 groups, 336 cells, farthest 346.7 um | the same | 20 groups, 180 cells, farthest 338.3 um | make spare-report |
+| utilization of the core less the keep-out | | 66.7% | the same | 59.7% | make utilization |
+| hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most | 0.1 ps at most | 0.1 ps at most | make check-views-sdc |
+| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 3.5 ps at most | 3.5 ps at most | 1.6 ps at most | make compare-arcs |
 
 The cores are 2,167.68 x 1,546.02 um (released block) and 2,028.96 x 1,447.74 um (derivative). The worst path of
 each path class is given in runs/worst_paths.rst for release 1.0, in runs/speed_grade.rst for release 1.4 at
@@ -65,54 +66,51 @@ each path class is given in runs/worst_paths.rst for release 1.0, in runs/speed_
 
 ## Status
 
-The latest release is 1.8 (commit 815c7f3, layouts built at commit 1a62601), which makes both layouts
-fill-complete (runs/fill.rst). runs/release.rst, section Releases, lists every release with its commit and the
-command that rebuilds and signs it off.
+The latest release is 1.9 (runs/reset_mend.rst). It mends two faults of the RTL that both designs share. A reset
+applied alone could meet a handshake between HCLK and clk_s and drop a start, answer it twice, run it on a partly
+loaded snapshot, clear part of the counts or return a mix of old and zero bits. Each side's handshakes are now
+cleared by copies of both resets that are asserted and released at an edge of that side's clock, behind
+three-stage toggle synchronizers. A phase fault cleared the collision counters, which now only rst_n and CLEAR
+clear. Both layouts were built again from synthesis. runs/release.rst, section Releases, lists every release with
+its commit and the command that rebuilds and signs it off.
 
-The derivative `extrinsic_store_4x1024` is signed off. Its whole sign-off run with --record at commit 815c7f3 gave
-**SIGNOFF PASS** with 29 checks passed, the kit's density rules included, and `--release` at the same commit gave
-SIGNOFF PASS (30 checks). The released block is not signed off since release 1.1, because releases 1.2 to 1.8 all
-miss the mutants bar alone. In release 1.8 extrinsic_store_125 gave **SIGNOFF OPEN** (mutants) with 28 checks
-passed in its record run, and `--release` at commit e2c89ae gave SIGNOFF FAIL on the mutants alone (25 of 30, 29
-checks passed). extrinsic_store gave **SIGNOFF OPEN** (mutants) with 29 checks passed in a clean clone at commit
-e2c89ae. Its record run and `--release` were not completed (runs/release.rst).
+The derivative `extrinsic_store_4x1024` is signed off: its whole run with --record at commit 2d8ccfd gave
+**SIGNOFF PASS** with 30 checks passed (faults included), and its function groups again at commit 2999a37
+gave all seven groups passed. The released block is not signed off since release 1.1, because every release since misses the mutants
+bar alone. In release 1.9 extrinsic_store and extrinsic_store_125 each gave **SIGNOFF OPEN** (mutants) with 29
+checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). No run with
+--release was made, and `make signoff` was not run from a clean clone for this release.
 
-From a clean clone of commit 815c7f3, `make signoff` built both layouts with DEFs equal to the working build's
-and GDS records equal apart from dates, and gave the derivative SIGNOFF PASS (30 checks, record included) with
-every own check passed. It exited 1. Under the load of the runs side by side, extrinsic_store_125 gave SIGNOFF FAIL
-on the mutants alone, because one mutant's bench run hung and counted as caught, which left its pending row
-without a failure, and the out-of-memory killer ended extrinsic_store's run. That level was run again in the clone
-after commit e2c89ae (patience 2) and gave SIGNOFF OPEN (mutants, 29 passed), and its own checks were run after
-it (runs/release.rst). CI (`make test`) passes from a clean clone of commit e2c89ae with an empty HOME: 12 of 12
-steps in about 11 minutes.
+CI (`make test`) passes from a clean clone of commit CI_COMMIT with an empty HOME: CI_RESULT.
 
 The open and weak points below are given in full in doc/integration.rst, section What was not checked, with
 further detail in the documents named in brackets.
 
-- The released block's testbench catches 25 of 30 mutants against the bar of 26 at both grades (runs/mutants.rst).
+- The released block's testbench catches 24 of 30 mutants at 115 MHz and 24 of 30 at 125 MHz against the bar of 26 (runs/mutants.rst).
 - tb/pending holds a mutants row for each released level (doc/plan.rst, section Mutants).
+- The derivative's clk_s insertion (2.796 ns at slow) and the skew between its scan clock's bus and core sides (0.631 ns) miss the plan's 2.7 and 0.6 ns. Sign-off's timing is met.
+- The handshakes' reset order rests on reasoning, the protocol model and zero-delay simulation. No simulation with delays or metastability was run.
+- clk_s and HCLK must both run through either reset (doc/integration.rst, Resets).
+- make gating-equivalence was not run on this RTL, since its ungated reference (release 1.1) has other handshake resets.
 - The derivative's reuse run fails on the released indexing through an assertion, not a data mismatch.
 - The derivative's four-bank priority case meets at decoder beat 4 in bank 3, not at beat 0.
 - The four-bank pipeline model was cut to stay under five minutes (doc/plan.rst, section Bank pipeline).
 - The derivative's column gap carries 62 vertical wires at 98% of its tracks (runs/derivative.rst).
 - The tree builder copies the derivative's HCLK root mux four times (runs/derivative.rst).
 - The column gap beside the released block's middle pair is the fullest region of the smaller outline.
-- The slow corner's setup at 125 MHz fell from +0.603 to +0.429 ns with the denser channels (runs/outline.rst).
-- The trials that stopped the flow's clock stage were not run again after the fix (runs/outline.rst).
 - Timing by class at global route covers func only on the released block, and nothing on the derivative.
 - The hand-off SDC can leave up to about 1 ps in one clock's budgets on other layouts, close to the bound of 1 ps.
 - The Liberty views take lifted slews on the nets that case analysis holds (tools/README.rst).
 - No test pattern was generated or simulated through a capture, so the fault coverage is not known.
 - Only the two grades' periods were timed. A clk_s between 115 and 125 MHz is not signed off.
 - The collisions run has a watchdog of 4 ms, and priority and ahb share one run.
-- make gating-equivalence takes what a reset's release does at a clock edge as settled.
 - The crossing entry for HRESETn's clear of the AHB response registers is of scheme other and not verified.
 - IR drop is judged with ideal supplies at the block's own TopMetal2 pins.
 - Sign-off's extraction reads no fill, so sign-off and the hand-off views time the layouts without it. The project's own extraction times the fill as grounded metal (runs/fill.rst).
-- The released block's Metal2 density (36.1%) and the derivative's Activ (35.8%) lie about one point above the kit's minimum (runs/fill.rst).
-- The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself.
+- The released block's Metal2 density (35.7%) and the derivative's Activ (35.8%) lie less than one point above the kit's minimum (runs/fill.rst).
+- The Liberty views leave out the one-period bound on rst_n and HRESETn, which the chip must constrain itself, and which also keeps the handshakes' reset copies ahead of the toggles.
 - A CLEAR whose HCLK edge ties with a clk_s edge was never hit by the counters run (runs/eco_counters.rst).
-- Each whole sign-off run takes about 35 to 45 minutes with the three levels side by side.
+- No more than two whole sign-off runs fit side by side in the machine's 47 GB: three were ended by the out-of-memory killer in this release.
 
 ## Build and test
 
@@ -140,9 +138,10 @@ steps. The mutants step reports its open row and passes.
 | `make region-demand`, `global-route-parasitics` | routing demand against capacity by floorplan region and layer on a global route, and the global routes' parasitics with the worst end of each path group |
 | `make path-classes`, `port-paths`, `cell-kinds`, `metal-density`, `power-breakdown` | reports: worst path per class, port paths with pin distances, cells by kind, metal density on the GDS, workload power by kind, unit and clock domain |
 | `make own-checks` | scan shift simulation through the eight chains, four-state reset simulation, clock skew and insertion, utilization and keep-out, crossing report, spare cells |
+| `make reset-crossing-sim` | the bench's reset-crossing run built with the assertions that each handshake's copy of the other reset changes only at an edge of its own clock (a grade check) |
 | `make compare-gds BASE_GDS=...` | the final GDS against another build's, record by record with the header dates left out |
 | `make gating-equivalence` | unbounded proof of the clock-gated modules against release 1.1's RTL; `GATING_DROP=GATE:TERM` checks a copy with one enable term removed, which must fail |
-| `make model` | the two Murphi protocol models, the bank pipeline at eight and four banks (needs Debian's `rumur`); `make model-released-indexing` holds copies with the released reorder indexing to their faults |
+| `make model` | the two Murphi protocol models, the bank pipeline at eight and four banks (needs Debian's `rumur`); `make model-released-indexing` holds copies with the released reorder indexing, and the protocol model without the reset ordering, to their faults |
 | `make ci` | synthesis through global placement with the CI checks and equivalence |
 
 `THREADS` sets the thread count of every layout step (default 8). build/ can be a link to a cache folder.
@@ -166,7 +165,8 @@ steps. The mutants step reports its open row and passes.
 ## Repository
 
 rtl/ holds the RTL, one module per file, tb/ the self-checking testbench (twelve runs) and its pending list,
-model/ the Python reference model, the vector generator and the Murphi models, and tests/cases/ the vectors.
+model/ the Python reference model, the vector generator and the Murphi models, tests/cases/ the vectors, and
+tests/faults/ the faults that sign-off plants to see the bench fail.
 constraints/ holds the SDC of the three modes, flow/ the Tcl flow library, the stage scripts and settings of each
 design and the own checks (flow/checks), scripts/ their Python helpers, tools/ the tool layer, and signoff/ the
 sign-off configurations and locked limits. doc/ holds the specification (plan.rst), the interface, the

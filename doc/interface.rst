@@ -8,9 +8,11 @@ configures the store and reads its status through an AHB-Lite slave. Operation, 
 described in the Extrinsic-information store specification, which this document refers to as the
 specification.
 
-This document describes release 1.3. It differs from release 1.2 only in LAST_REFUSAL, which CLEAR now clears
-at the edge at which it clears PHASE_ERROR, DONE_COUNT and ERROR_COUNT, where release 1.2 clears it by rst_n
-alone. A refusal or phase fault decided at that edge is kept. Release 1.2 has the function of release 1.1, which
+This document describes release 1.9. Releases 1.3 to 1.8 differ from it in three points: a reset applied alone
+could meet a handshake between HCLK and clk_s with the faults that Concurrent requests now excludes, a CLEAR took
+effect one clk_s edge earlier, and a phase fault cleared the collision counters. Release 1.3 differs from release
+1.2 only in LAST_REFUSAL, which CLEAR clears at the edge at which it clears PHASE_ERROR, DONE_COUNT and
+ERROR_COUNT, where release 1.2 clears it by rst_n alone. A refusal or phase fault decided at that edge is kept. Release 1.2 has the function of release 1.1, which
 differs from release 1.0 only in DONE_COUNT and ERROR_COUNT: they saturate at 255 and are cleared by CLEAR, where
 release 1.0 lets them wrap and clears them by rst_n alone. The places that differ name the earlier releases'
 behaviour beside the new one.

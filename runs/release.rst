@@ -46,7 +46,7 @@ Releases
      - both layouts fill-complete: metal fill on Metal1 to TopMetal2, decap cells in most filler places and Activ filler, the kit's density rules in every level's DRC, timing and power with the fill from the project's own extraction; netlists, placement and routing unchanged
      - ``make signoff`` on main (both layouts, then all three levels)
    * - 1.9 (released block: candidate, not signed off: mutants; derivative: signed off)
-     - RELEASE_COMMIT (layouts built from the sources of 0d7ab02; record runs at 2d8ccfd, function groups at 2999a37)
+     - c8ac127 (layouts built from the sources of 0d7ab02; record runs at 2d8ccfd, function groups at 2999a37; later commits change documents and pictures only)
      - the handshakes between HCLK and clk_s cleared by copies of both resets asserted at a clock edge, three-stage toggle synchronizers, the status holding register without reset; collision counters kept by a phase fault; both layouts built again from synthesis
      - ``make signoff`` on main (both layouts, then all three levels), two levels at a time on a 47 GB machine
 

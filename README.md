@@ -81,7 +81,8 @@ bar alone. In release 1.9 extrinsic_store and extrinsic_store_125 each gave **SI
 checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). No run with
 --release was made, and `make signoff` was not run from a clean clone for this release.
 
-CI (`make test`) passes from a clean clone of commit CI_COMMIT with an empty HOME: CI_RESULT.
+CI (`make test`) passes from a clean clone of commit c8ac127 with an empty HOME: 12 of 12 steps in about 10 minutes.
+Later commits change documents and pictures only.
 
 The open and weak points below are given in full in doc/integration.rst, section What was not checked, with
 further detail in the documents named in brackets.

@@ -727,8 +727,8 @@ Concurrent requests
    * - HRESETn against a snapshot's acknowledge
      - if HRESETn comes first the start is refused with configuration missing, if the acknowledge comes first
        the start is handled on its snapshot, and when they meet either is correct. An acknowledge taken at the
-       first or second clk_s edge after HRESETn falls still runs the codeword, because the core's copy of
-       HRESETn is asserted at the 2nd or 3rd edge (see Resets in the specification). The start is never dropped
+       first or second clk_s edge after HRESETn falls is still taken, and the start is handled on its snapshot,
+       because the core's copy of HRESETn is asserted at the 2nd or 3rd edge (see Resets in the specification). The start is never dropped
        or answered twice, and its snapshot is never partly loaded.
    * - in-valid or out-ready while the store holds ready or valid low
      - nothing moves

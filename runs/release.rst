@@ -85,6 +85,10 @@ synthesis with the flow unchanged, from the sources of commit 0d7ab02 (RTL and c
      - mutants open alone (24 of 30), 6 passed
      - mutants open alone (24 of 30), 6 passed
      - 7 passed
+   * - --release at 49ad374
+     - SIGNOFF FAIL on mutants alone (24 of 30), 30 passed, record included
+     - not run
+     - SIGNOFF PASS, 31 passed, record included
 
 The whole runs of extrinsic_store and the derivative went side by side, and extrinsic_store_125's after them. At
 2999a37 the config run gained points that catch mutant 22 at 8.0 ns, so the function groups (lock, design, bench,

@@ -169,7 +169,7 @@ What was not checked
   each pin against the clocks. No simulation with delays or metastability was run.
 * make gating-equivalence was not run. Its ungated reference is release 1.1's RTL, whose handshake resets and
   status holding register differ from this RTL.
-* No run with --release was made, and ``make signoff`` was not run from a clean clone.
+* ``make signoff`` was not run from a clean clone, and extrinsic_store_125 had no run with --release.
 * The first sign-off runs on the new layouts, the layout groups of all three levels side by side, were ended by
   the out-of-memory killer after about 20 minutes. The record runs went two at a time.
 * The derivative's clk_s tree was not reworked (above).

@@ -78,8 +78,10 @@ The derivative `extrinsic_store_4x1024` is signed off: its whole run with --reco
 **SIGNOFF PASS** with 30 checks passed (faults included), and its function groups again at commit 2999a37
 gave all seven groups passed. The released block is not signed off since release 1.1, because every release since misses the mutants
 bar alone. In release 1.9 extrinsic_store and extrinsic_store_125 each gave **SIGNOFF OPEN** (mutants) with 29
-checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). No run with
---release was made, and `make signoff` was not run from a clean clone for this release.
+checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). With
+`--release` at commit 49ad374 the derivative gave SIGNOFF PASS (31 checks, record included) and extrinsic_store
+SIGNOFF FAIL on the mutants alone (30 checks passed). `make signoff` was not run from a clean clone for this
+release.
 
 CI (`make test`) passes from a clean clone of commit c8ac127 with an empty HOME: 12 of 12 steps in about 10 minutes.
 Later commits change documents and pictures only.

@@ -416,6 +416,14 @@ CLOCKED := $(FLOW_DIR)/4_cts.odb
 GLOBAL_ROUTED := $(FLOW_DIR)/5_1_global_route.odb
 ROUTED := $(FLOW_DIR)/5_route.odb
 FINISHED := $(FLOW_DIR)/6_finish.odb
+# finishing starts from the routed database; on the derivative, from that database after its clock repair
+# (flow/extrinsic_store_4x1024/clock_repair.tcl, release 1.10)
+ifeq ($(DESIGN),extrinsic_store_4x1024)
+CLOCK_REPAIRED := $(FLOW_DIR)/5_3_clock_repair.odb
+FINISH_FROM := $(CLOCK_REPAIRED)
+else
+FINISH_FROM := $(ROUTED)
+endif
 # metal fill keeps this far from the block's signal pins (um)
 FILL_PIN_CLEARANCE := 5.0
 FINAL := $(FLOW_DIR)/final.odb
@@ -455,8 +463,8 @@ $(SIGNATURES)/route.sig: $(GLOBAL_ROUTED) FORCE
 	@$(PYTHON) scripts/signature.py $@ $(GLOBAL_ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/route.tcl $(EXTRACTION_RULES) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
-$(SIGNATURES)/finish.sig: $(ROUTED) FORCE
-	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+$(SIGNATURES)/finish.sig: $(FINISH_FROM) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(FINISH_FROM) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
 	  $(FLOW_SCRIPTS)/finish.tcl THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
 
 $(SIGNATURES)/fill.sig: $(FINISHED) FORCE
@@ -471,8 +479,17 @@ $(GLOBAL_ROUTED): $(SIGNATURES)/global_route.sig
 $(ROUTED): $(SIGNATURES)/route.sig
 	ROUTE_STAGE=detailed $(call run_layout,$(FLOW_SCRIPTS)/route.tcl,$(LOGS)/5_2_route.log)
 
+ifdef CLOCK_REPAIRED
+$(SIGNATURES)/clock_repair.sig: $(ROUTED) FORCE
+	@$(PYTHON) scripts/signature.py $@ $(ROUTED) $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) $(LAYOUT_SLOW_LIBS) $(LAYOUT_FAST_LIBS) $(COMMON_SCRIPTS) \
+	  $(FLOW_SCRIPTS)/scan.tcl $(DESIGN_SCRIPTS)/clock_repair.tcl $(EXTRACTION_RULES) THREADS=$(THREADS) CLK_S_PERIOD=$(LAYOUT_PERIOD)
+
+$(CLOCK_REPAIRED): $(SIGNATURES)/clock_repair.sig
+	$(call run_layout,$(DESIGN_SCRIPTS)/clock_repair.tcl,$(LOGS)/5_3_clock_repair.log)
+endif
+
 $(FINISHED): $(SIGNATURES)/finish.sig
-	$(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
+	FINISH_FROM=$(basename $(notdir $(FINISH_FROM))) $(call run_layout,$(FLOW_SCRIPTS)/finish.tcl,$(LOGS)/6_finish.log)
 
 # metal fill; the final DEF is written before any extraction, which drops the router's patches
 $(FINAL): $(SIGNATURES)/fill.sig
@@ -599,5 +616,5 @@ grade-checks:
 	exit $$status
 
 # the layout's stages, its CI checks and its shared views take the layout's period, whatever GRADE says
-$(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(FINISHED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
+$(NETLIST) $(FLOORPLAN) $(GLOBAL) $(PLACED) $(CLOCKED) $(GLOBAL_ROUTED) $(ROUTED) $(CLOCK_REPAIRED) $(FINISHED) $(FINAL) $(LAYOUT_VIEWS): export CLK_S_PERIOD := $(LAYOUT_PERIOD)
 $(foreach mode,$(MODES),$(REPORTS)/3_placed_$(mode).txt) ci: export CLK_S_PERIOD := $(LAYOUT_PERIOD)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source $::env(FLOW_SETUP)
 
-load_stage 5_route
+load_stage $::env(FINISH_FROM)
 set ::clock_tree_built 1
 read_modes
 

@@ -37,16 +37,16 @@ extrinsic_store_4x1024,bench_cycles,15120
 extrinsic_store_4x1024,bench_dec_read_latency,2
 extrinsic_store_4x1024,bench_det_read_latency,3
 extrinsic_store_4x1024,bench_llrs_per_clk_s,4
-extrinsic_store_4x1024,cell_area_um2,646855
+extrinsic_store_4x1024,cell_area_um2,646874
 extrinsic_store_4x1024,core_area_um2,2.93741e+06
 extrinsic_store_4x1024,die_area_um2,2.99617e+06
 extrinsic_store_4x1024,excepted_endpoints,5008
 extrinsic_store_4x1024,exceptions,15
-extrinsic_store_4x1024,hold_slack_ns,0.124036
+extrinsic_store_4x1024,hold_slack_ns,0.124035
 extrinsic_store_4x1024,max_delays_ns,28.695
 extrinsic_store_4x1024,period_ns,8.695
-extrinsic_store_4x1024,power_mw,22.1364
-extrinsic_store_4x1024,setup_slack_ns,0.795998
+extrinsic_store_4x1024,power_mw,22.1102
+extrinsic_store_4x1024,setup_slack_ns,0.791275
 extrinsic_store_4x1024,synth_cells,18156
 extrinsic_store_4x1024,timed_endpoints,54063
-extrinsic_store_4x1024,wire_length_um,2.67898e+06
+extrinsic_store_4x1024,wire_length_um,2.6774e+06

@@ -59,8 +59,12 @@ if {$::env(VIEW_STEP) eq "layout"} {
   # arrival and a -min one from its early arrival. Its picks at slow and fast differ, and the root muxes give
   # their late arrivals different spreads, so no one register stands for both. The budgets count from the
   # register whose arrivals keep the steadiest gap to sign-off's at both corners, and the values take the mean
-  # gap. The arrivals come from sign-off's timer (VIEW_REFERENCES_SLOW and VIEW_REFERENCES_FAST), because this
-  # session's timer leaves the held scan_mode nets without slew and so moves the late arrivals behind the muxes.
+  # gap. A register more than reference_reach from sign-off's at either corner is passed over: its gaps agree at
+  # slow and fast by a chance of two different mixes of wire and cell delay, and need not at typical (a clk_s
+  # register 77 ps off at both corners of the derivative was 6 ps off at typical). The arrivals come from
+  # sign-off's timer (VIEW_REFERENCES_SLOW and VIEW_REFERENCES_FAST), because this session's timer leaves the
+  # held scan_mode nets without slew and so moves the late arrivals behind the muxes.
+  set reference_reach 0.020
   set picks [dict create]
   set arrivals [dict create]
   foreach corner {slow fast} {
@@ -89,10 +93,16 @@ if {$::env(VIEW_STEP) eq "layout"} {
       lassign [dict get $arrivals fast $clock $register] early late
       set late_fast [expr {$late - $fast_late}]
       set early_fast [expr {$early - $fast_early}]
+      if {max(abs($late_slow), abs($early_slow), abs($late_fast), abs($early_fast)) > $reference_reach} {
+        continue
+      }
       set residual [expr {max(abs($late_slow - $late_fast), abs($early_slow - $early_fast)) / 2}]
       if {$best eq {} || $residual < [lindex $best 3]} {
         set best [list $register [expr {($late_slow + $late_fast) / 2}] [expr {($early_slow + $early_fast) / 2}] $residual]
       }
+    }
+    if {$best eq {}} {
+      error "no register of $clock lies within [expr {$reference_reach * 1000}] ps of sign-off's reference at slow and fast"
     }
     dict set choices $clock $best
   }

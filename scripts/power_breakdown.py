@@ -28,7 +28,7 @@ KINDS = [
     ("scan_en and scan_mode trees", r"^scan_(en|mode)_tree_", "name"),
     ("clock tree buffers", r"^clkbuf_|^clkload|^sram_clock_buffer_|^clkgate_enable[0-9]+$", "name"),
     ("copies of clock muxes", r"^clone_[0-9]+_", "name"),
-    ("shift clock delay cells", r"^(bus|core)_scan_clock_delay_", "name"),
+    ("shift clock delay cells", r"^(bus|core)_scan_clock(_repair)?_delay_", "name"),
     ("placement repair buffers", r"^rebuffer[0-9]+$", "name"),
     ("electrical repair buffers", r"^(fanout|load_slew|max_cap|max_length|wire)[0-9]+", "name"),
     ("setup repair cells", r"^(split|remap|gate_clone|sizeup)[0-9]*", "name"),

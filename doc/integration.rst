@@ -704,7 +704,8 @@ corners, Liberty and SDC of func, shift and capture, and the crossing report, al
 views DESIGN=extrinsic_store_4x1024``. Internal names carry the prefix u_store, which matters only where the chip
 names the block's internals (none of the views needs that).
 
-.. list-table:: Clock arrival of the derivative at its registers, ns (make skew)
+.. list-table:: Clock arrival of the derivative at its registers, ns (make skew on sign-off's parasitics of release
+   1.10, without fill)
    :header-rows: 1
 
    * - clock
@@ -712,29 +713,30 @@ names the block's internals (none of the views needs that).
      - typical
      - fast
    * - clk_s insertion
-     - 2.546
-     - 1.605
-     - 1.063
+     - 2.607
+     - 1.723
+     - 1.195
    * - clk_det insertion
-     - 2.507
-     - 1.583
-     - 1.051
+     - 2.279
+     - 1.429
+     - 0.949
    * - clk_dec insertion
-     - 2.430
-     - 1.552
-     - 1.044
+     - 2.323
+     - 1.487
+     - 1.007
    * - HCLK insertion
-     - 1.200
-     - 0.760
-     - 0.508
+     - 1.047
+     - 0.659
+     - 0.436
    * - scan_clk insertion in shift and capture
-     - 2.092
-     - 1.327
-     - 0.888
+     - 2.583
+     - 1.747
+     - 1.238
 
 The port budgets are the released block's, so the chip's timing of the ports carries over, with the derivative's
-own Liberty for the arcs. Power on the workload at typical is 22.27 mW, and static IR drop with ideal supplies at
-the TopMetal2 stripes is 0.058%. The SRAM pins are wired as in the released block (section SRAM pins).
+own Liberty for the arcs. Power on the workload at typical is 22.11 mW, and static IR drop with ideal supplies at
+the TopMetal2 stripes is 0.093% (release 1.10). The SRAM pins are wired as in the released block (section SRAM
+pins).
 
 What was not checked
 ====================
@@ -817,10 +819,9 @@ The block's own verification and flow leave these points open:
   front of reset registers are also open during reset. Sign-off's recovery and removal checks cover that edge.
   Its ungated reference is release 1.1's RTL, whose handshake resets and status holding register differ from the
   present RTL, so it was not run on this RTL.
-* The derivative's clk_s tree misses two of the plan's budgets at the slow corner: insertion 2.796 ns against
-  2.7 ns (2.820 ns with fill), and 0.631 ns between the scan clock's bus and core sides in shift and capture
-  against 0.6 ns. Its latest sinks are staging and reorder entries behind their clock gates. Every hold and setup
-  check of sign-off is met, and the views carry the real insertion.
+* The derivative's clock tree is repaired on the routed database by a stage of its own (runs/clock_repair.rst).
+  Its aim for the scan clock's two sides, 0.45 ns on the flow's extraction, rests on this layout's gap of 0.08 ns
+  to sign-off's extraction. The scan clock's sides lie 0.436 ns apart at slow, 0.164 ns inside the limit.
 * HRESETn clears the AHB response registers directly, so that HREADYOUT is 1 during reset. The crossing entry
   for it is of scheme other, which the sign-off command takes on its reason and does not verify.
 * The collision counters clear one clk_s cycle after PHASE_ERROR and the answer counts. The counters run's

@@ -1113,6 +1113,17 @@ scan_clk's input of the HCLK root mux carries two delay cells (sg13g2_dlygate4sd
 within 0.17 ns of each other by the flow's estimate after the tree and within 0.536 ns at sign-off's slow
 corner. scan_clk's port buffer is a buf_16, and its nets to both muxes are kept from later repair, because a
 buf_1 port buffer that repair buffered after the balancing left the trees 0.855 ns apart (runs/closure.rst).
+
+The derivative's routed database passes through a clock repair before finishing
+(flow/extrinsic_store_4x1024/clock_repair.tcl, from release 1.10; runs/clock_repair.rst). The tree builder gives
+the one-load net from the clk_s port to the core mux a chain of buffers at points of its own grid, which on the
+derivative took the edge about three times the direct distance. The stage moves the chain onto the line from the
+port's buffer to the mux, the last buffer where that line meets the lower SRAM row's halo. It then adds buffers
+ahead of the HCLK root mux's scan_clk input, one at a time, until the two sides of the scan clock lie within
+0.45 ns of each other on the flow's extraction at both shift corners, since routing makes the core side's latest
+sinks (staging entries whose flip-flops lie in two places) later than the placement estimates on which the delay
+cells were balanced. With sign-off's parasitics the derivative has 2.607 ns of clk_s insertion at slow, and its
+scan clock's two sides lie 0.436 ns apart in shift and capture (``make skew``).
 Functional HCLK keeps its short tree.
 
 Derivative

@@ -49,6 +49,10 @@ Releases
      - c8ac127 (layouts built from the sources of 0d7ab02; record runs at 2d8ccfd, function groups at 2999a37; later commits change documents and pictures only)
      - the handshakes between HCLK and clk_s cleared by copies of both resets asserted at a clock edge, three-stage toggle synchronizers, the status holding register without reset; collision counters kept by a phase fault; both layouts built again from synthesis
      - ``make signoff`` on main (both layouts, then all three levels), two levels at a time on a 47 GB machine
+   * - 1.10 (released block: release 1.9's, candidate, not signed off: mutants; derivative: signed off)
+     - 659932c (derivative's layout built at 2580981; later commits change documents only)
+     - the derivative's clock tree repaired on its routed database: the clk_s port's buffer chain moved onto the line to the core mux, two buffers ahead of the HCLK root mux's scan_clk input; the released block unchanged
+     - ``make signoff`` on main; the derivative alone: ``make signoff-design DESIGN=extrinsic_store_4x1024``
 
 Main holds release 1.3's function in rtl/ and tb/ (release 1.3's patches folded in), with no ECO level, and the
 derivative beside it: ``make TARGET DESIGN=extrinsic_store_4x1024`` builds and checks the derivative in
@@ -61,6 +65,35 @@ periods, the uncertainties and every port delay are derived. The flow builds the
 the own checks and the grade's views take ``GRADE=125`` (default) or ``GRADE=115``, with the configurations
 signoff/extrinsic_store_125.toml and signoff/extrinsic_store.toml. runs/speed_grade.rst records how the layout was
 closed at 125 MHz.
+
+Release 1.10
+============
+
+Release 1.10 repairs the derivative's clock tree on its routed database (clock_repair.rst): the buffers of the
+one-load net from the clk_s port to the core mux go onto the line between them, and two buffers go ahead of the
+HCLK root mux's scan_clk input. The derivative's layout was built at commit 2580981 from release 1.9's routed
+database, which the flow rebuilds unchanged; the released block's layout, netlist, views and figures are release
+1.9's.
+
+.. list-table:: Sign-off runs of release 1.10, extrinsic_store_4x1024 (115 MHz)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - whole, --record at 2580981
+     - SIGNOFF PASS, 30 passed
+   * - ``make signoff-design DESIGN=extrinsic_store_4x1024`` in a clean clone of 2580981
+     - the same final DEF from synthesis (equal SHA-256); SIGNOFF PASS, 31 passed, record included; own checks
+       passed but handoff-timing (func at typical 6.0 ps against 5 ps) and power-breakdown (no kind for the
+       repair's buffers), both mended at 134d159 and 659932c
+   * - --release at 73a1a89
+     - SIGNOFF PASS, 31 passed, record included
+
+On the build of the record run every own check passed after the two mends (``make grade-checks``, ``make
+layout-checks`` and ``make fill-checks``), make skew among them. ``make signoff``, which runs the three levels at
+once, does not fit the machine's 47 GB; the derivative was rebuilt and signed off alone from a clean clone, and
+the released levels were not run again, since nothing of theirs changed.
 
 Release 1.9
 ===========

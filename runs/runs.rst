@@ -485,3 +485,30 @@ where the run was stopped before its report (marked flow). Area is the standard-
      - 0 with the density rules
      - 646,855 and 978,589
      - release.rst
+   * - derivative clock repair, the layout tool's repair of the routed tree at 0.30 ns of skew
+     - working tree before 2580981
+     - routed ECO, flow only
+     - +0.69 / 0 (flow); latest clk_s sink 3.10 ns at slow, from 2.68 ns (flow)
+     - +0.05 (flow)
+     - 
+     - not run
+     - not measured
+     - clock_repair.rst
+   * - derivative clock repair, chain moved and one delay cell of 0.39 ns at slow ahead of the bus root mux
+     - working tree before 2580981
+     - routed ECO, flow only
+     - +0.80 / 0 (flow); clk_s insertion 2.511 ns, scan clock sides 0.309 and 0.339 ns apart (flow)
+     - +0.127 after 174 hold buffers (flow)
+     - 0
+     - not run
+     - not measured
+     - clock_repair.rst
+   * - release 1.10, derivative's clock repair (chain moved, two buffers), whole run with --record
+     - 2580981 (run at 2580981)
+     - sign-off
+     - +0.791 / 0 (derivative), without the fill
+     - +0.124
+     - 
+     - 0 with the density rules
+     - 646,874
+     - clock_repair.rst

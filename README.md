@@ -21,31 +21,33 @@ bank count and depth as parameters (NUM_BANKS 8 or 4, BANK_WORDS 512 or 1024), a
 
 ## Targets and results
 
-Figures of release 1.9 come from the whole sign-off runs with --record of each level at commit 2d8ccfd, on the
-layouts built from the sources of commit 0d7ab02, with the function groups (bench, coverage, mutants, gate-level
-simulation, faults) run again with --record at commit 2999a37 after the last bench change. The own checks come
-from those runs' parasitics, and the figures with fill from `make fill-checks` on the same build (runs/fill.rst
-gives the method). Earlier releases are in runs/release.rst, and runs/reset_mend.rst compares release 1.9 with
-release 1.8.
+The released block's figures (extrinsic_store and extrinsic_store_125) are release 1.9's: whole sign-off runs
+with --record at commit 2d8ccfd, on the layout built from the sources of commit 0d7ab02, with the function groups
+(bench, coverage, mutants, gate-level simulation, faults) run again with --record at commit 2999a37. The
+derivative's figures are release 1.10's: its whole sign-off run with --record at commit 2580981, on the layout
+built there, and its own checks on that run's parasitics at commit 659932c. The figures with fill come from `make
+fill-checks` on the same builds (runs/fill.rst gives the method). Earlier releases are in runs/release.rst,
+runs/reset_mend.rst compares release 1.9 with release 1.8, and runs/clock_repair.rst the derivative's release 1.10
+with its release 1.9.
 
 | target | limit | extrinsic_store, 115 MHz | extrinsic_store_125, 125 MHz | extrinsic_store_4x1024, 115 MHz | source |
 |---|---|---|---|---|---|
 | die area (goal) | 3,420,000 um2; derivative 3,000,000 um2 | 3,414,026 um2 | the same | 2,996,171 um2 | sign-off goals |
-| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.819 ns; +0.788 ns with fill | WNS +0.472 ns; +0.431 ns with fill | WNS +0.796 ns (SRAM read); +0.764 ns with fill (strobes) | sign-off slack; make fill-checks |
-| setup in shift and in capture, slow | met | +10.967 ns in both | +10.967 ns in both | +13.030 ns in both | sign-off slack |
-| clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.472 ns (scan inputs), strobes +0.660 ns | +0.902 ns (strobes), scan inputs +1.207 ns | make path-classes |
+| setup in func, slow 1.08 V 125 C, 5% OCV | met; at least +0.50 ns at 115 MHz | WNS +0.819 ns; +0.788 ns with fill | WNS +0.472 ns; +0.431 ns with fill | WNS +0.791 ns (SRAM read); +0.784 ns with fill (strobe inputs) | sign-off slack; make fill-checks |
+| setup in shift and in capture, slow | met | +10.967 ns in both | +10.967 ns in both | +13.019 ns in both | sign-off slack |
+| clk_s port paths | met (at least +0.21 ns at 8.0 ns) | | +0.472 ns (scan inputs), strobes +0.660 ns | +0.921 ns (strobe inputs), scan inputs +1.405 ns | make path-classes |
 | hold in func, shift and capture, fast | at least +0.100 ns | +0.128 ns (shift and capture), +0.142 ns (func); +0.132 and +0.143 ns with fill | the same | +0.124 ns in each mode; +0.125 ns with fill | sign-off slack; make fill-checks |
 | hold in every mode, slow | met | +0.390 ns in each mode | the same | +0.379 ns in each mode | sign-off slack |
 | SRAM inputs as a class, hold | at least +0.100 ns at fast | +0.161 ns (0.457 ns at slow); +0.178 ns with fill | the same | +0.153 ns (0.410 ns at slow); +0.163 ns with fill | make path-classes; make fill-checks |
-| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.233 and +0.184 ns; +0.234 and +0.190 ns with fill | the same | +0.316 and +0.362 ns; +0.300 and +0.375 ns with fill | make path-classes; make fill-checks |
-| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 23.18 mW; 23.39 mW with fill | 25.05 mW; 25.28 mW with fill | 22.14 mW; 22.42 mW with fill | sign-off power; make fill-checks |
-| cell area, spare cells included | at most 985,000 um2 (released block; 1,020,000 um2 at 125 MHz); derivative recorded against the plan's 700,000 um2 | 978,589 um2 | 978,589 um2 | 646,855 um2 | sign-off size |
+| capture: HCLK to the core and the core to HCLK, hold at fast | at least +0.100 ns | +0.233 and +0.184 ns; +0.234 and +0.190 ns with fill | the same | +0.394 and +0.274 ns; +0.379 and +0.287 ns with fill | make path-classes; make fill-checks |
+| power on the workload, typical | 25.5 mW at 115 MHz; 27.0 mW at 125 MHz | 23.18 mW; 23.39 mW with fill | 25.05 mW; 25.28 mW with fill | 22.11 mW; 22.39 mW with fill | sign-off power; make fill-checks |
+| cell area, spare cells included | at most 985,000 um2 (released block; 1,020,000 um2 at 125 MHz); derivative recorded against the plan's 700,000 um2 | 978,589 um2 | 978,589 um2 | 646,874 um2 | sign-off size |
 | cells at synthesis | derivative planned at about 18,000 | 25,868 | 25,868 | 18,156 | sign-off size |
 | hold buffers on scan-chain hops | at most 60 | 48 | 48 | 30 | make path-classes |
-| insertion delay, clk_s | 2.7 ns | 2.549 ns (slow); 2.554 ns with fill | the same | **2.796 ns** (slow); **2.820 ns** with fill; open | make skew; make fill-checks |
-| insertion delay, clk_det and clk_dec | 3.0 ns | 2.449 and 2.530 ns; 2.454 and 2.543 ns with fill | the same | 2.468 and 2.515 ns; 2.490 and 2.538 ns with fill | make skew; make fill-checks |
-| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.279 ns (clk_s, slow); crossings 0.260 ns | the same | 0.482 ns (clk_s, slow); crossings 0.385 ns | make skew |
-| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.278 ns (slow, both modes) | the same | **0.631 ns** (slow, both modes); open | make skew |
+| insertion delay, clk_s | 2.7 ns | 2.549 ns (slow); 2.554 ns with fill | the same | 2.607 ns (slow); 2.620 ns with fill | make skew; make fill-checks |
+| insertion delay, clk_det and clk_dec | 3.0 ns | 2.449 and 2.530 ns; 2.454 and 2.543 ns with fill | the same | 2.279 and 2.323 ns; 2.290 and 2.335 ns with fill | make skew; make fill-checks |
+| skew within each domain, and clk_s against each divided clock at crossing flops | 0.6 ns | 0.279 ns (clk_s, slow); crossings 0.260 ns | the same | 0.483 ns (clk_s, slow); crossings 0.385 ns | make skew |
+| skew between the HCLK and core trees in shift and capture | 0.6 ns | 0.278 ns (slow, both modes) | the same | 0.436 ns (slow, both modes); 0.437 ns with fill | make skew |
 | crossing groups among clk_s, clk_det, clk_dec, HCLK | met at both corners | met | met | met | make crossing-report |
 | uncontended read latency, detector and decoder port | 3 clk_det and 2 clk_dec cycles | 3 and 2 | 3 and 2 (bench at 8.0 ns) | 3 and 2 | testbench, +test=workload |
 | LLRs per clk_s cycle per stream | 4.0 | 4.0 | 4.0 | 4.0 | testbench, +test=workload |
@@ -58,7 +60,7 @@ release 1.8.
 | spare cells | every row point within 350 um of each kind | 28 groups, 336 cells, farthest 346.7 um | the same | 20 groups, 180 cells, farthest 338.3 um | make spare-report |
 | utilization of the core less the keep-out | | 66.7% | the same | 59.7% | make utilization |
 | hand-off constraints against the project's | within 1 ps in every mode and corner | 0.1 ps at most | 0.1 ps at most | 0.1 ps at most | make check-views-sdc |
-| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 3.5 ps at most | 3.5 ps at most | 1.6 ps at most | make compare-arcs |
+| hand-off Liberty arcs against flat timing | at most 10 ps optimistic | 3.5 ps at most | 3.5 ps at most | 1.5 ps at most | make compare-arcs |
 
 The cores are 2,167.68 x 1,546.02 um (released block) and 2,028.96 x 1,447.74 um (derivative). The worst path of
 each path class is given in runs/worst_paths.rst for release 1.0, in runs/speed_grade.rst for release 1.4 at
@@ -66,7 +68,13 @@ each path class is given in runs/worst_paths.rst for release 1.0, in runs/speed_
 
 ## Status
 
-The latest release is 1.9 (runs/reset_mend.rst). It mends two faults of the RTL that both designs share. A reset
+The latest release is 1.10 (runs/clock_repair.rst). On the derivative a flow stage between routing and finishing
+repairs the clock tree on the routed database: it moves the buffers that the tree builder gives the clk_s port's
+net onto the line to the core mux, and puts two buffers ahead of the HCLK root mux's scan clock input, so that
+the clk_s insertion and the skew between the scan clock's bus and core sides are within their targets. The
+released block is release 1.9's.
+
+Release 1.9 (runs/reset_mend.rst) mended two faults of the RTL that both designs share. A reset
 applied alone could meet a handshake between HCLK and clk_s and drop a start, answer it twice, run it on a partly
 loaded snapshot, clear part of the counts or return a mix of old and zero bits. Each side's handshakes are now
 cleared by copies of both resets that are asserted and released at an edge of that side's clock, behind
@@ -74,16 +82,19 @@ three-stage toggle synchronizers. A phase fault cleared the collision counters, 
 clear. Both layouts were built again from synthesis. runs/release.rst, section Releases, lists every release with
 its commit and the command that rebuilds and signs it off.
 
-The derivative `extrinsic_store_4x1024` is signed off: its whole run with --record at commit 2d8ccfd gave
-**SIGNOFF PASS** with 30 checks passed (faults included), and its function groups again at commit 2999a37
-gave all seven groups passed. The released block is not signed off since release 1.1, because every release since misses the mutants
+The derivative `extrinsic_store_4x1024` is signed off: its whole run with --record at commit 2580981 gave
+**SIGNOFF PASS** with 30 checks passed (faults included), `--release` at commit 73a1a89 gave SIGNOFF PASS with 31
+(record included), and every own check passed on that build at commit 659932c, `make skew` among them. `make
+signoff-design DESIGN=extrinsic_store_4x1024` in a clean clone of commit 2580981 rebuilt the same layout from
+synthesis and gave SIGNOFF PASS with 31 checks; its own checks there passed but handoff-timing and
+power-breakdown, which commits 134d159 and 659932c mend. The released block is not signed off since release 1.1, because every release since misses the mutants
 bar alone. In release 1.9 extrinsic_store and extrinsic_store_125 each gave **SIGNOFF OPEN** (mutants) with 29
 checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). With
-`--release` at commit 49ad374 the derivative gave SIGNOFF PASS (31 checks, record included) and extrinsic_store
-SIGNOFF FAIL on the mutants alone (30 checks passed). `make signoff` was not run from a clean clone for this
-release.
+`--release` at commit 49ad374 extrinsic_store gave SIGNOFF FAIL on the mutants alone (30 checks passed). `make
+signoff` with all three levels does not fit the machine's 47 GB at once; the released levels were not run again
+in release 1.10, since nothing of theirs changed.
 
-CI (`make test`) passes from a clean clone of commit c8ac127 with an empty HOME: 12 of 12 steps in about 10 minutes.
+CI (`make test`) passes from a clean clone of commit 659932c with an empty HOME: 12 of 12 steps in about 10 minutes.
 Later commits change documents and pictures only.
 
 The open and weak points below are given in full in doc/integration.rst, section What was not checked, with
@@ -91,7 +102,8 @@ further detail in the documents named in brackets.
 
 - The released block's testbench catches 24 of 30 mutants at 115 MHz and 24 of 30 at 125 MHz against the bar of 26 (runs/mutants.rst).
 - tb/pending holds a mutants row for each released level (doc/plan.rst, section Mutants).
-- The derivative's clk_s insertion (2.796 ns at slow) and the skew between its scan clock's bus and core sides (0.631 ns) miss the plan's 2.7 and 0.6 ns. Sign-off's timing is met.
+- The derivative's clock repair stage aims the scan clock's two sides at 0.45 ns on the flow's extraction, from this database's gap of 0.08 ns to sign-off's; another layout may need another aim (runs/clock_repair.rst).
+- The clock repair stage reads clock latencies with a copy of the clock stage's reader, since moving it into the shared library would change the released layout's stage scripts.
 - The handshakes' reset order rests on reasoning, the protocol model and zero-delay simulation. No simulation with delays or metastability was run.
 - clk_s and HCLK must both run through either reset (doc/integration.rst, Resets).
 - make gating-equivalence was not run on this RTL, since its ungated reference (release 1.1) has other handshake resets.
@@ -130,7 +142,7 @@ steps. The mutants step reports its open row and passes.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `fill`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `fill`, `gds` | one stage of the flow each, in build/flow; a stage is redone only when its inputs change in content. On the derivative, finishing starts from the clock repair of the routed database (5_3_clock_repair, flow/extrinsic_store_4x1024/clock_repair.tcl), which `make finish` runs first |
 | `make fill-checks` | the own timing checks and the fill's switching power on parasitics with the fill as grounded metal (`make fill-parasitics`), into build/checks/grade_G/with_fill |
 | `make views` | the hand-off views of GRADE (doc/integration.rst, section Views); needs that grade's sign-off run on the layout |
 | `make signoff` | both designs side by side: each flow to GDS and the abstract, the whole sign-off runs of every level side by side, the checks of each layout once, and each grade's views, own checks and reports |

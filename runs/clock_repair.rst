@@ -40,15 +40,17 @@ clock_repair.tcl, database 5_3_clock_repair; finishing starts from it):
 
 1. The chain's first buffer stays beside the clk_s port. The other two go onto the line from it to the core mux,
    the last where that line meets the lower SRAM row's halo, the middle one halfway: clkbuf_1_0__f_clk_s from
-   (1,473.6, 321.3) to (983.7, 176.3) um and clkbuf_leaf_0_clk_s from (1,733.3, 771.1) to (980.4, 345.0) um.
+   (1,473.6, 321.3) to (983.5, 177.7) um and clkbuf_leaf_0_clk_s from (1,733.3, 771.1) to (986.4, 336.4) um
+   after legalization.
 2. Buffers (sg13g2_buf_2) go ahead of the HCLK root mux's scan_clk input one at a time, until the two sides of
    the scan clock lie within 0.45 ns of each other on the flow's extraction at both shift corners, or one more
    brings them no closer. func does not select that input. Two were added.
 3. The touched nets are routed again incrementally, and the route stage's repair of the last misses runs on the
    extracted wires. It found nothing to repair.
 
-The edits lie on clock nets alone; the function, the placement of every other cell and the other nets' wires
-are release 1.9's. A clean clone of commit 2580981 rebuilt the derivative from synthesis to the same final DEF
+The edits lie on clock nets alone. Against release 1.9's routed DEF, the two chain buffers are the only cells
+that moved, and the three nets of the chain and the net ahead of the HCLK root mux's scan input the only nets
+whose wires changed, beside the two new nets; the function is release 1.9's. A clean clone of commit 2580981 rebuilt the derivative from synthesis to the same final DEF
 (equal SHA-256). With the new finishing script, the released block's finishing and fill stages, run again on its
 release 1.9 routed database, gave the same 6_finish.def and final.def as release 1.9.
 
@@ -178,6 +180,7 @@ The last lines of the sign-off runs of release 1.10 (runs/release.rst lists them
     SIGNOFF PASS extrinsic_store_4x1024: 30 passed; not applicable: frozen, rebuilt, levels, record    (--record, 2580981)
     SIGNOFF PASS extrinsic_store_4x1024: 31 passed; not applicable: frozen, rebuilt, levels            (clean clone of 2580981)
     SIGNOFF PASS extrinsic_store_4x1024: 31 passed; not applicable: frozen, rebuilt, levels            (--release, 73a1a89)
+    SIGNOFF PASS extrinsic_store_4x1024: 31 passed; not applicable: frozen, rebuilt, levels            (clean clone of 659932c)
 
 and of ``make skew DESIGN=extrinsic_store_4x1024`` on the record run's parasitics::
 

@@ -89,11 +89,15 @@ database, which the flow rebuilds unchanged; the released block's layout, netlis
        repair's buffers), both mended at 134d159 and 659932c
    * - --release at 73a1a89
      - SIGNOFF PASS, 31 passed, record included
+   * - ``make signoff-design DESIGN=extrinsic_store_4x1024`` in a clean clone of 659932c
+     - the same final DEF again; SIGNOFF PASS, 31 passed, record included (DRC 1,975 s); every own check passed
+       (layout-checks and grade-checks, make skew and handoff-timing among them)
 
 On the build of the record run every own check passed after the two mends (``make grade-checks``, ``make
 layout-checks`` and ``make fill-checks``), make skew among them. ``make signoff``, which runs the three levels at
-once, does not fit the machine's 47 GB; the derivative was rebuilt and signed off alone from a clean clone, and
-the released levels were not run again, since nothing of theirs changed.
+once, does not fit the machine's 47 GB; the derivative was rebuilt and signed off alone from a clean clone
+(``make signoff-design``, the derivative's part of ``make signoff``), and the released levels were not run again,
+since nothing of theirs changed.
 
 Release 1.9
 ===========

@@ -85,9 +85,8 @@ its commit and the command that rebuilds and signs it off.
 The derivative `extrinsic_store_4x1024` is signed off: its whole run with --record at commit 2580981 gave
 **SIGNOFF PASS** with 30 checks passed (faults included), `--release` at commit 73a1a89 gave SIGNOFF PASS with 31
 (record included), and every own check passed on that build at commit 659932c, `make skew` among them. `make
-signoff-design DESIGN=extrinsic_store_4x1024` in a clean clone of commit 2580981 rebuilt the same layout from
-synthesis and gave SIGNOFF PASS with 31 checks; its own checks there passed but handoff-timing and
-power-breakdown, which commits 134d159 and 659932c mend. The released block is not signed off since release 1.1, because every release since misses the mutants
+signoff-design DESIGN=extrinsic_store_4x1024` in a clean clone of commit 659932c rebuilt the same layout from
+synthesis, gave SIGNOFF PASS with 31 checks (record included) and passed every own check. The released block is not signed off since release 1.1, because every release since misses the mutants
 bar alone. In release 1.9 extrinsic_store and extrinsic_store_125 each gave **SIGNOFF OPEN** (mutants) with 29
 checks passed in their record runs, and their function groups at commit 2999a37 gave the mutants open alone (24 of 30 at both grades). With
 `--release` at commit 49ad374 extrinsic_store gave SIGNOFF FAIL on the mutants alone (30 checks passed). `make

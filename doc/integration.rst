@@ -666,8 +666,8 @@ Derivative with four 1024x64 SRAMs
 The derivative, ``extrinsic_store_4x1024``, is a second hard block for a lower-cost read channel. It has the
 released block's ports, registers, clocks, modes and port budgets, and holds the messages in four
 RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. Software written for the released block runs on it unchanged, and
-COLLISIONS_4 to COLLISIONS_7 read 0. Figures in this section come from the derivative's whole sign-off run with
---record on the layout of commit f382fe1 and from the project's checks on that run's parasitics.
+COLLISIONS_4 to COLLISIONS_7 read 0. Figures in this section come from the derivative's layout of release 1.10:
+its whole sign-off run with --record at commit 2580981 and the project's own checks on that run's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -698,14 +698,15 @@ positions: ``make compare-abstract DESIGN=extrinsic_store_4x1024`` holds the der
 138.72 µm on the south edge (scan_out[7]). The east edge carries its 261 pins at a mean pitch of 4.24 µm. The
 VDD and VSS stripes keep their layer, width and pitch on TopMetal2.
 
-The derivative is timed at clk_s 8.695 ns alone, because its SRAM's slower access leaves about 0.04 ns on the
-read path at 8.0 ns. Its views are those of the released block in kind: GDS, LEF, netlists, SPEF at three
-corners, Liberty and SDC of func, shift and capture, and the crossing report, all from ``make signoff`` or ``make
-views DESIGN=extrinsic_store_4x1024``. Internal names carry the prefix u_store, which matters only where the chip
-names the block's internals (none of the views needs that).
+The derivative is timed at clk_s 8.695 ns alone, because its SRAM's slower access would leave about 0.04 ns on
+the read path at 8.0 ns, an estimate from Liberty values (specification, Derivative with four 1024x64 SRAMs, SRAM
+read timing); the layout was not timed at 8.0 ns. Its views are those of the released block in kind: GDS, LEF,
+netlists, SPEF at three corners, Liberty and SDC of func, shift and capture, and the crossing report, all from
+``make signoff`` or ``make views DESIGN=extrinsic_store_4x1024``. Internal names carry the prefix u_store, which
+matters only where the chip names the block's internals (none of the views needs that).
 
-.. list-table:: Clock arrival of the derivative at its registers, ns (make skew on sign-off's parasitics of release
-   1.10, without fill)
+.. list-table:: Clock arrival of the derivative at its registers, ns (make skew on sign-off's parasitics, without
+   fill)
    :header-rows: 1
 
    * - clock
@@ -735,8 +736,7 @@ names the block's internals (none of the views needs that).
 
 The port budgets are the released block's, so the chip's timing of the ports carries over, with the derivative's
 own Liberty for the arcs. Power on the workload at typical is 22.11 mW, and static IR drop with ideal supplies at
-the TopMetal2 stripes is 0.093% (release 1.10). The SRAM pins are wired as in the released block (section SRAM
-pins).
+the TopMetal2 stripes is 0.093%. The SRAM pins are wired as in the released block (section SRAM pins).
 
 What was not checked
 ====================

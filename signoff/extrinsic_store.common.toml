@@ -60,7 +60,7 @@ reason = "the slave treats SEQ like NONSEQ, and no register has a bit above 13"
 # within reach of the kit's cells
 
 # a reset copy asserted between edges, caught by the bench at the ports and by the edge assertions of
-# make reset-crossing-sim, and collision counters cleared by a phase fault
+# make reset-crossing-sim, collision counters cleared by a phase fault, and a phase hold shorter than 8 clk_s cycles
 [[fault]]
 patch = "tests/faults/reset_copies_at_once.patch"
 fails = "bench:run/test=resets,then=reset_crossing"
@@ -73,4 +73,8 @@ says = "went to 0"
 
 [[fault]]
 patch = "tests/faults/phase_clears_collisions.patch"
+fails = "bench:run/test=phase,then=phase_counts"
+
+[[fault]]
+patch = "tests/faults/phase_hold_released_early.patch"
 fails = "bench:run/test=phase,then=phase_counts"

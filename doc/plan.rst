@@ -1857,9 +1857,13 @@ Testbench runs
        and writes the activity for power.
    * - phase
      - div_sync in phase and at each other value of cnt, while idle, during a snapshot, in mid-traffic, and with
-       dec_out stalled so that the decoder reorder buffer is full, followed by a new codeword
-     - det_phase and dec_phase against the divided clocks, phase-fault answers and status, hold length, and that
-       the next codeword receives only its own data
+       dec_out stalled so that the decoder reorder buffer is full, followed by a new codeword. Then a phase fault
+       at each clk_s offset from a start's edge to 8 HCLK cycles plus 8 clk_s cycles after it, with a codeword
+       in flight.
+     - det_phase and dec_phase against the divided clocks, phase-fault answers and status, and that the next
+       codeword receives only its own data. After every phase fault the four port flags stay low from the div_sync
+       edge to the eighth clk_s edge after it. The offsets must give both outcomes, a start dropped with the
+       codeword in flight and one entering after the hold.
    * - phase_counts (run after phase, in the run +test=phase +then=phase_counts)
      - N = 2,048 with 2 iterations, both engines at full rate with the detector's first in-beat at edge 7, then a
        phase fault after 100 detector in-beats

@@ -93,8 +93,10 @@ checks passed in their record runs, and their function groups at commit 2999a37 
 signoff` with all three levels does not fit the machine's 47 GB at once; the released levels were not run again
 in release 1.10, since nothing of theirs changed.
 
-CI (`make test`) passes from a clean clone of commit 659932c with an empty HOME: 12 of 12 steps in about 10 minutes.
-Later commits change documents and pictures only.
+CI (`make test`) passes from a clean clone of commit 9adfb7f with an empty HOME: 12 of 12 steps in about 10 minutes.
+Later commits change documents only. Commit 9adfb7f changed the testbench alone after release 1.10, so that a
+phase hold shorter than 8 clk_s cycles fails the phase run (runs/phase_hold.rst). Its function groups give the
+same mutant figures as the releases, and sign-off's faults check catches that hold at every level.
 
 The open and weak points below are given in full in doc/integration.rst, section What was not checked, with
 further detail in the documents named in brackets.

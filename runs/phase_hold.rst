@@ -5,8 +5,8 @@ A phase fault holds the ports, the bank tiles and the reorder buffers in reset f
 half_iteration_control releases them at an edge where both divided clocks rise, at least 8 clk_s cycles later
 (specification, Phase faults). Up to commit c2e5ed4 the testbench did not measure that hold. A hold that ended
 at the first both-rise edge after the fault (``hold_count == 3'd7`` in place of ``!= 3'd7``) passed all twelve
-runs. The bench followed the port flags only while a codeword ran, and no start's snapshot ended inside a hold,
-so nothing could enter early and the shorter hold showed at no port.
+runs. The bench accepted a codeword's entry at any time after a fault, and no start's snapshot ended inside a
+hold, so nothing could enter early and the shorter hold showed at no port.
 
 Checks
 ------
